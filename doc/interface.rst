@@ -1,0 +1,547 @@
+Mysid-GC interface
+==================
+
+This document defines everything that is visible at the ports of ``mysid_gc``
+and in its registers. A testbench can be written from it alone. Sizes, clocks
+and the internal design are in the Mysid-GC specification.
+
+All multi-byte fields are little-endian. Bit 0 of a bus is its least
+significant bit, and byte *k* of a 256-bit beat is ``tdata[8k+7:8k]``.
+
+Ports
+-----
+
+Every port is registered inside the block. An input is sampled by a flip-flop
+at the port on the rising edge of its clock, and an output comes from a
+flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``lite_phase``
+     - in
+     - 1
+     - ``clk``
+     - Phase of the AXI4-Lite clock (see Clocks)
+   * - ``rd_tdata``, ``rd_tvalid``, ``rd_tready``, ``rd_tlast``, ``rd_tuser``
+     - in, in, out, in, in
+     - 256, 1, 1, 1, 19
+     - ``clk``
+     - Victim page stream (AXI4-Stream slave). ``rd_tuser`` is the victim
+       page number
+   * - ``pg_tdata``, ``pg_tvalid``, ``pg_tready``, ``pg_tlast``, ``pg_tuser``
+     - out, out, in, out, out
+     - 256, 1, 1, 1, 4
+     - ``clk``
+     - Output page stream (AXI4-Stream master). ``pg_tuser`` is the page tag
+   * - ``idx_req_data``, ``idx_req_valid``, ``idx_req_ready``
+     - out, out, in
+     - 128, 1, 1
+     - ``clk``
+     - Index requests
+   * - ``idx_rsp_data``, ``idx_rsp_valid``, ``idx_rsp_ready``
+     - in, in, out
+     - 128, 1, 1
+     - ``clk``
+     - Index responses
+   * - ``ovw_valid``, ``ovw_hash``
+     - in
+     - 1, 64
+     - ``clk``
+     - Host-overwrite notification, no back-pressure
+   * - ``pgm_valid``, ``pgm_tag``, ``pgm_page``
+     - in
+     - 1, 4, 19
+     - ``clk``
+     - Program confirm, no back-pressure
+   * - ``axil_aw*``, ``axil_w*``, ``axil_b*``, ``axil_ar*``, ``axil_r*``
+     -
+     - 12-bit address, 32-bit data
+     - ``clk_lite``
+     - AXI4-Lite slave (``awaddr``, ``awvalid``, ``awready``, ``wdata``,
+       ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,
+       ``araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``,
+       ``rvalid``, ``rready``). There are no protection signals
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - static
+     - Scan shift enable and test mode. Both are 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``, ``tck``
+     - Scan chains 0 to 14 on ``clk``, chain 15 on ``tck``. In the RTL,
+       ``scan_out`` reads 0
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - 1
+     - ``tck``
+     - IEEE 1149.1 test access port. ``tdo`` changes on the falling edge of
+       ``tck``
+
+Clocks
+------
+
+``clk`` runs at 941 ps. ``clk_lite`` is made inside the block from ``clk`` by
+a clock gate that passes every second rising edge, so it has a period of
+1882 ps and is synchronous to ``clk``. The AXI4-Lite master runs on a clock
+of the same period from the controller's divider, and the block takes its
+phase from ``lite_phase``.
+
+``lite_phase`` must be high in every clock cycle of ``clk`` that ends at a
+rising edge of the master's AXI4-Lite clock, and low in the other cycles. The
+block registers it and aligns its divider within three ``clk`` cycles. From
+then on ``clk_lite`` rises on the same ``clk`` edges as the master's clock.
+The divider is not reset by ``rst_n``. If ``lite_phase`` stays low, the
+divider runs on with the phase it has.
+
+Example: with ``clk`` edges numbered 0, 1, 2 and so on, and the master's
+clock rising on the even edges, ``lite_phase`` is high between edges 1 and 2,
+between 3 and 4, and so on. AXI4-Lite inputs are sampled, and outputs change,
+on the even edges only.
+
+``tck`` is asynchronous to ``clk`` and at most 100 MHz.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n`` low
+     - 16 cycles of ``clk``, with ``clk`` and ``lite_phase`` running
+     - Every register on ``clk`` and ``clk_lite`` except the divider
+   * - ``trst_n`` low
+     - 5 cycles of ``tck`` if ``tck`` runs; any length if ``tck`` is stopped
+     - The TAP and its data registers
+   * - five ``tck`` edges with ``tms`` high
+     -
+     - The TAP's state (Test-Logic-Reset), as in IEEE 1149.1
+
+``rst_n`` is taken in asynchronously and released synchronously. Its
+assertion reaches the core registers two to four ``clk`` cycles after the
+falling edge, and release also takes four cycles, after which the block
+accepts transfers again. A transfer that completes in the cycles between the
+falling edge of ``rst_n`` and the clearing of the registers may be taken
+and then dropped. While the core is in reset every ready and valid output is
+low: ``rd_tready``, ``pg_tvalid``, ``idx_req_valid``, ``idx_rsp_ready``,
+``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+``axil_rvalid``.
+
+A core reset alone drops every page, record, lookup, update, confirm and log
+entry in the block, and clears all counters and registers. The neighbours
+must take part:
+
+* the flash read path abandons the page that it is sending and starts the
+  next one from beat 0, whenever ``rst_n`` is asserted;
+* the index engine drops every request that it has accepted from the block
+  and not yet answered, and sends no response while ``rst_n`` is low or
+  afterwards for those requests;
+* the flash back end forgets every page tag of the block that it has not
+  confirmed, and sends no confirm for them;
+* the AXI4-Lite master abandons an access that has not completed.
+
+A TAP reset alone clears ``MBIST_CTRL``. The BIST select then falls within
+four ``clk`` cycles, even when ``tck`` is stopped, so holding ``trst_n`` low
+keeps the block in functional use. A running MBIST is stopped. A TAP reset
+does not touch the core.
+
+Both resets together act as each alone.
+
+Victim page stream (west)
+-------------------------
+
+A victim page is exactly 16 KiB, sent as 512 beats of 256 bits, byte 0 in
+beat 0 lane 0. ``rd_tuser`` carries the page's 19-bit page number and is
+sampled on the first beat of each page. ``rd_tlast`` must be high on beat 511
+and only there. The block counts beats itself: a page always ends after 512
+beats, and a ``rd_tlast`` on another beat, or a missing one, is counted in
+``FRAMING_ERRORS`` and changes nothing else.
+
+``rd_tready`` is low while the core is in reset, while ``CTRL.RUN`` is 0,
+while the BIST select is set, and while the ingest buffer has no free half.
+``CTRL.RUN`` stops the stream only between pages: a page that has begun is
+always taken whole.
+
+Records
+-------
+
+A page holds records one after another from byte 0. Each record starts on a
+4-byte boundary and lies wholly inside its page. A record is a 24-byte header,
+the key, the value and zero padding to a multiple of 4 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 1
+     - Key length in bytes
+   * - 2 to 3
+     - Value length in bytes
+   * - 4 to 11
+     - Key hash
+   * - 12 to 19
+     - Sequence number
+   * - 20 to 23
+     - CRC32C
+   * - 24 onwards
+     - Key, then value, then padding
+
+The padded length is ``L = 4 * ceil((24 + key length + value length) / 4)``.
+The CRC32C is computed over all ``L`` bytes of the record with bytes 20 to 23
+taken as zero. It is the usual CRC32C (Castagnoli polynomial 0x1EDC6F41,
+reflected, initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF), stored
+little-endian. For example, the CRC32C of the nine bytes "123456789" is
+0xE3069283.
+
+The parser walks a page from byte 0:
+
+1. If fewer than 28 bytes remain in the page, the page ends.
+2. A header whose key and value lengths are both zero ends the page. The rest
+   is padding and is not read.
+3. If the record would run past the end of the page, it is malformed. It is
+   counted in ``MALFORMED`` and the page ends.
+4. If the CRC does not match, the record is counted in ``CRC_ERRORS`` and
+   skipped. It gets no lookup and is never copied. Parsing goes on at the next
+   record, ``L`` bytes on.
+5. Otherwise the record is good. It is counted in ``RECORDS_GOOD`` and gets
+   one lookup.
+
+Locations
+---------
+
+A location is 31 bits: the page number in bits 30 to 12 and the word offset
+in bits 11 to 0, in units of 4 bytes. A record's own location is its victim
+page number and the offset of its first byte divided by 4. Its new location
+is the page number given in the program confirm of its output page, and its
+offset in that page.
+
+Index port
+----------
+
+Requests and responses use valid/ready. A request, once valid, is held with
+its data until it is accepted. The index engine answers every request once,
+in the order of the requests.
+
+.. list-table:: Request, ``idx_req_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Operation: 0 lookup, 1 compare-and-swap
+   * - 65:2
+     - Key hash
+   * - 96:66
+     - Old location (0 for a lookup)
+   * - 127:97
+     - New location (0 for a lookup)
+
+.. list-table:: Response, ``idx_rsp_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Operation, as in the request
+   * - 3:2
+     - Result: 0 success, 1 failure; 2 and 3 are taken as failure
+   * - 67:4
+     - Key hash of the entry found
+   * - 98:68
+     - Location of the entry found
+   * - 127:99
+     - Zero
+
+A lookup succeeds when the index holds an entry for the key hash, and returns
+that entry. A compare-and-swap succeeds when the entry for the key hash holds
+the old location. It then holds the new location. The block uses only the
+operation and result of a compare-and-swap response. ``idx_rsp_ready`` is
+high whenever the core is out of reset. A response whose operation is 2 or 3
+is dropped and counted in ``FRAMING_ERRORS``.
+
+A record is live when its lookup succeeds and the response's location and
+key hash both equal the record's own location and key hash. Otherwise it is
+dead, counted in ``RECORDS_DEAD``, and not copied.
+
+The index engine must execute each compare-and-swap atomically, in
+acceptance order with host writes, and send a host-overwrite notification
+only when the host write has committed.
+
+Output page stream (east)
+-------------------------
+
+Live records are copied, in the order of their victim pages and offsets, into
+output pages of 16 KiB. Each output page goes out as exactly 512 beats, with
+``pg_tlast`` on beat 511 and its 4-bit page tag on ``pg_tuser`` for every
+beat. Tags are given in turn, 0 to 15 and then 0 again. A record is placed at
+the next free 4-byte offset of the open page, unchanged and with its padding.
+Words after the last record are zero, so a zero header marks the end.
+
+An output page is closed when:
+
+* the next live record does not fit in it;
+* it holds 256 records;
+* its last word has been written (the page is exactly full);
+* the pending-update table is full and the page holds some of its entries;
+* a flush finds it open (see ``CTRL.FLUSH``).
+
+Beats of the open page may be sent before the page is closed. ``pg_tvalid``
+may fall in the middle of a page. A new page is not started while its tag is
+still in use, which is from the page's first record until every one of its
+updates has been issued to the index engine.
+
+Program confirm
+---------------
+
+``pgm_valid`` with ``pgm_tag`` and ``pgm_page`` says that the output page with
+that tag has been programmed at flash page ``pgm_page``. The back end must
+send it only after the page's last beat. A confirm releases the updates of
+that page. Confirms may come in any order, but updates are issued in the
+order of the pages. A confirm whose tag has no closed page waiting for its
+confirm, such as a second confirm of one page, a confirm for a tag that is
+free, or one for the page still open, is ignored and counted in
+``CONFIRMS_IGNORED``.
+
+Updates and host overwrites
+---------------------------
+
+Each live record that was copied gives one compare-and-swap, with its key
+hash, its own location as the old location and its new location. The block
+keeps up to ``WINDOW_DEPTH`` of them in flight, from the moment that one is
+taken into the window until its response.
+
+A host-overwrite notification (``ovw_valid`` with ``ovw_hash``) says that the
+host has written the key with that hash. If the notification is sampled on
+edge *N*, every update in the window whose key hash matches is squashed on
+edge *N+1*, together with an update that enters the window on that edge.
+The outcome of an update depends on when the host write meets it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Host write for the key
+     - Outcome
+   * - Before the lookup, or between lookup and response
+     - The lookup gives another location or none: the record is dead
+   * - While the update waits in the pending-update table
+     - The compare-and-swap fails: the new copy is logged dead
+   * - While the update is in the window, not yet presented
+     - Squashed: never presented, the new copy is logged dead
+   * - While the update is presented but not accepted
+     - Squashed: it stays presented until accepted, since valid/ready does
+       not allow it to be withdrawn. Its response is ignored and the new copy
+       is logged dead. The index engine's compare fails, since the host write
+       committed first
+   * - After acceptance, before the response
+     - Squashed: the response is ignored and the new copy is logged dead
+   * - After the response
+     - No action. If the update succeeded, the host write replaces it
+
+A new copy is logged dead exactly once, whether by a squash, a failed
+compare-and-swap or both. Several notifications for one key, or one
+notification that matches several updates, log each matching new copy once.
+A squashed update is counted in ``UPDATES_SQUASHED``. Updates that are not
+squashed are counted in ``UPDATES_OK`` or ``UPDATES_FAILED`` by their
+result.
+
+Dead-copy log
+-------------
+
+The log holds the new location and padded length (in 4-byte words) of each
+dead new copy, in order, up to 16 entries. When it is full, an update that
+must be logged keeps its window entry until there is room, so the window can
+fill and issue stops. Nothing is ever dropped. Software must drain the log:
+``STATUS.LOG_COUNT`` gives the number of entries, ``LOG_LOCATION`` and
+``LOG_LENGTH`` read the oldest entry, and a write to ``LOG_POP`` removes it.
+
+AXI4-Lite registers
+-------------------
+
+The slave accepts one write and one read at a time. A write address and its
+data may arrive in either order or together. Responses are always OKAY. An
+address that is not listed reads zero and ignores writes. Only whole 32-bit
+registers are decoded (``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are
+ignored), and a write changes only the bytes whose ``axil_wstrb`` bit is set.
+Each access acts on the core exactly once. A read returns the value at the
+time of the read, and a read that meets a write to the same register in one
+``clk_lite`` cycle returns the value before the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D47_4301
+     - Block identifier
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - see fields
+     - [7:0] ``WINDOW_DEPTH``, [15:8] lookup queue depth (32), [23:16] log
+       depth (16)
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``RUN``: take victim pages. [1] ``FLUSH``: write 1 to request a
+       flush, reads as 0. [2] ``CLEAR``: write 1 to clear every counter,
+       reads as 0
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0x1
+     - [0] ``IDLE``: no page, record, update or confirm is pending in the
+       block. [1] ``LOG_NOT_EMPTY``. [2] ``FLUSH_PENDING``. [12:8]
+       ``LOG_COUNT``
+   * - 0x010
+     - ``PAGES_IN``
+     - RO
+     - 0
+     - Victim pages taken
+   * - 0x014
+     - ``RECORDS_GOOD``
+     - RO
+     - 0
+     - Records whose CRC matched
+   * - 0x018
+     - ``RECORDS_LIVE``
+     - RO
+     - 0
+     - Records found live
+   * - 0x01C
+     - ``RECORDS_DEAD``
+     - RO
+     - 0
+     - Records found dead
+   * - 0x020
+     - ``CRC_ERRORS``
+     - RO
+     - 0
+     - Records whose CRC did not match
+   * - 0x024
+     - ``MALFORMED``
+     - RO
+     - 0
+     - Records that ran past the end of their page
+   * - 0x028
+     - ``FRAMING_ERRORS``
+     - RO
+     - 0
+     - Misplaced or missing ``rd_tlast``, and responses with an unknown
+       operation
+   * - 0x02C
+     - ``PAGES_OUT``
+     - RO
+     - 0
+     - Output pages whose last beat has been sent
+   * - 0x030
+     - ``UPDATES_OK``
+     - RO
+     - 0
+     - Compare-and-swaps that succeeded and were not squashed
+   * - 0x034
+     - ``UPDATES_FAILED``
+     - RO
+     - 0
+     - Compare-and-swaps that failed and were not squashed
+   * - 0x038
+     - ``UPDATES_SQUASHED``
+     - RO
+     - 0
+     - Updates squashed by a host overwrite
+   * - 0x03C
+     - ``CONFIRMS_IGNORED``
+     - RO
+     - 0
+     - Program confirms without a closed page waiting
+   * - 0x040
+     - ``LOG_LOCATION``
+     - RO
+     - 0
+     - [30:0] new location of the oldest log entry, 0 when empty
+   * - 0x044
+     - ``LOG_LENGTH``
+     - RO
+     - 0
+     - [12:0] padded length in words of the oldest log entry, 0 when empty
+   * - 0x048
+     - ``LOG_POP``
+     - WO
+     -
+     - Any write removes the oldest log entry; ignored when empty
+
+Counters are 32 bits and wrap. A counter event in the same cycle as
+``CTRL.CLEAR`` is lost.
+
+``CTRL.FLUSH`` is used after the last victim page. Once every page that was
+taken has been parsed, judged and copied, the open output page is closed and
+sent, and ``STATUS.FLUSH_PENDING`` falls. ``STATUS.IDLE`` rises when all of
+its updates have been answered and logged. A flush with no open page only
+waits for the pages already taken.
+
+Memory BIST and the TAP
+-----------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0b0001
+     - 32 bits, 0x1D47_C001 (the reset instruction)
+   * - ``MBIST_CTRL``
+     - 0b0100
+     - 2 bits: [0] ``SELECT`` puts all 11 memories on the BIST paths, [1]
+       ``START`` runs the test while it is 1
+   * - ``MBIST_STATUS``
+     - 0b0101
+     - 12 bits, read only: [0] ``DONE``, [11:1] fail bit of each memory
+   * - ``BYPASS``
+     - 0b1111 and every other code
+     - 1 bit
+
+Memory order in ``MBIST_STATUS``: bits 1 to 4 are the ingest buffer (half A
+low and high words, half B low and high), bits 5 to 8 the output buffer
+(even low and high, odd low and high), bit 9 the descriptor FIFO, and bits 10
+and 11 the pending-update table (key hash, then the rest).
+
+A test runs March C- on every memory at once and takes 2,560 cycles of
+``clk`` plus a few for the crossings. ``DONE`` and the fail bits are sticky
+until the next rise of ``START``. ``SELECT`` and ``START`` cross to ``clk``
+through synchronizers, and status crosses back the same way. To run MBIST:
+shift ``MBIST_CTRL`` = 0b01, then 0b11, poll ``MBIST_STATUS`` until ``DONE``,
+read the fail bits, then shift 0b00 and give a core reset before functional
+use, because the test overwrites every memory. While ``SELECT`` is set,
+``rd_tready`` stays low.
