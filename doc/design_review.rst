@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who were given only the hand-off sheet and the plan. Each finding below
+is a failing case that they worked through. A second set of cases (S1 to S5)
+came from a later reading of the plan against the hand-off sheet. The last
+column names the testbench run (``+test=NAME``) or the flow run that covers
+the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 12
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - All-live records of 40 bytes give more than 256 relocations to one
+       output page. The pending-update table fills at relocation 256, the page
+       never closes, no confirm comes and the block hangs.
+     - A page closes, padded, at 256 records or when the next record does
+       not fit. The repacker waits for table space only when every entry
+       belongs to a closed page, and closes the open page before it waits.
+     - ``small``
+   * - R2
+     - high
+     - With 4 KiB records and a back end that holds 17 pages unconfirmed, the
+       4-bit tag repeats and one confirm releases two pages.
+     - A page is not opened while its tag is in use. A confirm for a tag
+       with no closed page waiting is ignored and counted.
+     - ``large``
+   * - R3
+     - high
+     - Descriptors must last until the repacker reads the half. Reading the
+       FIFO twice costs three single-port accesses a record, and 28-byte
+       records fill 256 entries before a half fills. The record's own key
+       hash was stored nowhere.
+     - Two descriptors per 64-bit word (512 records, one access a record).
+       Liveness keeps lookups in its own flip-flop queue with the key hash
+       and offset, and writes a 512-entry verdict queue.
+     - ``workload``, ``small``
+   * - R4
+     - high
+     - Victims at 20% live: one output page gathers relocations from six
+       victims. A victim slot held until the confirm stalls ingest, and early
+       reuse gives a compare-and-swap the wrong old page.
+     - Each table entry carries the full victim page number and the length.
+       Descriptors keep only one bit for the two victim pages in the buffer.
+     - ``sparse``
+   * - R5
+     - high
+     - An update held at the index port by back-pressure when its key is
+       overwritten cannot be withdrawn. Two notifications for one key logged
+       one dead copy twice, and no length was kept for the log.
+     - The held request is compared with the window and its response
+       ignored. Squashed entries are masked. Each new copy is logged dead
+       once. Table and window carry the length. The message and pipeline
+       models settle the rules.
+     - ``overwrite``, protocol models
+   * - R6
+     - high
+     - A reset released inside the synchronizer's capture window puts
+       ``clk_lite`` on odd or even edges, so the AXI4-Lite path has 163 ps
+       and a write can act twice.
+     - ``clk_lite`` takes its phase from ``lite_phase`` and does not depend
+       on ``rst_n``. Register file, counters and log stay on ``clk``, and
+       every strobe between the clocks is qualified by the phase.
+     - ``lite_phase``, ``reset_core``
+   * - R7
+     - high
+     - ``rst_n`` alone with 24 requests outstanding: the index engine answers
+       after release, and a new record pairs with a stale answer.
+     - The neighbours drop this block's outstanding requests and unconfirmed
+       pages while ``rst_n`` is low. The integration notes state it, and the
+       testbench's neighbour models follow it.
+     - ``reset_core``
+   * - R8
+     - high
+     - Choosing the window depth by area alone (8 or 11 entries) gives 605
+       or about 850 cycles a page.
+     - ``WINDOW_DEPTH`` is chosen within 14 to 32, nearest 50,000 cells.
+     - ``workload``
+   * - R9
+     - medium
+     - A host write while the relocation waits in the table makes the later
+       compare-and-swap fail, and the new copy was neither indexed nor logged.
+     - Every failed compare-and-swap logs the new copy dead, as a squash
+       does.
+     - ``overwrite``
+   * - R10
+     - medium
+     - Bumps from (25, 25) um leave three rows on a 172 um die and feed the
+       top 47 um from one side.
+     - The bump array is centred with as many rows and columns as fit.
+     - Drop analysis at placement
+   * - R11
+     - medium
+     - Hold buffers on the SRAM inputs and scan paths use up the buffer
+       budget before any repair.
+     - 14,000 cells for buffers, and pin channels sized for them.
+     - Cell count at placement
+   * - R12
+     - low
+     - The cycle budget left out skew and the scan flip-flop's output
+       inverter, so the aligner followed by the CRC tree had no margin.
+     - Budget corrected, and a register stage between aligner and CRC tree.
+     - Placed timing at the slow corner
+   * - S1
+     - high
+     - With ``tck`` stopped and ``trst_n`` low, the TAP registers keep their
+       power-up value. A random ``SELECT`` crosses to ``clk`` and takes all
+       11 memories onto the BIST port in normal use.
+     - ``SELECT`` and ``START`` are ANDed with the TAP reset synchronizer's
+       output, which clears without ``tck``, before they cross to ``clk``.
+     - ``mbist_fault``
+   * - S2
+     - high
+     - An output page closes only when another live record arrives, so the
+       last page of a collection hangs. An exactly full page confirmed
+       before the next record was ignored.
+     - A page also closes when its last beat is written, and on
+       ``CTRL.FLUSH``, which sends the partial page once all pages taken are
+       copied.
+     - ``flush``
+   * - S3
+     - high
+     - After a core reset in mid-page the read path goes on at beat 200,
+       which the block takes as beat 0, so live records are judged dead. An
+       AXI4-Lite read in flight never completes.
+     - The read path restarts its page at beat 0 and the AXI4-Lite master
+       abandons its access whenever ``rst_n`` is asserted. The interface
+       document states both.
+     - ``reset_core``
+   * - S4
+     - high
+     - The asynchronous assertion of the reset reaches synchronous reset
+       inputs untimed, so a presented compare-and-swap can be half cleared.
+     - The synchronizer feeds two plain flip-flops, and every other register
+       resets from the second, so assertion is synchronous and timed like
+       any other path.
+     - ``reset_both``, timing sign-off
+   * - S5
+     - medium
+     - The dead-copy log can overflow, and the plan did not say whether it
+       drops or stalls.
+     - Sixteen entries. A dead update keeps its window entry until it is
+       logged, so the window fills and issue stops. Nothing is dropped.
+     - ``overwrite``
