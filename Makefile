@@ -1,0 +1,38 @@
+# Mysid-GC implementation flow
+
+DESIGN_JSON ?= design.json
+export BUILD ?= build/mysid_gc
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+include tools/tools.mk
+
+STAMP = python3 scripts/stamp.py
+
+.PHONY: synth floorplan place ci-flow early equiv picture check-floorplan test-check-floorplan FORCE
+
+# Synthesis
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/mysid_gc.sdc
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
+	@mkdir -p $(BUILD)/synth/stages
+	$(SYNTHESIZE) $(TOP) $@.tmp $(BUILD)/synth/stages constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	mv $@.tmp $@
+	python3 scripts/cell_count.py $@ > $(BUILD)/synth/cells.txt
+	@grep -E "FLOW-040|FLOW-04[12]" $(BUILD)/synth/synth.log || true
+
+# Floorplan
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl pins/mysid_gc.pins \
+	  constraints/flow.sdc constraints/mysid_gc.sdc
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
+	BUILD=$(BUILD) NETLIST=$(BUILD)/synth/synth.v $(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/floorplan.log; exit 1; }

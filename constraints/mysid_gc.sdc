@@ -1,0 +1,130 @@
+# Mysid-GC constraints shared by every mode; the mode file sets mode, clock_period and the case values.
+# Times in ps, loads in fF.
+
+# Core clock
+create_clock -name clk -period $clock_period [get_ports clk]
+
+# AXI4-Lite clock
+# The divider's clock gate passes every second core pulse, so clk_lite is defined at the gate's output as a
+# divide-by-2 of clk. It exists only where the gate divides: in shift the gate is open and its registers see clk.
+if {$mode ne "shift"} {
+    create_generated_clock -name clk_lite -source [get_ports clk] -divide_by 2 \
+        [get_pins -of_objects [get_cells -hierarchical *u_lite_gate*u_icg] -filter "direction == output"]
+}
+
+# Test clock
+create_clock -name tck -period 10000 [get_ports tck]
+
+# Uncertainty
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derates
+# The SRAM macros have a typical view only, so they take 10% each way instead of the 5% of the cells.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+
+# Mode
+# The layout's own constraints leave the test controls free, so that shift and BIST paths get repaired too.
+if {$mode ne "flow"} {
+    set_case_analysis $scan_enable [get_ports scan_en]
+    set_case_analysis $test_enable [get_ports test_mode]
+}
+
+# BIST select
+# The select register is a QN cell that stores the select itself, so its output pin carries the inverse:
+# 1 on QN holds the functional paths and 0 holds the BIST paths.
+if {$mode in {func mbist}} {
+    set bist_select_pins [get_pins -of_objects [get_cells -hierarchical *u_mbist*bist_select*] -filter "direction == output"]
+    set_case_analysis [expr {$bist_select ? 0 : 1}] $bist_select_pins
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+# Port groups
+set west_inputs [get_ports {rd_tdata[*] rd_tvalid rd_tlast rd_tuser[*]}]
+set west_outputs [get_ports rd_tready]
+set east_inputs [get_ports pg_tready]
+set east_outputs [get_ports {pg_tdata[*] pg_tvalid pg_tlast pg_tuser[*]}]
+set index_inputs [get_ports {idx_req_ready idx_rsp_data[*] idx_rsp_valid}]
+set index_outputs [get_ports {idx_req_data[*] idx_req_valid idx_rsp_ready}]
+set notify_inputs [get_ports {ovw_valid ovw_hash[*] pgm_valid pgm_tag[*] pgm_page[*]}]
+set lite_inputs [get_ports {axil_awaddr[*] axil_awvalid axil_wdata[*] axil_wstrb[*] axil_wvalid axil_bready axil_araddr[*] axil_arvalid axil_rready}]
+set lite_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid axil_arready axil_rdata[*] axil_rresp[*] axil_rvalid}]
+
+source /opt/signoff/sdc.tcl
+
+# Functional ports on the core clock
+if {$mode eq "shift"} {
+    set core [list -clock clk]
+    set lite [list -clock clk]
+} else {
+    set core [at_mean_arrival clk]
+    set lite [at_mean_arrival clk_lite]
+}
+set_input_delay {*}$core -max 470 $west_inputs
+set_input_delay {*}$core -min 0 $west_inputs
+set_output_delay {*}$core -max 470 $west_outputs
+set_output_delay {*}$core -min 0 $west_outputs
+set_input_delay {*}$core -max 425 $east_inputs
+set_input_delay {*}$core -min 0 $east_inputs
+set_output_delay {*}$core -max 425 $east_outputs
+set_output_delay {*}$core -min 0 $east_outputs
+set_input_delay {*}$core -max 375 $index_inputs
+set_input_delay {*}$core -min 0 $index_inputs
+set_output_delay {*}$core -max 375 $index_outputs
+set_output_delay {*}$core -min 0 $index_outputs
+set_input_delay {*}$core -max 330 $notify_inputs
+set_input_delay {*}$core -min 0 $notify_inputs
+
+# Divider phase from the controller's clock generator
+set_input_delay {*}$core -max 330 [get_ports lite_phase]
+set_input_delay {*}$core -min 0 [get_ports lite_phase]
+
+# AXI4-Lite on the divided clock
+set_input_delay {*}$lite -max 750 $lite_inputs
+set_input_delay {*}$lite -min 0 $lite_inputs
+set_output_delay {*}$lite -max 750 $lite_outputs
+set_output_delay {*}$lite -min 0 $lite_outputs
+
+# Scan ports
+# Chains 0 to 14 shift on clk and chain 15 on tck.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_inputs [get_ports [lmap chain $core_chains {format "scan_in\[%d\]" $chain}]]
+set core_scan_outputs [get_ports [lmap chain $core_chains {format "scan_out\[%d\]" $chain}]]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay -clock tck -max 2000 [get_ports {scan_in[15]}]
+set_input_delay -clock tck -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock tck -max 2000 [get_ports {scan_out[15]}]
+set_output_delay -clock tck -min 0 [get_ports {scan_out[15]}]
+
+# Test access port
+# tdo is launched on the falling edge of tck and sampled by the tester on the next rising edge.
+set_input_delay -clock tck -max 2000 [get_ports {tms tdi}]
+set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
+set_output_delay -clock tck -max 2000 [get_ports tdo]
+set_output_delay -clock tck -min 0 [get_ports tdo]
+
+# Asynchronous resets
+# rst_n and trst_n are asserted asynchronously into their reset synchronizers. We bound the wire from the
+# port and leave out hold, which a synchronizer does not need.
+set_max_delay 700 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# Test clock crossings
+# MBIST start, done and fail cross between tck and the core clocks as held levels through synchronizers.
+# The bound of one core period keeps the bits of a word together; hold does not apply.
+set core_clocks [get_clocks [expr {$mode eq "shift" ? "clk" : "clk clk_lite"}]]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $core_clocks
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to $core_clocks
+set_false_path -hold -from $core_clocks -to [get_clocks tck]
