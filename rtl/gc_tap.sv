@@ -95,7 +95,7 @@ module gc_tap (
       EXIT1_IR:         next_state = tms ? UPDATE_IR : PAUSE_IR;
       PAUSE_IR:         next_state = tms ? EXIT2_IR : PAUSE_IR;
       EXIT2_IR:         next_state = tms ? UPDATE_IR : SHIFT_IR;
-      default:          next_state = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
+      UPDATE_IR:        next_state = tms ? SELECT_DR_SCAN : RUN_TEST_IDLE;
     endcase
   end
 
