@@ -36,3 +36,19 @@ $(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v FORCE
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 	BUILD=$(BUILD) NETLIST=$(BUILD)/synth/synth.v $(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+
+# Power grid
+$(BUILD)/pdn.sha: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/pdn.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(BUILD)/pdn.log; exit 1; }
+
+# Placement
+place: $(BUILD)/place.odb
+
+$(BUILD)/place.sha: $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/place.tcl flow/scan.tcl
+
+$(BUILD)/place.odb: $(BUILD)/place.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }

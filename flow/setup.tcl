@@ -48,9 +48,9 @@ read_sdc $constraints
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# M8 and M9 carry only the grid; the drop analysis needs their sheet values.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+# The technology gives M8 and M9 no resistance. We take 0.4 ohm a square, as the sign-off drop analysis does.
+set_layer_rc -layer M8 -resistance 1e-2 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 1e-2 -capacitance 1e-10
 
 # Cells kept out of repair and the clock tree
 # The platform bars the smallest drives for routability. Flops stay LVT and keep their scan twins.
