@@ -160,7 +160,9 @@ must take part:
   confirmed, and sends no confirm for them;
 * the AXI4-Lite master abandons an access that has not completed.
 
-A TAP reset alone clears ``MBIST_CTRL``. The BIST select then falls within
+The TAP has no power-on reset, so ``trst_n`` must be asserted once after
+power-up, or held low for as long as the TAP is not used. A TAP reset alone
+clears ``MBIST_CTRL``. The BIST select then falls within
 four ``clk`` cycles, even when ``tck`` is stopped, so holding ``trst_n`` low
 keeps the block in functional use. A running MBIST is stopped. A TAP reset
 does not touch the core.
