@@ -52,3 +52,21 @@ $(BUILD)/place.sha: $(BUILD)/pdn.odb FORCE
 
 $(BUILD)/place.odb: $(BUILD)/place.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
+
+# Picture of the placed layout
+picture: $(BUILD)/place.odb
+	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(realpath $(BUILD))/place.png $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+	@echo "picture in $(BUILD)/place.png"
+
+# Floorplan and scan targets on the layout
+check-floorplan: $(BUILD)/place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
+	  || { grep -E "^(ok|MISS|check_)|rror" $(BUILD)/check_floorplan.log; exit 1; }
+	CHECK_STAGE=place CHECK_DEF=$(BUILD)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl >> $(BUILD)/check_floorplan.log 2>&1 \
+	  || { grep -E "^(ok|MISS|check_)|rror" $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|MISS|check_)" $(BUILD)/check_floorplan.log
+
+# The check must fail on a macro turned on its side
+test-check-floorplan: $(BUILD)/place.odb
+	sh tests/check_floorplan_rotated.sh $(BUILD)/place.def $(BUILD)/tests
