@@ -126,7 +126,10 @@ module gc_parser (
 
   // header at the queue head
   logic [31:0]  header;
-  logic [5:0]   low_sum;
+  // The two low bits of each sum only carry into the word count.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]   low_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]   header_n;
   logic [3:0]   header_lane_sum;
   logic         header_zero;
@@ -136,7 +139,9 @@ module gc_parser (
   logic [12:0]  decode_position;
 
   // whole record length, a cycle after the decode
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0]  length_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]  record_words;
   logic [16:0]  record_stop;
   logic         record_overrun;
@@ -188,9 +193,21 @@ module gc_parser (
   logic [11:0]  result_offset;
   logic [12:0]  result_length;
   logic         result_victim;
-  logic [63:0]  result_hash;
+  logic [31:0]  result_hash_low;
+  logic [31:0]  result_hash_high;
   logic [31:0]  result_stored;
+  logic         crc_load;
   logic         crc_match;
+
+  // gated clocks
+  logic         next_clk;
+  logic         beat_clk;
+  logic         crc_clk;
+  logic         hash_low_clk;
+  logic         hash_high_clk;
+  logic         stored_clk;
+  logic         meta_clk;
+  logic         out_clk;
 
   // output register
   logic         out_record;
@@ -200,17 +217,18 @@ module gc_parser (
   logic         stall;
 
   // Beat queue
-  // word_ready depends only on the queue's own state, so that the ingest
-  // buffer's write enable never waits for the header decode.
-  assign word_ready = !queue_next_valid;
+  // word_ready is a copy of the queue's free slot in its own flip-flop, so
+  // that the ingest buffer's write enable never waits for the header decode.
   assign push = word_valid && word_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head_valid <= 1'b0;
       queue_next_valid <= 1'b0;
+      word_ready <= 1'b0;
       window_low_last <= 1'b0;
     end else begin
+      word_ready <= pop || !(queue_next_valid || (push && queue_head_valid));
       if (pop) begin
         queue_head_valid <= queue_next_valid || push;
       end else if (!queue_head_valid) begin
@@ -238,11 +256,19 @@ module gc_parser (
       queue_head_last <= queue_next_valid ? queue_next_last : (word_beat == 9'd511);
       queue_head_victim <= queue_next_valid ? queue_next_victim : word_victim;
     end
-    if (push) begin
-      queue_next <= word_data;
-      queue_next_last <= word_beat == 9'd511;
-      queue_next_victim <= word_victim;
-    end
+  end
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    queue_next <= word_data;
+    queue_next_last <= word_beat == 9'd511;
+    queue_next_victim <= word_victim;
   end
 
   // Header decode
@@ -251,7 +277,7 @@ module gc_parser (
   // cycle so that this loop stays short.
   assign window_words = {queue_head, window_low};
   assign header = window_words[{1'b1, lane}];
-  assign low_sum = {1'b0, header[4:0]} + {1'b0, header[20:16]} + 6'd3;
+  assign low_sum = header[4:0] + header[20:16] + 5'd3;
   assign header_n = 3'd6 + low_sum[4:2];
   assign header_lane_sum = {1'b0, lane} + {1'b0, header_n};
   assign header_zero = header == 32'd0;
@@ -416,7 +442,7 @@ module gc_parser (
   // first beat the lanes in front of the record are cleared.
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      aligned[i] = window_words[lane + i];
+      aligned[i] = window_words[{1'b0, lane} + 4'(i)];
       if (first_beat && (record_n != 3'd0) && ({1'b0, record_n} + i[3:0] < 4'd8)) begin
         aligned[i] = 32'd0;
       end
@@ -440,21 +466,26 @@ module gc_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      beat_data_valid <= item_beat;
-      beat_first <= first_beat;
-      beat_second <= second_beat;
-      beat_final <= final_beat;
-      beat_n <= record_n;
-      beat_zero_lane <= zero_lane;
-      beat_data <= aligned;
-      beat_offset <= record_start;
-      beat_length <= record_words[12:0];
-      beat_victim <= item_victim;
-      beat_end <= item_end;
-      beat_malformed <= item_malformed;
-    end
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data_valid <= item_beat;
+    beat_first <= first_beat;
+    beat_second <= second_beat;
+    beat_final <= final_beat;
+    beat_n <= record_n;
+    beat_zero_lane <= zero_lane;
+    beat_data <= aligned;
+    beat_offset <= record_start;
+    beat_length <= record_words[12:0];
+    beat_victim <= item_victim;
+    beat_end <= item_end;
+    beat_malformed <= item_malformed;
   end
 
   // CRC tree
@@ -489,26 +520,69 @@ module gc_parser (
       result_record <= beat_data_valid && beat_final;
       result_end <= beat_end;
       result_malformed <= beat_malformed;
-      if (beat_valid && beat_data_valid) begin
-        crc_state <= crc_data_term ^ crc_state_term;
-      end
       if (beat_valid && (beat_first || !beat_data_valid)) begin
         result_victim <= beat_victim;
       end
-      if (beat_valid && beat_data_valid && beat_first) begin
-        result_offset <= beat_offset;
-        result_length <= beat_length;
-      end
-      if (beat_valid && beat_data_valid && hash_low_here) begin
-        result_hash[31:0] <= beat_data[32 * hash_low_lane +: 32];
-      end
-      if (beat_valid && beat_data_valid && hash_high_here) begin
-        result_hash[63:32] <= beat_data[32 * hash_high_lane +: 32];
-      end
-      if (beat_valid && beat_data_valid && stored_here) begin
-        result_stored <= beat_data[32 * stored_lane +: 32];
-      end
     end
+  end
+
+  // CRC state and header words
+  assign crc_load = advance && beat_valid && beat_data_valid;
+
+  clock_gate u_crc_gate (
+    .clk         (clk),
+    .enable      (crc_load),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clk)
+  );
+
+  clock_gate u_meta_gate (
+    .clk         (clk),
+    .enable      (crc_load && beat_first),
+    .test_enable (scan_en),
+    .gated_clk   (meta_clk)
+  );
+
+  clock_gate u_hash_low_gate (
+    .clk         (clk),
+    .enable      (crc_load && hash_low_here),
+    .test_enable (scan_en),
+    .gated_clk   (hash_low_clk)
+  );
+
+  clock_gate u_hash_high_gate (
+    .clk         (clk),
+    .enable      (crc_load && hash_high_here),
+    .test_enable (scan_en),
+    .gated_clk   (hash_high_clk)
+  );
+
+  clock_gate u_stored_gate (
+    .clk         (clk),
+    .enable      (crc_load && stored_here),
+    .test_enable (scan_en),
+    .gated_clk   (stored_clk)
+  );
+
+  always_ff @(posedge crc_clk) begin
+    crc_state <= crc_data_term ^ crc_state_term;
+  end
+
+  always_ff @(posedge meta_clk) begin
+    result_offset <= beat_offset;
+    result_length <= beat_length;
+  end
+
+  always_ff @(posedge hash_low_clk) begin
+    result_hash_low <= beat_data[32 * hash_low_lane +: 32];
+  end
+
+  always_ff @(posedge hash_high_clk) begin
+    result_hash_high <= beat_data[32 * hash_high_lane +: 32];
+  end
+
+  always_ff @(posedge stored_clk) begin
+    result_stored <= beat_data[32 * stored_lane +: 32];
   end
 
   // Result and output
@@ -541,13 +615,18 @@ module gc_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      record_offset <= result_offset;
-      record_length <= result_length;
-      record_victim <= result_victim;
-      record_hash <= result_hash;
-    end
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    record_offset <= result_offset;
+    record_length <= result_length;
+    record_victim <= result_victim;
+    record_hash <= {result_hash_high, result_hash_low};
   end
 
   assign record_valid = out_record || out_end;
