@@ -70,3 +70,33 @@ check-floorplan: $(BUILD)/place.odb
 # The check must fail on a macro turned on its side
 test-check-floorplan: $(BUILD)/place.odb
 	sh tests/check_floorplan_rotated.sh $(BUILD)/place.def $(BUILD)/tests
+
+# Flow for every landing: through global placement and scan, with the checks in every mode
+MODES := func shift mbist
+CHECKS := $(MODES:%=$(BUILD)/checks/%.done)
+
+ci-flow: $(BUILD)/scan.odb $(CHECKS)
+	@echo "ci-flow: checks passed in $(MODES)"
+
+$(BUILD)/scan.odb: $(BUILD)/place.sha
+	BUILD=$(BUILD) STOP_AFTER_GLOBAL=1 $(LAYOUT) -log $(BUILD)/global_place.log flow/place.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/global_place.log; exit 1; }
+
+$(BUILD)/checks/%.done: $(BUILD)/scan.odb constraints/%.sdc constraints/mysid_gc.sdc flow/checks.tcl
+	@mkdir -p $(BUILD)/checks
+	BUILD=$(BUILD) CHECK_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/checks/$*.log flow/checks.tcl > /dev/null \
+	  || { grep -E "FINDING|Error" $(BUILD)/checks/$*.log; exit 1; }
+	@python3 scripts/sdc_warnings.py $(BUILD)/checks/$*.log
+	@touch $@
+
+# Timing at placement, by mode
+REPORTS := $(MODES:%=$(BUILD)/reports/%.summary.txt)
+
+timing: $(REPORTS)
+	@for mode in $(MODES); do echo "== $$mode"; cat $(BUILD)/reports/$$mode.summary.txt; \
+	  python3 scripts/path_summary.py $(BUILD)/reports/$$mode.setup.txt; done
+
+$(BUILD)/reports/%.summary.txt: $(BUILD)/place.odb constraints/%.sdc constraints/mysid_gc.sdc flow/report.tcl
+	@mkdir -p $(BUILD)/reports
+	BUILD=$(BUILD) REPORT_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/reports/$*.log flow/report.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/reports/$*.log; exit 1; }

@@ -114,7 +114,10 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 
 # Asynchronous resets
 # rst_n and trst_n are asserted asynchronously into their reset synchronizers. We bound the wire from the
-# port and leave out hold, which a synchronizer does not need.
+# port and leave out hold, which a synchronizer does not need. The zero input delays only tie each port to
+# its clock, so that no input goes without one.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay 700 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports trst_n]

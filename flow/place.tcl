@@ -27,6 +27,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+global_connect
 
 write_db $::env(BUILD)/place.odb
 write_def $::env(BUILD)/place.def

@@ -41,7 +41,9 @@ if {[info exists start_db]} {
 if {![info exists constraints]} {
     set constraints constraints/flow.sdc
 }
+puts "constraints begin: $constraints"
 read_sdc $constraints
+puts "constraints end: $constraints"
 
 # Parasitics for estimates
 # Clock wires run on M5 (19 ohm/um), not at the platform's mean of 51 ohm/um.
