@@ -100,3 +100,14 @@ $(BUILD)/reports/%.summary.txt: $(BUILD)/place.odb constraints/%.sdc constraints
 	@mkdir -p $(BUILD)/reports
 	BUILD=$(BUILD) REPORT_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/reports/$*.log flow/report.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/reports/$*.log; exit 1; }
+
+# Bumps, supply feed points and the drop at placement
+$(BUILD)/power_sources.toml: $(BUILD)/pdn.odb scripts/bumps.py
+	python3 scripts/bumps.py $(BUILD)/pdn.def $(BUILD)
+
+ir: $(BUILD)/reports/ir.log
+
+$(BUILD)/reports/ir.log: $(BUILD)/place.odb $(BUILD)/power_sources.toml flow/ir.tcl
+	@mkdir -p $(BUILD)/reports
+	BUILD=$(BUILD) $(LAYOUT) -log $@ flow/ir.tcl > /dev/null || { tail -20 $@; exit 1; }
+	@grep -E "power estimate|Worstcase|Average|Percentage|Supply|Net" $@ | grep -v "^\[INFO ODB" || true

@@ -33,9 +33,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {5.4 / 2 - 0.288
 
 # Straps across
 # Each M8 strap lies between two M6 straps, since a via stack cannot pass through an M6 strap on its way
-# down to M5.
+# down to M5. One in every gap keeps the top rows, past the last bump row, within 5 um of a strap.
 set m8_width 1.6
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.4 / 2 - $m8_width}] -pitch 10.8 \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.4 / 2 - $m8_width}] -pitch 5.4 \
     -offset [expr {0.513 + 5.4 / 4}]
 
 # Straps under the bumps
