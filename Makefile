@@ -111,3 +111,9 @@ $(BUILD)/reports/ir.log: $(BUILD)/place.odb $(BUILD)/power_sources.toml flow/ir.
 	@mkdir -p $(BUILD)/reports
 	BUILD=$(BUILD) $(LAYOUT) -log $@ flow/ir.tcl > /dev/null || { tail -20 $@; exit 1; }
 	@grep -E "power estimate|Worstcase|Average|Percentage|Supply|Net" $@ | grep -v "^\[INFO ODB" || true
+
+# Equivalence of the landing flow's netlist with the RTL
+equiv: $(BUILD)/scan.odb
+	sh tools/equiv.sh $(TOP) $(BUILD)/global_place.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) > $(BUILD)/equiv.log 2>&1 \
+	  || { tail -30 $(BUILD)/equiv.log; exit 1; }
+	@tail -3 $(BUILD)/equiv.log
