@@ -117,3 +117,7 @@ equiv: $(BUILD)/scan.odb
 	sh tools/equiv.sh $(TOP) $(BUILD)/global_place.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) > $(BUILD)/equiv.log 2>&1 \
 	  || { tail -30 $(BUILD)/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/equiv.log
+
+# Sign-off's early checks (constraints, exceptions, taps) on the placed layout
+early: $(BUILD)/place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
