@@ -10,9 +10,9 @@ file mkdir $reports
 
 estimate_parasitics -placement
 
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
     -format full_clock_expanded -fields {fanout} -digits 1 > $reports/$mode.setup.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint \
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack \
     -format full_clock_expanded -fields {fanout} -digits 1 > $reports/$mode.hold.txt
 
 report_worst_slack -max -digits 1 > $reports/$mode.summary.txt
