@@ -47,8 +47,15 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sha
 # Placement
 place: $(BUILD)/place.odb
 
-$(BUILD)/place.sha: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/place.tcl flow/scan.tcl
+$(BUILD)/global_place.sha: $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/global_place.tcl flow/scan.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/global_place.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/global_place.log flow/global_place.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/global_place.log; exit 1; }
+
+$(BUILD)/place.sha: $(BUILD)/scan.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/place.tcl
 
 $(BUILD)/place.odb: $(BUILD)/place.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
@@ -77,10 +84,6 @@ CHECKS := $(MODES:%=$(BUILD)/checks/%.done)
 
 ci-flow: $(BUILD)/scan.odb $(CHECKS)
 	@echo "ci-flow: checks passed in $(MODES)"
-
-$(BUILD)/scan.odb: $(BUILD)/place.sha
-	BUILD=$(BUILD) STOP_AFTER_GLOBAL=1 $(LAYOUT) -log $(BUILD)/global_place.log flow/place.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/global_place.log; exit 1; }
 
 $(BUILD)/checks/%.done: $(BUILD)/scan.odb constraints/%.sdc constraints/mysid_gc.sdc flow/checks.tcl
 	@mkdir -p $(BUILD)/checks
