@@ -1,9 +1,9 @@
 // Victim page ingest
-// Beats from the west stream pass a port register with a skid register behind
-// it and are written into the ingest buffer, half A for beats 0 to 255 and half
-// B for 256 to 511, in the cycle the parser takes them. The port accepts the
-// first beat of a half only once the repacker has released that half, so a
-// beat that has been accepted can always be written.
+// Beats from the west stream land in two port slots and are written into the
+// ingest buffer, half A for beats 0 to 255 and half B for 256 to 511, in the
+// cycle the parser takes them. The port accepts the first beat of a half only
+// once the repacker has released that half, so a beat that has been accepted
+// can always be written.
 module gc_ingest (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,20 +41,32 @@ module gc_ingest (
 );
 
   // west port
-  logic         accept;
+  logic         arrive_valid;
+  logic         arrive_ready;
+  logic         arrive_last;
+  logic [18:0]  arrive_user;
+  logic         arrive_slot;
+  logic         arrived;
   logic [8:0]   port_beat;
-  logic [8:0]   port_beat_next;
+  logic [8:0]   known_beat;
+  logic [8:0]   later_beat;
   logic         port_victim;
   logic [1:0]   half_claimed;
   logic [1:0]   half_claimed_next;
-  logic         skid_valid;
-  logic [255:0] skid_data;
+  logic         known_ok;
+  logic         later_ok;
+  logic [1:0]   held_next;
+
+  // beat slots
+  logic         write_slot;
+  logic         read_slot;
+  logic [1:0]   slot_valid;
+  logic [1:0]   slot_present;
+  logic [255:0] slot0_data;
+  logic [255:0] slot1_data;
+  logic         slot0_clk;
+  logic         slot1_clk;
   logic         hand_over;
-  logic         word_load;
-  logic         word_valid_next;
-  logic         skid_valid_next;
-  logic         word_clk;
-  logic         skid_clk;
 
   // buffer
   logic         write_a;
@@ -70,68 +82,100 @@ module gc_ingest (
   logic [127:0] read_b_hi;
 
   // West port
-  // rd_tready is a register, so a beat may arrive in any cycle in which it was
-  // set the edge before. It is only set while the skid register is empty.
-  assign accept = rd_tvalid && rd_tready;
-  assign hand_over = word_valid && word_ready;
-  assign port_beat_next = port_beat + {8'd0, accept};
-  assign half_claimed_next = (half_claimed & ~half_release) | ({port_beat[8], !port_beat[8]} & {2{accept && (port_beat[7:0] == 8'd0)}});
-  assign word_load = !word_valid || hand_over;
-  assign word_valid_next = word_load ? (skid_valid || accept) : 1'b1;
-  assign skid_valid_next = skid_valid ? !word_load : (accept && !word_load);
+  // Every rd_ input goes straight into a flip-flop. The data lands in one of
+  // two slots, whose clock gate opens while rd_tready is set, and we learn a
+  // cycle later from the registered rd_tvalid whether a beat was taken.
+  always_ff @(posedge clk) begin
+    arrive_valid <= rd_tvalid;
+    arrive_last <= rd_tlast;
+    arrive_user <= rd_tuser;
+  end
+
+  assign arrived = arrive_valid && arrive_ready;
+  assign write_slot = arrive_slot ^ arrived;
+
+  clock_gate u_slot0_gate (
+    .clk         (clk),
+    .enable      (rd_tready && !write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  clock_gate u_slot1_gate (
+    .clk         (clk),
+    .enable      (rd_tready && write_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  always_ff @(posedge slot0_clk) begin
+    slot0_data <= rd_tdata;
+  end
+
+  always_ff @(posedge slot1_clk) begin
+    slot1_data <= rd_tdata;
+  end
+
+  // Ready for the next edge
+  // A beat may be taken on this edge without our knowing yet, so rd_tready is
+  // set only if the slots have room for it and one more, and if both the
+  // next beat number and the one after it may start a page or a half.
+  assign known_beat = port_beat + {8'd0, arrived};
+  assign later_beat = known_beat + 9'd1;
+  assign half_claimed_next = (half_claimed & ~half_release) | ({port_beat[8], !port_beat[8]} & {2{arrived && (port_beat[7:0] == 8'd0)}});
+  assign known_ok = ((known_beat[7:0] != 8'd0) || !half_claimed_next[known_beat[8]]) && (run || (known_beat != 9'd0));
+  assign later_ok = ((later_beat[7:0] != 8'd0) || !half_claimed_next[later_beat[8]]) && (run || (later_beat != 9'd0));
+  assign held_next = {1'b0, slot_present[0]} + {1'b0, slot_present[1]} - {1'b0, hand_over} + {1'b0, rd_tready};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_tready <= 1'b0;
+      arrive_ready <= 1'b0;
+      arrive_slot <= 1'b0;
       port_beat <= 9'd0;
       port_victim <= 1'b0;
       half_claimed <= 2'b00;
-      word_valid <= 1'b0;
-      skid_valid <= 1'b0;
       framing_error <= 1'b0;
     end else begin
-      rd_tready <= !hold && (run || (port_beat_next != 9'd0)) && !skid_valid_next && ((port_beat_next[7:0] != 8'd0) || !half_claimed_next[port_beat_next[8]]);
-      port_beat <= port_beat_next;
-      if (accept && (port_beat == 9'd511)) begin
+      rd_tready <= !hold && (held_next <= 2'd1) && known_ok && (!rd_tready || later_ok);
+      arrive_ready <= rd_tready;
+      arrive_slot <= write_slot;
+      port_beat <= known_beat;
+      if (arrived && (port_beat == 9'd511)) begin
         port_victim <= !port_victim;
       end
       half_claimed <= half_claimed_next;
-      word_valid <= word_valid_next;
-      skid_valid <= skid_valid_next;
-      framing_error <= accept && (rd_tlast != (port_beat == 9'd511));
+      framing_error <= arrived && (arrive_last != (port_beat == 9'd511));
     end
   end
 
-  // Page numbers are taken straight from the port on beat 0.
   always_ff @(posedge clk) begin
-    if (accept && (port_beat == 9'd0) && !port_victim) begin
-      victim_page0 <= rd_tuser;
+    if (arrived && (port_beat == 9'd0) && !port_victim) begin
+      victim_page0 <= arrive_user;
     end
-    if (accept && (port_beat == 9'd0) && port_victim) begin
-      victim_page1 <= rd_tuser;
+    if (arrived && (port_beat == 9'd0) && port_victim) begin
+      victim_page1 <= arrive_user;
     end
   end
 
-  clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (word_load),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
+  // Slots towards the parser
+  assign slot_present[0] = slot_valid[0] || (arrived && !arrive_slot);
+  assign slot_present[1] = slot_valid[1] || (arrived && arrive_slot);
+  assign word_valid = slot_present[read_slot];
+  assign word_data = read_slot ? slot1_data : slot0_data;
+  assign hand_over = word_valid && word_ready;
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (!skid_valid),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word_data <= skid_valid ? skid_data : rd_tdata;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= rd_tdata;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 2'b00;
+      read_slot <= 1'b0;
+    end else begin
+      slot_valid[0] <= slot_present[0] && !(hand_over && !read_slot);
+      slot_valid[1] <= slot_present[1] && !(hand_over && read_slot);
+      if (hand_over) begin
+        read_slot <= !read_slot;
+      end
+    end
   end
 
   // Beat count towards the parser
@@ -159,7 +203,7 @@ module gc_ingest (
     end
   end
 
-  assign ingest_busy = (port_beat != 9'd0) || word_valid || skid_valid;
+  assign ingest_busy = (port_beat != 9'd0) || arrived || (slot_valid != 2'b00);
 
   // Ingest buffer
   // Writes go to the half being filled and reads only to a full half, so the
