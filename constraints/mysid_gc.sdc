@@ -37,7 +37,7 @@ if {$mode ne "flow"} {
 # The select register is a QN cell that stores the select itself, so its output pin carries the inverse:
 # 1 on QN holds the functional paths and 0 holds the BIST paths.
 if {$mode in {func mbist}} {
-    set bist_select_pins [get_pins -of_objects [get_cells -hierarchical *u_mbist*bist_select*] -filter "direction == output"]
+    set bist_select_pins [get_pins -of_objects [get_cells -hierarchical *u_mbist*bist_select* -filter "ref_name =~ *DF*"] -filter "direction == output"]
     set_case_analysis [expr {$bist_select ? 0 : 1}] $bist_select_pins
 }
 
@@ -59,13 +59,9 @@ set lite_outputs [get_ports {axil_awready axil_wready axil_bresp[*] axil_bvalid 
 source /opt/signoff/sdc.tcl
 
 # Functional ports on the core clock
-if {$mode eq "shift"} {
-    set core [list -clock clk]
-    set lite [list -clock clk]
-} else {
-    set core [at_mean_arrival clk]
-    set lite [at_mean_arrival clk_lite]
-}
+# In shift the AXI4-Lite ports count against clk, since the divider's gate is open.
+set core [at_mean_arrival clk]
+set lite [expr {$mode eq "shift" ? $core : [at_mean_arrival clk_lite]}]
 set_input_delay {*}$core -max 470 $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
 set_output_delay {*}$core -max 470 $west_outputs
