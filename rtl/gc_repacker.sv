@@ -415,7 +415,9 @@ module gc_repacker (
   // A half goes back to ingest once the plan has moved past it and no read
   // of it is still waiting in the run or in the operation buffer. A run that
   // crosses from A into B holds B from its start, because the end marker can
-  // be planned before the run reaches B.
+  // be planned before the run reaches B. After a release we ignore the half
+  // until half_full has fallen, since the next page's end marker can ask for
+  // the same half again right away.
   logic [3:0] operation_live;
   logic [1:0] half_in_use;
 
