@@ -176,19 +176,26 @@ proc stitch_scan_chains {core_chains order_file} {
         }
     }
 
-    # core chains: stripes of equal size from west to east
-    set chains {}
+    # core chains: stripes of equal flop count from west to east
     set ordered [lsort -integer -index 1 [lmap unit [dict get $units clk] { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]]
-    set count [llength $ordered]
+    set count 0
+    foreach item $ordered {
+        incr count [llength [lindex $item 0]]
+    }
+    set stripes [lrepeat $core_chains {}]
+    set taken 0
+    foreach item $ordered {
+        set chain [expr {min($core_chains - 1, $taken * $core_chains / $count)}]
+        lset stripes $chain [concat [lindex $stripes $chain] [list [lindex $item 0]]]
+        incr taken [llength [lindex $item 0]]
+    }
+    set chains {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
-        set first [expr {$chain * $count / $core_chains}]
-        set last [expr {($chain + 1) * $count / $core_chains - 1}]
-        set stripe [lmap item [lrange $ordered $first $last] { lindex $item 0 }]
         set head {}
         if {$chain == 0} {
             set head [concat {*}[dict get $falling clk]]
         }
-        lappend chains [concat $head [order_by_place $stripe]]
+        lappend chains [concat $head [order_by_place [lindex $stripes $chain]]]
     }
     lappend chains [concat {*}[dict get $falling tck] [order_by_place [dict get $units tck]]]
 
