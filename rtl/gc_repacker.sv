@@ -57,16 +57,15 @@ module gc_repacker (
 );
 
   // descriptor queue
-  logic [27:0] queue_entry [2];
-  logic        queue_write_pointer;
-  logic        queue_read_pointer;
+  logic [39:0] queue_entry [2];
   logic [1:0]  queue_count;
   logic        queue_push;
   logic        queue_pop;
+  logic [11:0] descriptor_last_word;
 
-  logic [27:0] head;
   logic        head_valid;
   logic [11:0] head_offset;
+  logic [11:0] head_last_word;
   logic [12:0] head_length;
   logic        head_victim;
   logic        head_live;
@@ -113,7 +112,7 @@ module gc_repacker (
   logic [11:0] slot_old_offset [4];
   logic [11:0] slot_new_offset [4];
   logic [12:0] slot_length [4];
-  logic [18:0] slot_page [4];
+  logic [3:0]  slot_victim;
   logic [3:0]  slot_tag [4];
   logic [63:0] slot_hash [4];
   logic [2:0]  slot_head;
@@ -135,42 +134,42 @@ module gc_repacker (
 
   // descriptor queue
 
+  // The head always sits in entry 0, and the record's last word is added up
+  // on the way in, which keeps both out of the planning path.
   assign descriptor_ready = queue_count != 2'd2;
   assign queue_push = descriptor_valid && descriptor_ready;
+  assign descriptor_last_word = descriptor_offset + descriptor_length[11:0] - 12'd1;
 
   always_ff @(posedge clk) begin
+    if (queue_push && (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop))) begin
+      queue_entry[0] <= {descriptor_last_word, descriptor_end, descriptor_live, descriptor_victim,
+                         descriptor_length, descriptor_offset};
+    end else if (queue_pop) begin
+      queue_entry[0] <= queue_entry[1];
+    end
     if (queue_push) begin
-      queue_entry[queue_write_pointer] <= {descriptor_end, descriptor_live, descriptor_victim,
-                                           descriptor_length, descriptor_offset};
+      queue_entry[1] <= {descriptor_last_word, descriptor_end, descriptor_live, descriptor_victim,
+                         descriptor_length, descriptor_offset};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write_pointer <= 1'b0;
-      queue_read_pointer <= 1'b0;
       queue_count <= 2'd0;
     end else begin
-      if (queue_push) begin
-        queue_write_pointer <= !queue_write_pointer;
-      end
-      if (queue_pop) begin
-        queue_read_pointer <= !queue_read_pointer;
-      end
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
     end
   end
 
-  assign head = queue_entry[queue_read_pointer];
   assign head_valid = queue_count != 2'd0;
-  assign head_offset = head[11:0];
-  assign head_length = head[24:12];
-  assign head_victim = head[25];
-  assign head_live = head[26];
-  assign head_end = head[27];
+  assign head_offset = queue_entry[0][11:0];
+  assign head_length = queue_entry[0][24:12];
+  assign head_victim = queue_entry[0][25];
+  assign head_live = queue_entry[0][26];
+  assign head_end = queue_entry[0][27];
+  assign head_last_word = queue_entry[0][39:28];
 
   // record geometry
-  logic [11:0] head_last_word;
   logic [13:0] fill_sum;
   logic        head_fits;
   logic        head_fills_page;
@@ -178,7 +177,6 @@ module gc_repacker (
   logic [12:0] run_next_word;
   logic        head_contiguous;
 
-  assign head_last_word = head_offset + head_length[11:0] - 12'd1;
   assign fill_sum = {1'b0, plan_fill} + {1'b0, head_length};
   assign head_fits = fill_sum <= 14'd4096;
   assign head_fills_page = fill_sum == 14'd4096;
@@ -413,7 +411,9 @@ module gc_repacker (
 
   // half release
   // A half goes back to ingest once the plan has moved past it and no read
-  // of it is still waiting in the run or in the operation buffer. A run that
+  // of it is still waiting in the run or in the operation buffer. Half A is
+  // also held while a relocation of the page before waits, because the next
+  // page to enter A overwrites that page's victim page number. A run that
   // crosses from A into B holds B from its start, because the end marker can
   // be planned before the run reaches B. After a release we ignore the half
   // until half_full has fallen, since the next page's end marker can ask for
@@ -429,6 +429,13 @@ module gc_repacker (
     end
     half_in_use[0] = run_active && !run_beat[8] && run_victim == half_victim[0];
     half_in_use[1] = run_active && run_last_beat[8] && run_victim == half_victim[1];
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [1:0] age;
+      age = 2'(slot) - slot_head[1:0];
+      if ({1'b0, age} < slot_count && slot_victim[slot] != half_victim[0]) begin
+        half_in_use[0] = 1'b1;
+      end
+    end
     for (int half = 0; half < 2; half++) begin
       for (int slot = 0; slot < 4; slot++) begin
         if (operation_live[slot] && !operation[slot][18] && operation[slot][17] == half[0]) begin
@@ -464,29 +471,33 @@ module gc_repacker (
 
   assign relocation_valid = slot_head != slot_capture;
   assign relocation_hash = slot_hash[slot_head[1:0]];
-  assign relocation_page = slot_page[slot_head[1:0]];
+  assign relocation_page = slot_victim[slot_head[1:0]] ? victim_page1 : victim_page0;
   assign relocation_old_offset = slot_old_offset[slot_head[1:0]];
   assign relocation_new_offset = slot_new_offset[slot_head[1:0]];
   assign relocation_length = slot_length[slot_head[1:0]];
   assign relocation_tag = slot_tag[slot_head[1:0]];
 
   // key hash capture
-  // The hash words (record words 1 and 2) of at most two records can pass in
-  // one beat, so both the oldest record still without its hash and the one
-  // after it are checked against the words of the beat at the consume stage.
+  // Words 1 and 2 of the oldest record still without its hash are taken when
+  // they pass the consume stage. Only records of 7 or 8 words can put the hash
+  // words of the next record into the same beat; the stage then takes the
+  // first hash and turns the beat away, and the hash of the next record is
+  // taken when the beat comes round again.
   logic         consume_read;
   logic [2:0]   consume_first_lane;
   logic [2:0]   consume_last_lane;
   logic [2:0]   consume_shift;
   logic [3:0]   consume_words;
   logic [31:0]  read_lane [8];
-  logic [2:0]   capture_slot [2];
-  logic [1:0]   capture_valid;
-  logic [1:0]   capture_low;
-  logic [1:0]   capture_high;
-  logic [31:0]  capture_low_word [2];
-  logic [31:0]  capture_high_word [2];
-  logic [1:0]   capture_done;
+  logic [2:0]   next_slot;
+  logic [11:0]  capture_offset;
+  logic [12:0]  capture_distance;
+  logic [12:0]  next_distance;
+  logic [2:0]   capture_lane;
+  logic         capture_valid;
+  logic         capture_low;
+  logic         capture_high;
+  logic         capture_collision;
   logic         hash_gated_clock;
 
   assign consume_is_close = operation[operation_head[1:0]][18];
@@ -503,32 +514,22 @@ module gc_repacker (
     end
   end
 
-  always_comb begin
-    capture_slot[0] = slot_capture;
-    capture_slot[1] = slot_capture + 3'd1;
-    capture_valid[0] = slot_capture != slot_tail;
-    capture_valid[1] = slot_capture != slot_tail && capture_slot[1] != slot_tail;
-    for (int index = 0; index < 2; index++) begin
-      logic [11:0] new_offset;
-      logic [12:0] distance;
-      logic [2:0]  lane;
-      new_offset = slot_new_offset[capture_slot[index][1:0]];
-      distance = {1'b0, new_offset} + 13'd1 - fill;
-      lane = new_offset[2:0] + 3'd1 - consume_shift;
-      capture_valid[index] = capture_valid[index] && consume_read
-                             && slot_tag[capture_slot[index][1:0]] == fill_tag;
-      capture_low[index] = capture_valid[index] && distance < {9'd0, consume_words};
-      capture_high[index] = capture_valid[index] && distance + 13'd1 < {9'd0, consume_words};
-      capture_low_word[index] = read_lane[lane];
-      capture_high_word[index] = read_lane[lane + 3'd1];
-    end
-    capture_done[0] = capture_high[0];
-    capture_done[1] = capture_high[0] && capture_high[1];
-  end
+  assign next_slot = slot_capture + 3'd1;
+  assign capture_offset = slot_new_offset[slot_capture[1:0]];
+  assign capture_distance = {1'b0, capture_offset} + 13'd1 - fill;
+  assign next_distance = {1'b0, slot_new_offset[next_slot[1:0]]} + 13'd1 - fill;
+  assign capture_lane = capture_offset[2:0] + 3'd1 - consume_shift;
+  assign capture_valid = consume_read && slot_capture != slot_tail
+                         && slot_tag[slot_capture[1:0]] == fill_tag;
+  assign capture_low = capture_valid && capture_distance < {9'd0, consume_words};
+  assign capture_high = capture_valid && capture_distance + 13'd1 < {9'd0, consume_words};
+  assign capture_collision = capture_high && next_slot != slot_tail
+                             && slot_tag[next_slot[1:0]] == fill_tag
+                             && next_distance < {9'd0, consume_words};
 
   clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (slot_push || consume_read),
+    .enable      (head_valid || consume_read),
     .test_enable (scan_en),
     .gated_clk   (hash_gated_clock)
   );
@@ -538,16 +539,14 @@ module gc_repacker (
       slot_old_offset[slot_tail[1:0]] <= head_offset;
       slot_new_offset[slot_tail[1:0]] <= plan_fill[11:0];
       slot_length[slot_tail[1:0]] <= head_length;
-      slot_page[slot_tail[1:0]] <= head_victim ? victim_page1 : victim_page0;
+      slot_victim[slot_tail[1:0]] <= head_victim;
       slot_tag[slot_tail[1:0]] <= page_tag;
     end
-    for (int index = 0; index < 2; index++) begin
-      if (capture_low[index]) begin
-        slot_hash[capture_slot[index][1:0]][31:0] <= capture_low_word[index];
-      end
-      if (capture_high[index]) begin
-        slot_hash[capture_slot[index][1:0]][63:32] <= capture_high_word[index];
-      end
+    if (capture_low) begin
+      slot_hash[slot_capture[1:0]][31:0] <= read_lane[capture_lane];
+    end
+    if (capture_high) begin
+      slot_hash[slot_capture[1:0]][63:32] <= read_lane[capture_lane + 3'd1];
     end
   end
 
@@ -563,14 +562,18 @@ module gc_repacker (
       if (slot_pop) begin
         slot_head <= slot_head + 3'd1;
       end
-      slot_capture <= slot_capture + {2'd0, capture_done[0]} + {2'd0, capture_done[1]};
+      if (capture_high) begin
+        slot_capture <= next_slot;
+      end
     end
   end
 
   // lane rotation and merge
   logic [31:0]  rotated [8];
   logic [255:0] merged;
-  logic [255:0] closing_beat;
+  logic [7:0]   take_rotated;
+  logic [7:0]   take_assembly;
+  logic [7:0]   load_assembly;
   logic [2:0]   fill_lane;
   logic         beat_complete;
   logic         consume_close;
@@ -585,15 +588,20 @@ module gc_repacker (
   assign close_partial = fill_lane != 3'd0;
   assign beat_free = !beat_valid || output_write_ready;
 
+  // A close takes no lanes from the read data, so the same merge gives the
+  // partly filled last beat with zeros above the fill.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       rotated[lane] = read_lane[3'(lane) - consume_shift];
-      merged[32 * lane +: 32] = 3'(lane) >= fill_lane ? rotated[lane] : assembly[32 * lane +: 32];
-      closing_beat[32 * lane +: 32] = 3'(lane) < fill_lane ? assembly[32 * lane +: 32] : 32'd0;
+      take_rotated[lane] = 3'(lane) >= fill_lane && consume_read;
+      take_assembly[lane] = 3'(lane) < fill_lane;
+      load_assembly[lane] = 3'(lane) >= fill_lane || beat_complete;
+      merged[32 * lane +: 32] = ({32{take_rotated[lane]}} & rotated[lane])
+                                | ({32{take_assembly[lane]}} & assembly[32 * lane +: 32]);
     end
   end
 
-  assign consume_accept = (consume_read && (!beat_complete || beat_free))
+  assign consume_accept = (consume_read && (!beat_complete || beat_free) && !capture_collision)
                           || (consume_close && (!close_partial || beat_free));
   assign consume_reject = read_stage2 && !consume_accept;
   assign beat_load = consume_accept && (consume_read ? beat_complete : close_partial);
@@ -606,12 +614,13 @@ module gc_repacker (
   );
 
   always_ff @(posedge datapath_gated_clock) begin
-    if (consume_accept && consume_read) begin
-      assembly <= beat_complete ? {rotated[7], rotated[6], rotated[5], rotated[4],
-                                   rotated[3], rotated[2], rotated[1], rotated[0]} : merged;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (consume_accept && consume_read && load_assembly[lane]) begin
+        assembly[32 * lane +: 32] <= rotated[lane];
+      end
     end
     if (beat_load) begin
-      beat_data <= consume_read ? merged : closing_beat;
+      beat_data <= merged;
     end
   end
 
