@@ -75,6 +75,7 @@ module gc_repacker (
   logic        page_is_open;
   logic [3:0]  page_tag;
   logic [12:0] plan_fill;
+  logic [12:0] plan_space;
   logic [8:0]  plan_count;
   logic        page_has_entries;
   logic        half_a_requested;
@@ -170,16 +171,14 @@ module gc_repacker (
   assign head_last_word = queue_entry[0][39:28];
 
   // record geometry
-  logic [13:0] fill_sum;
   logic        head_fits;
   logic        head_fills_page;
   logic [2:0]  head_shift;
   logic [12:0] run_next_word;
   logic        head_contiguous;
 
-  assign fill_sum = {1'b0, plan_fill} + {1'b0, head_length};
-  assign head_fits = fill_sum <= 14'd4096;
-  assign head_fills_page = fill_sum == 14'd4096;
+  assign head_fits = head_length <= plan_space;
+  assign head_fills_page = head_length == plan_space;
   assign head_shift = plan_fill[2:0] - head_offset[2:0];
   assign run_next_word = {1'b0, run_last_beat, run_last_lane} + 13'd1;
   assign head_contiguous = run_next_word == {1'b0, head_offset};
@@ -313,6 +312,7 @@ module gc_repacker (
       page_is_open <= 1'b0;
       page_tag <= 4'd0;
       plan_fill <= 13'd0;
+      plan_space <= 13'd4096;
       plan_count <= 9'd0;
       page_has_entries <= 1'b0;
       half_a_requested <= 1'b0;
@@ -331,6 +331,7 @@ module gc_repacker (
         page_is_open <= 1'b1;
         open_tag <= page_tag;
         plan_fill <= 13'd0;
+        plan_space <= 13'd4096;
         plan_count <= 9'd0;
         page_has_entries <= 1'b0;
       end else if (close_now) begin
@@ -338,7 +339,8 @@ module gc_repacker (
         page_tag <= page_tag + 4'd1;
       end
       if (launch) begin
-        plan_fill <= fill_sum[12:0];
+        plan_fill <= plan_fill + head_length;
+        plan_space <= plan_space - head_length;
         plan_count <= plan_count + 9'd1;
       end
       if (slot_pop && page_is_open && slot_tag[slot_head[1:0]] == page_tag) begin
@@ -491,8 +493,9 @@ module gc_repacker (
   logic [31:0]  read_lane [8];
   logic [2:0]   next_slot;
   logic [11:0]  capture_offset;
+  logic [12:0]  capture_length;
   logic [12:0]  capture_distance;
-  logic [12:0]  next_distance;
+  logic [4:0]   next_distance;
   logic [2:0]   capture_lane;
   logic         capture_valid;
   logic         capture_low;
@@ -517,15 +520,18 @@ module gc_repacker (
   assign next_slot = slot_capture + 3'd1;
   assign capture_offset = slot_new_offset[slot_capture[1:0]];
   assign capture_distance = {1'b0, capture_offset} + 13'd1 - fill;
-  assign next_distance = {1'b0, slot_new_offset[next_slot[1:0]]} + 13'd1 - fill;
+  assign capture_length = slot_length[slot_capture[1:0]];
+  assign next_distance = capture_distance[4:0] + {1'b0, capture_length[3:0]};
   assign capture_lane = capture_offset[2:0] + 3'd1 - consume_shift;
   assign capture_valid = consume_read && slot_capture != slot_tail
                          && slot_tag[slot_capture[1:0]] == fill_tag;
   assign capture_low = capture_valid && capture_distance < {9'd0, consume_words};
   assign capture_high = capture_valid && capture_distance + 13'd1 < {9'd0, consume_words};
-  assign capture_collision = capture_high && next_slot != slot_tail
-                             && slot_tag[next_slot[1:0]] == fill_tag
-                             && next_distance < {9'd0, consume_words};
+  // With word 2 in the beat, word 1 of the next record lies the record's
+  // length further on, which only a record of 8 words or less can bring
+  // into the same beat.
+  assign capture_collision = capture_high && capture_length <= 13'd8
+                             && next_distance < {1'b0, consume_words};
 
   clock_gate u_slot_gate (
     .clk         (clk),
