@@ -70,7 +70,7 @@ set wide_sram 16.72
 set tall_sram 84.0
 set short_sram 42.0
 set strip 18.0
-set channel 18.0
+set channel 20.0
 set halo 2.0
 set left $margin
 set right [expr {$margin + $core_width}]
@@ -105,8 +105,9 @@ place_sram *u_update*u_table_hash* [expr {$centre - $channel / 2 - $wide_sram}] 
 place_sram *u_update*u_table_info* [expr {$centre + $channel / 2}] $north_short R0
 
 # Rows and taps
-# Rows stop 2 um short of each macro; taps stand at most 25 um apart, so every cell is within 30 um of one.
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+# Rows stop 2 um short of each macro, which leaves 16 um of rows in each channel. Taps stand at most 25 um
+# apart and end every row piece, so every cell is within 30 um of one, beside the macros too.
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -distance 25 \
     -halo_width_x $halo -halo_width_y $halo
 
