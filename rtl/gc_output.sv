@@ -1,10 +1,9 @@
 // Output buffer and east page stream
 // Even beats of a page live in one pair of macros and odd beats in the other,
-// so the repacker can write beat b while we read beat b-1. Pages are kept in
-// a queue from page_open until their last beat has left; a beat of the next
-// page may overwrite slot b once the page before no longer needs it. Reads
-// are issued two cycles ahead of the output register, and a beat that meets
-// back-pressure there is read again instead of being held in a FIFO.
+// so the repacker writes beat b while we read beat b-1. Pages are queued from
+// page_open until their last beat has left, and a beat of the next page takes
+// slot b once the page before no longer needs it. A beat that meets
+// back-pressure at the output register is read again rather than held in a FIFO.
 module gc_output (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,13 +1,10 @@
 // Repacker: live records from the ingest buffer into the open output page
-// We plan one descriptor at a time. A live record that lies right behind the
-// record before it, in the victim page and in the output page, extends that
-// record's read run, so back-to-back records stream as one run; any other
-// record starts a new run. The issue stage turns runs and page closes into
-// operations, one a cycle, kept in a small buffer until the consume stage has
-// taken them. The consume stage rotates each beat into its output lanes,
-// merges it into the beat being built and takes each record's key hash as it
-// passes. An operation that the consume stage cannot take is issued again,
-// together with every operation behind it.
+// A live record that lies right behind the one before it, in the victim page
+// and in the output page, extends that record's read run, so back-to-back
+// records stream as one run at a beat a cycle. Runs and page closes become
+// operations, which the consume stage rotates into place, merges into the
+// output beat and scans for each record's key hash. An operation that the
+// consume stage cannot take is issued again, with all those behind it.
 module gc_repacker (
   input  logic         clk,
   input  logic         rst_n,
@@ -134,8 +131,7 @@ module gc_repacker (
   logic [255:0] beat_data;
 
   // descriptor queue
-
-  // The head always sits in entry 0, and the record's last word is added up
+  // The head always sits in entry 0 and the record's last word is added up
   // on the way in, which keeps both out of the planning path.
   assign descriptor_ready = queue_count != 2'd2;
   assign queue_push = descriptor_valid && descriptor_ready;
@@ -412,14 +408,12 @@ module gc_repacker (
   end
 
   // half release
-  // A half goes back to ingest once the plan has moved past it and no read
-  // of it is still waiting in the run or in the operation buffer. Half A is
+  // A half goes back once the plan has passed it and no read of it waits in
+  // the run or the operation buffer. A run crossing from A into B holds B
+  // from its start, since the end marker can be planned first. Half A is
   // also held while a relocation of the page before waits, because the next
-  // page to enter A overwrites that page's victim page number. A run that
-  // crosses from A into B holds B from its start, because the end marker can
-  // be planned before the run reaches B. After a release we ignore the half
-  // until half_full has fallen, since the next page's end marker can ask for
-  // the same half again right away.
+  // page in A overwrites that page's victim page number. A released half is
+  // ignored until half_full falls, since the next page can ask for it at once.
   logic [3:0] operation_live;
   logic [1:0] half_in_use;
 
