@@ -539,7 +539,6 @@ module gc_repacker (
       slot_old_offset[slot_tail[1:0]] <= head_offset;
       slot_new_offset[slot_tail[1:0]] <= plan_fill[11:0];
       slot_length[slot_tail[1:0]] <= head_length;
-      slot_victim[slot_tail[1:0]] <= head_victim;
       slot_tag[slot_tail[1:0]] <= page_tag;
     end
     if (capture_low) begin
@@ -555,9 +554,11 @@ module gc_repacker (
       slot_head <= 3'd0;
       slot_capture <= 3'd0;
       slot_tail <= 3'd0;
+      slot_victim <= 4'd0;
     end else begin
       if (slot_push) begin
         slot_tail <= slot_tail + 3'd1;
+        slot_victim[slot_tail[1:0]] <= head_victim;
       end
       if (slot_pop) begin
         slot_head <= slot_head + 3'd1;
