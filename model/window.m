@@ -172,6 +172,7 @@ var
   answered_before: array [key_t] of boolean;
   entering: array [key_t] of boolean;
   must_squash: array [key_t] of boolean;
+  squashed_before: array [key_t] of boolean;
   head_dead: boolean;
   slot_free: boolean;
   update_valid: boolean;
@@ -194,10 +195,19 @@ var
   s: slot_t;
   q: queue_t;
 begin
-  -- overwrite compare against the registered notification
+  -- response pairing
+  rsp_slot := DEPTH;
+  if response_valid then
+    rsp_slot := awaiting_slot();
+    assert rsp_slot != DEPTH "update response without a presented entry";
+    assert slots[rsp_slot].key = response_key "response paired with the wrong entry";
+  endif;
+
+  -- overwrite compare against the registered notification; a slot whose
+  -- response sits in the port register has its answer already
   for i: slot_t do
     match_slot[i] := ovw_valid & slots[i].valid & !slots[i].squashed
-                     & !slots[i].answered & slots[i].key = ovw_key;
+                     & !slots[i].answered & rsp_slot != i & slots[i].key = ovw_key;
   end;
   for i: queue_t do
     match_queue[i] := ovw_valid & queue[i].valid & !queue[i].squashed
@@ -214,8 +224,9 @@ begin
     endif;
   end;
   for k: key_t do
+    squashed_before[k] := squashed[k];
     must_squash[k] := ovw_valid & ovw_key = k & (in_window(k) | entering[k])
-                      & !answered_before[k];
+                      & !answered_before[k] & !(response_valid & response_key = k);
   end;
 
   -- issue queue head: present it, or drop it into a slot when squashed
@@ -231,13 +242,7 @@ begin
   present := update_valid & port_free & !lookup_in;
   drop := head_dead & slot_free;
 
-  -- response pairing and retirement
-  rsp_slot := DEPTH;
-  if response_valid then
-    rsp_slot := awaiting_slot();
-    assert rsp_slot != DEPTH "update response without a presented entry";
-    assert slots[rsp_slot].key = response_key "response paired with the wrong entry";
-  endif;
+  -- retirement
   retire := false;
   retire_dead := false;
   if slots[slot_retire].valid then
@@ -466,6 +471,9 @@ begin
   for k: key_t do
     if must_squash[k] then
       assert squashed[k] "matching update not squashed on the next edge";
+    endif;
+    if squashed[k] & !squashed_before[k] then
+      assert must_squash[k] "update squashed outside the rule";
     endif;
   end;
 end;
