@@ -150,20 +150,30 @@ module gc_liveness (
   end
 
   // response check
+  // The comparison is split over two cycles: the first compares the response
+  // with the head entry in parts, and the second joins the parts and writes
+  // the verdict.
   logic [63:0] own_hash;
-  logic [30:0] own_location;
+  logic [11:0] own_offset;
+  logic        own_victim;
+  logic        page_match;
+  logic        verdict_valid;
+  logic [3:0]  hash_match;
+  logic        location_match;
+  logic        result_match;
   logic        live;
 
   assign own_hash = entry_hash[lookup_head[4:0]];
-  assign own_location = {entry_victim[lookup_head[4:0]] ? victim_page1 : victim_page0,
-                         entry_offset[lookup_head[4:0]]};
-  assign live = lookup_response_result == 2'd0 && lookup_response_hash == own_hash
-                && lookup_response_location == own_location;
+  assign own_offset = entry_offset[lookup_head[4:0]];
+  assign own_victim = entry_victim[lookup_head[4:0]];
+  assign page_match = own_victim ? lookup_response_location[30:12] == victim_page1
+                                 : lookup_response_location[30:12] == victim_page0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_tail <= '0;
       lookup_head <= '0;
+      verdict_valid <= 1'b0;
       record_live <= 1'b0;
       record_dead <= 1'b0;
     end else begin
@@ -173,10 +183,21 @@ module gc_liveness (
       if (lookup_response_valid) begin
         lookup_head <= lookup_head + 6'd1;
       end
-      record_live <= lookup_response_valid && live;
-      record_dead <= lookup_response_valid && !live;
+      verdict_valid <= lookup_response_valid;
+      record_live <= verdict_valid && live;
+      record_dead <= verdict_valid && !live;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 4; part++) begin
+      hash_match[part] <= lookup_response_hash[16*part +: 16] == own_hash[16*part +: 16];
+    end
+    location_match <= page_match && lookup_response_location[11:0] == own_offset;
+    result_match <= lookup_response_result == 2'd0;
+  end
+
+  assign live = &hash_match && location_match && result_match;
 
   // verdict queue
   // Verdicts collect in a staging register and enter the array a group of 16
@@ -190,20 +211,21 @@ module gc_liveness (
   logic                  verdict_known;
   logic                  verdict_staged;
   logic                  head_verdict;
+  logic [GROUP_BITS-1:0] staged_verdicts;
 
-  assign group_write = lookup_response_valid && verdict_tail[3:0] == 4'd15;
+  assign group_write = verdict_valid && verdict_tail[3:0] == 4'd15;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       verdict_tail <= '0;
-    end else if (lookup_response_valid) begin
+    end else if (verdict_valid) begin
       verdict_tail <= verdict_tail + 10'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bit_index = 0; bit_index < GROUP_BITS - 1; bit_index++) begin
-      if (lookup_response_valid && verdict_tail[3:0] == 4'(bit_index)) begin
+      if (verdict_valid && verdict_tail[3:0] == 4'(bit_index)) begin
         staging[bit_index] <= live;
       end
     end
@@ -229,7 +251,8 @@ module gc_liveness (
 
   assign verdict_known = verdict_tail != verdict_head;
   assign verdict_staged = verdict_head[8:4] == verdict_tail[8:4] && verdict_head[3:0] < verdict_tail[3:0];
-  assign head_verdict = verdict_staged ? staging[verdict_head[3:0]]
+  assign staged_verdicts = {1'b0, staging};
+  assign head_verdict = verdict_staged ? staged_verdicts[verdict_head[3:0]]
                                        : verdict_group[verdict_head[8:4]][verdict_head[3:0]];
 
   // descriptor FIFO write
@@ -389,19 +412,19 @@ module gc_liveness (
 
   // back-pressure
   // record_ready comes from a register, so it looks one record ahead: it
-  // stays high only if one more record would still fit after this edge.
+  // stays high only if one more record would still fit after this edge. A
+  // descriptor leaving in this cycle is only counted in the next, which keeps
+  // the descriptor handshake out of this path.
   logic [9:0] write_count_next;
-  logic [9:0] read_count_next;
   logic [5:0] lookup_tail_next;
   logic [5:0] lookup_head_next;
   logic [9:0] fifo_level_next;
   logic [5:0] lookup_level_next;
 
   assign write_count_next = write_count + 10'(record_take);
-  assign read_count_next = read_count + 10'(descriptor_load);
   assign lookup_tail_next = lookup_tail + 6'(lookup_push);
   assign lookup_head_next = lookup_head + 6'(lookup_response_valid);
-  assign fifo_level_next = write_count_next - read_count_next;
+  assign fifo_level_next = write_count_next - read_count;
   assign lookup_level_next = lookup_tail_next - lookup_head_next;
 
   always_ff @(posedge clk) begin

@@ -204,14 +204,21 @@ module gc_regs #(
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic        counter_clk;
-    logic [31:0] increment;
     logic [31:0] count;
+    logic [31:0] count_next;
 
-    // framing and response errors of one cycle both count
+    // The gate opens only for an event, so the count steps by a constant and
+    // the event stays out of the adder. Framing and response errors of one
+    // cycle both count, and only the last multiplexer sees them.
     if (i == 6) begin : g_double
-      assign increment = {30'd0, framing_error && response_error, framing_error != response_error};
+      logic [31:0] plus_one;
+      logic [31:0] plus_two;
+
+      assign plus_one = count + 32'd1;
+      assign plus_two = {count[31:1] + 31'd1, count[0]};
+      assign count_next = (framing_error && response_error) ? plus_two : plus_one;
     end else begin : g_single
-      assign increment = {31'd0, counter_event[i]};
+      assign count_next = count + 32'd1;
     end
 
     clock_gate u_counter_gate (
@@ -225,7 +232,7 @@ module gc_regs #(
       if (!rst_n || clear) begin
         count <= '0;
       end else begin
-        count <= count + increment;
+        count <= count_next;
       end
     end
 
@@ -249,8 +256,10 @@ module gc_regs #(
       INDEX_LOG_LOCATION: read_value = {1'b0, log_location & {31{log_not_empty}}};
       INDEX_LOG_LENGTH: read_value = {19'd0, log_length & {13{log_not_empty}}};
       default: begin
-        if (read_index >= INDEX_COUNTER && read_index < INDEX_COUNTER + 10'(COUNTERS)) begin
-          read_value = counter[read_index[3:0] - 4'd4];
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (read_index == INDEX_COUNTER + 10'(i)) begin
+            read_value = counter[i];
+          end
         end
       end
     endcase
