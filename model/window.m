@@ -103,6 +103,7 @@ var
   queue: array [queue_t] of queue_entry_t;
   queue_head: queue_t;
   queue_count: queue_count_t;
+  presenting: boolean;
   slots: array [slot_t] of slot_entry_t;
   slot_alloc: slot_t;
   slot_retire: slot_t;
@@ -229,18 +230,19 @@ begin
                       & !answered_before[k] & !(response_valid & response_key = k);
   end;
 
-  -- issue queue head: present it, or drop it into a slot when squashed
+  -- issue queue head: present it, or drop it into a slot when squashed; a
+  -- presented head moves into its slot on the next edge
   slot_free := slot_count < DEPTH;
   head_dead := false;
   update_valid := false;
   if queue_count > 0 then
     head_key := queue[queue_head].key;
     head_dead := queue[queue_head].squashed | match_queue[queue_head];
-    update_valid := !head_dead & slot_free;
+    update_valid := !head_dead & slot_free & !presenting;
   endif;
   port_free := !request_valid | ready_in;
   present := update_valid & port_free & !lookup_in;
-  drop := head_dead & slot_free;
+  drop := head_dead & slot_free & !presenting;
 
   -- retirement
   retire := false;
@@ -278,7 +280,7 @@ begin
 
   -- request port register
   if present then
-    assert !squashed[head_key] "squashed update presented";
+    assert !squashed[head_key] & !must_squash[head_key] "squashed update presented";
     request_valid := true;
     request_lookup := false;
     request_key := head_key;
@@ -329,13 +331,14 @@ begin
       squashed[queue[i].key] := true;
     endif;
   end;
-  if present | drop then
+  if presenting | drop then
+    assert slot_count < DEPTH "window slot taken twice";
     s := slot_alloc;
     slots[s].valid := true;
     slots[s].key := head_key;
-    slots[s].presented := present;
+    slots[s].presented := presenting;
     slots[s].answered := false;
-    slots[s].squashed := drop;
+    slots[s].squashed := head_dead;
     slots[s].failed := false;
     slot_alloc := next_slot(slot_alloc);
     slot_count := slot_count + 1;
@@ -345,6 +348,8 @@ begin
     queue_head := next_queue(queue_head);
     queue_count := queue_count - 1;
   endif;
+
+  presenting := present;
 
   -- issue queue: entry from the table read
   if read2.valid then
@@ -527,6 +532,7 @@ begin
   for i: queue_t do queue[i].valid := false; end;
   queue_head := 0;
   queue_count := 0;
+  presenting := false;
   undefine slots;
   for i: slot_t do slots[i].valid := false; end;
   slot_alloc := 0;

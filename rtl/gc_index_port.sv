@@ -43,7 +43,11 @@ module gc_index_port (
   logic       request_load;
   logic       grant_lookup;
   logic       grant_update;
-  logic       prefer_update;
+  logic       update_turn;
+  logic       lookup_last;
+  logic       update_taken;
+  logic       lookup_last_next;
+  logic       lookup_first;
   logic       response_valid;
   logic       response_taken;
   logic       response_ready_before;
@@ -51,19 +55,29 @@ module gc_index_port (
   logic [1:0] response_operation;
 
   // request arbitration
+  // The turn is a register, so lookup_ready and the data select do not wait
+  // for update_valid, which comes late out of the overwrite compare. An
+  // update that is squashed on its turn leaves the port empty for a cycle.
   assign request_load = !idx_req_valid || idx_req_ready;
-  assign grant_update = update_valid && (!lookup_valid || prefer_update);
-  assign grant_lookup = lookup_valid && !grant_update;
-  assign lookup_ready = request_load && !grant_update;
-  assign update_ready = request_load && (!lookup_valid || prefer_update);
+  assign lookup_ready = request_load && !update_turn;
+  assign update_ready = request_load && (update_turn || !lookup_valid);
+  assign grant_lookup = lookup_valid && lookup_ready;
+  assign grant_update = update_valid && update_ready;
+
+  // After a lookup has been taken, the turn goes to an update that waits,
+  // or to one that was taken on the edge before: the update unit presents
+  // at most every other cycle, so its next update may only just be coming.
+  assign lookup_last_next = grant_lookup || (lookup_last && !grant_update);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefer_update <= 1'b0;
-    end else if (request_load && grant_update) begin
-      prefer_update <= 1'b0;
-    end else if (request_load && grant_lookup) begin
-      prefer_update <= 1'b1;
+      lookup_last <= 1'b0;
+      update_taken <= 1'b0;
+      update_turn <= 1'b0;
+    end else begin
+      lookup_last <= lookup_last_next;
+      update_taken <= grant_update;
+      update_turn <= lookup_last_next && !grant_update && (update_valid || update_taken);
     end
   end
 
@@ -76,11 +90,14 @@ module gc_index_port (
     end
   end
 
+  // The data select comes from the turn alone; only the load enable waits
+  // for idx_req_ready.
+  assign lookup_first = lookup_valid && !update_turn;
+
   always_ff @(posedge clk) begin
-    if (request_load && grant_update) begin
-      idx_req_data <= {update_new, update_old, update_hash, OP_SWAP};
-    end else if (request_load && grant_lookup) begin
-      idx_req_data <= {31'd0, 31'd0, lookup_hash, OP_LOOKUP};
+    if (request_load) begin
+      idx_req_data <= lookup_first ? {31'd0, 31'd0, lookup_hash, OP_LOOKUP}
+                                   : {update_new, update_old, update_hash, OP_SWAP};
     end
   end
 

@@ -67,9 +67,9 @@ module gc_update #(
 
   localparam int SLOTS = WINDOW_DEPTH;
   localparam int SLOT_BITS = $clog2(SLOTS);
-  localparam int COUNT_BITS = $clog2(SLOTS + 1);
   localparam int GROUPS = (SLOTS + 3) / 4;
   localparam int QUEUE = 3;
+  localparam int QUEUE_BITS = $clog2(QUEUE);
   localparam int LOG = 16;
 
   localparam logic [1:0] TAG_FREE = 2'd0;
@@ -119,30 +119,46 @@ module gc_update #(
   // ---------------------------------------------------------------------------
   // Page tags
 
+  // Pointers into the table carry a wrap bit, so that a page of 256
+  // entries ends at a different value from the one it starts at.
   logic [1:0]  tag_state [16];
-  logic [8:0]  tag_count [16];
+  logic [8:0]  tag_end [16];
   logic [18:0] tag_page [16];
   logic [3:0]  head_tag;
+  logic [3:0]  head_after;
+  logic [8:0]  close_end;
+  logic        head_confirmed;
+  logic [8:0]  head_end;
   logic        head_free;
   logic        table_write;
   logic        table_read;
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
   logic [15:0] confirm_hit;
+  logic [15:0] close_hit;
 
-  assign head_free = tag_state[head_tag] == TAG_CONFIRMED && tag_count[head_tag] == 9'd0;
+  // The head page's state and end are kept in registers of their own, so
+  // that update issue and relocation_ready do not wait for a 16-way select.
+  assign head_free = head_confirmed && read_pointer == head_end;
+  assign head_after = head_tag + 4'd1;
+  assign close_end = write_pointer + 9'(table_write);
 
   for (genvar tag = 0; tag < 16; tag++) begin : g_tag
-    logic        gated_clk;
+    logic        page_clk;
+    logic        end_clk;
     logic [18:0] page;
+    logic [8:0]  last;
 
     assign tag_busy[tag] = tag_state[tag] != TAG_FREE;
     assign confirm_hit[tag] = confirm_valid && confirm_tag == tag && tag_state[tag] == TAG_CLOSED;
+    assign close_hit[tag] = page_close && close_tag == tag;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         tag_state[tag] <= TAG_FREE;
       end else if (page_open && open_tag == tag) begin
         tag_state[tag] <= TAG_OPEN;
-      end else if (page_close && close_tag == tag) begin
+      end else if (close_hit[tag]) begin
         tag_state[tag] <= TAG_CLOSED;
       end else if (confirm_hit[tag]) begin
         tag_state[tag] <= TAG_CONFIRMED;
@@ -151,37 +167,49 @@ module gc_update #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        tag_count[tag] <= 9'd0;
-      end else begin
-        tag_count[tag] <= tag_count[tag]
-                          + 9'(table_write && relocation_tag == tag)
-                          - 9'(table_read && head_tag == tag);
-      end
+    // The page's entries end where the table's write pointer stands after
+    // its close, including a relocation written in the closing cycle.
+    clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (close_hit[tag]),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge end_clk) begin
+      last <= close_end;
     end
 
     clock_gate u_page_gate (
       .clk         (clk),
       .enable      (confirm_hit[tag]),
       .test_enable (scan_en),
-      .gated_clk   (gated_clk)
+      .gated_clk   (page_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge page_clk) begin
       page <= confirm_page;
     end
 
+    assign tag_end[tag] = last;
     assign tag_page[tag] = page;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_tag <= 4'd0;
+      head_confirmed <= 1'b0;
+      head_end <= 9'd0;
       confirm_ignored <= 1'b0;
     end else begin
+      // both candidates are formed before head_free selects one
       if (head_free) begin
-        head_tag <= head_tag + 4'd1;
+        head_tag <= head_after;
+        head_confirmed <= tag_state[head_after] == TAG_CONFIRMED || confirm_hit[head_after];
+        head_end <= close_hit[head_after] ? close_end : tag_end[head_after];
+      end else begin
+        head_confirmed <= head_confirmed || confirm_hit[head_tag];
+        head_end <= close_hit[head_tag] ? close_end : head_end;
       end
       confirm_ignored <= confirm_valid && tag_state[confirm_tag] != TAG_CLOSED;
     end
@@ -190,15 +218,12 @@ module gc_update #(
   // ---------------------------------------------------------------------------
   // Pending-update table
 
-  logic [7:0]  write_pointer;
-  logic [7:0]  read_pointer;
-  logic [8:0]  table_count;
   logic        last_read;
   logic        read_wait;
   logic        write_turn;
   logic        read1_valid;
   logic        read2_valid;
-  logic [1:0]  queue_count;
+  int          in_flight;
   logic [63:0] table_hash_data;
   // Bits 63:60 of the info word are unused and written as zero.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -207,10 +232,15 @@ module gc_update #(
 
   // A read is issued only when the issue queue has room for every read in
   // flight, since the wrapper holds its read data for one cycle only.
-  assign read_wait = tag_state[head_tag] == TAG_CONFIRMED
-                     && tag_count[head_tag] != 9'd0
-                     && 2'(queue_count + 2'(read1_valid) + 2'(read2_valid)) != 2'd3;
-  assign table_full = table_count[8];
+  always_comb begin
+    in_flight = 32'(read1_valid) + 32'(read2_valid);
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      in_flight = in_flight + 32'(queue_valid[entry]);
+    end
+  end
+
+  assign read_wait = head_confirmed && read_pointer != head_end && in_flight < QUEUE;
+  assign table_full = write_pointer == {!read_pointer[8], read_pointer[7:0]};
   assign write_turn = !read_wait || last_read;
   assign relocation_ready = !table_full && write_turn;
   assign table_write = relocation_valid && relocation_ready;
@@ -218,22 +248,20 @@ module gc_update #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 8'd0;
-      read_pointer <= 8'd0;
-      table_count <= 9'd0;
+      write_pointer <= 9'd0;
+      read_pointer <= 9'd0;
       last_read <= 1'b0;
       read1_valid <= 1'b0;
       read2_valid <= 1'b0;
     end else begin
       if (table_write) begin
-        write_pointer <= write_pointer + 8'd1;
+        write_pointer <= write_pointer + 9'd1;
         last_read <= 1'b0;
       end
       if (table_read) begin
-        read_pointer <= read_pointer + 8'd1;
+        read_pointer <= read_pointer + 9'd1;
         last_read <= 1'b1;
       end
-      table_count <= table_count + 9'(table_write) - 9'(table_read);
       read1_valid <= table_read;
       read2_valid <= read1_valid;
     end
@@ -243,7 +271,7 @@ module gc_update #(
     .clk          (clk),
     .enable       (table_write || table_read),
     .write        (table_write),
-    .address      (table_write ? write_pointer : read_pointer),
+    .address      (table_write ? write_pointer[7:0] : read_pointer[7:0]),
     .write_data   (relocation_hash),
     .read_data    (table_hash_data),
     .bist_select  (bist_select),
@@ -260,7 +288,7 @@ module gc_update #(
     .clk          (clk),
     .enable       (table_write || table_read),
     .write        (table_write),
-    .address      (table_write ? write_pointer : read_pointer),
+    .address      (table_write ? write_pointer[7:0] : read_pointer[7:0]),
     .write_data   ({4'd0, relocation_length, relocation_tag, relocation_page,
                     relocation_new_offset, relocation_old_offset}),
     .read_data    (table_info_data),
@@ -289,12 +317,12 @@ module gc_update #(
   logic [30:0]      queue_old [QUEUE];
   logic [30:0]      queue_new [QUEUE];
   logic [12:0]      queue_length [QUEUE];
-  logic [1:0]       queue_head;
-  logic [1:0]       queue_tail;
+  logic [QUEUE_BITS-1:0] queue_head;
+  logic [QUEUE_BITS-1:0] queue_tail;
   logic             head_valid;
   logic             head_dead;
   logic             slot_free;
-  logic             queue_present;
+  logic             presenting;
   logic             queue_drop;
   logic             queue_pop;
 
@@ -352,30 +380,32 @@ module gc_update #(
 
   // The head is presented only when it has a free slot to go to, and never
   // in the cycle in which a notification matches it: it is then dropped into
-  // the slot as squashed instead.
+  // the slot as squashed instead. A presented head moves into its slot on
+  // the next edge, so that idx_req_ready, which comes late through the index
+  // port, only reaches the presenting flop. Its compare in that cycle still
+  // squashes it, now as presented.
   assign head_valid = queue_valid[queue_head];
   assign head_dead = queue_squashed[queue_head] || queue_match[queue_head];
-  assign update_valid = head_valid && !head_dead && slot_free;
-  assign queue_present = update_valid && update_ready;
-  assign queue_drop = head_valid && head_dead && slot_free;
-  assign queue_pop = queue_present || queue_drop;
+  assign update_valid = head_valid && !head_dead && slot_free && !presenting;
+  assign queue_drop = head_valid && head_dead && slot_free && !presenting;
+  assign queue_pop = presenting || queue_drop;
   assign update_hash = queue_hash[queue_head];
   assign update_old = queue_old[queue_head];
   assign update_new = queue_new[queue_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 2'd0;
+      presenting <= 1'b0;
+      queue_head <= '0;
+      queue_tail <= '0;
     end else begin
+      presenting <= update_valid && update_ready;
       if (read2_valid) begin
-        queue_tail <= queue_tail == 2'(QUEUE - 1) ? 2'd0 : queue_tail + 2'd1;
+        queue_tail <= queue_tail == QUEUE_BITS'(QUEUE - 1) ? '0 : queue_tail + 1'b1;
       end
       if (queue_pop) begin
-        queue_head <= queue_head == 2'(QUEUE - 1) ? 2'd0 : queue_head + 2'd1;
+        queue_head <= queue_head == QUEUE_BITS'(QUEUE - 1) ? '0 : queue_head + 1'b1;
       end
-      queue_count <= queue_count + 2'(read2_valid) - 2'(queue_pop);
     end
   end
 
@@ -397,7 +427,6 @@ module gc_update #(
   logic [12:0]          slot_length [SLOTS];
   logic [SLOT_BITS-1:0] alloc_pointer;
   logic [SLOT_BITS-1:0] retire_pointer;
-  logic [COUNT_BITS-1:0] slot_count;
   logic                 retire_done;
   logic                 retire_dead;
   logic                 retire;
@@ -445,16 +474,13 @@ module gc_update #(
         slot_failed[slot] <= 1'b0;
       end else if (queue_pop && alloc_pointer == slot) begin
         slot_valid[slot] <= 1'b1;
-        slot_presented[slot] <= queue_present;
+        slot_presented[slot] <= presenting;
         slot_answered[slot] <= 1'b0;
-        slot_squashed[slot] <= queue_drop;
+        slot_squashed[slot] <= head_dead;
         slot_failed[slot] <= 1'b0;
       end else if (retire && retire_pointer == slot) begin
+        // The other state bits are set anew when the slot is next taken.
         slot_valid[slot] <= 1'b0;
-        slot_presented[slot] <= 1'b0;
-        slot_answered[slot] <= 1'b0;
-        slot_squashed[slot] <= 1'b0;
-        slot_failed[slot] <= 1'b0;
       end else begin
         if (slot_match[slot]) begin
           slot_squashed[slot] <= 1'b1;
@@ -495,7 +521,6 @@ module gc_update #(
     if (!rst_n) begin
       alloc_pointer <= '0;
       retire_pointer <= '0;
-      slot_count <= '0;
       update_ok <= 1'b0;
       update_failed <= 1'b0;
       update_squashed <= 1'b0;
@@ -506,7 +531,6 @@ module gc_update #(
       if (retire) begin
         retire_pointer <= retire_pointer == SLOT_BITS'(SLOTS - 1) ? '0 : retire_pointer + 1'b1;
       end
-      slot_count <= slot_count + COUNT_BITS'(queue_pop) - COUNT_BITS'(retire);
       update_ok <= retire && !retire_dead;
       update_failed <= retire && slot_failed[retire_pointer] && !slot_squashed[retire_pointer];
       update_squashed <= retire && slot_squashed[retire_pointer];
@@ -527,6 +551,9 @@ module gc_update #(
   assign log_push = retire && retire_dead;
   assign log_remove = log_pop && log_count != 5'd0;
 
+  // The free entry at the write pointer copies the oldest slot while that
+  // slot is valid, and a push only moves the pointer on. This keeps the
+  // retire decision off the clock-gate enables.
   for (genvar entry = 0; entry < LOG; entry++) begin : g_log
     logic        gated_clk;
     logic [30:0] location;
@@ -534,7 +561,7 @@ module gc_update #(
 
     clock_gate u_log_gate (
       .clk         (clk),
-      .enable      (log_push && log_write_pointer == entry),
+      .enable      (log_write_pointer == entry && log_room && slot_valid[retire_pointer]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -567,8 +594,8 @@ module gc_update #(
   assign log_location = log_count != 5'd0 ? log_entry_location[log_read_pointer] : 31'd0;
   assign log_length = log_count != 5'd0 ? log_entry_length[log_read_pointer] : 13'd0;
 
-  assign update_busy = table_count != 9'd0 || read1_valid || read2_valid || queue_count != 2'd0
-                       || slot_count != '0 || |tag_busy;
+  assign update_busy = write_pointer != read_pointer || read1_valid || read2_valid || |queue_valid
+                       || |slot_valid || |tag_busy;
 
   // ---------------------------------------------------------------------------
   // Checks
@@ -578,12 +605,22 @@ module gc_update #(
                     || (page_open && open_tag == relocation_tag));
 
   assert property (@(posedge clk) disable iff (!rst_n)
+    page_close |-> tag_state[close_tag] == TAG_OPEN || (page_open && open_tag == close_tag));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
     page_open |-> tag_state[open_tag] == TAG_FREE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    read2_valid |-> queue_count != 2'd3);
+    read2_valid |-> !queue_valid[queue_tail]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    head_confirmed == (tag_state[head_tag] == TAG_CONFIRMED)
+    && (!head_confirmed || head_end == tag_end[head_tag]));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     update_response_valid |-> |awaiting);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    presenting |-> slot_free && head_valid);
 
 endmodule
