@@ -1,10 +1,4 @@
 -- Messages between gc_update, the index engine and the flash back end
---
--- Each key starts with one record in a victim page (kind 0). A host write
--- moves the key to a host location, whose record (kind 1) can be collected
--- too. Every live record gets its own output page. The block's steps, the
--- engine's steps and the back end's steps interleave freely, and a message
--- that its receiver does not expect in its state is an error.
 
 const
   KEYS: 2;
@@ -115,7 +109,7 @@ begin
   undefine responses[response_count];
 end;
 
--- Oldest record that has a request of this kind outstanding
+-- Oldest record whose update is outstanding, as an index into the order
 function oldest_swap(): order_count_t;
 begin
   for i: 0..RECORDS-1 do

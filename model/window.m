@@ -1,10 +1,4 @@
--- Conditional-update window of gc_update, one rule firing per clock edge
---
--- Each record has its own key. The repacker, the back end, the index engine,
--- the host and software are free environments around the pending-update
--- table, the tag states, the read pipeline, the issue queue, the window
--- slots, the request and response port registers, the overwrite register and
--- the dead-copy log. Lookups only take turns at the request port.
+-- Window pipeline of gc_update, one rule firing per clock edge
 
 const
   KEYS: 2;
