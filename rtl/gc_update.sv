@@ -88,8 +88,7 @@ module gc_update #(
     return bits & ~below;
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Notification port registers
+  // notification port registers
 
   // Copy GROUPS serves the issue queue and the entry arriving from the table.
   logic        notice_valid;
@@ -116,8 +115,7 @@ module gc_update #(
     confirm_page <= pgm_page;
   end
 
-  // ---------------------------------------------------------------------------
-  // Page tags
+  // page tags
 
   // Pointers into the table carry a wrap bit, so that a page of 256
   // entries ends at a different value from the one it starts at.
@@ -215,8 +213,7 @@ module gc_update #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Pending-update table
+  // pending-update table
 
   logic        last_read;
   logic        read_wait;
@@ -224,6 +221,7 @@ module gc_update #(
   logic        read1_valid;
   logic        read2_valid;
   int          in_flight;
+  logic [QUEUE-1:0] queue_valid;
   logic [63:0] table_hash_data;
   // Bits 63:60 of the info word are unused and written as zero.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -232,13 +230,6 @@ module gc_update #(
 
   // A read is issued only when the issue queue has room for every read in
   // flight, since the wrapper holds its read data for one cycle only.
-  always_comb begin
-    in_flight = 32'(read1_valid) + 32'(read2_valid);
-    for (int entry = 0; entry < QUEUE; entry++) begin
-      in_flight = in_flight + 32'(queue_valid[entry]);
-    end
-  end
-
   assign read_wait = head_confirmed && read_pointer != head_end && in_flight < QUEUE;
   assign table_full = write_pointer == {!read_pointer[8], read_pointer[7:0]};
   assign write_turn = !read_wait || last_read;
@@ -302,15 +293,13 @@ module gc_update #(
     .bist_fail    (bist_fail[1])
   );
 
-  // ---------------------------------------------------------------------------
-  // Issue queue
+  // issue queue
 
   logic [63:0]      read_hash;
   logic [30:0]      read_old;
   logic [30:0]      read_new;
   logic [12:0]      read_length;
   logic             read_match;
-  logic [QUEUE-1:0] queue_valid;
   logic [QUEUE-1:0] queue_squashed;
   logic [QUEUE-1:0] queue_match;
   logic [63:0]      queue_hash [QUEUE];
@@ -325,6 +314,13 @@ module gc_update #(
   logic             presenting;
   logic             queue_drop;
   logic             queue_pop;
+
+  always_comb begin
+    in_flight = 32'(read1_valid) + 32'(read2_valid);
+    for (int entry = 0; entry < QUEUE; entry++) begin
+      in_flight = in_flight + 32'(queue_valid[entry]);
+    end
+  end
 
   // read data decode
   assign read_hash = table_hash_data;
@@ -409,8 +405,7 @@ module gc_update #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Window slots
+  // window slots
 
   logic [SLOTS-1:0]     slot_valid;
   logic [SLOTS-1:0]     slot_presented;
@@ -537,8 +532,7 @@ module gc_update #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Dead-copy log
+  // dead-copy log
 
   logic [30:0] log_entry_location [LOG];
   logic [12:0] log_entry_length [LOG];
@@ -597,8 +591,7 @@ module gc_update #(
   assign update_busy = write_pointer != read_pointer || read1_valid || read2_valid || |queue_valid
                        || |slot_valid || |tag_busy;
 
-  // ---------------------------------------------------------------------------
-  // Checks
+  // checks
 
   assert property (@(posedge clk) disable iff (!rst_n)
     table_write |-> tag_state[relocation_tag] == TAG_OPEN
