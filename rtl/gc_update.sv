@@ -607,8 +607,10 @@ module gc_update #(
     read2_valid |-> !queue_valid[queue_tail]);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    head_confirmed == (tag_state[head_tag] == TAG_CONFIRMED)
-    && (!head_confirmed || head_end == tag_end[head_tag]));
+    head_confirmed |-> tag_state[head_tag] == TAG_CONFIRMED && head_end == tag_end[head_tag]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    tag_state[head_tag] == TAG_CONFIRMED |-> head_confirmed);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     update_response_valid |-> |awaiting);
