@@ -318,7 +318,9 @@ Program confirm
 
 ``pgm_valid`` with ``pgm_tag`` and ``pgm_page`` says that the output page with
 that tag has been programmed at flash page ``pgm_page``. The back end must
-send it only after the page's last beat. A confirm releases the updates of
+send it only after the page's last beat, and only once for each page: once the
+tag belongs to a new closed page, a late repeat cannot be told from that
+page's own confirm. A confirm releases the updates of
 that page. Confirms may come in any order, but updates are issued in the
 order of the pages. A confirm whose tag has no closed page waiting for its
 confirm, such as a second confirm of one page, a confirm for a tag that is
@@ -329,49 +331,64 @@ Updates and host overwrites
 ---------------------------
 
 Each live record that was copied gives one compare-and-swap, with its key
-hash, its own location as the old location and its new location. The block
-keeps up to ``WINDOW_DEPTH`` of them in flight, from the moment that one is
-taken into the window until its response.
+hash, its own location as the old location and its new location. Updates
+are issued in the order of their pages and, within a page, of their records.
+An update is *taken* from the pending-update table into a small issue queue
+(up to three updates), then *presented* on the index port, and it stays in
+the window from presentation until it *retires* after its response. At most
+``WINDOW_DEPTH`` updates are presented and not yet retired.
 
 A host-overwrite notification (``ovw_valid`` with ``ovw_hash``) says that the
-host has written the key with that hash. If the notification is sampled on
-edge *N*, every update in the window whose key hash matches is squashed on
-edge *N+1*, together with an update that enters the window on that edge.
-The outcome of an update depends on when the host write meets it:
+host has written the key with that hash. A notification sampled on edge *N*
+is compared in the next cycle with every update in the issue queue, the
+update being taken, and every presented update whose response has not been
+sampled. Each match is squashed on edge *N+1*. A response sampled on edge *N*
+itself counts as coming before the notification. For an update taken on edge
+*T*, presented on edge *P* and answered on edge *R*:
 
 .. list-table::
    :header-rows: 1
 
-   * - Host write for the key
+   * - Notification sampled on edge N
      - Outcome
    * - Before the lookup, or between lookup and response
-     - The lookup gives another location or none: the record is dead
-   * - While the update waits in the pending-update table
-     - The compare-and-swap fails: the new copy is logged dead
-   * - While the update is in the window, not yet presented
-     - Squashed: never presented, the new copy is logged dead
-   * - While the update is presented but not accepted
-     - Squashed: it stays presented until accepted, since valid/ready does
-       not allow it to be withdrawn. Its response is ignored and the new copy
-       is logged dead. The index engine's compare fails, since the host write
-       committed first
-   * - After acceptance, before the response
-     - Squashed: the response is ignored and the new copy is logged dead
-   * - After the response
-     - No action. If the update succeeded, the host write replaces it
+     - The lookup gives another location or none: the record is dead and is
+       not copied
+   * - N < T-1 (the update waits in the pending-update table)
+     - No squash. The compare-and-swap fails, since the host write came
+       first, and the new copy is logged dead
+   * - T-1 <= N, not yet presented
+     - Squashed: never presented, logged dead
+   * - P <= N <= R-1, whether or not the index engine has taken it
+     - Squashed: a presented update stays presented until it is taken,
+       since valid/ready does not allow it to be withdrawn. Its response is
+       ignored and the new copy is logged dead. The index engine's compare
+       fails, since the host write committed first
+   * - N >= R
+     - No effect. If the update succeeded, the host write replaces it
+
+Example: with a confirm sampled on edge C, an idle table and a response 6
+edges after acceptance, a notification at C+0 to C+2 gives a failed update,
+at C+3 or C+4 a squashed update that is never presented, at C+5 to C+11 a
+squashed presented update, and from C+12 on an update that succeeded.
 
 A new copy is logged dead exactly once, whether by a squash, a failed
 compare-and-swap or both. Several notifications for one key, or one
 notification that matches several updates, log each matching new copy once.
-A squashed update is counted in ``UPDATES_SQUASHED``. Updates that are not
-squashed are counted in ``UPDATES_OK`` or ``UPDATES_FAILED`` by their
-result.
+Every update retires with exactly one of ``UPDATES_OK``, ``UPDATES_FAILED``
+and ``UPDATES_SQUASHED``, so the three counters add up to the number of
+updates.
+
+The index engine must present a host-overwrite notification no later than
+its response to any request that it accepted after the host write committed.
+Without this, a late notification can squash the update of a record that was
+looked up after the write and log a new copy that the index points at.
 
 Dead-copy log
 -------------
 
 The log holds the new location and padded length (in 4-byte words) of each
-dead new copy, in order, up to 16 entries. When it is full, an update that
+dead new copy, in the order of the updates, up to 16 entries. When it is full, an update that
 must be logged keeps its window entry until there is room, so the window can
 fill and issue stops. Nothing is ever dropped. Software must drain the log:
 ``STATUS.LOG_COUNT`` gives the number of entries, ``LOG_LOCATION`` and
