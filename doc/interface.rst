@@ -177,7 +177,9 @@ beat 0 lane 0. ``rd_tuser`` carries the page's 19-bit page number and is
 sampled on the first beat of each page. ``rd_tlast`` must be high on beat 511
 and only there. The block counts beats itself: a page always ends after 512
 beats, and a ``rd_tlast`` on another beat, or a missing one, is counted in
-``FRAMING_ERRORS`` and changes nothing else.
+``FRAMING_ERRORS`` and changes nothing else. Each beat on which ``rd_tlast``
+disagrees with the count adds one, so a page with ``rd_tlast`` on beat 100
+and none on beat 511 counts two.
 
 ``rd_tready`` is low while the core is in reset, while ``CTRL.RUN`` is 0,
 while the BIST select is set, and while the ingest buffer has no free half.
@@ -398,8 +400,12 @@ AXI4-Lite registers
 -------------------
 
 The slave accepts one write and one read at a time. A write address and its
-data may arrive in either order or together. Responses are always OKAY. An
-address that is not listed reads zero and ignores writes. Only whole 32-bit
+data may arrive in either order or together. ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are high whenever no access of their
+kind is open, from the first ``clk_lite`` edge after reset. Each falls at its
+handshake and stays low until the write response, or the read data, has been
+taken. Responses are always OKAY. An address that is not listed reads zero
+and ignores writes. Only whole 32-bit
 registers are decoded (``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are
 ignored), and a write changes only the bytes whose ``axil_wstrb`` bit is set.
 Each access acts on the core exactly once. A read returns the value at the
@@ -516,8 +522,9 @@ time of the read, and a read that meets a write to the same register in one
      -
      - Any write removes the oldest log entry; ignored when empty
 
-Counters are 32 bits and wrap. A counter event in the same cycle as
-``CTRL.CLEAR`` is lost.
+Counters are 32 bits and wrap. Two events of one counter in one cycle, such
+as a misplaced ``rd_tlast`` and a response with an unknown operation, add 2.
+A counter event in the same cycle as ``CTRL.CLEAR`` is lost.
 
 ``CTRL.FLUSH`` is used after the last victim page. Once every page that was
 taken has been parsed, judged and copied, the open output page is closed and
@@ -550,6 +557,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
    * - ``BYPASS``
      - 0b1111 and every other code
      - 1 bit
+
+Capture-DR of ``MBIST_CTRL`` loads its present value. ``tdo`` is 0 outside
+Shift-IR and Shift-DR, since the block has no tri-state output. A
+Test-Logic-Reset reached through ``tms`` loads ``IDCODE`` and keeps
+``MBIST_CTRL``, which only ``trst_n`` clears.
 
 Memory order in ``MBIST_STATUS``: bits 1 to 4 are the ingest buffer (half A
 low and high words, half B low and high), bits 5 to 8 the output buffer
