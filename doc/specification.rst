@@ -10,7 +10,8 @@ engine at full size: about 50,000 standard cells and 11 SRAM macros in ASAP7,
 closing at 941 ps at the slow corner (SS, 0.63 V, 100 C).
 
 The block is one flat level, ``mysid_gc``. What is seen at its ports and
-registers is defined in the Mysid-GC interface document. This document
+registers is defined in the Mysid-GC interface document, and what the chip's
+top level must provide is in the Mysid-GC integration notes. This document
 describes how the block is built, with the sizes and margins that follow from
 the targets.
 
@@ -36,7 +37,7 @@ every new copy that turns out dead.
    * - Module
      - Job
    * - ``gc_ingest``
-     - Skid register on the west stream, the ingest buffer (four 256x128),
+     - Port slots on the west stream, the ingest buffer (four 256x128),
        victim page numbers, the half handshake with the repacker
    * - ``gc_parser``
      - Record walk, 256-bit aligner, header decode, CRC32C at one beat per
@@ -49,8 +50,8 @@ every new copy that turns out dead.
    * - ``gc_output``
      - Output buffer (four 256x128, even and odd beats), east stream
    * - ``gc_update``
-     - Pending-update table (two 256x64), page tags and confirms, in-flight
-       window, host-overwrite check, dead-copy log
+     - Pending-update table (two 256x64), page tags and confirms, issue
+       queue, in-flight window, host-overwrite check, dead-copy log
    * - ``gc_index_port``
      - Merges lookups and updates onto the request port, routes responses
    * - ``gc_regs``
@@ -76,7 +77,9 @@ Terms
 A *beat* is 256 bits (32 bytes), the unit of both streams and of both page
 buffers. A *word* is 4 bytes, the unit of offsets and lengths. A page is 512
 beats or 4,096 words, and a beat holds eight words, called its *lanes*. A
-record's *length* is its padded length in words.
+record's *length* is its padded length in words. Edges are rising edges of
+``clk``. A signal *sampled on edge N* is high in the cycle that ends at edge
+*N*.
 
 Internal signals
 ----------------
@@ -86,7 +89,7 @@ from ``gc_clock_reset`` (active low). Handshakes are valid/ready: a transfer
 happens on an edge where both are high, and valid never waits for ready. A
 *pulse* is high for one cycle per event. The tables give each unit's signals
 towards other units. Every unit that holds macros also takes the BIST bus
-and returns one fail bit for each of its macros (see Memory BIST).
+and returns one fail bit for each of its macros (see Memory BIST and TAP).
 
 Ingest and parser
 ~~~~~~~~~~~~~~~~~
@@ -133,12 +136,6 @@ Ingest and parser
      - ingest
      - A page has begun and not all its beats have been taken
 
-Beats 0 to 255 of a page go to half A and 256 to 511 to half B. Ingest fills
-a half only when it is not full, so the west stream waits when the repacker
-is slow. The victim page number of page *n* is overwritten by page *n+2*,
-which cannot begin before the repacker has released half A of page *n+1*,
-and by then every record of page *n* has been judged and copied.
-
 Parser and liveness
 ~~~~~~~~~~~~~~~~~~~
 
@@ -165,12 +162,6 @@ Parser and liveness
    * - ``parser_busy``
      - parser
      - A page is being parsed
-
-The parser gives at most one record or end marker per cycle and takes at most
-one beat per cycle. Records of 28 bytes start more often than once a beat, so
-for them the parser, and through it the west stream, slows to one record per
-cycle. Every page gives exactly one end marker, after its last record, also
-when it ends on a malformed record.
 
 .. list-table::
    :header-rows: 1
@@ -199,15 +190,6 @@ when it ends on a malformed record.
      - liveness
      - A lookup or a descriptor is pending
 
-Liveness keeps each lookup in a queue of 32 entries in flip-flops (key hash,
-offset, victim bit) from request until response, so ``lookup_valid`` waits
-when the queue is full. A record's descriptor (end bit, victim bit, offset
-and length, 27 bits) is written into the descriptor FIFO, two to a 64-bit
-word, so the FIFO holds 512 descriptors and costs one access per record. Each
-verdict goes into a queue of 512 bits in flip-flops. A descriptor is handed
-to the repacker once its verdict is known, and an end marker once every
-descriptor ahead of it has been handed on.
-
 Repacker, output and update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -219,8 +201,8 @@ Repacker, output and update
      - Meaning
    * - ``tag_busy[15:0]``
      - update
-     - The tag is in use, from its page's opening until its last update has
-       been issued
+     - The tag is in use, from its page's opening until its last entry has
+       been read from the pending-update table
    * - ``page_open``, ``open_tag[3:0]``
      - repacker
      - Pulse before the first write of a page
@@ -258,20 +240,6 @@ Repacker, output and update
      - output, repacker
      - Work pending
 
-The output takes a write of beat *b* of a page once the page before it no
-longer needs slot *b* (it has been read, or it lies beyond that page's
-length) and no read of the same half happens in that cycle. It streams a
-beat once it has been written, and zeros from ``close_beats`` to beat 511.
-It streams one page after the other, so at most two pages are in the buffer.
-
-The repacker places a record only when it fits in the open page and the
-page's tag is not busy. It closes the page on the conditions listed in the
-interface document (Output page stream). When the table is full and the open
-page holds some of its entries, the page is closed before the repacker waits,
-so every entry of a full table belongs to a closed page and the wait ends
-with a confirm. The key hash of each relocation is taken from the record's
-header as the record passes through the aligner.
-
 Update and index port
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -290,6 +258,9 @@ Update and index port
    * - ``update_response_valid``, ``update_response_result[1:0]``
      - index port
      - Compare-and-swap response, always taken
+   * - ``response_error``
+     - index port
+     - Counter pulse: a response with operation 2 or 3
    * - ``log_count[4:0]``, ``log_location[30:0]``, ``log_length[12:0]``
      - update
      - Dead-copy log: entries, and the oldest entry
@@ -305,56 +276,581 @@ Update and index port
      - The table or the window holds an entry, or a page is open or waits
        for its confirm
 
-The index port alternates between lookups and updates when both wait, and
-routes each response by its operation field. It holds at most one request at
-the port.
+``STATUS.IDLE`` is the AND of ``upstream_idle`` and the inverted busy signals
+of the repacker, the output and the update unit.
+
+Ingest
+------
+
+Every ``rd_`` input goes straight into a flip-flop. The data of an arriving
+beat lands in one of two port slots, each a 256-bit register whose clock gate
+opens while ``rd_tready`` is set, and ``rd_tvalid``, ``rd_tlast`` and
+``rd_tuser`` are registered beside it. Whether a beat was taken is therefore
+known one cycle after the edge that took it, and the beat is offered to the
+parser from that cycle on (``word_valid``). The parser's ``word_ready`` comes
+from a flip-flop, so the write enable of the ingest buffer is the AND of two
+registers. A beat is written into the buffer on the edge on which the parser
+takes it, at address ``word_beat[7:0]`` of half A (beats 0 to 255) or half B
+(beats 256 to 511). The parser works on the beat that ingest is writing and
+never reads the buffer.
+
+``rd_tready`` is a register. Since a beat may be taken on the edge that sets
+it without our knowing yet, it is set only when all of the following hold:
+
+* The core is out of reset and the BIST select (``hold``) is clear.
+* The two slots have room for that beat and one more.
+* The next beat, and the one after it if a beat may be arriving, may begin.
+  Beat 0 of a page may begin only while ``CTRL.RUN`` is 1, and the first beat
+  of a half only when that half has been released by the repacker since it
+  was last filled.
+
+The last rule costs a cycle only where the next page or half could not begin
+anyway, so a stream of pages runs at one beat a cycle when the repacker
+releases each half in time. When the repacker is slow, the west stream waits.
+A page that has begun is taken whole whatever ``CTRL.RUN`` does, while
+``hold`` stops the stream at once, also inside a page.
+
+The block counts beats itself. ``rd_tlast`` is compared with the count on
+every beat taken, and each beat on which they disagree gives one
+``framing_error`` pulse.
+
+The victim page number of page *n* is overwritten by page *n+2*, which cannot
+begin before the repacker has released half A of page *n+1*. By then every
+record of page *n* has been judged and copied.
+
+.. list-table:: Ingest events
+   :header-rows: 1
+
+   * - Signal
+     - When
+   * - ``victim_page0``, ``victim_page1``
+     - Written from ``rd_tuser`` of beat 0 on the edge after beat 0 was taken
+       at the port, by the parity of the page count. This is no later than
+       the edge on which the parser takes beat 0
+   * - ``half_full[h]``
+     - Set on the edge that writes beat 255 (A) or 511 (B), cleared by
+       ``half_release[h]``. The repacker releases only a full half
+   * - ``page_taken``
+     - Pulse in the cycle after beat 511 is written into the buffer, so
+       ``PAGES_IN`` counts pages wholly in the buffer
+   * - ``framing_error``
+     - Pulse two cycles after the edge that took the offending beat
+   * - ``ingest_busy``
+     - From the first beat of a page taken at the port until its last beat
+       is written into the buffer
+   * - ``buffer_read_data``
+     - Two cycles after ``buffer_read``, from the half given by
+       ``buffer_read_beat[8]`` of that read
+
+Record parser
+-------------
+
+The parser keeps up to two beats in a queue in front of a window of two
+beats, the queue head and the last beat taken out of the queue. Each record
+header is decoded at the queue head, and the record is then cut out of the
+window by the 256-bit aligner one aligned beat per cycle, followed by a
+register stage, the CRC32C tree and the check. ``word_ready`` is a flip-flop
+that is set while the queue has a free place.
+
+A record is aligned to the end of its last aligned beat. Lane 7 of that beat
+holds the record's last word, and the first aligned beat has zeros in front
+of the record's first word. Every aligned beat is then a whole 32-byte step
+of the CRC, and the zeros in front of the record are allowed for by starting
+from a constant chosen by the number *n* (1 to 8) of record words in the
+last beat. This constant is the state that ``0xFFFFFFFF`` reaches after 4 *n*
+zero bytes, and it stands for the state after the first beat's zero lanes
+and one whole beat. Word 5 (the stored CRC32C) is cleared just before the
+tree. The shift of the aligner for a record is the lane in which the next
+record starts, so it stays the same for all beats of one record.
+
+A record of *L* words takes ``ceil(L / 8)`` aligned beats, one a cycle, and
+the header of the next record is decoded in the cycle of the last one. The
+parser gives at most one record or end marker per cycle and takes at most one
+beat per cycle. This gives the following rates when nothing stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Records
+     - Rate
+   * - 28 or 32 bytes
+     - One record a cycle, so the stream slows to 7/8 or 1 beat a cycle
+   * - 64 bytes, starting on beat boundaries
+     - One beat a cycle, across page boundaries too
+   * - 36 to 60 bytes
+     - One record every two cycles, so the stream slows to between 9/16 and
+       15/16 of a beat a cycle
+   * - Longer records
+     - ``ceil(L / 8)`` cycles for *L* words
+
+The walk of a page follows the Mysid-GC interface (Records). Only word 0 of
+a header decides a terminator, and a record that runs past the page end is
+found from its two lengths alone, without reading further or checking its
+CRC. The words after the end of a page's records are not read. The next
+page's walk begins with its beat 0 at the queue head.
+
+Each good record gives one record with its offset, length in words, victim
+bit and key hash. Every page gives exactly one end marker after its last
+record, also when it ends on a malformed record. When the page ends right
+after a record, that record leaves first and the end marker in the next cycle
+that ``record_ready`` allows. The counter pulses ``record_good``,
+``crc_error`` and ``malformed`` come one cycle after the check, whether or
+not the record has yet been taken. ``parser_busy`` is high from the first
+beat of a page in the parser until its end marker has been taken.
+
+Liveness
+--------
+
+A record or end marker is taken from the parser on an edge where
+``record_valid`` and ``record_ready`` are both high. ``record_ready`` is a
+register, so it looks one record ahead. It is set only if one more record
+would still fit after the current edge. It is low while the core is in reset
+and in the cycle after an edge that leaves any of the following full:
+
+* The lookup queue, 32 lookups in flip-flops (key hash, offset and victim
+  bit) from the edge that takes the record until the cycle of its response.
+  The two lookup request registers below count as queue entries.
+* The descriptor FIFO, 512 descriptors from the edge that takes them until
+  they are loaded into the output register. A descriptor that leaves is
+  counted one cycle late, which keeps the repacker's handshake out of this
+  path.
+* The second lookup request register.
+
+With the repacker stopped, 513 records and end markers are therefore taken
+(512 in the FIFO and one in the output register) before ``record_ready``
+stays low.
+
+Each good record is queued for a lookup on the edge that takes it. Two
+registers hold the lookups not yet taken by the index port, and
+``lookup_valid`` and ``lookup_hash`` come straight from the first. A record
+taken on edge *N* is presented from edge *N+1* when the first register is
+free, so the parser can deliver a record every cycle while the index port
+takes a lookup every cycle.
+
+Responses are paired with the oldest lookup in the queue, since the index
+engine answers in request order. The comparison takes two cycles. In the
+cycle of the response, the key hash is compared in four parts of 16 bits and
+the location in one part, with the page taken from ``victim_page0`` or
+``victim_page1`` by the entry's victim bit in that cycle. On the next edge
+the parts are joined into the verdict, and ``record_live`` or
+``record_dead`` pulses in the cycle after that, two cycles after the
+response. A result of 1, 2 or 3 gives a dead record. A response while no
+lookup is outstanding is a protocol error and is caught by an assertion.
+
+.. list-table:: Liveness timing
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``lookup_valid`` for a record taken on edge *N*
+     - From edge *N+1*, or when the lookup ahead of it leaves
+   * - ``record_live`` or ``record_dead``
+     - Cycle *R+2* for a response in cycle *R*
+   * - Earliest ``descriptor_valid`` of that record
+     - Cycle *R+3*
+   * - An end marker
+     - The cycle after the descriptor ahead of it is loaded, at the earliest
+
+Descriptor FIFO
+~~~~~~~~~~~~~~~
+
+A descriptor is 27 bits: end bit (26), victim bit (25), offset (24:13) and
+length (12:0). Descriptor *2k* of the sequence goes into bits 26:0 of word
+*k* mod 256 of ``u_desc_fifo`` and descriptor *2k+1* into bits 58:32. Bits
+31:27 and 63:59 are written as zero. An end marker keeps the offset and
+length that the parser gave with it.
+
+An even descriptor waits in a register until its partner arrives, and the
+pair is written on the edge that takes the odd one. When a write and a read
+are both due, the write takes the macro and the read goes on the next cycle.
+Read data is taken into one of two word registers, and a read is issued only
+when a word register is sure to be free when its data comes back. The output
+register takes descriptors from the word registers in order. An even
+descriptor whose partner has not yet come is taken from its waiting
+register, and the word read later supplies only the odd half, so a lone
+record or end marker at the end of the input is never held back. Each word
+is written once and read once, one macro access per record.
+
+Verdicts are kept in 512 bits of flip-flops, in record order (end markers
+take no verdict). They are collected in a 15-bit staging register and move
+into the array 16 at a time, and a verdict still in the staging register is
+read from there. A record's descriptor is loaded into the output register
+once its verdict has been written. ``descriptor_live`` reads 0 with an end
+marker. ``liveness_busy`` is high from the edge that takes a record or end
+marker until its descriptor has been handed to the repacker.
+
+Repacker
+--------
+
+The repacker takes descriptors from liveness in order, into a queue of two.
+A dead record is dropped in one cycle without any read. A live record is
+placed at the next free word of the open page and handed to the read run. When
+it lies right behind the record before it, both in the victim page and in the
+output page, it only moves the end of the current run, so back-to-back records
+are read as one stream and a beat that holds the end of one record and the
+start of the next is read once. Any other record starts a new run.
+
+The issue stage turns runs and page closes into operations, one a cycle. It
+reads a beat only when its half is full and holds the record's victim page.
+Each operation stays in a buffer of four until the consume stage has taken it,
+three cycles after issue. The consume stage rotates the beat by the output
+lane minus the input lane (mod 8), merges it into the output beat being built
+and writes that beat once it is complete. When the output register still holds
+a beat that the output has not taken, the consume stage turns the operation
+away, and the operation is issued again together with every operation behind
+it. A beat of the ingest buffer can therefore be read more than once.
+``buffer_read`` and ``buffer_read_beat`` come from flip-flops.
+
+The key hash of a record is taken from its words 1 and 2 as they pass the
+consume stage. Records are given four relocation slots, so at most four
+records are placed ahead of the oldest relocation not yet taken by the table.
+Only records of 7 or 8 words can bring the hash words of two records into one
+beat. The consume stage then takes the first hash and turns the beat away, and
+the second hash is taken when the beat comes round again.
+
+Page control
+~~~~~~~~~~~~
+
+A page is opened when a live record is waiting, no page is open, the previous
+page's close has passed the consume stage and ``tag_busy`` of the next tag is
+0. ``page_open`` follows one cycle after that decision, before the page's
+first write and first relocation. It never comes before the ``page_close`` of
+the page before. A record is placed only when it fits in the open page.
+
+The close conditions of the Mysid-GC interface (Output page stream) are
+decided as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - When it is decided
+   * - The next live record does not fit
+     - When that record is planned
+   * - 256 records
+     - When the 256th record is placed
+   * - Last word written (exactly full)
+     - When the record that fills word 4095 is placed
+   * - Table full and the page holds entries in it
+     - When the next live record is planned, with ``table_full`` high and at
+       least one relocation of the open page taken by the table
+   * - Flush
+     - See Flush and status
+
+A close is carried out after every operation before it. It waits until every
+relocation of the page has been taken by the table, then writes the partly
+filled last beat, with zeros above the last record, and pulses ``page_close``
+with ``close_beats`` = ceil(words / 8). Relocations of a page therefore all
+reach the table before its ``page_close``. The last beat may still be waiting
+in the repacker's output register when ``page_close`` is pulsed.
+
+Up to four records placed before the table filled still belong to the page,
+and their relocations wait for space before the close. That wait ends because
+a page holds at most 256 records and the table 256 entries, so a full table
+always holds entries of a closed page, whose confirm will come.
+
+Ingest halves
+~~~~~~~~~~~~~
+
+Half A is released once the plan reaches a descriptor that starts at beat 256
+or later, or the page's end marker. Half B is released at the end marker. A
+release further waits until the half is full, no read of it is left in the run
+or in the operation buffer, and ``half_full`` has fallen since the previous
+release of that half. A record that crosses from A into B holds B from the
+start of its run. Half A is also held while a relocation of the previous
+victim page waits, because the next page to enter A overwrites that page's
+number in ``victim_page0`` or ``victim_page1``. ``relocation_page`` is read
+from these when the relocation is presented.
+
+The repacker relies on three properties of ingest. The first page after reset
+has victim bit 0, and the bit alternates page by page. The descriptors of a
+page arrive only after the beats holding them have been written. ``half_full``
+of a released half falls before that half is written again.
+
+Flush and status
+~~~~~~~~~~~~~~~~
+
+While ``flush_request`` and ``upstream_idle`` are high, no descriptor is
+offered and the repacker holds no work, the open page is closed. Once its
+close and last beat have been taken, ``flush_done`` pulses once. The next
+pulse needs ``flush_request`` to have been low for at least one cycle.
+
+``repacker_busy`` is high while a descriptor is queued, a run, close or read
+is pending, a relocation waits, the output register holds a beat, or a half
+release is pending. An open page with a partly built beat alone does not make
+it busy, since the update unit reports the open page.
+
+Output
+------
+
+The output buffer holds even beats in one pair of macros and odd beats in the
+other, so the repacker can write beat *b* while the output reads beat *b-1*.
+The output keeps up to four pages in a queue from ``page_open`` until their
+last beat has left. The writer works on the oldest page whose beats are not
+all written. It may run one page ahead of the page being streamed, and writes
+beat *b* of that page once beat *b* of the streamed page has been sent, or
+lies at or beyond its ``close_beats``. At most two pages are therefore in the
+buffer. A read has priority over a write to the same half in the same cycle.
+
+Beats are read in order, one a cycle, as soon as they have been written. A
+beat written in cycle *c* is read in cycle *c+1* at the earliest and is
+presented on ``pg_tdata`` in cycle *c+4*. Beats from ``close_beats`` to 511
+are zeros and need no read. Beat 511 is read only after the page's
+``page_close``, so the page's last beat never leaves before the update unit
+has seen it closed. The next page's reads follow beat 511 without a gap.
+
+``pg_tvalid``, ``pg_tdata``, ``pg_tlast`` and ``pg_tuser`` come from
+flip-flops. ``pg_tready`` only enables the output register and, when the
+register is held, makes the two reads in flight be issued again. Holding
+``pg_tready`` low for *n* cycles therefore delays the stream by *n* + 2
+cycles. With ``pg_tready`` high and the writer at one beat a cycle the stream
+runs at one beat a cycle, apart from the wait for ``page_close`` before beat
+511.
+
+``page_sent`` pulses in the cycle after beat 511 has been taken.
+``output_busy`` is high while a page is queued, a read is in flight or
+``pg_tvalid`` is high.
 
 Conditional update
 ------------------
 
-The pending-update table is a circular table of 256 entries of 128 bits in
-two 256x64 macros. ``u_table_hash`` holds the key hash. ``u_table_info``
-holds the old word offset (12 bits), the new word offset (12), the victim page
-number (19), the output page tag (4) and the length (13), 60 bits in all.
-Entries are written in page order and read from the head. Both macros are
-single-port, so when a write and a read both wait they alternate by cycle.
+The conditional-update unit ``gc_update`` holds each relocation in the
+pending-update table until the flash back end confirms its output page, then
+issues it as a compare-and-swap through the index port and keeps it in the
+in-flight window until its response has come back. A host overwrite that
+meets an update in the window squashes it, and every new copy that does not
+end up in the index is written to the dead-copy log. The rules below were
+checked with two Murphi models before the RTL was written (see Protocol
+models), and the RTL follows them cycle by cycle.
 
-Each tag is free, open, closed or confirmed. A page's tag is opened with
-its first record, closed when the page closes, and confirmed by a program
-confirm, which also stores its flash page number. Flip-flops keep the count
-of each page's entries in the table. Update issue reads the head entry once
-its page is confirmed, and the tag goes back to free when its last entry has
-been read. A confirm for a tag that is not closed is ignored.
+Pending-update table and page tags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The in-flight window holds ``WINDOW_DEPTH`` entries in flip-flops: key hash,
-old and new location, length and state. An entry is taken when its table
-entry has been read, presented to the index port in order, and freed when its
-response has come back and, if its new copy is dead, when it has been logged.
-Responses come back in the order of the requests, so the window pairs each
-update response with its oldest presented entry.
+The table is a circular table of 256 entries of 128 bits in two 256x64
+macros, written in page order and read from the head. ``u_table_hash`` holds
+the key hash and ``u_table_info`` holds the old word offset (bits 11:0), the
+new word offset (23:12), the victim page number (42:24), the output page tag
+(46:43) and the length (59:47). Bits 63:60 are written as zero. The full
+victim page number is kept because a mostly dead victim can leave its few
+relocations in the table long after it has left the ingest buffer. The read
+and write pointers carry a ninth bit, so the table is full when they differ
+by 256, and ``table_full`` is exactly that state. Both macros are
+single-port, so when a relocation and a table read both wait, they take the
+macros in turn, one cycle each.
+
+Each of the 16 tags is free, open, closed or confirmed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - From
+     - To
+     - Effect
+   * - ``page_open`` for the tag
+     - free
+     - open
+     - ``tag_busy`` rises on the edge that samples the pulse
+   * - ``page_close`` for the tag
+     - open
+     - closed
+     - The table's write pointer after the close is stored as the page's end
+   * - Program confirm for the tag
+     - closed
+     - confirmed
+     - ``pgm_page`` is stored for the tag
+   * - Last entry of the page read from the table
+     - confirmed
+     - free
+     - ``tag_busy`` falls on the second edge after the cycle of that read
+
+A confirm is registered at the port and acts on the next edge. A confirm for a
+tag that is not closed at that moment is ignored and counted. This covers a
+confirm for an open page or a free tag, a second confirm of a page, and a
+confirm sampled at the port before the edge that samples the page's
+``page_close``. The page at the head of the table is the oldest tag in use,
+because tags are given in turn. Its state and end are kept in registers of
+their own, so update issue never waits for a 16-way select. A page closed
+without entries is freed when it is confirmed and reaches the head.
+
+The repacker must write every relocation of a page before or in the cycle of
+its ``page_close``, and must raise ``page_open`` no later than the first
+relocation of the page. Assertions in the RTL check both.
+
+Update issue
+~~~~~~~~~~~~
+
+Update issue reads the head entry once the head page is confirmed. The read
+data leaves the wrapper two cycles after the read and is decoded in that
+cycle. The new location is the stored flash page of the entry's tag with its
+new offset, and the old location is its victim page with its old offset. On
+the next edge the entry is *taken* into the issue queue, which holds three
+entries in flip-flops. A read is issued only while the issue queue has room
+for it and for every read still in flight, because the wrapper holds its read
+data for one cycle only.
+
+The window holds ``WINDOW_DEPTH`` slots in flip-flops behind clock gates,
+each with the key hash, the new location, the length and five state bits
+(valid, presented, answered, squashed, failed). The head of the issue queue
+is presented to the index port when a slot is free. It is registered onto
+``idx_req_data`` on the edge that takes it and moves into its slot on the
+next edge. An update is therefore in the window from the edge on which it is
+presented until its slot is freed, and at most ``WINDOW_DEPTH`` updates are
+presented and not yet retired. The issue queue adds up to three taken
+updates that are not yet presented. An update takes about 27 cycles from
+presentation to retirement at a 24-cycle round trip.
+
+.. list-table:: Timing of one update, the table otherwise idle
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - C
+     - ``pgm_valid`` for the head page is sampled
+   * - C+1
+     - The page is confirmed
+   * - C+4
+     - The update is taken into the issue queue
+   * - C+5
+     - The request is presented on ``idx_req_valid``, if the port is free and
+       it is the update's turn
+   * - A
+     - The index engine takes the request (``idx_req_ready`` high)
+   * - R
+     - The response is sampled on ``idx_rsp_valid``
+   * - R+2
+     - The update retires, with its counter pulse and, if its new copy is
+       dead, its log entry
+
+Following updates of a page are presented at most every second edge.
 
 Host-overwrite check
 ~~~~~~~~~~~~~~~~~~~~
 
-``ovw_valid`` and ``ovw_hash`` are registered at the port on edge *N*. In the
-next cycle the registered hash, kept in one copy for each group of four
-entries to bound fan-out, is compared with the key hash of every live window
-entry and of the entry being written into the window. On edge *N+1* each
-entry that matches is marked squashed, two cycles after the notification
-reached the port and within the three cycles that the index engine's
-ordering allows. A squashed entry that has not been presented is never
-presented. One that is presented or answered-to stays in the window until
-its response, which is then ignored. A squashed entry is masked from later
-compares and from the failure path, so it is logged once.
+``ovw_valid`` and ``ovw_hash`` are registered at the port on edge *N*. The
+hash is kept in one copy for each group of four slots and one more for the
+issue queue, to bound the fan-out, and each copy is placed with its slots. In
+the cycle after *N* it is compared with the key hash of every update in the
+issue queue, of the update being taken, and of every slot that is neither
+squashed nor answered. A slot whose response is taken from the port in that
+same cycle counts as answered, because its response was sampled on edge *N*
+and so came back before the squash. Every match is marked squashed on edge
+*N+1*, two cycles after the notification reached the port and within the three
+cycles that the index engine's ordering allows. A queue head that matches is
+not presented on edge *N+1* and moves into its slot as squashed and not
+presented. A squashed update that was never presented is never presented
+later. One that was presented stays at the port until the index engine takes
+it, and its response is ignored. A squashed slot is masked from later
+compares and from the failure path, so its new copy is logged once.
+
+The outcome of a notification for each edge of an update's life is defined in
+the Mysid-GC interface (Updates and host overwrites), with the example of a
+confirm on edge C.
+
+Responses and retirement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An update response is paired with the oldest slot that is presented and has
+no response yet, counted from the oldest slot. Answered slots that wait for
+the log and squashed slots that were never presented are passed over. Slots
+retire in the order of the updates, one per cycle. A slot retires once it is
+answered, or at once if it was squashed before presentation. If it is
+squashed or failed, its new location and length go into the log as it
+retires. Retirement gives exactly one of the pulses ``update_ok``,
+``update_failed`` and ``update_squashed``, in the order of the updates.
 
 Dead-copy log
 ~~~~~~~~~~~~~
 
 The log is a FIFO of 16 entries of 44 bits (new location and length) in
-flip-flops, so it costs about 700 flip-flops. It takes at most one entry per
-cycle, the oldest dead entry first. A dead entry that finds the log full
-keeps its window slot. Once the window is full, issue stops until software
-pops an entry.
+flip-flops, about 700 flip-flops in all. It takes at most one entry per
+cycle, in the order of the updates, so a dead copy may wait in its slot for
+an older update whose response has not come back. A dead copy that finds the
+log full keeps its slot, the window fills and issue stops until software pops
+an entry. A pop makes room for a push on the next edge, not in the same
+cycle. ``log_location`` and ``log_length`` read zero while the log is empty.
+
+Index port
+~~~~~~~~~~
+
+``gc_index_port`` holds one request register at the port. It loads when it is
+empty or the index engine takes its request. Lookups and updates take turns
+when both wait. After a lookup has been taken, the next turn belongs to the
+updates if an update waited in that cycle or one was taken on the edge
+before, because the update unit presents at most every second edge. The turn
+is a register, so ``lookup_ready`` and the data select never wait for the
+overwrite compare. An update squashed on its own turn leaves the register
+empty for that cycle.
+
+Responses are registered straight off the port every cycle. ``idx_rsp_ready``
+is a flip-flop that rises on the first edge after reset, and a response counts
+only if it met that ready on its edge. It is handed on in the next cycle by
+its operation field. Operations 2 and 3 are dropped and pulse
+``response_error``.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models in ``model/`` are checked with Rumur by ``make model`` in
+that folder. It runs outside CI, and a model that runs past five minutes
+fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Contents
+     - Size
+     - States, time
+   * - ``messages.m``
+     - Messages between the block, the index engine and the flash back end
+       (lookup, compare-and-swap and its response, host write and its
+       notification, page program and confirm), each side a free process. A
+       message that its receiver does not expect in its state is an error
+     - 2 keys, each with its victim record and a record at its host location
+       that can be collected too, 2 window entries, log of 1
+     - 228,781 states, 4 s
+   * - ``window.m``
+     - The RTL's pipeline one edge at a time: tags, table, read pipeline,
+       issue queue, presenting stage, slots, request and response port
+       registers, notification register and compare, log with its stall
+       rule. Repacker, back end, index engine, host, lookups and software
+       are free inputs
+     - 2 keys with one update each, 2 slots (and again with 1), issue queue
+       of 2, table of 2, 2 tags, log of 1, 2 host writes per key
+     - 186,981 and 159,582 states, about 65 s each
+
+Both check ownership (every update sits in exactly one place, and the index
+points at a new copy only after its page is confirmed), data (a key written
+by the host never ends up at a new copy, no new copy in the index is logged,
+every new copy that never reached the index is logged, and none twice), order
+(each response pairs with its own update, the log follows the update order,
+squashes happen as the Mysid-GC interface defines them and a squashed update
+is never presented) and deadlock (from every state all updates can retire and
+the log can drain). They leave out data widths, the 256-entry table and the
+16-entry log, lookups' own responses, reset, and the timing of the repacker
+and the back end, which are free. ``window.m`` takes lookups as free turns at
+the port rather than the exact turn rule, which only adds behaviour.
+
+The models decided these rules, each against a counterexample of the rule as
+first written. Each counterexample runs as a test in the update unit's
+testbench.
+
+* A response pairs with the oldest presented slot *without a response*.
+  Pairing with the oldest presented slot pairs the second of two responses on
+  consecutive edges with the first update, which is still answered and
+  waiting to retire.
+* Answered slots are left out of the compare. Otherwise a notification after
+  the response squashes an update that succeeded and logs its new copy.
+* A response sampled on the notification's own edge counts as first.
+* The queue head is not presented in the cycle of a matching compare, and
+  the update being taken is compared too. Otherwise a squashed update is
+  presented, or escapes the squash and counts as failed.
+* The update in its presenting cycle is compared and moves into its slot as
+  squashed and presented.
+* A dead copy that finds the log full waits in its slot.
+* The notification must not overtake responses to later requests. This is a
+  duty of the index engine (Mysid-GC interface, Updates and host overwrites).
 
 Throughput
 ----------
@@ -363,23 +859,74 @@ The sustained workload is a run of at least eight 16 KiB pages of 64-byte
 records, all live. Each page costs 512 beats through each buffer and 512
 index requests (256 lookups and 256 updates), so the ideal is 512 cycles a
 page. Page boundaries and the wait for the program confirm, about 20 cycles a
-page, bring the expected figure near 532 cycles at 16 window entries. The
-workload's index engine answers every request in 24 cycles and never stalls,
-and its flash back end takes every beat and confirms each page 16 cycles
-after its last beat.
+page, bring the expected figure near 532 cycles. The workload's index engine
+answers every request in 24 cycles and never stalls, and its flash back end
+takes every beat and confirms each page 16 cycles after its last beat.
 
 The figure ``page_cycles`` is the mean number of core cycles between the
 completions of successive pages, from the second page to the last, where a
 page completes when the response to its last update arrives. The sustained
 run prints it as ``FIGURE page_cycles N``. The limit is 600.
 
-An update is busy in the window for about 26 cycles (the round trip and the
-two port registers). One page of 256 updates therefore needs
-``256 * 26 / WINDOW_DEPTH`` cycles of window time, and the 600-cycle target
-needs at least 14 entries. At 8 entries a page takes about 850 cycles.
+When lookups and updates both wait, the index port gives updates every second
+cycle, so a page's 256 updates take 512 cycles of the port. An update holds
+its slot for about 27 cycles, so the window keeps that pace with 27 / 2,
+about 14, slots. With fewer slots a page takes about ``256 * 27 /
+WINDOW_DEPTH`` cycles or more. The update unit's testbench measures 531
+cycles a page with update issue alone from 14 slots up, and 934 at 8 slots
+(see Budgets).
 
-Clocks
-------
+Registers
+---------
+
+The AXI4-Lite channel registers run on ``clk_lite``, and the register file,
+the counters and the log stay on ``clk``. The slave's handshakes are defined
+in the Mysid-GC interface (AXI4-Lite registers). A write and a read may be
+open at the same time.
+
+A request acts on the register file in the ``clk`` cycle right after the
+``clk_lite`` edge that raised it, the cycle in which ``lite_enable`` is low,
+so each access acts exactly once. The timing below counts ``clk`` edges, with
+*E* the ``clk_lite`` edge on which the write address and data are both held
+(the later of the two handshakes) or on which the read address is taken.
+
+.. list-table:: Register access timing
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edge
+   * - ``CTRL`` and the counters are written, ``flush_request`` rises,
+       counters clear
+     - *E+1*
+   * - ``log_pop`` high
+     - In the cycle from *E+1* to *E+2*
+   * - Read value taken (the state of the cycle from *E* to *E+1*, before
+       any write of edge *E+1*)
+     - *E+1*
+   * - ``axil_bvalid``, or ``axil_rvalid`` with ``axil_rdata``
+     - *E+2*, the next ``clk_lite`` edge
+
+A read and a write whose requests rise on one ``clk_lite`` edge therefore
+act in the same ``clk`` cycle, and the read returns the value before the
+write. A counter event in the cycle from *E* to *E+1* of a ``CTRL.CLEAR``
+write is lost, and one in the next cycle is counted.
+
+Details of single fields:
+
+* ``CTRL.RUN``, ``FLUSH`` and ``CLEAR`` change only when ``axil_wstrb[0]`` is
+  set. A write to ``LOG_POP`` pops once whatever its data and strobes.
+* A ``FLUSH`` write in the cycle of ``flush_done`` leaves ``FLUSH_PENDING``
+  set.
+* ``LOG_LOCATION`` and ``LOG_LENGTH`` are masked to zero here while
+  ``log_count`` is zero.
+* There are 12 counters, 0x010 to 0x03C. A ``framing_error`` and a
+  ``response_error`` in one cycle add 2 to ``FRAMING_ERRORS``.
+
+Each counter sits behind its own clock gate, opened by its event, a clear or
+the reset, and the captured read value behind another.
+
+Clocks and resets
+-----------------
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +940,8 @@ Clocks
      - 941 ps
      - 10 ns, from the tester on the same port
    * - ``clk_lite``
-     - output of the divider's clock gate in ``gc_clock_reset``
+     - output of the divider's clock gate ``u_lite_gate`` in
+       ``gc_clock_reset``
      - 1882 ps, rising with every second ``clk`` edge
      - the gate is open, so these registers see ``clk``
    * - ``tck``
@@ -402,44 +950,58 @@ Clocks
      - 10 ns
 
 ``clk_lite`` is the core clock gated by a toggle register, so it shares the
-core tree and is synchronous to it. The toggle register takes its phase from
-the registered ``lite_phase``: its next value is 1 when the registered phase
-is 1, and its own inverse otherwise. With a correct ``lite_phase`` this only
-confirms the toggle, and a wrong start is corrected within three cycles. The
-divider has no reset.
+core tree and is synchronous to it. The toggle register ``lite_enable`` is
+high in every ``clk`` cycle that ends at a ``clk_lite`` edge. It takes its
+phase from the registered ``lite_phase``. Its next value is 1 when the
+registered phase is 1, and its own inverse otherwise. With a correct
+``lite_phase`` this only confirms the toggle, and a wrong start is corrected
+within three cycles. After ``lite_phase`` is first high, the first
+``clk_lite`` edge of the new phase comes on the third ``clk`` edge, and the
+toggle register is known from then on in a four-state simulation. Neither the
+phase register nor the toggle register is reset, so ``clk_lite`` keeps its
+phase through a core reset.
 
-Only the AXI4-Lite channel registers run on ``clk_lite``. The register file,
-the counters and the log stay on ``clk``. A request from the channel
-registers is taken by the register file only in the ``clk`` cycle right after
-a ``clk_lite`` edge, which the toggle register marks, so each access acts
-exactly once. Paths between the two clocks are ordinary single-cycle paths of
-941 ps.
+Only the AXI4-Lite channel registers run on ``clk_lite`` (see Registers).
+Paths between the two clocks are ordinary single-cycle paths of 941 ps.
 
 Resets
-------
+~~~~~~
 
 ``rst_n`` clears its synchronizer (two flip-flops with asynchronous clear)
 at once. The synchronizer output then passes through two more flip-flops
 without asynchronous reset, and every other register resets synchronously
-from the second of these. This makes the assertion as well as the release
-synchronous and timed, so no register can see a reset edge in the middle of a
-cycle and a request at a port can never be half cleared. In ``test_mode`` the
-synchronizer is bypassed. No ASAP7 scan flip-flop has an asynchronous reset,
-so only the synchronizer's own flip-flops are asynchronous, and they stay out
-of the scan chains.
+from the second of these (``core_rst_n``). This makes the assertion as well
+as the release synchronous and timed, so no register can see a reset edge in
+the middle of a cycle and a request at a port can never be half cleared. In
+``test_mode`` the synchronizer is bypassed. No ASAP7 scan flip-flop has an
+asynchronous reset, so only the synchronizer's own flip-flops are
+asynchronous, and they stay out of the scan chains.
 
-The minimum length of ``rst_n`` is 16 cycles of ``clk``. Assertion takes up
-to four cycles to reach the registers, and the ``clk_lite`` registers need
-two of their own edges, another four cycles, inside the reset. The rest is
-margin for the port registers and the handshake pipelines, each of which
-clears in one cycle once reset. ``trst_n`` has its own synchronizer on
-``tck``. Its output clears the TAP's registers synchronously, and is also
+.. list-table:: Core reset timing
+   :header-rows: 1
+
+   * - Event
+     - ``clk`` edges after the change of ``rst_n``
+   * - ``core_rst_n`` falls
+     - 2 (the registers clear on the third)
+   * - ``core_rst_n`` rises
+     - 4, or 2 in ``test_mode``
+
+The minimum length of ``rst_n`` in the Mysid-GC interface (Resets), 16
+cycles of ``clk``, is made up as follows. Assertion takes three edges to
+reach the registers, and the ``clk_lite`` registers need two of their own
+edges, another four cycles, inside the reset. The rest is margin for the port
+registers and the handshake pipelines, each of which clears in one cycle once
+reset.
+
+``trst_n`` has its own synchronizer ``u_trst_sync`` on ``tck`` (see Test
+access port). Its output clears the TAP's registers synchronously and is also
 ANDed straight into the ``SELECT`` and ``START`` bits before they cross to
 ``clk``, so that ``trst_n`` held low keeps the block in functional use even
 with ``tck`` stopped.
 
 Modes
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +1020,13 @@ Modes
      - ``scan_en`` = 0, ``test_mode`` = 0, BIST select = 1
      - ``clk``, ``clk_lite``, ``tck``
 
-Memory BIST
------------
+Each mode has its own constraints file. The case analysis of the BIST select
+sits on the output pin of the select register in ``gc_mbist``. That register
+is a cell with an inverted output, so the value on its pin is the inverse of
+the select.
+
+Memory BIST and TAP
+-------------------
 
 Each SRAM wrapper contains the macro, the multiplexers between the
 functional and the BIST port, and the read register. The BIST bus is common
@@ -468,18 +1035,641 @@ to all 11 wrappers: ``bist_select``, ``bist_enable``, ``bist_write``,
 ``bist_check`` and ``bist_expect``. A wrapper raises its ``bist_fail`` in
 the cycle in which ``bist_check`` is high and its read register differs from
 ``bist_expect`` in any bit. Since every macro has 256 words, one controller
-runs March C- on all of them at once: up (w0); up (r0, w1); up (r1, w0);
-down (r0, w1); down (r1, w0); down (r0), 10 operations a word and 2,560
-cycles in all. Reads are pipelined, so the controller issues one operation
-a cycle and delays ``bist_check`` to the read register.
+runs March C- on all of them at once.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Wrapper
+     - Unit and fail bit
+     - ``MBIST_STATUS`` bit
+   * - ``u_buf_a_lo``, ``u_buf_a_hi``, ``u_buf_b_lo``, ``u_buf_b_hi``
+     - ``gc_ingest`` 0 to 3
+     - 1 to 4
+   * - ``u_buf_even_lo``, ``u_buf_even_hi``, ``u_buf_odd_lo``,
+       ``u_buf_odd_hi``
+     - ``gc_output`` 0 to 3
+     - 5 to 8
+   * - ``u_desc_fifo``
+     - ``gc_liveness`` 0
+     - 9
+   * - ``u_table_hash``, ``u_table_info``
+     - ``gc_update`` 0 and 1
+     - 10 and 11
+
+Memory BIST controller
+~~~~~~~~~~~~~~~~~~~~~~
+
+``gc_mbist`` takes ``SELECT`` and ``START`` into ``clk`` through two-flop
+synchronizers. The BIST select register ``bist_select`` is a plain flip-flop
+on ``clk``, cleared by ``rst_n`` and loaded every cycle from the synchronized
+``SELECT``. It follows ``SELECT`` three ``clk`` edges after the TAP changes
+it, so a TAP reset drops it within four cycles.
+
+A test begins on the ``clk`` edge at which the synchronized ``START`` and the
+select register are first both 1. With the usual sequence (``MBIST_CTRL`` =
+0b01, then 0b11) that is the third edge after ``START`` leaves the TAP. A
+single scan from 0b00 to 0b11 also begins a test, once the select register
+is set, and so does ``SELECT`` rising while ``START`` is held at 1. The
+beginning clears ``DONE`` and the fail bits.
+
+From the next cycle the controller presents one operation a cycle on the BIST
+bus, 2,560 in all (10 operations a word), in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Addresses
+     - Operations at each address
+   * - 0
+     - 0 to 255
+     - write 0
+   * - 1
+     - 0 to 255
+     - read 0, write 1
+   * - 2
+     - 0 to 255
+     - read 1, write 0
+   * - 3
+     - 255 to 0
+     - read 0, write 1
+   * - 4
+     - 255 to 0
+     - read 1, write 0
+   * - 5
+     - 255 to 0
+     - read 0
+
+``bist_enable``, ``bist_write``, ``bist_address`` and ``bist_data`` come
+straight from flip-flops. During a read ``bist_data`` holds the expected
+value. Every read presented while the select register is set is checked two
+cycles later, when ``bist_check`` is high with that expected value on
+``bist_expect``, and a ``bist_fail`` bit in that cycle sets the memory's
+sticky fail bit at the end of it. ``DONE`` is set one cycle after the last
+fail bit can change, so the two cross to ``tck`` in a consistent order. With
+the usual sequence ``DONE`` rises on the 2,566th ``clk`` edge after ``START``
+leaves the TAP (one more if the synchronizer resolves late). The test then
+stops with every word of every memory at 0.
+
+The test stops at the first edge at which the synchronized ``START`` or the
+select register is 0. Checks of reads already presented still complete,
+``DONE`` stays 0, and the fail bits keep what the test has found. A core
+reset stops a test and clears ``DONE`` and the fail bits. If ``SELECT`` and
+``START`` are still 1 after the reset, the select register sets again and a
+new test begins. A TAP reset stops a test through the select register but
+leaves ``DONE`` and the fail bits as they are.
+
+The sequencer, the check pipeline, ``DONE`` and the fail bits are clocked
+through the clock gate ``u_controller_gate``, which is open during reset,
+from the beginning of a test until its last check, and in shift.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+``gc_tap`` is an IEEE 1149.1 TAP on ``tck``. Its state register uses the
+standard's state codes, and every register but ``tdo`` changes on the rising
+edge of ``tck``. An Update-IR or Update-DR takes effect on the rising edge
+that leaves the Update state, half a period after the standard's falling
+edge. No scan sequence can tell the difference, and ``SELECT`` and ``START``
+reach ``gc_mbist`` through synchronizers anyway.
+
+The data registers share one 32-bit shift register. On Shift-DR it moves
+towards bit 0, and ``tdi`` enters at the top bit of the selected register.
+Capture-DR loads the register's present value for ``MBIST_CTRL`` and
+``DONE`` with the fail bits, after their synchronizers, for
+``MBIST_STATUS``. Only Update-DR of ``MBIST_CTRL`` loads a register.
+``tdo`` comes from a flip-flop on the falling edge of ``tck``.
+``MBIST_CTRL`` is kept through a Test-Logic-Reset reached by ``tms``, so that
+a tester that resynchronizes the TAP that way does not stop a running test.
+
+``trst_n`` enters through the reset synchronizer ``u_trst_sync`` on ``tck``.
+While its output is low, every TAP register is cleared at each rising edge of
+``tck``, and it rises on the second rising edge after ``trst_n`` rises. The
+first state change therefore happens on the third rising edge. A pulse of
+``trst_n`` while ``tck`` is stopped still clears the registers, on the first
+two edges after ``tck`` starts again. ``SELECT`` and ``START`` leave the TAP
+ANDed with the synchronizer output, so they fall as soon as ``trst_n`` falls.
+In ``test_mode`` the synchronizer is bypassed and ``trst_n`` acts on the next
+rising edge. Until ``trst_n`` has been asserted once after power-up,
+``MBIST_CTRL``, and with it the BIST select, is unknown in a four-state
+simulation.
+
+``DONE`` and the 11 fail bits pass through two-flop synchronizers on ``tck``,
+so a Capture-DR of ``MBIST_STATUS`` sees values at least two ``tck`` edges
+old.
 
 Scan
 ----
 
-Every functional flip-flop is a scan flip-flop. There are 16 chains: 15 on
-``clk``, which also carry the ``clk_lite`` registers because their gate is
-open in shift, and one on ``tck``. The flow swaps flip-flops after the
-floorplan and stitches chains by location after the first global placement.
-The scan ports stand in the RTL, with ``scan_out`` tied low there. Clock
-gates are ``clock_gate`` wrappers around the kit's ICG cell, with
-``scan_en`` on its test enable.
+Every functional flip-flop is a scan flip-flop. There are 16 chains: chains 0
+to 14 on ``clk``, which also carry the ``clk_lite`` registers because their
+gate is open in shift, and chain 15 on ``tck``. The scan ports stand in the
+RTL, with ``scan_out`` tied low there. Clock gates are ``clock_gate``
+wrappers around the kit's ICG cell, with ``scan_en`` on its test enable.
+
+The kit has no usable scan replacement, so the floorplan script swaps each
+flip-flop for its scan twin on the database (``DFFHQN`` for ``SDFH``, same
+drive and threshold voltage) and ties its scan enable to ``scan_en``. The
+four flip-flops of the two reset synchronizers have an asynchronous clear and
+no scan twin, so they stay out of the chains. After the first global
+placement the chains are stitched by location:
+
+* The ``clk`` flip-flops are sorted from west to east and cut into 15 stripes
+  of equal flip-flop count. Each chain runs from its scan input up the west
+  half of its stripe and down the east half.
+* A flip-flop whose output only feeds the data pin of the next flip-flop on
+  the same clock, such as a synchronizer's first stage, is followed by that
+  flip-flop in its chain. No chain ends on a synchronizer's first stage, and
+  its output reaches nothing else.
+* Falling-edge flip-flops lead their chain. Chain 15 begins with ``tdo``.
+* ``SDFH`` has only an inverted output, so each stage of a chain inverts. The
+  chain order file that the flow writes lists the flip-flops from
+  ``scan_in`` to ``scan_out`` for the shift simulation.
+
+The tie cell that held a scan output low is removed, and the port moves to the
+last flip-flop's output. The port buffers, inserted after stitching, sit
+between each scan port and its chain.
+
+.. list-table:: Chains at placement, commit 620c982
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Shift at 100 MHz
+   * - 0 to 14
+     - ``clk``
+     - 851 or 852
+     - 8.52 us
+   * - 15
+     - ``tck``
+     - 71
+     - 0.71 us
+
+The 12,844 scan flip-flops are the 12,848 registers of synthesis less the
+four synchronizer flip-flops. The ``clk`` chains are cut by flip-flop count
+rather than by area, so they stay within one flip-flop of each other.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is sized so that the standard cells, counted at their scan twins'
+area, and the 11 macros fill 53% of it, in a rectangle of about 4:3, wider
+than tall. In the synthesis of commit 620c982 the cells take 7,299 um2. A
+256x128 macro is 16.72 by 84 um and a 256x64 is 16.72 by 42 um, so the
+macros take 8 x 1,404.5 + 3 x 702.2 = 13,343 um2. At 53% the core would be
+38,947 um2, which is 170.9 um tall at 4:3.
+
+The core must also hold two 256x128 macros stacked in one column with their
+keep-outs, 2 x 84 + 2 x 2.16 = 172.32 um. Sizes snap to 2.16 um, where the
+0.27 um row height meets the 0.048 um M4 pitch that the macros' pins follow.
+The core is therefore 172.80 um tall and 231.12 um wide (4:3 of the height is
+230.4 um), 39,938 um2. A margin of 2.16 um on every side gives a die of
+235.44 by 177.12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Core
+     - 231.12 x 172.80 um, from (2.16, 2.16) um
+     - floorplan, commit 620c982
+   * - Die
+     - 235.44 x 177.12 um
+     - floorplan, commit 620c982
+   * - Utilization at the floorplan
+     - 51.7%
+     - floorplan, commit 620c982
+   * - Utilization after placement
+     - 53.4%, with port buffers and repair buffers
+     - detailed placement, commit 620c982
+   * - Rows
+     - 640 rows of 0.27 um, cut 2 um short of every macro
+     - floorplan
+   * - Tap and end cells
+     - 7,958, taps at most 25 um apart
+     - detailed placement, commit 620c982
+
+Because the macro column sets the height, the utilization at the floorplan
+is 1.3 points below the 53% target. The outline is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+The macros follow the data flow from west to east. Each keeps its long side
+upright (R0, MX, MY or R180), so that its M4 pins stay on a vertical edge.
+R0 puts the pins on the west edge and MY on the east edge. The two macros of
+a pair face each other across a channel of 20 um, which leaves 16 um of rows
+between the keep-outs for the read registers (256 flip-flops a half), the
+BIST multiplexers and the hold buffers on the SRAM inputs.
+
+.. list-table:: Macro placement (lower-left corner in um)
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Position
+     - Orientation
+   * - ``u_ingest.u_buf_a_lo``
+     - west, north
+     - (20.14, 90.72)
+     - MY, pins east
+   * - ``u_ingest.u_buf_a_hi``
+     - west, north
+     - (56.86, 90.72)
+     - R0, pins west
+   * - ``u_ingest.u_buf_b_lo``
+     - west, south
+     - (20.14, 2.16)
+     - MY, pins east
+   * - ``u_ingest.u_buf_b_hi``
+     - west, south
+     - (56.86, 2.16)
+     - R0, pins west
+   * - ``u_liveness.u_desc_fifo``
+     - centre west
+     - (97.58, 66.96)
+     - R0, pins west
+   * - ``u_update.u_table_hash``
+     - north centre
+     - (90.99, 131.76)
+     - MY, pins east
+   * - ``u_update.u_table_info``
+     - north centre
+     - (127.71, 131.76)
+     - R0, pins west
+   * - ``u_output.u_buf_even_lo``
+     - east, north
+     - (161.84, 90.72)
+     - MY, pins east
+   * - ``u_output.u_buf_even_hi``
+     - east, north
+     - (198.56, 90.72)
+     - R0, pins west
+   * - ``u_output.u_buf_odd_lo``
+     - east, south
+     - (161.84, 2.16)
+     - MY, pins east
+   * - ``u_output.u_buf_odd_hi``
+     - east, south
+     - (198.56, 2.16)
+     - R0, pins west
+
+Ingest half A is in the north and half B in the south of the west column
+pair, behind a strip of 18 um at the west edge for the ``rd_`` pins and the
+port slots. The descriptor FIFO stands in the centre west with its pins
+towards the parser, and the repacker fills the centre. The output halves,
+even in the north and odd in the south, stand in the east before a strip of
+18 um for the output registers and the ``pg_`` pins. The pending-update table
+stands at the north edge in the centre, under the ``idx_``, ``ovw_`` and
+``pgm_`` pins, with its two macros facing across a channel of 20 um that
+holds the window and the index port. AXI4-Lite, the registers, MBIST, the TAP,
+clocks and resets sit in the south centre above the south pins. The datapath
+of 256 bits thus runs straight from west to east between the macro columns.
+
+Every macro has a keep-out of 2 um on each side, where rows are cut and no
+cell is placed. Rows are cut 2 um short of each macro, and every row piece is
+ended by a tap cell, so every cell lies within 30 um of a tap, beside the
+macros too.
+
+Pins and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Pins are placed from the pin-order file ``pins/mysid_gc.pins``, which is
+also the pin order handed to the top (Mysid-GC integration notes, Pins). The
+``rd_`` pins are on the west edge and the ``pg_`` pins on the east edge, on
+M4. The ``idx_``, ``ovw_`` and ``pgm_`` pins are on the north edge and the
+clock, reset, scan, test and ``axil_`` pins on the south edge, on M5. Each
+edge spreads its pins evenly over a stretch of its length. The closest are
+about 0.54 um apart (349 pins on 80% of the north edge), against an M4 and
+M5 pitch of 0.048 um.
+
+Signals route on M2 to M7, and the clock on M4 to M7. Every third M7 track
+across the whole die belongs to the controller's buses. M7 is vertical with
+a pitch of 64 nm, so the reserved tracks stand 192 nm apart, 1,227 of them
+from x = 0.016 um. The floorplan script blocks each with a routing
+obstruction of the track's width over the full height of the die. The grid
+keeps its M7 landing pads off these tracks (see Power grid). M8 and M9 carry
+power only.
+
+Power grid
+----------
+
+Bumps sit on a 50 um grid over the block, alternating VDD and VSS in a
+checkerboard, and are the only feed points. Each bump has a 20 um square pad.
+The array is centred on the die with as many rows and columns as keep every
+pad inside it, which gives ``floor((235.44 - 20) / 50) + 1`` = 5 columns and
+``floor((177.12 - 20) / 50) + 1`` = 4 rows. The first bump is at (17.72,
+13.56) um and is VDD, and a bump is VDD where its row and column numbers add
+up to an even number, so there are 20 bumps and 10 on each rail. An offset
+that left only three rows would feed the top 47 um of the block from one side
+and cost about 12 mV in M8 and M9 alone. The bump map is given in the
+Mysid-GC integration notes (Power and bumps). A script writes it from the
+die and the grid, together with the feed points for the sign-off drop
+analysis, which are the points where a bump's own rail has M9 straps under
+its pad (190 on VDD and 192 on VSS).
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of one rail
+     - Purpose
+   * - M1, M2
+     - across
+     - 0.018 um
+     - every row
+     - Followpins on the cell rails
+   * - M5
+     - upright
+     - 0.12 um
+     - 5.376 um
+     - Mesh, VDD and VSS 2.688 um apart, each centred between two reserved
+       M7 tracks. It also takes the macros' M4 supply pins
+   * - M6
+     - across
+     - 0.288 um
+     - 5.4 um
+     - Mesh
+   * - M7
+     -
+     -
+     -
+     - No straps, only the landing pads of the via stacks
+   * - M8
+     - across
+     - 1.6 um
+     - 5.4 um
+     - One strap in every gap between M6 straps
+   * - M9
+     - upright
+     - 1.6 um
+     - 5 um
+     - VDD and VSS pairs at a tenth of the bump pitch, so each pad covers
+       four straps of its own rail
+
+The M5 pitch is 28 periods of the reserved M7 tracks (28 x 0.192 um). Each M5
+strap lies 0.112 um past a multiple of 0.192 um from the die's edge, halfway
+between two reserved tracks, and the via stacks above it use a single column
+of cuts, so their M7 pads never touch a reserved track. Each M8 strap lies
+between two M6 straps, since a via stack cannot pass through an M6 strap on
+its way down to M5.
+
+.. list-table:: Via stacks
+   :header-rows: 1
+
+   * - Between
+     - Where
+     - Cuts
+   * - M1 and M2
+     - Along the rails
+     - One row
+   * - M2 and M5
+     - Every crossing of a rail and an M5 strap of its net
+     - 3 on V2, 2 on V3, 2 on V4
+   * - M5 and M6
+     - Every crossing of their straps
+     - 1 by 2
+   * - M5 and M8
+     - Every crossing of an M5 and an M8 strap of one net
+     - One column of 20 cuts at 0.08 um on V5, V6 and V7
+   * - M8 and M9
+     - Every crossing of their straps
+     - 14 by 14
+   * - M4 and M5
+     - Over the macros' supply pins, with a keep-out of 2 um
+     -
+
+Drop budget
+~~~~~~~~~~~
+
+The target is 3% static drop per rail at 1.25 times the peak workload's
+power. Static drop is linear in current, so the limit at the workload's own
+power is 3% / 1.25 = 2.4%, 16.8 mV of 0.7 V at the typical corner. The SRAMs
+add 39.5 mW at full access (8 x 4.0 mW and 3 x 2.5 mW) and the logic about 40
+mW. The sign-off analysis takes M8 and M9 at 0.4 ohm a square, as thin as M7,
+and the flow's own analysis uses the same figure.
+
+We split the 16.8 mV of each rail as follows.
+
+.. list-table:: Drop budget per rail, at the workload's power
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Estimate
+   * - M9 and M8, from the bumps to the via stacks
+     - 6.0 mV
+     - about 2 mV around an inner bump, more at the edges
+   * - Via stacks from M8 to M5, and the M5 and M6 mesh
+     - 2.0 mV
+     - 0.6 mV
+   * - Vias from M5 to M2, and the M1 and M2 rails
+     - 2.0 mV
+     - 0.3 mV
+   * - Held back for the workload's measured power and the final cell count
+     - 6.8 mV
+     -
+
+The estimates are worked out at the peak current density. The logic's 57 mA
+at 0.7 V over 7,299 um2 of cells, at the 62% density of global placement, is
+4.9 uA/um2 of core, and a 256x128 draws 5.7 mA over 1,404 um2, 4.1 uA/um2. A
+VDD bump then feeds about 2 x 50 x 50 um2 with 11.4 mA. M9 straps of one rail
+every 5 um and M8 straps every 5.4 um, each 0.25 ohm/um, act as a sheet of
+about 1.3 ohm a square, which drops about 2 mV from a pad to the edge of the
+area it feeds. A via stack from M8 to M5 has about 1.4 ohm and feeds 5.376 by
+5.4 um (0.2 mV), and an M5 strap between two stacks adds about 0.4 mV. A rail
+segment of 5.376 um between two M5 straps, with M1 and M2 in parallel at 28
+ohm/um, drops 0.13 mV, and its via stack to M5 about as much. The reserve is
+large because the logic power is an estimate until the sustained run gives
+its activity.
+
+Drop at placement
+~~~~~~~~~~~~~~~~~
+
+The drop is analysed at placement with the bumps' feed points as the only
+sources. Without an activity file yet, each SRAM takes its full-access power
+and the logic shares 40 mW by cell area, 79.5 mW in all.
+
+.. list-table:: Static drop at placement, commit 620c982 (estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.7 V
+     - Place
+     - Limit
+   * - VDD
+     - 5.93 mV
+     - 0.85%
+     - (109.8, 173.6) um, top of the channel between the two table macros
+     - 16.8 mV, 2.4%
+   * - VSS
+     - 4.71 mV
+     - 0.67%
+     - (2.9, 112.3) um, west edge among the ingest port slots
+     - 16.8 mV, 2.4%
+
+At 1.25 times this power the worst drop would be 7.4 mV, 1.06%. The power
+grid generator leaves out 379 vias from M2 to M5, most of them on the two M5
+straps that run along the keep-outs of ``u_table_hash`` (x = 109.73 um) and
+``u_buf_even_hi`` (x = 217.30 um). The worst VDD point lies beside the first
+of these. The sign-off analysis on the routed layout, with the power of the
+sustained run, has not been made yet.
+
+Budgets
+-------
+
+Cycle
+~~~~~
+
+.. list-table:: Slow-corner cycle at 941 ps (plan, estimates)
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Setup uncertainty
+     - 28
+   * - 5% OCV on launch clock, capture clock and data
+     - about 45
+   * - Clock skew, one tree (between gated and free branches, up to 80)
+     - about 30
+   * - Scan flip-flop clock-to-output, its output inverter, and setup
+     - about 105
+   * - Left for logic and wire
+     - about 730 (680 across a clock gate)
+
+.. list-table:: Worst setup slack, commit 620c982
+   :header-rows: 1
+
+   * - Stage
+     - ``func``
+     - ``shift``
+     - ``mbist``
+     - Worst path
+   * - Synthesis (estimate of the layout)
+     - +6 ps
+     -
+     -
+     - ``u_regs`` counter carry
+   * - Placement (ideal clocks, placement parasitics)
+     - -32.8 ps
+     - +583.7 ps
+     - -32.8 ps
+     - ``u_update.notice_hash`` to ``u_update.presenting``, 13 levels
+
+At placement the host-overwrite compare misses by 32.8 ps into the
+presenting flip-flop and by 23.0 ps into the index port's turn register, and
+the parser's header decode misses by up to 10.8 ps (24 levels). These figures
+rest on the SRAMs' typical-only view and on ideal clocks, so they are
+estimates. Hold is not judged before the clock tree, which the flow does not
+build yet.
+
+Cells
+~~~~~
+
+The size is counted as placed cells without taps, fill and decap. The
+synthesis counts of commit 620c982 put the gates with the registers that they
+feed. The wrappers' BIST multiplexers count with the unit that holds the
+macro.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesis, commit 620c982
+   * - ``gc_ingest``
+     - 3,000
+     - 1,640
+   * - ``gc_parser``
+     - 12,000
+     - 7,279
+   * - ``gc_liveness`` (lookup queue and verdict queue)
+     - 3,000
+     - 6,059
+   * - ``gc_repacker``
+     - 5,000
+     - 6,491
+   * - ``gc_output``
+     - 2,000
+     - 2,389
+   * - ``gc_update`` at 16 slots
+     - 7,000
+     - 8,020
+   * - ``gc_index_port``
+     - 1,500
+     - 684
+   * - ``gc_regs``
+     - 3,000
+     - 2,548
+   * - ``gc_mbist`` and the wrappers' BIST multiplexers
+     - 5,000
+     - 1,296
+   * - ``gc_tap``, ``gc_clock_reset`` and the top
+     - 500
+     - 291
+   * - Synthesized total
+     -
+     - 36,697 (12,848 flip-flops, 164 clock gates)
+   * - Buffers, repair and tree
+     - 14,000
+     - 4,779 at placement
+   * - Total
+     - about 56,000
+     - 41,476 placed, before the clock tree and hold repair
+
+The buffers at placement are about 3,800 from timing repair during global
+placement, which also buffers the 273 nets that synthesis leaves to the
+layout because they drive many register pins, 959 port buffers, 18 from
+design repair and 2 behind tie cells. The buffer line of the plan is mostly
+hold. Every SRAM input has a 50 ps hold check at every corner, about five
+buffers on each of 1,326 inputs, and scan shift adds about 2,000 more. Those
+are not yet in the count, so the placed size is not final.
+
+SLVT cells are 842 of the synthesized cells (2.3%) and 1,384 of the placed
+cells (3.3%), against a limit of 32%. Flip-flops and clock gates are LVT.
+
+.. list-table:: Update unit by window depth, unit synthesis
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - ``gc_update`` cells
+     - ``gc_index_port`` cells
+     - Cycles a page, update issue alone
+   * - 8
+     - 6,250
+     - 741
+     - 934
+   * - 14
+     - 7,995
+     - 727
+     - 531
+   * - 16
+     - 8,586
+     - 736
+     - 531
+   * - 24
+     - 10,616
+     - 728
+     - 531
+   * - 32
+     - 12,774
+     - 733
+     - 531
+
+The table comes from synthesis of ``gc_update`` with ``gc_index_port``
+beside it, at the slow corner. Each slot costs about 270 cells, most of them
+the 108 bits of its entry and its 64-bit compare. The synthesis estimate of
+these unit runs met 941 ps at every depth, with 2 to 10 ps to spare.
+``WINDOW_DEPTH`` is chosen within 14 to 32 to come nearest 50,000 placed
+cells, once the clock tree and hold repair give the final count. The RTL's
+default is 16.
