@@ -86,11 +86,12 @@ overwrites).
   any request that it accepted after that commit.
 * The flash back end sends a program confirm only after the page's last
   beat, and only once for each page.
-* Notifications and confirms have no back-pressure. Each is one cycle of
-  ``ovw_valid`` or ``pgm_valid``.
+* Notifications and confirms have no back-pressure. Every cycle with
+  ``ovw_valid`` or ``pgm_valid`` high counts as one notification or
+  confirm.
 
-The block squashes an update at most three cycles after its notification
-reaches the port, as the index engine's ordering assumes.
+The block squashes an update two cycles after its notification reaches the
+port, within the three cycles that the index engine's ordering assumes.
 
 Pins
 ----
@@ -99,9 +100,9 @@ The pin order is the committed file ``pins/mysid_gc.pins``, which the
 floorplan script also places from. Each edge spreads its ports evenly over a
 stretch of its length, in the order listed, with each bus from its least
 significant bit up. West and east run from south to north, north and south
-from west to east. Port *i* of *n* on an edge sits at ``from + (i + 0.5) x
-(to - from) x length / n``, on the nearest track of its layer. Pins are 24 by
-84 nm.
+from west to east. Port *i* (from 0) of the *n* ports of an edge sits at
+``(from + (i + 0.5) x (to - from) / n) x length``, on the nearest track of
+its layer. Pins are 24 by 84 nm.
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +205,8 @@ straps of its own rail under its pad. The table gives the pad centres.
      - VSS
      - VDD
 
-In a hierarchy the IR-drop limit is shared out between the levels, since
-their drops add. The target is 3% static drop per rail at 1.25 times the
+The drops of the levels of a hierarchy add, so the drop limit is divided
+between them. The target is 3% static drop per rail at 1.25 times the
 peak workload's power, which is 2.4% (16.8 mV of 0.7 V) at the workload's
 own power. The bumps feed the block directly and no grid of the top lies
 between them, so the whole 3% is the block's share, counted from the bump
