@@ -181,10 +181,10 @@ beats, and a ``rd_tlast`` on another beat, or a missing one, is counted in
 disagrees with the count adds one, so a page with ``rd_tlast`` on beat 100
 and none on beat 511 counts two.
 
-``rd_tready`` is low while the core is in reset, while ``CTRL.RUN`` is 0,
-while the BIST select is set, and while the ingest buffer has no free half.
-``CTRL.RUN`` stops the stream only between pages: a page that has begun is
-always taken whole.
+``rd_tready`` is low while the core is in reset, while the BIST select is
+set, and while the ingest buffer has no free half. It is also low at the
+first beat of a page while ``CTRL.RUN`` is 0, so ``CTRL.RUN`` stops the
+stream only between pages: a page that has begun is always taken whole.
 
 Records
 -------
@@ -313,7 +313,8 @@ An output page is closed when:
 Beats of the open page may be sent before the page is closed. ``pg_tvalid``
 may fall in the middle of a page. A new page is not started while its tag is
 still in use, which is from the page's first record until every one of its
-updates has been issued to the index engine.
+updates has been read from the pending-update table. An update carries its
+whole new location from then on, so the tag can be given to a new page.
 
 Program confirm
 ---------------
@@ -570,7 +571,8 @@ and 11 the pending-update table (key hash, then the rest).
 
 A test runs March C- on every memory at once and takes 2,560 cycles of
 ``clk`` plus a few for the crossings. ``DONE`` and the fail bits are sticky
-until the next rise of ``START``. ``SELECT`` and ``START`` cross to ``clk``
+until the next test begins (``START`` rising while ``SELECT`` is set, or
+``SELECT`` rising while ``START`` is held) or a core reset. ``SELECT`` and ``START`` cross to ``clk``
 through synchronizers, and status crosses back the same way. To run MBIST:
 shift ``MBIST_CTRL`` = 0b01, then 0b11, poll ``MBIST_STATUS`` until ``DONE``,
 read the fail bits, then shift 0b00 and give a core reset before functional

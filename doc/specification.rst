@@ -915,8 +915,8 @@ Details of single fields:
 
 * ``CTRL.RUN``, ``FLUSH`` and ``CLEAR`` change only when ``axil_wstrb[0]`` is
   set. A write to ``LOG_POP`` pops once whatever its data and strobes.
-* A ``FLUSH`` write in the cycle of ``flush_done`` leaves ``FLUSH_PENDING``
-  set.
+* A ``FLUSH`` write in the cycle of ``flush_done`` is met by that flush, and
+  ``FLUSH_PENDING`` falls, since every page taken by then has been copied.
 * ``LOG_LOCATION`` and ``LOG_LENGTH`` are masked to zero here while
   ``log_count`` is zero.
 * There are 12 counters, 0x010 to 0x03C. A ``framing_error`` and a

@@ -183,10 +183,13 @@ module gc_regs #(
       if (ctrl_write) begin
         run <= write_data[0];
       end
-      if (ctrl_write && write_data[1]) begin
-        flush_request <= 1'b1;
-      end else if (flush_done) begin
+      // A FLUSH written in the cycle of flush_done is met by that flush, since
+      // every page taken so far has been copied. The repacker needs the
+      // request low before it can finish another one.
+      if (flush_done) begin
         flush_request <= 1'b0;
+      end else if (ctrl_write && write_data[1]) begin
+        flush_request <= 1'b1;
       end
       log_pop <= register_write && write_index == INDEX_LOG_POP;
     end
