@@ -34,11 +34,15 @@ if {$mode ne "flow"} {
 }
 
 # BIST select
-# The select register is a QN cell that stores the select itself, so its output pin carries the inverse:
-# 1 on QN holds the functional paths and 0 holds the BIST paths.
+# The select register is the case-analysis point of the modes. Mapped, it is a QN cell that stores the
+# select itself, so its QN pin carries the inverse; before mapping, synthesis calls it a register with Q.
 if {$mode in {func mbist}} {
-    set bist_select_pins [get_pins -of_objects [get_cells -hierarchical *u_mbist*bist_select* -filter "ref_name =~ *DF*"] -filter "direction == output"]
-    set_case_analysis [expr {$bist_select ? 0 : 1}] $bist_select_pins
+    set bist_select_flop [get_cells -hierarchical *u_mbist*bist_select* -filter "ref_name =~ *DF* || ref_name == register"]
+    foreach pin [get_pins -of_objects $bist_select_flop -filter "direction == output"] {
+        set level [expr {[string match *QN [get_full_name $pin]] ? !$bist_select : $bist_select}]
+        # func holds the functional paths (select 0), mbist the BIST paths (select 1)
+        set_case_analysis $level $pin
+    }
 }
 
 # Drivers and loads
