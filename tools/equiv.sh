@@ -26,6 +26,13 @@ lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 # Reference without the scan outputs, which the RTL ties low and the layout drives from the chains
 gatesyn ref --top "$top" $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 python3 scripts/drop_ports.py "$netlist" scan_out > "$work/in/net.v"
+
+# Where the reference holds an x (an array read past its end, say), synthesis chose a value, so that x
+# may be any value in the proof.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
 cp -r "$stages" "$work/in/stages"
 
 {
@@ -38,7 +45,7 @@ cp -r "$stages" "$work/in/stages"
     printf "'%s', " $libs | sed 's/, $//'
     echo "]"
     echo "mode: replace"
-    echo "golden_x: free"
+    echo "golden_x: $golden_x"
     echo "coarse_cells: true"
     echo "clock: [clk, tck]"
     echo "control_rule: off"
