@@ -124,3 +124,7 @@ equiv: $(BUILD)/scan.odb
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(BUILD)/place.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+
+# The landing flow's checks must fail on bad constraints
+test-ci-checks: $(BUILD)/scan.odb
+	LAYOUT="$(LAYOUT)" sh tests/ci_checks_bad_sdc.sh $(BUILD) $(BUILD)/tests
