@@ -10,7 +10,7 @@ include tools/tools.mk
 
 STAMP = python3 scripts/stamp.py
 
-.PHONY: synth floorplan place ci-flow early equiv picture check-floorplan test-check-floorplan FORCE
+.PHONY: synth floorplan place ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
