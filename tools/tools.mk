@@ -15,3 +15,6 @@ EQUIVALENCE = sh tools/equiv.sh
 
 # Pictures need OpenROAD's own GUI build
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -gui
+
+# Simulation of the unit benches: compiles and runs in four states
+SIMULATE = poppy sim --timescale 1ns/1ps
