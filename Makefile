@@ -7,6 +7,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 include tools/tools.mk
+include verify.mk
 
 STAMP = python3 scripts/stamp.py
 

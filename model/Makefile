@@ -2,7 +2,7 @@
 
 RUMUR ?= rumur
 CC ?= cc
-BUILD ?= ../build/rtl_update/model
+BUILD ?= ../build/model
 THREADS ?= 4
 MODELS := messages window window_depth1
 

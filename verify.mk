@@ -1,0 +1,32 @@
+# Verification targets: unit benches, protocol models, the top-level bench and CI
+
+UNIT_BENCHES := gc_parser gc_ingest gc_liveness gc_repacker gc_output gc_update gc_index_port \
+                gc_regs gc_clock_reset gc_mbist gc_tap
+UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: unit model bench ci ci-signoff
+
+# Unit benches
+# The MBIST bench runs again with a stuck bit, since without a fault it cannot
+# see a controller that ignores its fail inputs.
+unit:
+	@mkdir -p $(BUILD)/unit
+	@for bench in $(UNIT_BENCHES); do \
+	  $(SIMULATE) $(RTL) $(UNIT_MODELS) tb/unit/$${bench}_tb.sv --top $${bench}_tb > $(BUILD)/unit/$${bench}.log 2>&1; \
+	  tail -1 $(BUILD)/unit/$${bench}.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/$${bench}.log; echo "unit $${bench} failed"; exit 1; }; \
+	  echo "unit $${bench}: pass"; \
+	done
+	@$(SIMULATE) $(RTL) $(UNIT_MODELS) tb/unit/gc_mbist_tb.sv --top gc_mbist_tb +mbist_fault=u_buf_b_hi > $(BUILD)/unit/gc_mbist_fault.log 2>&1; \
+	  tail -1 $(BUILD)/unit/gc_mbist_fault.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/gc_mbist_fault.log; echo "unit gc_mbist with a fault failed"; exit 1; }
+	@echo "unit gc_mbist with a fault: pass"
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
+
+# Top-level bench on the RTL, by the sign-off command
+bench:
+	signoff run signoff/mysid_gc.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+
+# Landing checks
+ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
