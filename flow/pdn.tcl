@@ -41,14 +41,15 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.4 / 2 - $
 # Straps under the bumps
 # Bumps stand on a 50 um grid centred on the die, as many columns as keep a 20 um pad inside it. M9 straps
 # run upright in VDD and VSS pairs at a tenth of the bump pitch, so every bump column sees the same straps and
-# each pad covers four straps of its own rail.
+# each pad covers four straps of its own rail. Straps of 1.4 um keep the 1.0 um that the rules ask between
+# wide M9 wires; at 1.6 um they stood 0.9 um apart.
 set bump_pitch 50.0
 set bump_size 20.0
 set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set m9_pitch [expr {$bump_pitch / 10}]
 set m9_offset [expr {fmod($first_column - $bump_size / 2 + 0.8 - $core_x, $m9_pitch) + $m9_pitch}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$m9_pitch / 2 - 1.6}] -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M9 -width 1.4 -spacing [expr {$m9_pitch / 2 - 1.4}] -pitch $m9_pitch -offset $m9_offset
 
 # Connections
 add_pdn_connect -grid core -layers {M1 M2}
