@@ -16,8 +16,13 @@ read_lef $platform/lef/fakeram_256x64.lef
 
 # Corners
 # The SRAMs have one typical view, which serves every corner under the constraints' 10% derate.
-define_corners slow fast typical
-foreach {corner tag} {slow SS fast FF typical TT} {
+# A hand-off view loads one corner alone.
+if {![info exists corners]} {
+    set corners {slow fast typical}
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get {slow SS fast FF typical TT} $corner]
     foreach flavour {LVT RVT SLVT} {
         foreach name [list AO_${flavour}_${tag}_nldm_211120.lib.gz INVBUF_${flavour}_${tag}_nldm_220122.lib.gz \
                           OA_${flavour}_${tag}_nldm_211120.lib.gz SEQ_${flavour}_${tag}_nldm_220123.lib \

@@ -1,0 +1,85 @@
+# SRAM clock pins and the register tree
+
+proc detach_sram_clocks {block} {
+    set detached {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set pin [$inst findITerm clk]
+        set net [$pin getNet]
+        if {$net eq "NULL"} {
+            error "SRAM [$inst getName] has no clock"
+        }
+        $pin disconnect
+        lappend detached $pin [$net getName]
+    }
+    return $detached
+}
+
+# The port at the root of a clock net and whether a clock gate lies on the way, through buffers only.
+proc clock_root {net} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gated]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set input [$inst findITerm CLK]
+        } elseif {[string match BUF* $master]} {
+            set input [$inst findITerm A]
+        } else {
+            break
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} break
+    }
+    return [list "" $gated]
+}
+
+# Leaf nets of a port's tree that reach rising-edge flops with no clock gate on the way, with the place of
+# their driver.
+proc free_leaves {block port} {
+    set leaves {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                incr flops
+            }
+        }
+        if {!$flops} continue
+        lassign [clock_root $net] root gated
+        if {$root ne $port || $gated} continue
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list $net $x $y]
+    }
+    return $leaves
+}
+
+proc attach_sram_clocks {block detached} {
+    set trees {}
+    foreach {pin port} $detached {
+        if {![dict exists $trees $port]} {
+            dict set trees $port [free_leaves $block $port]
+        }
+        set leaves [dict get $trees $port]
+        if {![llength $leaves]} {
+            error "the tree of $port has no free leaf for [[$pin getInst] getName]"
+        }
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+            list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
+        }]] 0]
+        $pin connect [lindex $best 1]
+        puts [format "SRAM %s clocked from %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 1] getName] \
+            [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+    }
+}
