@@ -62,8 +62,14 @@ proc free_leaves {block port} {
     return $leaves
 }
 
-proc attach_sram_clocks {block detached} {
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net above the nearest free
+# leaf. The pin's 25 fF on a leaf of its own would make that leaf, its flops and the SRAM late by up to 80 ps;
+# one level up, the buffer stands in for a leaf buffer and the SRAM is clocked with the flops.
+proc attach_sram_clocks {block detached buffer} {
+    set micron [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer]
     set trees {}
+    set index 0
     foreach {pin port} $detached {
         if {![dict exists $trees $port]} {
             dict set trees $port [free_leaves $block $port]
@@ -75,11 +81,25 @@ proc attach_sram_clocks {block detached} {
         set box [$pin getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best [lindex [lsort -integer -index 0 [lmap leaf $leaves {
+        set leaf [lindex [lsort -integer -index 0 [lmap leaf $leaves {
             list [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}] [lindex $leaf 0]
-        }]] 0]
-        $pin connect [lindex $best 1]
-        puts [format "SRAM %s clocked from %s, %.1f um away" [[$pin getInst] getName] [[lindex $best 1] getName] \
-            [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+        }]] 0 1]
+        set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+
+        # the buffer stands 3 um out from the pin edge of the macro, clear of its keep-out
+        set macro [[$pin getInst] getBBox]
+        set side [expr {$x - [$macro xMin] < [$macro xMax] - $x ? -1 : 1}]
+        set place_x [expr {$x + $side * 3 * $micron}]
+        set sram_buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
+        set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+        $sram_net setSigType CLOCK
+        [$sram_buffer findITerm A] connect $parent
+        [$sram_buffer findITerm Y] connect $sram_net
+        $pin connect $sram_net
+        $sram_buffer setLocation [expr {$side < 0 ? $place_x - [$master getWidth] : $place_x}] $y
+        $sram_buffer setPlacementStatus PLACED
+        puts [format "SRAM %s clocked by %s from %s, beside leaf %s" [[$pin getInst] getName] [$sram_buffer getName] \
+            [$parent getName] [$leaf getName]]
+        incr index
     }
 }

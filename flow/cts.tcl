@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
 # The tree builder would give the SRAMs a tree of their own, clocked well before the flops. We take their
-# clock pins off clk here and hang each on a leaf of the register tree once that exists.
+# clock pins off clk here and clock each from the register tree once that exists.
 set srams [detach_sram_clocks $block]
 puts "took [expr {[llength $srams] / 2}] SRAM clock pins off the tree"
 
@@ -17,10 +17,10 @@ puts "took [expr {[llength $srams] / 2}] SRAM clock pins off the tree"
 # One tree from clk, with clk_lite and the functional clock gates as branches, and a small one on tck. LVT
 # buffers only, since the flops and clock gates are LVT too.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -apply_ndr none
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 20 -apply_ndr none
 
 # SRAM clock pins on the register tree
-attach_sram_clocks $block $srams
+attach_sram_clocks $block $srams BUFx4_ASAP7_75t_L
 
 # Port budgets from the tree
 set ::clock_tree_built 1
