@@ -10,8 +10,10 @@ include tools/tools.mk
 include verify.mk
 
 STAMP = python3 scripts/stamp.py
+PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
+.PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
+        ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -60,6 +62,105 @@ $(BUILD)/place.sha: $(BUILD)/scan.odb FORCE
 
 $(BUILD)/place.odb: $(BUILD)/place.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/place.log flow/place.tcl > /dev/null || { tail -20 $(BUILD)/place.log; exit 1; }
+
+# Clock trees, repair with the tree's latencies, hold repair
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl flow/summary.tcl constraints/flow.sdc constraints/mysid_gc.sdc
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@grep "^timing:" $(BUILD)/cts.log
+
+# Global and detailed routing, antennas and fill
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.sha: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/route.tcl flow/summary.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
+	@grep "^timing:\|GRT-9010\|DRT-0199" $(BUILD)/route.log | tail -6
+
+# ECO on the routed database: repair with extracted wires, incremental routing
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/eco.tcl flow/summary.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep "^timing:\|DRT-0199" $(BUILD)/eco.log | tail -6
+
+# Final database, DEF, netlist and constraints
+FINAL := $(BUILD)/final
+
+final: $(FINAL)/final.odb
+
+$(FINAL)/final.odb: $(BUILD)/eco.odb flow/final.tcl
+	@mkdir -p $(FINAL)
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
+
+# GDS: cell layouts merged into the routed DEF
+gds: $(FINAL)/final.gds
+
+$(FINAL)/final.gds: $(FINAL)/final.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL)/final.def --out $@ > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@tail -2 $(BUILD)/gds.log
+
+# Hand-off views: abstract, parasitics and a timing model for each corner
+VIEWS := $(BUILD)/views
+CORNERS := slow typical fast
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(FINAL)/final.gds
+
+$(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	BUILD=$(BUILD) VIEW=abstract $(LAYOUT) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).spef
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mysid_gc.sdc
+	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# Every database and hand-off view
+all: views
+
+# Clock latency at every sink of the final layout, one corner a session
+CLOCK_REPORTS := $(CORNERS:%=$(BUILD)/reports/clock_%.txt)
+
+clock-report: $(CLOCK_REPORTS)
+
+$(BUILD)/reports/clock_%.txt: $(VIEWS)/$(TOP).spef flow/clock_report.tcl flow/clock_nets.tcl
+	@mkdir -p $(BUILD)/reports
+	BUILD=$(BUILD) CORNER=$* $(LAYOUT) -log $(BUILD)/reports/clock_$*.log flow/clock_report.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/reports/clock_$*.log; exit 1; }
+
+# Targets that sign-off does not judge: SLVT share, utilization, skew and insertion delay
+check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb
+	python3 scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports
+
+# Scan shift through every chain, and a four-state run after reset, on the final netlist
+NETLIST_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv
+
+scan-shift: $(FINAL)/final.odb
+	python3 scripts/scan_shift.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/netlist_sim \
+	  --simulator "$(SIMULATE_NETLIST)" --models $(NETLIST_MODELS)
+
+reset-x: $(FINAL)/final.odb
+	python3 scripts/reset_x.py --netlist $(FINAL)/final.v --work $(BUILD)/netlist_sim --simulator "$(SIMULATE_NETLIST)" \
+	  --models $(NETLIST_MODELS)
+
+# Sign-off: every stage from a clean build folder to GDS, the whole sign-off run, then the project's own checks.
+# The own checks run even when sign-off fails, and make fails if any of them does.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) all
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) check-floorplan check-targets scan-shift reset-x || status=1; \
+	exit $${status:-0}
 
 # Picture of the placed layout
 picture: $(BUILD)/place.odb

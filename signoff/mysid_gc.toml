@@ -28,6 +28,10 @@ output_ns = [0.0, 0.33]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
+# Power from the sustained workload run of the testbench
+[power]
+workload = "test=workload"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

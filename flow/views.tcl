@@ -1,0 +1,111 @@
+# Hand-off views of the final layout: the abstract and parasitics (VIEW=abstract), or the timing model of one
+# corner (VIEW=slow, typical or fast), each in a session of its own
+
+set build $::env(BUILD)
+set view $::env(VIEW)
+set views $build/views
+set start_db $build/final/final.odb
+file mkdir $views
+
+# Constraints without drivers
+# The timing model would count the input ports' driving cell into every arc, so the views are written from a
+# copy of the functional constraints without set_driving_cell.
+set sdc_copy $views/sdc
+file mkdir $sdc_copy
+file copy -force constraints/func.sdc $sdc_copy/func.sdc
+set source [open constraints/mysid_gc.sdc]
+set target [open $sdc_copy/mysid_gc.sdc w]
+foreach line [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $target $line
+    }
+}
+close $source
+close $target
+set constraints $sdc_copy/func.sdc
+
+if {$view ne "abstract"} {
+    set corners [list $view]
+}
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+
+if {$view eq "abstract"} {
+    # Parasitics
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    extract_parasitics
+    write_spef $views/$top.spef
+
+    # Abstract
+    # Every layer in use is blocked over the die, but the reserved M7 tracks stay open for the controller's
+    # buses: each M7 obstruction of the abstract is cut along the routing obstructions of those tracks, widened
+    # by the M7 spacing that our own wires keep from them. The supplies are given by their M9 straps alone,
+    # where the bumps land.
+    write_abstract_lef -bloat_occupied_layers $views/$top.full.lef
+    set spacing [[[ord::get_db_tech] findLayer M7] getSpacing]
+    set open_tracks {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M7"} {
+            lappend open_tracks [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        }
+    }
+    set open_tracks [lsort -integer -index 0 $open_tracks]
+    set micron [$block getDbUnitsPerMicron]
+
+    set source [open $views/$top.full.lef]
+    set target [open $views/$top.lef w]
+    set layer ""
+    set in_obstruction 0
+    set in_supply 0
+    set cut 0
+    foreach line [split [read $source] "\n"] {
+        set words [string trim $line]
+        if {[regexp {^PIN (VDD|VSS)$} $words]} {
+            set in_supply 1
+        } elseif {$in_supply && [regexp {^END (VDD|VSS)$} $words]} {
+            set in_supply 0
+        } elseif {$in_supply && [regexp {^LAYER\s+(\S+)} $words -> layer]} {
+            if {$layer ne "M9"} continue
+        } elseif {$in_supply && ([string match "VIA *" $words] || ([string match "RECT *" $words] && $layer ne "M9"))} {
+            continue
+        } elseif {$words eq "OBS"} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && $words eq "END"} {
+            set in_obstruction 0
+        } elseif {$in_obstruction && [regexp {^LAYER\s+(\S+)} $words -> layer]} {
+        } elseif {$in_obstruction && $layer eq "M7" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $words -> x1 y1 x2 y2]} {
+            set left [expr {round($x1 * $micron)}]
+            set right [expr {round($x2 * $micron)}]
+            foreach track $open_tracks {
+                lassign $track track_left track_right
+                if {$track_right <= $left || $track_left >= $right} continue
+                if {$track_left > $left} {
+                    puts $target [format "      RECT %.4f %s %.4f %s ;" [expr {$left / double($micron)}] $y1 [expr {$track_left / double($micron)}] $y2]
+                }
+                set left $track_right
+                incr cut
+            }
+            if {$left < $right} {
+                puts $target [format "      RECT %.4f %s %.4f %s ;" [expr {$left / double($micron)}] $y1 [expr {$right / double($micron)}] $y2]
+            }
+            continue
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    file delete $views/$top.full.lef
+    if {$cut < [llength $open_tracks]} {
+        error "the abstract opened $cut of [llength $open_tracks] reserved M7 tracks"
+    }
+    puts "abstract: $cut reserved M7 tracks left open"
+} else {
+    # Timing model
+    # The port budgets follow the tree, so the constraints are read again once the parasitics are in.
+    read_spef $views/$top.spef
+    set ::clock_tree_built 1
+    read_sdc $constraints
+    set_propagated_clock [all_clocks]
+    write_timing_model -corner $view -library_name ${top}_$view $views/${top}_$view.lib
+}
