@@ -20,4 +20,4 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 SIMULATE = poppy sim --timescale 1ns/1ps
 
 # Simulation of the final netlist with the kit's cell models: four states from X, timing paths and checks off
-SIMULATE_NETLIST = poppy sim --timescale 1ns/1ps -nospecify
+SIMULATE_NETLIST = poppy sim --timescale 1ns/1ps -nospecify --threads 4
