@@ -13,7 +13,7 @@ STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
-        ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
+        test-netlist-checks ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -126,7 +126,7 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mys
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # Every database and hand-off view
-all: views
+all: views $(BUILD)/power_sources.toml
 
 # Clock latency at every sink of the final layout, one corner a session
 CLOCK_REPORTS := $(CORNERS:%=$(BUILD)/reports/clock_%.txt)
@@ -153,13 +153,19 @@ reset-x: $(FINAL)/final.odb
 	python3 scripts/reset_x.py --netlist $(FINAL)/final.v --work $(BUILD)/netlist_sim --simulator "$(SIMULATE_NETLIST)" \
 	  --models $(NETLIST_MODELS)
 
+# The final-netlist checks must fail on a broken chain, an unknown control output and a late flop
+test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
+	python3 tests/netlist_checks_bad.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt \
+	  --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports --work $(BUILD)/tests/netlist \
+	  --simulator "$(SIMULATE_NETLIST)" --models $(NETLIST_MODELS)
+
 # Sign-off: every stage from a clean build folder to GDS, the whole sign-off run, then the project's own checks.
 # The own checks run even when sign-off fails, and make fails if any of them does.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) check-floorplan check-targets scan-shift reset-x || status=1; \
+	$(MAKE) check-floorplan check-targets scan-shift reset-x test-netlist-checks || status=1; \
 	exit $${status:-0}
 
 # Picture of the placed layout
