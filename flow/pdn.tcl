@@ -55,7 +55,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.4 -spacing [expr {$m9_pitch / 2 - 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_columns 1
+# The stacks from M5 to M8 take at most six rows of cuts, so their M6 pads stay within the 640 nm that the
+# deck allows across M6 (M6.W.2). Under the full 1.6 um of an M8 strap they broke it at every crossing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_columns 1 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros
