@@ -100,17 +100,19 @@ set_input_delay {*}$core -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay -clock tck -max 2000 [get_ports {scan_in[15]}]
-set_input_delay -clock tck -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock tck -max 2000 [get_ports {scan_out[15]}]
-set_output_delay -clock tck -min 0 [get_ports {scan_out[15]}]
+# The tck ports, like the others, count from the tree's mean arrival.
+set test [at_mean_arrival tck]
+set_input_delay {*}$test -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$test -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$test -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$test -min 0 [get_ports {scan_out[15]}]
 
 # Test access port
 # tdo is launched on the falling edge of tck and sampled by the tester on the next rising edge.
-set_input_delay -clock tck -max 2000 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 2000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set_input_delay {*}$test -max 2000 [get_ports {tms tdi}]
+set_input_delay {*}$test -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$test -max 2000 [get_ports tdo]
+set_output_delay {*}$test -min 0 [get_ports tdo]
 
 # Asynchronous resets
 # rst_n and trst_n are asserted asynchronously into their reset synchronizers. We bound the wire from the
