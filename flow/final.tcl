@@ -11,8 +11,15 @@ check_placement
 
 write_db $final/final.odb
 write_def $final/final.def
-# Netlists without taps, fill and decap, which have no function
-set physical [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}]
-write_verilog -remove_cells $physical $final/final.v
-write_verilog -include_pwr_gnd -remove_cells $physical $final/final_pg.v
+
+# Netlists without taps, fill and decap
+# These cells have no timing view, so they are taken out of this session's design once the database and DEF
+# are written.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+    }
+}
+write_verilog $final/final.v
+write_verilog -include_pwr_gnd $final/final_pg.v
 file copy -force constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/mysid_gc.sdc $final

@@ -12,9 +12,19 @@ read_def $::env(PICTURE_DEF)
 # Cells and macros only; the grid would hide them
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
-# The whole die at about 1600 pixels across; without an area there is no view to take offscreen.
+# Routing layers named in PICTURE_LAYERS are drawn over them, for the routed layout
+if {[info exists ::env(PICTURE_LAYERS)]} {
+    foreach layer $::env(PICTURE_LAYERS) {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+}
+# The whole die at about 1600 pixels across, or PICTURE_WIDTH; without an area there is no view to take
+# offscreen.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {[$die xMax] / double($micron)}] [expr {[$die yMax] / double($micron)}]]
-save_image -area $area -resolution [expr {[lindex $area 2] / 1600}] $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area $area -resolution [expr {[lindex $area 2] / $width}] $::env(PICTURE_PNG)
