@@ -13,7 +13,7 @@ STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
-        test-netlist-checks ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
+        test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -127,6 +127,14 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mys
 
 # Every database and hand-off view
 all: views $(BUILD)/power_sources.toml
+
+# Drop on the final layout at the estimated power, ahead of the sign-off analysis with the workload's activity
+ir-final: $(BUILD)/reports/ir_final.log
+
+$(BUILD)/reports/ir_final.log: $(FINAL)/final.odb $(BUILD)/power_sources.toml flow/ir.tcl
+	@mkdir -p $(BUILD)/reports
+	IR_DB=$(FINAL)/final.odb BUILD=$(BUILD) $(LAYOUT) -log $@ flow/ir.tcl > /dev/null || { tail -20 $@; exit 1; }
+	@grep -E "power estimate|Worstcase IR|Percentage" $@ || true
 
 # Clock latency at every sink of the final layout, one corner a session
 CLOCK_REPORTS := $(CORNERS:%=$(BUILD)/reports/clock_%.txt)

@@ -1,6 +1,7 @@
 # Static drop with the bumps as the only sources, at the estimated workload power
 
-set start_db $::env(BUILD)/place.odb
+# The placed database, or the one that IR_DB names (the final layout)
+set start_db [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "$::env(BUILD)/place.odb"}]
 source [file join [file dirname [info script]] setup.tcl]
 
 set reports $::env(BUILD)/reports
