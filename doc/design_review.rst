@@ -23,8 +23,9 @@ the case.
        output page. The pending-update table fills at relocation 256, the page
        never closes, no confirm comes and the block hangs.
      - A page closes, padded, at 256 records or when the next record does
-       not fit. The repacker waits for table space only when every entry
-       belongs to a closed page, and closes the open page before it waits.
+       not fit. So one page never fills the table, a full table always holds
+       entries of a closed page, and the repacker's wait for space ends with
+       that page's confirm.
      - ``small``
    * - R2
      - high

@@ -307,7 +307,6 @@ An output page is closed when:
 * the next live record does not fit in it;
 * it holds 256 records;
 * its last word has been written (the page is exactly full);
-* the pending-update table is full and the page holds some of its entries;
 * a flush finds it open (see ``CTRL.FLUSH``).
 
 Beats of the open page may be sent before the page is closed. ``pg_tvalid``

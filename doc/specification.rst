@@ -221,9 +221,6 @@ Repacker, output and update
        ``relocation_length[12:0]``, ``relocation_tag[3:0]``
      - repacker
      - Key hash, victim page number, old and new offset, length and tag
-   * - ``table_full``
-     - update
-     - The table has no free entry
    * - ``flush_request``
      - regs
      - ``STATUS.FLUSH_PENDING``
@@ -531,9 +528,6 @@ decided as follows.
      - When the 256th record is placed
    * - Last word written (exactly full)
      - When the record that fills word 4095 is placed
-   * - Table full and the page holds entries in it
-     - When the next live record is planned, with ``table_full`` high and at
-       least one relocation of the open page taken by the table
    * - Flush
      - See Flush and status
 
@@ -544,10 +538,14 @@ with ``close_beats`` = ceil(words / 8). Relocations of a page therefore all
 reach the table before its ``page_close``. The last beat may still be waiting
 in the repacker's output register when ``page_close`` is pulsed.
 
-Up to four records placed before the table filled still belong to the page,
-and their relocations wait for space before the close. That wait ends because
-a page holds at most 256 records and the table 256 entries, so a full table
-always holds entries of a closed page, whose confirm will come.
+A full table does not close the open page. The repacker goes on placing
+records while up to four relocations wait in its slots for table space, and
+the wait always ends: a page holds at most 256 records and the table 256
+entries, so a full table always holds entries of a closed page, whose confirm
+will come. In the sustained workload the table stays full, and each
+relocation of page *n+1* enters as an update of page *n* leaves. An earlier
+rule that closed the open page whenever the table was full split every
+second output page after four records and gave 1,041 cycles a page.
 
 Ingest halves
 ~~~~~~~~~~~~~
@@ -634,7 +632,7 @@ new word offset (23:12), the victim page number (42:24), the output page tag
 victim page number is kept because a mostly dead victim can leave its few
 relocations in the table long after it has left the ingest buffer. The read
 and write pointers carry a ninth bit, so the table is full when they differ
-by 256, and ``table_full`` is exactly that state. Both macros are
+by 256, and the table is full exactly in that state. Both macros are
 single-port, so when a relocation and a table read both wait, they take the
 macros in turn, one cycle each.
 

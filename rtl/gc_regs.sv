@@ -5,7 +5,7 @@
 // each access acts once. Reads are captured in that cycle before any write of
 // the same cycle lands, and clk_lite returns the captured value.
 module gc_regs #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 14
 ) (
   input  logic        clk,
   input  logic        clk_lite,

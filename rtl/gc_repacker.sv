@@ -45,7 +45,6 @@ module gc_repacker (
   output logic [11:0]  relocation_new_offset,
   output logic [12:0]  relocation_length,
   output logic [3:0]   relocation_tag,
-  input  logic         table_full,
 
   input  logic         flush_request,
   output logic         flush_done,
@@ -74,7 +73,6 @@ module gc_repacker (
   logic [12:0] plan_fill;
   logic [12:0] plan_space;
   logic [8:0]  plan_count;
-  logic        page_has_entries;
   logic        half_a_requested;
   logic        flush_acknowledged;
 
@@ -279,7 +277,7 @@ module gc_repacker (
   assign take_dead = head_valid && !head_end && !head_live && !request_half_a;
 
   assign close_first = head_valid && !head_end && head_live && !request_half_a && page_is_open
-                       && (!head_fits || (table_full && page_has_entries)) && !close_pending;
+                       && !head_fits && !close_pending;
   assign open_new = head_valid && !head_end && head_live && !request_half_a && !page_is_open
                     && !close_pending && !close_in_flight && !tag_busy[page_tag];
 
@@ -287,7 +285,7 @@ module gc_repacker (
                      && head_victim == run_victim;
   assign start_ok = (!run_active || issue_last) && !close_pending;
   assign launch = head_valid && !head_end && head_live && !request_half_a && page_is_open
-                  && head_fits && !(table_full && page_has_entries)
+                  && head_fits
                   && slot_count != 3'd4 && (extend_ok || start_ok);
   assign launch_extend = launch && extend_ok;
   assign launch_start = launch && !extend_ok;
@@ -310,7 +308,6 @@ module gc_repacker (
       plan_fill <= 13'd0;
       plan_space <= 13'd4096;
       plan_count <= 9'd0;
-      page_has_entries <= 1'b0;
       half_a_requested <= 1'b0;
       flush_acknowledged <= 1'b0;
       close_pending <= 1'b0;
@@ -329,8 +326,7 @@ module gc_repacker (
         plan_fill <= 13'd0;
         plan_space <= 13'd4096;
         plan_count <= 9'd0;
-        page_has_entries <= 1'b0;
-      end else if (close_now) begin
+        end else if (close_now) begin
         page_is_open <= 1'b0;
         page_tag <= page_tag + 4'd1;
       end
@@ -338,9 +334,6 @@ module gc_repacker (
         plan_fill <= plan_fill + head_length;
         plan_space <= plan_space - head_length;
         plan_count <= plan_count + 9'd1;
-      end
-      if (slot_pop && page_is_open && slot_tag[slot_head[1:0]] == page_tag) begin
-        page_has_entries <= 1'b1;
       end
 
       if (close_now) begin

@@ -8,7 +8,7 @@
 // arriving from the table and every unanswered slot, and a match squashes the
 // update on the second edge after the notification reaches the port.
 module gc_update #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -22,7 +22,6 @@ module gc_update #(
   input  logic [11:0]  relocation_new_offset,
   input  logic [12:0]  relocation_length,
   input  logic [3:0]   relocation_tag,
-  output logic         table_full,
 
   input  logic         page_open,
   input  logic [3:0]   open_tag,
@@ -231,6 +230,8 @@ module gc_update #(
   // A read is issued only when the issue queue has room for every read in
   // flight, since the wrapper holds its read data for one cycle only.
   assign read_wait = head_confirmed && read_pointer != head_end && in_flight < QUEUE;
+  logic table_full;
+
   assign table_full = write_pointer == {!read_pointer[8], read_pointer[7:0]};
   assign write_turn = !read_wait || last_read;
   assign relocation_ready = !table_full && write_turn;

@@ -3,7 +3,7 @@
 // east, and each moved record's index entry is swapped over the north port
 // once its new page is programmed. This level only connects the units.
 module mysid_gc #(
-  parameter int WINDOW_DEPTH = 16
+  parameter int WINDOW_DEPTH = 14
 ) (
   // clock, reset, test
   input  logic         clk,
@@ -156,7 +156,6 @@ module mysid_gc #(
   logic [11:0]  relocation_new_offset;
   logic [12:0]  relocation_length;
   logic [3:0]   relocation_tag;
-  logic         table_full;
   logic         flush_request;
   logic         flush_done;
   logic         upstream_idle;
@@ -335,7 +334,6 @@ module mysid_gc #(
     .relocation_new_offset (relocation_new_offset),
     .relocation_length     (relocation_length),
     .relocation_tag        (relocation_tag),
-    .table_full            (table_full),
     .flush_request         (flush_request),
     .flush_done            (flush_done),
     .upstream_idle         (upstream_idle),
@@ -386,7 +384,6 @@ module mysid_gc #(
     .relocation_new_offset  (relocation_new_offset),
     .relocation_length      (relocation_length),
     .relocation_tag         (relocation_tag),
-    .table_full             (table_full),
     .page_open              (page_open),
     .open_tag               (open_tag),
     .page_close             (page_close),
