@@ -1,0 +1,89 @@
+Runs of the layout
+==================
+
+Each row is one run of the flow from the placed database on. Slack is the
+flow's own figure in its combined mode (test controls free), with
+global-route or extracted wires as the row says, unless the row is a
+sign-off run, whose figures are the worst over the modes ``func``,
+``shift`` and ``mbist`` with the sign-off's own extraction. Setup is at the
+slow corner and hold at the fast one. Overflow counts the tracks over the
+derated capacity of global routing, and DRC the router's markers at the end
+or the sign-off deck's markers where the row says so. Area is the placed
+cells without taps and fill, and the utilization of the core by cells, taps
+and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Placement, commit 620c982, ideal clocks
+     - detailed placement
+     - -19.2
+     - -42.2
+     - -0.1
+     -
+     -
+     - 41,826 cells, 53.4%
+     - specification, Budgets
+   * - First route, commit 9709040
+     - detailed routing
+     - +45.8, global route
+     - 0
+     - +10.3, global route
+     - 546
+     - 89
+     - 55.9%
+     - route_grid_spacing, global_route_m6
+   * - M9 straps of 1.4 um, M6 reserve 15%
+     - detailed routing
+     - +32.0, global route
+     - 0
+     - +10.6, global route
+     - 398
+     - 0
+     - 55.9%
+     - global_route_m6
+   * - M6 reserve 5%, ECO round, SRAMs on leaves
+     - sign-off slack and electrical
+     - +59.8, sign-off
+     - 0
+     - +8.6, sign-off
+     - 126
+     - 0
+     - 54,389 cells, 56.2%
+     - clock_skew_srams
+   * - SRAM clock buffers, tree limit 30 ps
+     - final views
+     - +38.7, extracted
+     - 0
+     - +10.1, extracted
+     - 126
+     - 0
+     - 53,415 cells, 56.0%
+     - clock_skew_srams
+   * - Tree limit 20 ps, commit 4bfab90
+     - whole sign-off run, FAIL
+     - +36.9, sign-off
+     - 0
+     - +7.8, sign-off
+     - 155
+     - 0 (deck: 625 on M6.W.2)
+     - 54,306 cells, 8,888 um2, 56.2%
+     - signoff_first
+   * - Via stacks of six rows, tck ports from the tree, commit 4cf17eb
+     - whole sign-off run, FAIL on pending items
+     - +48.1, sign-off
+     - 0
+     - +9.9, sign-off
+     - 32
+     - 0 (deck: 0)
+     - 53,880 cells, 8,841 um2, 56.1%
+     - signoff_second
