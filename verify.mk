@@ -26,7 +26,7 @@ model:
 
 # Top-level bench on the RTL, by the sign-off command
 bench:
-	signoff run signoff/mysid_gc.toml --only lock,design,bench --out $(BUILD)/signoff_bench
+	signoff run signoff/mysid_gc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_bench
 
 # Landing checks
 ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
