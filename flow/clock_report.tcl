@@ -1,5 +1,4 @@
-# Clock latency at every register clock pin and SRAM clock pin of the final layout, at one corner
-# (CORNER=slow, typical or fast), with extracted wires. scripts/check_targets.py judges skew and insertion.
+# Clock latency at every register and SRAM clock pin of the final layout, at one corner (CORNER)
 
 set build $::env(BUILD)
 set corner $::env(CORNER)

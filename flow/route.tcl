@@ -16,9 +16,10 @@ file mkdir $reports
 # M6. Over a macro M6 is the only horizontal layer, and the west stream's 256 bits cross the ingest macros
 # there on their way to the parser. Its grid straps already take a third of its tracks, and no pin under a
 # macro needs access room, so M6 holds back 5%. At 25% and at 15% the route left M6 over the west macro
-# column one track short on 480 and 300 edges. At 5% about 120 edges stay one track over their derated
+# column one track short on 480 and 300 edges. At 5% a few dozen edges stay one track over their derated
 # capacity, all of them gcells of one to five tracks beside the grid's via stacks, where the layer itself
 # still has free tracks. The reserved M7 tracks are obstructions, which the router counts by itself.
+# Without -allow_congestion a route that overflows stops the run here.
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M6 0.05
 global_route -congestion_report_file $reports/congestion.rpt -verbose

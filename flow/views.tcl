@@ -1,5 +1,4 @@
-# Hand-off views of the final layout: the abstract and parasitics (VIEW=abstract), or the timing model of one
-# corner (VIEW=slow, typical or fast), each in a session of its own
+# Hand-off views of the final layout, one kind a session (VIEW=abstract, slow, typical or fast)
 
 set build $::env(BUILD)
 set view $::env(VIEW)

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Targets of mysid_gc that the sign-off command does not judge: SLVT share, utilization, clock skew and
-insertion delay, on the final layout."""
+"""SLVT share, utilization, clock skew and insertion delay of the final layout."""
 import argparse
 import os
 import re

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""The final-netlist checks must fail on bad inputs: a broken scan chain, a control output left unknown, and a
-clock tree with one late flop."""
+"""The final-layout checks must fail on a broken chain, an unknown control output and a late flop."""
 import argparse
 import re
 import subprocess
