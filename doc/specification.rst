@@ -993,8 +993,9 @@ registers and the handshake pipelines, each of which clears in one cycle once
 reset.
 
 ``trst_n`` has its own synchronizer ``u_trst_sync`` on ``tck`` (see Test
-access port). Its output clears the TAP's registers synchronously and is also
-ANDed straight into the ``SELECT`` and ``START`` bits before they cross to
+access port), followed by two plain flip-flops as for the core reset, whose
+output clears the TAP's registers synchronously. The synchronizer output is
+also ANDed straight into the ``SELECT`` and ``START`` bits before they cross to
 ``clk``, so that ``trst_n`` held low keeps the block in functional use even
 with ``tck`` stopped.
 
@@ -1141,15 +1142,18 @@ Capture-DR loads the register's present value for ``MBIST_CTRL`` and
 ``MBIST_CTRL`` is kept through a Test-Logic-Reset reached by ``tms``, so that
 a tester that resynchronizes the TAP that way does not stop a running test.
 
-``trst_n`` enters through the reset synchronizer ``u_trst_sync`` on ``tck``.
-While its output is low, every TAP register is cleared at each rising edge of
-``tck``, and it rises on the second rising edge after ``trst_n`` rises. The
-first state change therefore happens on the third rising edge. A pulse of
-``trst_n`` while ``tck`` is stopped still clears the registers, on the first
-two edges after ``tck`` starts again. ``SELECT`` and ``START`` leave the TAP
-ANDed with the synchronizer output, so they fall as soon as ``trst_n`` falls.
-In ``test_mode`` the synchronizer is bypassed and ``trst_n`` acts on the next
-rising edge. Until ``trst_n`` has been asserted once after power-up,
+``trst_n`` enters through the reset synchronizer ``u_trst_sync`` on ``tck``,
+and the synchronizer output passes two plain flip-flops before it resets the
+TAP registers. The synchronizer clears in the middle of a cycle, and the two
+stages bring that edge onto a ``tck`` edge, so no TAP register sees it
+untimed. While the second stage is low, every TAP register is cleared at each
+rising edge of ``tck``. It rises on the fourth rising edge after ``trst_n``
+rises, so the first state change happens on the fifth. A pulse of ``trst_n``
+while ``tck`` is stopped still clears the registers, on the first edges after
+``tck`` starts again. ``SELECT`` and ``START`` leave the TAP ANDed with the
+synchronizer output itself, so they fall as soon as ``trst_n`` falls. In
+``test_mode`` the synchronizer is bypassed and the registers clear on the
+third rising edge of ``trst_n`` low. Until ``trst_n`` has been asserted once after power-up,
 ``MBIST_CTRL``, and with it the BIST select, is unknown in a four-state
 simulation.
 

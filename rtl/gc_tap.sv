@@ -42,6 +42,8 @@ module gc_tap (
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1D47_C001;
 
+  logic        tap_sync_n;
+  logic        tap_reset_stage;
   logic        tap_rst_n;
   logic        status_done;
   logic [10:0] status_fail;
@@ -59,8 +61,16 @@ module gc_tap (
     .clk         (tck),
     .reset_in_n  (trst_n),
     .test_mode   (test_mode),
-    .reset_out_n (tap_rst_n)
+    .reset_out_n (tap_sync_n)
   );
+
+  // The synchronizer clears at once, in the middle of a cycle. Two plain
+  // flip-flops bring the assertion to the TAP registers on a tck edge too, as
+  // for the core reset, so no register sees it untimed.
+  always_ff @(posedge tck) begin
+    tap_reset_stage <= tap_sync_n;
+    tap_rst_n <= tap_reset_stage;
+  end
 
   // status from clk
   sync_cell u_done_sync (
@@ -166,8 +176,8 @@ module gc_tap (
 
   // The synchronizer output clears the levels at once, so trst_n held low
   // drops the BIST select even while tck is stopped.
-  assign select_request = control[0] && tap_rst_n;
-  assign start_request = control[1] && tap_rst_n;
+  assign select_request = control[0] && tap_sync_n;
+  assign start_request = control[1] && tap_sync_n;
 
   // tdo on the falling edge
   always_comb begin
