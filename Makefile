@@ -167,13 +167,15 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
 	  --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports --work $(BUILD)/tests/netlist \
 	  --simulator "$(SIMULATE_NETLIST)" --models $(NETLIST_MODELS)
 
-# Sign-off: every stage from a clean build folder to GDS, the whole sign-off run, then the project's own checks.
-# The own checks run even when sign-off fails, and make fails if any of them does.
+# Sign-off: every stage from a clean build folder to GDS, the project's own checks, then the whole sign-off run.
+# The own checks run first, on the layout that sign-off then reads; a source changed during the long sign-off
+# run would otherwise rebuild the layout under them. Both run whatever the other gives, and make fails if
+# either does.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) check-floorplan check-targets scan-shift reset-x test-netlist-checks || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
 	exit $${status:-0}
 
 # Picture of the placed layout
