@@ -87,3 +87,12 @@ and macros.
      - 0 (deck: 0)
      - 53,880 cells, 8,841 um2, 56.1%
      - signoff_second
+   * - make signoff from a clean build, commit ce29d57 RTL
+     - whole sign-off run, FAIL on crossings and record
+     - +29.6, sign-off
+     - 0
+     - +8.3, sign-off
+     - not kept
+     - 0 (deck: 0)
+     - 52,945 cells, 8,654 um2, 55.7%
+     - signoff_third
