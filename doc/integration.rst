@@ -2,7 +2,7 @@ Mysid-GC integration notes
 ==========================
 
 Mysid-GC is the garbage-collection engine of the key-value SSD controller,
-hardened as one flat block, ``mysid_gc``, in ASAP7. The die is 235.44 by
+hardened as one flat block, ``mysid_gc``, in ASAP7. The die is 228.96 by
 177.12 um, the core clock runs at 941 ps, and the block holds 11 SRAM macros.
 Its ports and registers are defined in the Mysid-GC interface document, and
 its design in the Mysid-GC specification. These notes say what the chip's top
@@ -175,11 +175,11 @@ straps of its own rail under its pad. The table gives the pad centres.
    :stub-columns: 1
 
    * - Row at y
-     - x = 17.72
-     - x = 67.72
-     - x = 117.72
-     - x = 167.72
-     - x = 217.72
+     - x = 14.48
+     - x = 64.48
+     - x = 114.48
+     - x = 164.48
+     - x = 214.48
    * - 163.56
      - VSS
      - VDD

@@ -1229,9 +1229,11 @@ macros take 8 x 1,404.5 + 3 x 702.2 = 13,343 um2. At 53% the core would be
 The core must also hold two 256x128 macros stacked in one column with their
 keep-outs, 2 x 84 + 2 x 2.16 = 172.32 um. Sizes snap to 2.16 um, where the
 0.27 um row height meets the 0.048 um M4 pitch that the macros' pins follow.
-The core is therefore 172.80 um tall and 231.12 um wide (4:3 of the height is
-230.4 um), 39,938 um2. A margin of 2.16 um on every side gives a die of
-235.44 by 177.12 um.
+The core is therefore 172.80 um tall, and its width follows from the
+utilization: 224.64 um, 38,818 um2, an aspect of 1.30 to 1, near 4:3. A
+margin of 2.16 um on every side gives a die of 228.96 by 177.12 um
+(40,553 um2). An earlier outline kept the width at 4:3 of the height
+(231.12 um) and started at 51.7%, short of the target.
 
 .. list-table::
    :header-rows: 1
@@ -1240,14 +1242,14 @@ The core is therefore 172.80 um tall and 231.12 um wide (4:3 of the height is
      - Value
      - Source
    * - Core
-     - 231.12 x 172.80 um, from (2.16, 2.16) um
-     - floorplan, commit 620c982
+     - 224.64 x 172.80 um, from (2.16, 2.16) um
+     - floorplan, at RTL freeze
    * - Die
-     - 235.44 x 177.12 um
-     - floorplan, commit 620c982
+     - 228.96 x 177.12 um, 40,553 um2
+     - floorplan, at RTL freeze
    * - Utilization at the floorplan
-     - 51.7%
-     - floorplan, commit 620c982
+     - 53.0%
+     - floorplan, RTL of commit 8cd5bd9
    * - Utilization after placement
      - 53.4%, with port buffers and repair buffers
      - detailed placement, commit 620c982
@@ -1258,8 +1260,7 @@ The core is therefore 172.80 um tall and 231.12 um wide (4:3 of the height is
      - 7,958, taps at most 25 um apart
      - detailed placement, commit 620c982
 
-Because the macro column sets the height, the utilization at the floorplan
-is 1.3 points below the 53% target. The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze.
 
 Macros
 ~~~~~~
@@ -1366,8 +1367,8 @@ Power grid
 Bumps sit on a 50 um grid over the block, alternating VDD and VSS in a
 checkerboard, and are the only feed points. Each bump has a 20 um square pad.
 The array is centred on the die with as many rows and columns as keep every
-pad inside it, which gives ``floor((235.44 - 20) / 50) + 1`` = 5 columns and
-``floor((177.12 - 20) / 50) + 1`` = 4 rows. The first bump is at (17.72,
+pad inside it, which gives ``floor((228.96 - 20) / 50) + 1`` = 5 columns and
+``floor((177.12 - 20) / 50) + 1`` = 4 rows. The first bump is at (14.48,
 13.56) um and is VDD, and a bump is VDD where its row and column numbers add
 up to an even number, so there are 20 bumps and 10 on each rail. An offset
 that left only three rows would feed the top 47 um of the block from one side
