@@ -96,3 +96,12 @@ and macros.
      - 0 (deck: 0)
      - 52,945 cells, 8,654 um2, 55.7%
      - signoff_third
+   * - TAP reset stages, commit 8cd5bd9 RTL, flow of 82e5748
+     - whole sign-off run, FAIL on the overwrites bench run only
+     - +42.9, sign-off
+     - 0
+     - +9.7, sign-off
+     - 14
+     - 0 (deck: 0)
+     - 53,371 cells, 8,689 um2, 55.7%
+     - signoff_fourth
