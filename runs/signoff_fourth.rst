@@ -51,7 +51,7 @@ change, so its pending row was removed.
      - slew 60 ps at typical
    * - Port registers from the mean arrival
      - 12.1 ps
-     - 30 ps
+     - 5% of the period or 30 ps
    * - page_cycles
      - 539
      - 600
