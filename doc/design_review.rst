@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the hand-off sheet and the plan. Each finding below
 is a failing case that they worked through. A second set of cases (S1 to S5)
-came from a later reading of the plan against the hand-off sheet. The last
+came from a later reading of the plan against the hand-off sheet. Cases F1 and F2 were found later by runs, and their fixes changed the plan,
+so they are listed here with the same columns. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 the case.
 
@@ -26,14 +27,14 @@ the case.
        not fit. So one page never fills the table, a full table always holds
        entries of a closed page, and the repacker's wait for space ends with
        that page's confirm.
-     - ``small``
+     - ``small_records``
    * - R2
      - high
      - With 4 KiB records and a back end that holds 17 pages unconfirmed, the
        4-bit tag repeats and one confirm releases two pages.
      - A page is not opened while its tag is in use. A confirm for a tag
        with no closed page waiting is ignored and counted.
-     - ``large``
+     - ``held_confirms``
    * - R3
      - high
      - Descriptors must last until the repacker reads the half. Reading the
@@ -43,7 +44,7 @@ the case.
      - Two descriptors per 64-bit word (512 records, one access a record).
        Liveness keeps lookups in its own flip-flop queue with the key hash
        and offset, and writes a 512-entry verdict queue.
-     - ``workload``, ``small``
+     - ``workload``, ``small_records``
    * - R4
      - high
      - Victims at 20% live: one output page gathers relocations from six
@@ -61,7 +62,7 @@ the case.
        ignored. Squashed entries are masked. Each new copy is logged dead
        once. Table and window carry the length. The message and pipeline
        models settle the rules.
-     - ``overwrite``, protocol models
+     - ``overwrites``, protocol models
    * - R6
      - high
      - A reset released inside the synchronizer's capture window puts
@@ -70,7 +71,7 @@ the case.
      - ``clk_lite`` takes its phase from ``lite_phase`` and does not depend
        on ``rst_n``. Register file, counters and log stay on ``clk``, and
        every strobe between the clocks is qualified by the phase.
-     - ``lite_phase``, ``reset_core``
+     - ``registers``, ``core_reset``
    * - R7
      - high
      - ``rst_n`` alone with 24 requests outstanding: the index engine answers
@@ -78,20 +79,23 @@ the case.
      - The neighbours drop this block's outstanding requests and unconfirmed
        pages while ``rst_n`` is low. The integration notes state it, and the
        testbench's neighbour models follow it.
-     - ``reset_core``
+     - ``core_reset``
    * - R8
      - high
      - Choosing the window depth by area alone (8 or 11 entries) gives 605
        or about 850 cycles a page.
      - ``WINDOW_DEPTH`` is chosen within 14 to 32, nearest 50,000 cells.
-     - ``workload``
+       The routed block has about 53,000 cells at 14 entries, so the depth
+       is 14 and the planned size is corrected instead.
+     - ``workload`` (539 cycles at 14 entries); the update unit's bench
+       measures 531 cycles at 14 to 32 entries and 934 at 8
    * - R9
      - medium
      - A host write while the relocation waits in the table makes the later
        compare-and-swap fail, and the new copy was neither indexed nor logged.
      - Every failed compare-and-swap logs the new copy dead, as a squash
        does.
-     - ``overwrite``
+     - ``overwrites``
    * - R10
      - medium
      - Bumps from (25, 25) um leave three rows on a 172 um die and feed the
@@ -135,7 +139,7 @@ the case.
      - The read path restarts its page at beat 0 and the AXI4-Lite master
        abandons its access whenever ``rst_n`` is asserted. The interface
        document states both.
-     - ``reset_core``
+     - ``core_reset``
    * - S4
      - high
      - The asynchronous assertion of the reset reaches synchronous reset
@@ -143,11 +147,30 @@ the case.
      - The synchronizer feeds two plain flip-flops, and every other register
        resets from the second, so assertion is synchronous and timed like
        any other path.
-     - ``reset_both``, timing sign-off
+     - ``reset_random``, timing sign-off
    * - S5
      - medium
      - The dead-copy log can overflow, and the plan did not say whether it
        drops or stalls.
      - Sixteen entries. A dead update keeps its window entry until it is
        logged, so the window fills and issue stops. Nothing is dropped.
-     - ``overwrite``
+     - ``overwrites``
+   * - F1
+     - high
+     - In the sustained run the pending-update table stays full. Each confirm
+       freed a few entries, and the rule that closed the open page whenever
+       the table was full closed every second output page after four
+       records, giving 1,041 cycles a page.
+     - The full-table close is dropped. The 256-record close already keeps
+       one page from filling the table, so a full table always holds
+       entries of a closed page and the wait ends.
+     - ``workload``, ``small_records``
+   * - F2
+     - medium
+     - The TAP reset synchronizer clears in the middle of a cycle, and its
+       output reached the synchronous resets of the TAP registers untimed,
+       the hazard of S4 on ``tck``.
+     - Two plain flip-flops follow the synchronizer, as for the core reset.
+       ``SELECT`` and ``START`` still fall at once with the synchronizer
+       output.
+     - ``mbist_fault``, crossing sign-off
