@@ -1674,5 +1674,11 @@ beside it, at the slow corner. Each slot costs about 270 cells, most of them
 the 108 bits of its entry and its 64-bit compare. The synthesis estimate of
 these unit runs met 941 ps at every depth, with 2 to 10 ps to spare.
 ``WINDOW_DEPTH`` is chosen within 14 to 32 to come nearest 50,000 placed
-cells, once the clock tree and hold repair give the final count. The RTL's
-default is 16.
+cells, once the clock tree and hold repair give the final count. At 16 slots
+the routed block had 53,880 cells without taps, fill and decap (commit
+4cf17eb), about 11,600 of them hold buffers. Two slots fewer save about 600
+cells, so even 14 slots stay above 50,000. ``WINDOW_DEPTH`` is therefore
+14, the smallest depth that keeps the sustained run under 600 cycles a page
+(539 measured), and the planned size is corrected to about 53,000 cells
+rather than the function cut. The routed block at 14 slots has 52,945 cells
+(commit ce29d57).
