@@ -105,3 +105,12 @@ and macros.
      - 0 (deck: 0)
      - 53,371 cells, 8,689 um2, 55.7%
      - signoff_fourth
+   * - Outline at 53%, clean build, commit 5ad18db
+     - whole sign-off run, every check passed, FAIL on stale pending rows
+     - +55.2, sign-off
+     - 0
+     - +9.6, sign-off
+     - 26
+     - 0 (deck: 0)
+     - 52,821 cells, 8,654 um2, 57.2%
+     - signoff_fifth
