@@ -90,3 +90,12 @@ nothing failing under them:
 
 Those rows had been written from the fourth run, whose bench ran while the
 testbench was being edited. The pending list is now empty.
+
+A sixth run of the sign-off command on the same layout, with the pending
+list empty, passed every check in 18 minutes and compared its figures with
+the recorded ones:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults

@@ -114,3 +114,12 @@ and macros.
      - 0 (deck: 0)
      - 52,821 cells, 8,654 um2, 57.2%
      - signoff_fifth
+   * - The same layout, pending list empty
+     - whole sign-off run, SIGNOFF PASS
+     - +55.2, sign-off
+     - 0
+     - +9.6, sign-off
+     - 26
+     - 0 (deck: 0)
+     - 52,821 cells, 8,654 um2, 57.2%
+     - signoff_fifth
