@@ -1414,7 +1414,7 @@ its pad (190 on VDD and 192 on VSS).
      - One strap in every gap between M6 straps
    * - M9
      - upright
-     - 1.6 um
+     - 1.4 um
      - 5 um
      - VDD and VSS pairs at a tenth of the bump pitch, so each pad covers
        four straps of its own rail
@@ -1443,7 +1443,8 @@ its way down to M5.
      - 1 by 2
    * - M5 and M8
      - Every crossing of an M5 and an M8 strap of one net
-     - One column of 20 cuts at 0.08 um on V5, V6 and V7
+     - One column of at most six cuts at 0.08 um on V5, V6 and V7, so
+       the M6 pads stay within the 0.64 um width limit of M6
    * - M8 and M9
      - Every crossing of their straps
      - 14 by 14
