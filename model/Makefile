@@ -18,6 +18,9 @@ $(BUILD)/window_depth1.m: window.m
 	sed 's/^  DEPTH: 2;/  DEPTH: 1;/' $< > $@
 	grep -q '^  DEPTH: 1;' $@
 
+# Rumur's deadlock detection is off because a finished run, with every update
+# retired and the log drained, has no rule left to fire. Each model states
+# progress as a liveness property instead, which the verifier proves.
 $(BUILD)/%.c: $(BUILD)/%.m
 	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found: apt-get install rumur"; exit 1; }
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<

@@ -123,3 +123,12 @@ and macros.
      - 0 (deck: 0)
      - 52,821 cells, 8,654 um2, 57.2%
      - signoff_fifth
+   * - The same layout again, commit fdd4c88
+     - whole sign-off run, SIGNOFF PASS, record compared
+     - +55.2, sign-off
+     - 0
+     - +9.6, sign-off
+     - 26
+     - 0 (deck: 0)
+     - 52,821 cells, 8,654 um2, 57.2%
+     - signoff_final

@@ -57,7 +57,11 @@ update unit's own bench measures 934 cycles a page at 8 entries). Two
 mutants survive in the draw; the records in runs/ explain why none of them
 changes the block's ports. Drop and power of the SRAMs rest on stated
 estimates. Liberty views of the block come from the flow's timing model, one
-corner a session, and are not compared with a flat run at the top.
+corner a session, and are not compared with a flat run at the top. The
+project's own equivalence check in CI (`make equiv`) lets an unknown value
+of the RTL, such as a read past the end of a three-entry issue queue in
+`gc_update`, match either value, because synthesis chose one there; the
+sign-off command's own `equiv` and `rtl` checks passed on the final netlist.
 
 ## Building and testing
 
