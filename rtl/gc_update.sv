@@ -69,6 +69,8 @@ module gc_update #(
   localparam int GROUPS = (SLOTS + 3) / 4;
   localparam int QUEUE = 3;
   localparam int QUEUE_BITS = $clog2(QUEUE);
+  localparam int QUEUE_SPAN = 2 ** QUEUE_BITS;
+  localparam int SLOT_SPAN = 2 ** SLOT_BITS;
   localparam int LOG = 16;
 
   localparam logic [1:0] TAG_FREE = 2'd0;
@@ -309,6 +311,13 @@ module gc_update #(
   logic [12:0]      queue_length [QUEUE];
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
+  logic [QUEUE_SPAN-1:0] head_valid_view;
+  logic [QUEUE_SPAN-1:0] head_squashed_view;
+  logic [QUEUE_SPAN-1:0] head_match_view;
+  logic [63:0]           head_hash_view [QUEUE_SPAN];
+  logic [30:0]           head_old_view [QUEUE_SPAN];
+  logic [30:0]           head_new_view [QUEUE_SPAN];
+  logic [12:0]           head_length_view [QUEUE_SPAN];
   logic             head_valid;
   logic             head_dead;
   logic             slot_free;
@@ -375,20 +384,44 @@ module gc_update #(
     assign queue_length[entry] = length;
   end
 
+  // Head reads
+  // A two-bit pointer can name a fourth entry, which the queue does not
+  // have. The head is read through views padded with zero entries, so that
+  // every read is defined and synthesis has no value to choose.
+  for (genvar entry = 0; entry < QUEUE_SPAN; entry++) begin : g_head_view
+    if (entry < QUEUE) begin : g_entry
+      assign head_valid_view[entry] = queue_valid[entry];
+      assign head_squashed_view[entry] = queue_squashed[entry];
+      assign head_match_view[entry] = queue_match[entry];
+      assign head_hash_view[entry] = queue_hash[entry];
+      assign head_old_view[entry] = queue_old[entry];
+      assign head_new_view[entry] = queue_new[entry];
+      assign head_length_view[entry] = queue_length[entry];
+    end else begin : g_padding
+      assign head_valid_view[entry] = 1'b0;
+      assign head_squashed_view[entry] = 1'b0;
+      assign head_match_view[entry] = 1'b0;
+      assign head_hash_view[entry] = '0;
+      assign head_old_view[entry] = '0;
+      assign head_new_view[entry] = '0;
+      assign head_length_view[entry] = '0;
+    end
+  end
+
   // The head is presented only when it has a free slot to go to, and never
   // in the cycle in which a notification matches it: it is then dropped into
   // the slot as squashed instead. A presented head moves into its slot on
   // the next edge, so that idx_req_ready, which comes late through the index
   // port, only reaches the presenting flop. Its compare in that cycle still
   // squashes it, now as presented.
-  assign head_valid = queue_valid[queue_head];
-  assign head_dead = queue_squashed[queue_head] || queue_match[queue_head];
+  assign head_valid = head_valid_view[queue_head];
+  assign head_dead = head_squashed_view[queue_head] || head_match_view[queue_head];
   assign update_valid = head_valid && !head_dead && slot_free && !presenting;
   assign queue_drop = head_valid && head_dead && slot_free && !presenting;
   assign queue_pop = presenting || queue_drop;
-  assign update_hash = queue_hash[queue_head];
-  assign update_old = queue_old[queue_head];
-  assign update_new = queue_new[queue_head];
+  assign update_hash = head_hash_view[queue_head];
+  assign update_old = head_old_view[queue_head];
+  assign update_new = head_new_view[queue_head];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -423,12 +456,42 @@ module gc_update #(
   logic [12:0]          slot_length [SLOTS];
   logic [SLOT_BITS-1:0] alloc_pointer;
   logic [SLOT_BITS-1:0] retire_pointer;
+  logic [SLOT_SPAN-1:0] valid_view;
+  logic [SLOT_SPAN-1:0] presented_view;
+  logic [SLOT_SPAN-1:0] answered_view;
+  logic [SLOT_SPAN-1:0] squashed_view;
+  logic [SLOT_SPAN-1:0] failed_view;
+  logic [30:0]          new_view [SLOT_SPAN];
+  logic [12:0]          length_view [SLOT_SPAN];
   logic                 retire_done;
   logic                 retire_dead;
   logic                 retire;
   logic                 log_room;
 
-  assign slot_free = !slot_valid[alloc_pointer];
+  // Reads at the pointers
+  // As with the queue, the slots are read through views padded to the
+  // pointers' range with zero entries. The pointers never reach them.
+  for (genvar slot = 0; slot < SLOT_SPAN; slot++) begin : g_slot_view
+    if (slot < SLOTS) begin : g_slot
+      assign valid_view[slot] = slot_valid[slot];
+      assign presented_view[slot] = slot_presented[slot];
+      assign answered_view[slot] = slot_answered[slot];
+      assign squashed_view[slot] = slot_squashed[slot];
+      assign failed_view[slot] = slot_failed[slot];
+      assign new_view[slot] = slot_new[slot];
+      assign length_view[slot] = slot_length[slot];
+    end else begin : g_padding
+      assign valid_view[slot] = 1'b0;
+      assign presented_view[slot] = 1'b0;
+      assign answered_view[slot] = 1'b0;
+      assign squashed_view[slot] = 1'b0;
+      assign failed_view[slot] = 1'b0;
+      assign new_view[slot] = '0;
+      assign length_view[slot] = '0;
+    end
+  end
+
+  assign slot_free = !valid_view[alloc_pointer];
 
   // Responses pair with the oldest presented slot that has no answer yet,
   // counted from the retire pointer. Dropped slots and answered slots that
@@ -498,7 +561,7 @@ module gc_update #(
     always_ff @(posedge gated_clk) begin
       hash <= update_hash;
       new_location <= update_new;
-      length <= queue_length[queue_head];
+      length <= head_length_view[queue_head];
     end
 
     assign slot_hash[slot] = hash;
@@ -507,10 +570,10 @@ module gc_update #(
   end
 
   // In-order retirement; a dead copy waits here while the log is full.
-  assign retire_done = slot_valid[retire_pointer]
-                       && (slot_answered[retire_pointer]
-                           || (slot_squashed[retire_pointer] && !slot_presented[retire_pointer]));
-  assign retire_dead = slot_squashed[retire_pointer] || slot_failed[retire_pointer];
+  assign retire_done = valid_view[retire_pointer]
+                       && (answered_view[retire_pointer]
+                           || (squashed_view[retire_pointer] && !presented_view[retire_pointer]));
+  assign retire_dead = squashed_view[retire_pointer] || failed_view[retire_pointer];
   assign retire = retire_done && (!retire_dead || log_room);
 
   always_ff @(posedge clk) begin
@@ -528,8 +591,8 @@ module gc_update #(
         retire_pointer <= retire_pointer == SLOT_BITS'(SLOTS - 1) ? '0 : retire_pointer + 1'b1;
       end
       update_ok <= retire && !retire_dead;
-      update_failed <= retire && slot_failed[retire_pointer] && !slot_squashed[retire_pointer];
-      update_squashed <= retire && slot_squashed[retire_pointer];
+      update_failed <= retire && failed_view[retire_pointer] && !squashed_view[retire_pointer];
+      update_squashed <= retire && squashed_view[retire_pointer];
     end
   end
 
@@ -556,14 +619,14 @@ module gc_update #(
 
     clock_gate u_log_gate (
       .clk         (clk),
-      .enable      (log_write_pointer == entry && log_room && slot_valid[retire_pointer]),
+      .enable      (log_write_pointer == entry && log_room && valid_view[retire_pointer]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      location <= slot_new[retire_pointer];
-      length <= slot_length[retire_pointer];
+      location <= new_view[retire_pointer];
+      length <= length_view[retire_pointer];
     end
 
     assign log_entry_location[entry] = location;
@@ -605,7 +668,14 @@ module gc_update #(
     page_open |-> tag_state[open_tag] == TAG_FREE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    read2_valid |-> !queue_valid[queue_tail]);
+    read2_valid |-> !head_valid_view[queue_tail]);
+
+  // The padding entries of the read views are never selected.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    queue_head < QUEUE_BITS'(QUEUE) && queue_tail < QUEUE_BITS'(QUEUE));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    32'(alloc_pointer) < SLOTS && 32'(retire_pointer) < SLOTS);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     head_confirmed |-> tag_state[head_tag] == TAG_CONFIRMED && head_end == tag_end[head_tag]);
