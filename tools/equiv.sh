@@ -27,12 +27,9 @@ lib_flags=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 gatesyn ref --top "$top" $lib_flags --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 python3 scripts/drop_ports.py "$netlist" scan_out > "$work/in/net.v"
 
-# Where the reference holds an x (an array read past its end, say), synthesis chose a value, so that x
-# may be any value in the proof.
+# Every read of the RTL is defined, so the netlist must agree with the reference whatever value an x of the
+# reference holds (golden_x free). The only x left are the don't-care data of registers whose enable is off.
 golden_x=free
-if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
-    golden_x=dont_care
-fi
 cp -r "$stages" "$work/in/stages"
 
 {

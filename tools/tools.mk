@@ -21,3 +21,13 @@ SIMULATE = poppy sim --timescale 1ns/1ps
 
 # Simulation of the final netlist with the kit's cell models: four states from X, timing paths and checks off
 SIMULATE_NETLIST = poppy sim --timescale 1ns/1ps -nospecify --threads 4
+
+# Presence of every tool that the checks call
+REQUIRED_TOOLS := signoff verilator gatesyn laypnr eqcheck poppy openroad
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null 2>&1 || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
+	@echo "tools present: $(REQUIRED_TOOLS)"
