@@ -110,11 +110,13 @@ $(FINAL)/final.gds: $(FINAL)/final.odb scripts/gds_merge.py
 	  || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@tail -2 $(BUILD)/gds.log
 
-# Hand-off views: abstract, parasitics and a timing model for each corner
+# Hand-off views: abstract, parasitics, a timing model for each corner and plain constraints for each mode
 VIEWS := $(BUILD)/views
 CORNERS := slow typical fast
+MODES := func shift mbist
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(FINAL)/final.gds
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
+       $(FINAL)/final.gds
 
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -124,6 +126,10 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).spef
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mysid_gc.sdc
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# Each mode's constraints as plain SDC, with the port budgets as numbers against a reference register
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef constraints/%.sdc constraints/mysid_gc.sdc
+	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*_sdc.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
 
 # Every database and hand-off view
 all: views $(BUILD)/power_sources.toml
@@ -197,7 +203,6 @@ test-check-floorplan: $(BUILD)/place.odb
 	sh tests/check_floorplan_rotated.sh $(BUILD)/place.def $(BUILD)/tests
 
 # Flow for every landing: through global placement and scan, with the checks in every mode
-MODES := func shift mbist
 CHECKS := $(MODES:%=$(BUILD)/checks/%.done)
 
 ci-flow: $(BUILD)/scan.odb $(CHECKS)

@@ -1,4 +1,5 @@
-# Hand-off views of the final layout, one kind a session (VIEW=abstract, slow, typical or fast)
+# Hand-off views of the final layout, one kind a session (VIEW=abstract, slow, typical or fast, or the
+# plain constraints of one mode, VIEW=func, shift or mbist)
 
 set build $::env(BUILD)
 set view $::env(VIEW)
@@ -23,10 +24,17 @@ close $source
 close $target
 set constraints $sdc_copy/func.sdc
 
-if {$view ne "abstract"} {
+set modes {func shift mbist}
+if {$view in $modes} {
+    set constraints constraints/$view.sdc
+    set corners slow
+} elseif {$view ne "abstract"} {
     set corners [list $view]
 }
 source [file join [file dirname [info script]] setup.tcl]
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
 set block [ord::get_db_block]
 
 if {$view eq "abstract"} {
@@ -99,6 +107,26 @@ if {$view eq "abstract"} {
         error "the abstract opened $cut of [llength $open_tracks] reserved M7 tracks"
     }
     puts "abstract: $cut reserved M7 tracks left open"
+} elseif {$view in $modes} {
+    # Plain constraints
+    # The mode's constraints are read again once the tree and its parasitics are in, so that each port
+    # budget is written with its reference register. Sign-off chooses that register in each corner's own
+    # session, so the slow corner's choice is written, and budgets at the fast corner may differ slightly.
+    read_spef $views/$top.spef
+    set ::clock_tree_built 1
+    read_sdc $constraints
+    write_sdc -digits 4 $views/${top}_$view.sdc.tmp
+
+    # The writer names the first corner's library on each driving cell, which no other corner has. The
+    # cell alone is found at every corner.
+    set source [open $views/${top}_$view.sdc.tmp]
+    set text [read $source]
+    close $source
+    regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
+    set target [open $views/${top}_$view.sdc w]
+    puts -nonewline $target $text
+    close $target
+    file delete $views/${top}_$view.sdc.tmp
 } else {
     # Timing model
     # The port budgets follow the tree, so the constraints are read again once the parasitics are in.
