@@ -13,7 +13,8 @@ STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
-        test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
+        test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks \
+        sdc-check model-check FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -130,6 +131,52 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mys
 # Each mode's constraints as plain SDC, with the port budgets as numbers against a reference register
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef constraints/%.sdc constraints/mysid_gc.sdc
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*_sdc.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
+
+# Port slacks of the flat block and of its hand-off views, one corner a session
+CHECK := $(BUILD)/model_check
+PORT_SLACKS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS=$(VIEWS) CHECK_NETLIST=$(FINAL)/final.v CHECK_WRAPPER=$(CHECK)/wrapper.v \
+  $(LAYOUT) -log $(basename $@).log scripts/model_check.tcl > /dev/null || { tail -20 $(basename $@).log; exit 1; }
+
+# Flat block with each mode's own constraints, and with its plain view
+$(CHECK)/flat_%.txt: $(VIEWS)/$(TOP).spef $(FINAL)/final.odb scripts/model_check.tcl $(MODES:%=constraints/%.sdc) \
+  constraints/mysid_gc.sdc
+	@mkdir -p $(CHECK)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	CHECK_SIDE=flat CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_TABLE=$@ $(PORT_SLACKS)
+
+$(CHECK)/plain_%.txt: $(VIEWS)/$(TOP).spef $(FINAL)/final.odb scripts/model_check.tcl $(MODES:%=$(VIEWS)/$(TOP)_%.sdc)
+	@mkdir -p $(CHECK)
+	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	CHECK_SIDE=plain CORNER=$$corner CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_TABLE=$@ $(PORT_SLACKS)
+
+# The plain constraints must time every port as the mode's own constraints do. They are written with the
+# slow corner's reference registers, so they must match exactly there. At the fast corner sign-off chooses
+# its own registers, whose arrivals differ by up to 15 ps from the slow choice.
+sdc-check: $(foreach side,flat plain,$(foreach mode,$(MODES),$(CHECK)/$(side)_$(mode)_slow.txt $(CHECK)/$(side)_$(mode)_fast.txt))
+	python3 scripts/model_compare.py --reference flat --candidate plain --optimistic 0.5 --pessimistic 0.5 \
+	  $(foreach mode,$(MODES),--pair "$(mode) slow" setup $(CHECK)/flat_$(mode)_slow.txt $(CHECK)/plain_$(mode)_slow.txt) \
+	  --table $(CHECK)/sdc_slow.rst
+	python3 scripts/model_compare.py --reference flat --candidate plain --optimistic 15 --pessimistic 15 \
+	  $(foreach mode,$(MODES),--pair "$(mode) fast" hold $(CHECK)/flat_$(mode)_fast.txt $(CHECK)/plain_$(mode)_fast.txt) \
+	  --table $(CHECK)/sdc_fast.rst
+
+# Timing model and abstract in a wrapper, against the flat block in func
+$(CHECK)/wrapper.v: $(VIEWS)/$(TOP)_slow.lib scripts/model_wrapper.py
+	@mkdir -p $(CHECK)
+	python3 scripts/model_wrapper.py --lib $< --cell $(TOP) --top $(TOP)_model --out $@
+
+$(CHECK)/model_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).lef $(CHECK)/wrapper.v $(CHECK)/flat_func_%.txt constraints/model_top.sdc
+	CHECK_SIDE=model CORNER=$* CHECK_SDC=constraints/model_top.sdc CHECK_LATENCY=$(CHECK)/flat_func_$*.txt CHECK_TABLE=$@ \
+	  $(PORT_SLACKS)
+
+# The resets are bounded from their ports with the clock latency left out, which the model's arcs cannot
+# express, so their rows are listed but not judged.
+MODEL_LIMITS = --optimistic 3 --pessimistic 50 --unjudged rst_n trst_n
+
+model-check: $(CHECK)/model_slow.txt $(CHECK)/model_fast.txt
+	python3 scripts/model_compare.py --reference flat --candidate model $(MODEL_LIMITS) \
+	  --pair slow setup $(CHECK)/flat_func_slow.txt $(CHECK)/model_slow.txt \
+	  --pair fast hold $(CHECK)/flat_func_fast.txt $(CHECK)/model_fast.txt --table $(CHECK)/table.rst
 
 # Every database and hand-off view
 all: views $(BUILD)/power_sources.toml
