@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks \
-        sdc-check model-check FORCE
+        sdc-check model-check test-model-check FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -177,6 +177,10 @@ model-check: $(CHECK)/model_slow.txt $(CHECK)/model_fast.txt
 	python3 scripts/model_compare.py --reference flat --candidate model $(MODEL_LIMITS) \
 	  --pair slow setup $(CHECK)/flat_func_slow.txt $(CHECK)/model_slow.txt \
 	  --pair fast hold $(CHECK)/flat_func_fast.txt $(CHECK)/model_fast.txt --table $(CHECK)/table.rst
+
+# The model check must fail on a model with a port's arcs removed, and on bad slack tables
+test-model-check: $(CHECK)/model_slow.txt
+	LAYOUT="$(LAYOUT)" PLATFORM_DIR=$(PLATFORM_DIR) sh tests/model_check_bad.sh $(BUILD) $(BUILD)/tests/model_check
 
 # Every database and hand-off view
 all: views $(BUILD)/power_sources.toml
