@@ -1,0 +1,142 @@
+Timing model check
+==================
+
+The top will time Mysid-GC through its Liberty model and LEF abstract, so we
+checked that the model gives the same port slacks as the flat block.
+``make model-check`` places the block's model in a wrapper netlist that has
+one port for each pin, and times it with constraints of its own (``constraints/model_top.sdc``), which
+put the port budgets of func on the wrapper's ports. The flat block is the final netlist with its extracted
+parasitics and the func constraints. Each corner runs in a session of its own,
+setup at slow and hold at fast, and the two runs are compared port by port.
+
+The budgets count from the mean clock arrival at the port registers, so the
+wrapper must know that arrival. The check takes it from the flat run at the
+same corner (the reference register's early and late arrival, 260.0 and
+304.1 ps for ``clk`` at slow, 156.5 and 182.7 ps at fast) and adds it to the
+budgets. The model itself gives only the spread of its clock tree, 247.8 to
+314.7 ps at slow and 149.0 to 187.5 ps at fast (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``), which brackets those arrivals.
+
+Views
+-----
+
+Each corner's model is written in a session of its own from constraints
+without ``set_driving_cell``. Both show in the views of this run: the
+copy of the constraints in ``views/sdc`` has no driving cell, and the
+clock-to-output of ``pg_tvalid`` (no input slew, least load) is 497.9 and
+523.7 ps early and late at slow, against 284.8 and 297.4 ps at fast.
+
+First run
+---------
+
+The inputs agreed within 1 ps, but the model read the outputs up to 16 ps
+more optimistic than the flat block at slow (``pg_tvalid`` +16.0 ps,
+``idx_req_data[48]`` +14.8 ps, ``rd_tready`` +9.4 ps) and up to 9.6 ps at
+fast. The flat path of ``pg_tdata[5]`` reaches the port 496.2 ps after the
+clock pin, and the model's late arc gives 473.1 ps, which is 496.2 / 1.05.
+The early arc is likewise the flat value divided by 0.95. So the model's
+clock-to-output arcs come without the 5% derate, while its setup and hold arcs
+carry it.
+
+The top's constraints of the check now derate the block instance's delay arcs
+by 0.95 and 1.05 (``set_timing_derate -cell_delay`` on ``u_block``) and
+leave its check arcs alone. The top must do the same.
+
+========================== ================== ===============
+Worst port difference (ps) Without the derate With the derate
+========================== ================== ===============
+slow, model optimistic     +16.0              +0.9
+slow, model pessimistic    -25.1              -44.8
+fast, model optimistic     +9.6               +1.6
+fast, model pessimistic    -13.4              -24.0
+========================== ================== ===============
+
+Result
+------
+
+Run ``make model-check`` on the reference layout's views (rows by port
+group; the difference is model minus flat, and the range is over the ports of
+the group):
+
+================ ================ ===== ================ ================= =============== ==================
+Corner and check Port group       Ports Slack, flat (ps) Slack, model (ps) Difference (ps) Range by port (ps)
+================ ================ ===== ================ ================= =============== ==================
+slow             West stream in   277   173.8            174.4             0.6             -0.2 to 0.8
+slow             West stream out  1     180.1            164.3             -15.8           -15.8 to -15.8
+slow             East stream in   1     77.9             78.7              0.8             0.8 to 0.8
+slow             East stream out  262   181.7            170.7             -11.0           -11.4 to -11.0
+slow             Index in         130   88.2             88.9              0.7             0.3 to 0.9
+slow             Index out        130   160.3            144.5             -15.8           -38.5 to -15.6
+slow             Notifications in 89    235.6            236.3             0.7             0.6 to 0.8
+slow             Divider phase in 1     361.8            362.3             0.6             0.6 to 0.6
+slow             AXI4-Lite in     65    765.6            766.2             0.6             0.6 to 0.6
+slow             AXI4-Lite out    41    898.6            859.1             -39.5           -44.8 to -39.1
+slow             Scan on clk in   15    210.5            211.1             0.6             0.6 to 0.7
+slow             Scan on clk out  15    192.5            181.6             -11.0           -16.0 to -10.9
+slow             Test port in     3     2893.6           2894.0            0.5             0.5 to 0.5
+slow             Test port out    2     2798.3           2790.4            -7.9            -18.5 to -7.9
+slow             Resets           2     579.8            823.1             243.4           133.0 to 243.4
+slow             Test controls    2     none             none              none            none
+fast             West stream in   277   19.4             19.5              0.2             0.1 to 1.6
+fast             West stream out  1     76.0             70.0              -5.9            -5.9 to -5.9
+fast             East stream in   1     27.0             27.5              0.5             0.5 to 0.5
+fast             East stream out  262   36.6             25.0              -11.5           -11.7 to -8.7
+fast             Index in         130   11.4             12.1              0.7             0.1 to 1.1
+fast             Index out        130   31.5             25.6              -5.9            -6.3 to -5.9
+fast             Notifications in 89    19.3             19.7              0.3             0.1 to 0.6
+fast             Divider phase in 1     31.7             31.9              0.2             0.2 to 0.2
+fast             AXI4-Lite in     65    12.7             12.8              0.2             0.1 to 0.2
+fast             AXI4-Lite out    41    40.4             19.2              -21.2           -24.0 to -21.2
+fast             Scan on clk in   15    13.8             14.2              0.4             0.2 to 0.4
+fast             Scan on clk out  15    32.6             24.0              -8.7            -11.5 to -6.1
+fast             Test port in     3     22.9             23.1              0.2             0.2 to 0.2
+fast             Test port out    2     87.0             80.6              -6.5            -6.5 to -4.2
+fast             Resets           2     none             none              none            none
+fast             Test controls    2     none             none              none            none
+================ ================ ===== ================ ================= =============== ==================
+
+Every input agrees within 1.6 ps. Every output reads 4 to 45 ps more
+pessimistic through the model. That is the flat block's clock reconvergence
+credit between the launching register and the reference register of the
+budget, which the model cannot give: 11.0 ps on ``pg_tdata[5]``, and 44.5 ps
+on ``axil_rdata[3]``, whose register is its own reference. A top does not
+get that credit either, since its registers share only its own tree with the
+block's.
+
+The resets are listed but not judged. Their bound (700 ps from ``rst_n``,
+5,000 ps from ``trst_n``) leaves the clock latency out, and the model can
+only express a setup arc against the clock, so it reads 243 ps and 133 ps of
+extra slack at slow. The bound is met inside the block (579.8 ps of slack at
+slow), and the top only has to deliver the resets.
+
+The check fails when a port is more than 3 ps more optimistic or 50 ps more
+pessimistic than the flat block, or is timed in one run only, and when a table
+is missing, cut short, empty or has a line that it cannot read.
+``make test-model-check`` shows it failing on each of these, and on a model
+in which ``pg_tvalid`` has lost its arcs::
+
+  model check test: optimistic failed, as it must: compare: FAIL slow: rd_tvalid is 10.6 ps more optimistic than the flat run
+  model check test: no_arcs failed, as it must: compare: FAIL slow: pg_tvalid is timed in one run only (181.7 against none)
+  model check test: every bad input failed the check
+
+How far the model can be trusted
+--------------------------------
+
+With the block's delay arcs derated as above, the model is within 1.6 ps of
+the flat block at every input, and never more than 0.9 ps (slow) or 1.6 ps
+(fast) optimistic at any port. At outputs it is pessimistic by up to 45 ps at
+slow and 24 ps at fast, worst on AXI4-Lite. The model covers func only. The
+SRAMs have a typical view only, so paths through them are estimates in the
+flat block and in the model alike. The typical corner, shift and mbist were
+not compared.
+
+Plain constraints
+-----------------
+
+``make sdc-check`` reads each mode's plain SDC from ``make views`` into a
+fresh session with the final netlist and compares every port's slack with the
+mode's own constraints. At slow all three modes agree exactly (0.0 ps at 965
+ports). They are written with the slow corner's reference registers, while
+sign-off picks them again in each corner's session, so at fast they differ by
+up to 14.1 ps in func and mbist (``idx_req_data[124]``) and 2.8 ps in shift.
+The check allows 0.5 ps at slow and 15 ps at fast.
