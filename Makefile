@@ -13,7 +13,8 @@ STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
-        test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan test-ci-checks FORCE
+        test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan \
+        test-ci-checks drop-maps test-drop-map FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -170,12 +171,13 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
 # Sign-off: every stage from a clean build folder to GDS, the project's own checks, then the whole sign-off run.
 # The own checks run first, on the layout that sign-off then reads; a source changed during the long sign-off
 # run would otherwise rebuild the layout under them. Both run whatever the other gives, and make fails if
-# either does.
+# either does. The drop maps of the run follow.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
 	$(MAKE) check-floorplan check-targets scan-shift reset-x test-netlist-checks || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) drop-maps SIGNOFF_OUT=build/signoff/$(TOP) || status=1; \
 	exit $${status:-0}
 
 # Picture of the placed layout
@@ -183,6 +185,22 @@ picture: $(BUILD)/place.odb
 	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(realpath $(BUILD))/place.png $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@echo "picture in $(BUILD)/place.png"
+
+# Drop maps and figures of each rail from a sign-off run's output, on the layout that the run read
+FINAL_DEF ?= $(FINAL)/final.def
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+DROP_MAPS ?= $(BUILD)/drop_maps
+DROP_MAP_OPTIONS = --def $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  --sources signoff/power_sources.toml --limits signoff/$(TOP).limits.toml
+
+drop-maps:
+	@mkdir -p $(DROP_MAPS)
+	$(PYTHON_EXE) scripts/drop_map.py $(SIGNOFF_OUT) $(DROP_MAP_OPTIONS) --out $(DROP_MAPS) > $(DROP_MAPS)/drop.txt
+	@cat $(DROP_MAPS)/drop.txt
+
+# The drop map must fail on a missing, empty or rowless voltage file
+test-drop-map:
+	PYTHON_EXE=$(PYTHON_EXE) sh tests/drop_map_bad.sh $(SIGNOFF_OUT) $(BUILD)/tests/drop_map $(DROP_MAP_OPTIONS)
 
 # Floorplan and scan targets on the layout
 check-floorplan: $(BUILD)/place.odb
