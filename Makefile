@@ -13,8 +13,8 @@ STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
-        test-netlist-checks ir-final ci-flow timing ir early equiv picture check-floorplan test-check-floorplan \
-        test-ci-checks drop-maps test-drop-map FORCE
+        test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
+        test-check-floorplan test-ci-checks drop-maps test-drop-map FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -186,12 +186,20 @@ picture: $(BUILD)/place.odb
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@echo "picture in $(BUILD)/place.png"
 
-# Drop maps and figures of each rail from a sign-off run's output, on the layout that the run read
+# Picture of the routed layout: macros, cells by kind, the M8 and M9 supply straps and the pins
 FINAL_DEF ?= $(FINAL)/final.def
+PICTURE_FINAL ?= $(BUILD)/layout.png
+CELL_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+picture-final:
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(PICTURE_FINAL)
+
+# Drop maps and figures of each rail from a sign-off run's output, on the layout that the run read
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 DROP_MAPS ?= $(BUILD)/drop_maps
-DROP_MAP_OPTIONS = --def $(FINAL_DEF) --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-  --sources signoff/power_sources.toml --limits signoff/$(TOP).limits.toml
+DROP_MAP_OPTIONS = --def $(FINAL_DEF) --lef $(MACRO_LEFS) --sources signoff/power_sources.toml \
+  --limits signoff/$(TOP).limits.toml
 
 drop-maps:
 	@mkdir -p $(DROP_MAPS)

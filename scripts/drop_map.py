@@ -6,13 +6,13 @@ import hashlib
 import json
 import math
 import re
-import struct
 import sys
 import tomllib
-import zlib
 from pathlib import Path
 
 import numpy as np
+
+from canvas import BLACK, WHITE, rectangle, text, write_png
 
 RAILS = ("VDD", "VSS")
 # The specification's drop target: 3% per rail at 1.25 times the workload's power
@@ -25,35 +25,12 @@ PANEL = 200
 
 EMPTY = (70, 70, 70)
 OVER = (255, 0, 255)
-WHITE = (255, 255, 255)
-BLACK = (0, 0, 0)
 COLOURS = [(0.0, (25, 35, 110)), (0.25, (35, 115, 225)), (0.5, (55, 195, 120)),
            (0.75, (240, 210, 40)), (1.0, (205, 30, 30))]
 
-GLYPHS = {
-    "0": "01110 10001 10011 10101 11001 10001 01110",
-    "1": "00100 01100 00100 00100 00100 00100 01110",
-    "2": "01110 10001 00001 00010 00100 01000 11111",
-    "3": "11111 00010 00100 00010 00001 10001 01110",
-    "4": "00010 00110 01010 10010 11111 00010 00010",
-    "5": "11111 10000 11110 00001 00001 10001 01110",
-    "6": "00110 01000 10000 11110 10001 10001 01110",
-    "7": "11111 00001 00010 00100 01000 01000 01000",
-    "8": "01110 10001 10001 01110 10001 10001 01110",
-    "9": "01110 10001 10001 01111 00001 00010 01100",
-    ".": "00000 00000 00000 00000 00000 01100 01100",
-    "m": "00000 00000 11010 10101 10101 10001 10001",
-    "V": "10001 10001 10001 10001 10001 01010 00100",
-    "D": "11100 10010 10001 10001 10001 10010 11100",
-    "S": "01111 10000 10000 01110 00001 00001 11110",
-    "%": "11000 11001 00010 00100 01000 10011 00011",
-    "x": "00000 00000 10001 01010 00100 01010 10001",
-    " ": "00000 00000 00000 00000 00000 00000 00000",
-}
 
-
-def fail(text):
-    sys.exit(f"drop_map: {text}")
+def fail(message):
+    sys.exit(f"drop_map: {message}")
 
 
 def need(path):
@@ -177,34 +154,6 @@ def colour(fraction):
             t = (fraction - low) / (high - low)
             return tuple(round(a + (b - a) * t) for a, b in zip(low_rgb, high_rgb))
     return COLOURS[-1][1]
-
-
-def text(image, x, y, string, rgb, size=2):
-    for char in string:
-        rows = GLYPHS[char].split()
-        for row, bits in enumerate(rows):
-            for column, bit in enumerate(bits):
-                if bit == "1":
-                    image[y + row * size:y + (row + 1) * size, x + column * size:x + (column + 1) * size] = rgb
-        x += 6 * size
-
-
-def rectangle(image, left, top, right, bottom, rgb, width=2):
-    image[top:top + width, left:right] = rgb
-    image[bottom - width:bottom, left:right] = rgb
-    image[top:bottom, left:left + width] = rgb
-    image[top:bottom, right - width:right] = rgb
-
-
-def write_png(path, image):
-    height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
-                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
 def draw(path, rail, die, macros, points, drops, feeds, worst_index, full_scale):
