@@ -19,5 +19,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exi
 # Simulation of the unit benches: compiles and runs in four states
 SIMULATE = poppy sim --timescale 1ns/1ps
 
+# Simulation of the top-level bench outside sign-off, in four states on four threads
+SIMULATE_BENCH = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4
+
 # Simulation of the final netlist with the kit's cell models: four states from X, timing paths and checks off
 SIMULATE_NETLIST = poppy sim --timescale 1ns/1ps -nospecify --threads 4
