@@ -4,7 +4,7 @@ UNIT_BENCHES := gc_parser gc_ingest gc_liveness gc_repacker gc_output gc_update 
                 gc_regs gc_clock_reset gc_mbist gc_tap
 UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv
 
-.PHONY: unit model bench throughput ci ci-signoff
+.PHONY: unit model bench throughput test-throughput ci ci-signoff
 
 # Unit benches
 # The MBIST bench runs again with a stuck bit, since without a fault it cannot
@@ -33,6 +33,10 @@ DEPTHS ?= 8 14 16
 
 throughput:
 	SIMULATE="$(SIMULATE_BENCH)" tb/throughput.sh $(DEPTHS)
+
+# The depth runs must fail on a depth that does not elaborate
+test-throughput:
+	SIMULATE="$(SIMULATE_BENCH)" sh tests/throughput_bad.sh $(BUILD)/tests/throughput
 
 # Landing checks
 ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
