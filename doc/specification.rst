@@ -868,11 +868,15 @@ run prints it as ``FIGURE page_cycles N``. The limit is 600.
 
 When lookups and updates both wait, the index port gives updates every second
 cycle, so a page's 256 updates take 512 cycles of the port. An update holds
-its slot for about 27 cycles, so the window keeps that pace with 27 / 2,
-about 14, slots. With fewer slots a page takes about ``256 * 27 /
-WINDOW_DEPTH`` cycles or more. The update unit's testbench measures 531
-cycles a page with update issue alone from 14 slots up, and 934 at 8 slots
-(see Budgets).
+its slot for 28 cycles: one to register the request, the 24-cycle round trip,
+one to register the response, one to retire and one before the slot takes
+the next update. The window keeps the port's pace with 28 / 2 = 14 slots.
+With fewer slots a page takes about ``256 * 28 / WINDOW_DEPTH`` cycles, plus
+the page boundary. The top-level sustained run gives 910 cycles a page at 8
+slots and 539 at 14 and 16 (runs, Window depth and page_cycles). The
+hand-off sheet's estimate of about 800 at 8 entries allows 25 cycles a slot,
+one beyond the round trip. The update unit's testbench, where a lookup waits
+in every cycle, measures 934 at 8 slots and 531 from 14 up (see Budgets).
 
 Registers
 ---------
@@ -1301,27 +1305,27 @@ BIST multiplexers and the hold buffers on the SRAM inputs.
      - R0, pins west
    * - ``u_update.u_table_hash``
      - north centre
-     - (90.99, 131.76)
+     - (87.75, 131.76)
      - MY, pins east
    * - ``u_update.u_table_info``
      - north centre
-     - (127.71, 131.76)
+     - (124.47, 131.76)
      - R0, pins west
    * - ``u_output.u_buf_even_lo``
      - east, north
-     - (161.84, 90.72)
+     - (155.36, 90.72)
      - MY, pins east
    * - ``u_output.u_buf_even_hi``
      - east, north
-     - (198.56, 90.72)
+     - (192.08, 90.72)
      - R0, pins west
    * - ``u_output.u_buf_odd_lo``
      - east, south
-     - (161.84, 2.16)
+     - (155.36, 2.16)
      - MY, pins east
    * - ``u_output.u_buf_odd_hi``
      - east, south
-     - (198.56, 2.16)
+     - (192.08, 2.16)
      - R0, pins west
 
 Ingest half A is in the north and half B in the south of the west column
