@@ -227,13 +227,16 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
 # Sign-off: every stage from a clean build folder to GDS, the project's own checks, then the whole sign-off run.
 # The own checks run first, on the layout that sign-off then reads; a source changed during the long sign-off
 # run would otherwise rebuild the layout under them. Both run whatever the other gives, and make fails if
-# either does. The drop maps of the run follow.
+# either does. The drop maps of the run and the picture of the layout follow.
+OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
+              test-model-check test-throughput
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
-	$(MAKE) check-floorplan check-targets scan-shift reset-x test-netlist-checks || status=1; \
+	$(MAKE) $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) drop-maps SIGNOFF_OUT=build/signoff/$(TOP) || status=1; \
+	$(MAKE) drop-maps test-drop-map picture-final SIGNOFF_OUT=build/signoff/$(TOP) || status=1; \
 	exit $${status:-0}
 
 # Picture of the placed layout

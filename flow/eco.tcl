@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 
 set locked {}

@@ -132,3 +132,22 @@ and macros.
      - 0 (deck: 0)
      - 52,821 cells, 8,654 um2, 57.2%
      - signoff_final
+   * - Defined reads in the update unit, fresh clone, commit e6c8213
+     - whole ``make signoff``, every check of the design passed, FAIL on
+       the record of setup slack
+     - +32.2, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,924 cells, 8,690 um2, 57.3%
+     - signoff_seventh
+   * - The same routed database, ECO setup repair limited to a few cells
+     - ECO rebuilt, sign-off ``slack`` and ``electrical`` only
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - not run
+     - not counted
+     - signoff_seventh

@@ -1,0 +1,106 @@
+Defined reads in the update unit
+================================
+
+The equivalence check in CI proves the netlist of global placement equal to
+the RTL. Until now it ran with ``golden_x: dont_care`` whenever the reference
+held an unknown value, and the reference did hold some: synthesis warned of
+14 reads in ``gc_update`` that could pass the end of an array. The issue
+queue has three entries behind two-bit pointers, and the window has 14 slots
+behind four-bit pointers. The pointers wrap before the end, but the logic
+does not say so, so simulation gives x for a fourth queue entry or a
+fifteenth slot and synthesis picks any value. With ``dont_care`` a real
+mismatch at such a value would also have passed.
+
+Cause
+-----
+
+Synthesis of the frozen RTL (commit 1c00901) warned on these reads:
+
+.. code-block:: text
+
+   [SV-276] rtl/gc_update.sv:384: this read of queue_valid can pass the end of [2:0]
+   [SV-276] rtl/gc_update.sv:385: this read of queue_squashed can pass the end of [2:0]
+   [SV-276] rtl/gc_update.sv:385: this read of queue_match can pass the end of [2:0]
+   [SV-276] rtl/gc_update.sv:389: this read of queue_hash can pass the end of [0:2]
+   [SV-276] rtl/gc_update.sv:390: this read of queue_old can pass the end of [0:2]
+   [SV-276] rtl/gc_update.sv:391: this read of queue_new can pass the end of [0:2]
+   [SV-276] rtl/gc_update.sv:431: this read of slot_valid can pass the end of [13:0]
+   [SV-276] rtl/gc_update.sv:501: this read of queue_length can pass the end of [0:2]
+   [SV-276] rtl/gc_update.sv:511: this read of slot_answered can pass the end of [13:0]
+   [SV-276] rtl/gc_update.sv:512: this read of slot_squashed can pass the end of [13:0]
+   [SV-276] rtl/gc_update.sv:512: this read of slot_presented can pass the end of [13:0]
+   [SV-276] rtl/gc_update.sv:513: this read of slot_failed can pass the end of [13:0]
+   [SV-276] rtl/gc_update.sv:565: this read of slot_new can pass the end of [0:13]
+   [SV-276] rtl/gc_update.sv:566: this read of slot_length can pass the end of [0:13]
+
+We also read ``gc_liveness`` and ``gc_regs`` for the same pattern. Their
+variable selects are written as loops over the array's own entries
+(``staging`` in the liveness unit's verdict groups, the 12 event counters in
+the register read multiplexer) or index arrays whose size is a power of two
+(the 32-entry lookup queue, the two descriptor slots), so none can pass an
+end, and synthesis warned of none there.
+
+Fix
+---
+
+Commit 7d12413 reads the queue head and the slots at the two window pointers
+through views padded to the pointers' range: four entries for the queue and
+16 for the window, the extra ones tied to zero. The pointers never reach the
+padding, and two new assertions in ``gc_update`` state that on every clock.
+The queue and the window keep their sizes, and no register was added. The
+padding's constant zeros let synthesis drop a little logic.
+
+The CI equivalence check now always runs with ``golden_x: free``, so that the
+netlist must agree with the reference whatever value an x of the reference
+holds, and the fallback to ``dont_care`` is gone (commit 34f61bc). The only
+x left in the reference are the don't-care data inputs of registers whose
+enable is off.
+
+Results
+-------
+
+Both equivalence runs took the netlist of global placement that ``make
+equiv`` builds, with eight threads.
+
+.. list-table:: Equivalence of the placed netlist with the RTL
+   :header-rows: 1
+
+   * - RTL
+     - Synthesis warnings SV-276
+     - Cells after synthesis
+     - ``golden_x``
+     - Verdict
+   * - Frozen, commit 1c00901
+     - 14
+     - 36,520
+     - ``dont_care`` (former fallback)
+     - equivalent (CI at commit a10a4e0)
+   * - Frozen, commit 1c00901
+     - 14
+     - 36,520
+     - ``free``
+     - inconclusive, exit 2 after 540 s: no relation found between the
+       registers
+   * - Padded reads, commit 7d12413
+     - 0
+     - 36,374
+     - ``free``
+     - equivalent, exit 0, in about a minute
+
+After the change, the first whole ``make signoff`` from a fresh clone
+(commit e6c8213, empty build folder and home folder) ran the bench, coverage,
+mutants and both gate-level simulations again:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  coverage     lines 99.822 % (1120 of 1122), branches 99.44 % (533 of 536)
+   PASS  mutants      all 29 of 30 caught, control 19 of 20 caught
+   PASS  gatesim      24 of 24 items passed (12 runs on the synthesized and 12 on the final netlist)
+
+The sustained run still gives 539 for ``page_cycles``. The unit benches pass,
+``gc_update`` with the two new assertions. That run failed only its record
+check, on setup slack, which the record "Seventh whole sign-off run" takes
+up.
