@@ -231,11 +231,14 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
               test-model-check test-throughput
 
+# A release run adds --release (nothing may be open) and --record (the figures go to runs/signoff.csv).
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
 	$(MAKE) $(OWN_CHECKS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) drop-maps test-drop-map picture-final SIGNOFF_OUT=build/signoff/$(TOP) || status=1; \
 	exit $${status:-0}
 

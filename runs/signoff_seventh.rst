@@ -89,3 +89,23 @@ OpenROAD's commands.
 The other figures of this run were within the record: 52,924 placed cells,
 8,690 um2 of cells, 99.3 mW on the sustained run and 539 cycles a page. The
 whole sign-off run with this fix is recorded in the table of runs.
+
+Whole run with the fix
+----------------------
+
+``make signoff`` from a fresh clone of commit 8a5b5a9, with an empty build
+folder and home folder, rebuilt the block with the new ECO, passed every own
+check (now also the plain SDC check, the timing model check with its test,
+and the test of the depth runs) and ended in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  ir           drop/VDD 1.377 % (at most 2.4), 9.64 mV at _56497_ (17.685, 55.89)
+   PASS  record       16 of 16 items passed
+   figures: bench_page_cycles=539 synth_cells=36374 cell_area_um2=8697.6 power_mw=99.388
+            setup_slack_ns=0.063672 hold_slack_ns=0.010632
+   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It placed 52,928 cells, and the mutants (29 of 30 and 19 of 20 caught) and
+coverage were those of the first run.

@@ -151,3 +151,12 @@ and macros.
      - not run
      - not counted
      - signoff_seventh
+   * - ECO fix, fresh clone, commit 8a5b5a9
+     - whole ``make signoff``, SIGNOFF PASS
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - signoff_seventh
