@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who were given only the hand-off sheet and the plan. Each finding below
 is a failing case that they worked through. A second set of cases (S1 to S5)
 came from a later reading of the plan against the hand-off sheet. Cases F1 and F2 were found later by runs, and their fixes changed the plan,
-so they are listed here with the same columns. The last
+so they are listed here with the same columns. Cases V1 to V6 came from the
+mutant draw and the coverage of the sign-off runs after RTL freeze. They
+changed no RTL, and their fix is a test, or the reason why no test can see
+the change. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 the case.
 
@@ -174,3 +177,49 @@ the case.
        ``SELECT`` and ``START`` still fall at once with the synchronizer
        output.
      - ``mbist_fault``, crossing sign-off
+   * - V1
+     - low
+     - Mutant 8 of the draw, ``descriptor_live`` of an end marker taken from
+       the verdict queue instead of 0, survives every run.
+     - None. The repacker reads the live bit only with the end bit clear,
+       so no port can see it (Surviving mutants and coverage, Mutant 8).
+     - argument in Surviving mutants and coverage
+   * - V2
+     - low
+     - Mutant 104, an end marker taken while the release of half A of the
+       victim page before still waits, would merge two releases of half A.
+       It survives every run.
+     - None. Beat 0 of the next victim page waits for that release, so the
+       state is never reached (Surviving mutants and coverage, Mutant 104).
+     - argument in Surviving mutants and coverage
+   * - V3
+     - low
+     - Mutant 110, ``lane_next`` at an exactly full page end kept at
+       ``lane`` instead of 0, survives every run.
+     - None. ``lane`` is already 0 there (Surviving mutants and coverage,
+       Mutant 110). The two cycles that the whole branch saves are checked
+       by the west stream of the dead pages.
+     - ``sparse``, argument in Surviving mutants and coverage
+   * - V4
+     - low
+     - No run sent a header in the page's last beat that runs past the page
+       end, so the parser never left a page whose last beat it had already
+       taken out of its queue.
+     - The errors run sends a page whose last header starts 28 bytes before
+       the end and runs past it.
+     - ``errors``
+   * - V5
+     - medium
+     - No run freed the head page of the pending-update table in the cycle
+       in which the next page closes, where the next page's end must come
+       from the close and not from its tag's old end.
+     - The flush run releases a held confirm at nine offsets around a
+       flush, and one of them meets the close.
+     - ``flush``
+   * - V6
+     - low
+     - No run took the bypass of the reset synchronizers in test mode,
+       whose release timing the specification states.
+     - The reset_random run resets the core once in test mode and checks
+       that the core leaves reset two edges earlier.
+     - ``reset_random``
