@@ -90,8 +90,9 @@ the case.
      - ``WINDOW_DEPTH`` is chosen within 14 to 32, nearest 50,000 cells.
        The routed block has about 53,000 cells at 14 entries, so the depth
        is 14 and the planned size is corrected instead.
-     - ``workload`` (539 cycles at 14 entries); the update unit's bench
-       measures 531 cycles at 14 to 32 entries and 934 at 8
+     - ``workload`` (538 cycles at 14 entries, 910 at 8 and 538 at 16 by
+       ``make throughput``); the update unit's bench measures 531 cycles at
+       14 to 32 entries and 934 at 8
    * - R9
      - medium
      - A host write while the relocation waits in the table makes the later

@@ -873,7 +873,7 @@ one to register the response, one to retire and one before the slot takes
 the next update. The window keeps the port's pace with 28 / 2 = 14 slots.
 With fewer slots a page takes about ``256 * 28 / WINDOW_DEPTH`` cycles, plus
 the page boundary. The top-level sustained run gives 910 cycles a page at 8
-slots and 539 at 14 and 16 (runs, Window depth and page_cycles). The
+slots and 538 at 14 and 16 (runs, Window depth and page_cycles). The
 hand-off sheet's estimate of about 800 at 8 entries allows 25 cycles a slot,
 one beyond the round trip. The update unit's testbench, where a lookup waits
 in every cycle, measures 934 at 8 slots and 531 from 14 up (see Budgets).
@@ -1684,6 +1684,6 @@ the routed block had 53,880 cells without taps, fill and decap (commit
 4cf17eb), about 11,600 of them hold buffers. Two slots fewer save about 600
 cells, so even 14 slots stay above 50,000. ``WINDOW_DEPTH`` is therefore
 14, the smallest depth that keeps the sustained run under 600 cycles a page
-(539 measured), and the planned size is corrected to about 53,000 cells
+(538 measured), and the planned size is corrected to about 53,000 cells
 rather than the function cut. The routed block at 14 slots has 52,945 cells
 (commit ce29d57).

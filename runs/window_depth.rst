@@ -65,9 +65,10 @@ specification (Budgets).
      - met
      - the port, one update every second edge
 
-The testbench adds 0.5 to the mean before a cast that itself rounds, so an
-exact mean of 538.0 prints as 539. The mean column is worked out from the
-response edges of each page's last update in the trace.
+The testbench added 0.5 to the mean before a cast that itself rounds, so an
+exact mean of 538.0 printed as 539. The mean column is worked out from the
+response edges of each page's last update in the trace. The testbench now
+rounds the mean once, so the same runs print 538 at 14 and 16 entries.
 
 Where a slot's time goes
 ------------------------
