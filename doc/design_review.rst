@@ -8,7 +8,8 @@ came from a later reading of the plan against the hand-off sheet. Cases F1 and F
 so they are listed here with the same columns. Cases V1 to V6 came from the
 mutant draw and the coverage of the sign-off runs after RTL freeze. They
 changed no RTL, and their fix is a test, or the reason why no test can see
-the change. The last
+the change. Cases C1 to C6 came from a reading of the landed design, its
+first rebuild from a clean checkout and the checks of its hand-off views. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 the case.
 
@@ -224,3 +225,51 @@ the case.
      - The reset_random run resets the core once in test mode and checks
        that the core leaves reset two edges earlier.
      - ``reset_random``
+   * - C1
+     - medium
+     - A two-bit pointer of the three-entry issue queue, or a four-bit
+       pointer of the 14-slot window, can name an entry that does not exist.
+       Simulation gives x there and synthesis any value, and the equivalence
+       check in CI let any netlist value pass at such an x.
+     - The update unit reads the queue head and the slots through views
+       padded with zero entries, and asserts that the pointers never select
+       them. The equivalence check leaves every x of the reference free.
+     - ``make equiv`` in CI, the update unit's bench, record "Defined reads
+       in the update unit"
+   * - C2
+     - low
+     - CI named the layout, synthesis and equivalence tools outside the
+       tool folder, so a change of tools would touch CI.
+     - The presence check is a make target of the tool commands' include,
+       which CI calls.
+     - CI
+   * - C3
+     - medium
+     - The first ``make signoff`` from a clean checkout lost 31 ps of setup
+       in the ECO, whose setup repair resized 1,707 cells on paths that met,
+       and failed the record of setup slack (+32.2 ps against +55.2 ps).
+     - The ECO's setup repair leaves out its finishing step. Setup is +63.7
+       ps.
+     - ``make signoff``, record "Seventh whole sign-off run"
+   * - C4
+     - low
+     - The sustained run printed ``page_cycles`` half a cycle high: it added
+       0.5 before a cast that itself rounds, so 538.0 printed as 539.
+     - The mean is rounded once.
+     - ``workload``
+   * - C5
+     - low
+     - The plan took 27 cycles for an update's slot time. A trace of the
+       sustained run shows 28, so 8 window entries give 910 cycles a page,
+       not the hand-off sheet's 800.
+     - The specification gives the 28 cycles and the figures at 8, 14 and 16
+       entries. The depth stays at 14.
+     - ``make throughput``, record "Window depth and page_cycles"
+   * - C6
+     - medium
+     - The block's Liberty model gives clock-to-output arcs without the 5%
+       derate, so a top read the block's outputs up to 16 ps optimistic.
+     - The integration notes require the top to derate the block instance's
+       delay arcs. The model check applies that derate and finds the model
+       at most 1.6 ps optimistic.
+     - ``make model-check``, record "Timing model check"
