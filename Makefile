@@ -231,7 +231,8 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
               test-model-check test-throughput
 
-# A release run adds --release (nothing may be open) and --record (the figures go to runs/signoff.csv).
+# A release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is
+# written by a sign-off run of its own with --record, since a release run compares with it.
 SIGNOFF_FLAGS ?=
 
 signoff:
