@@ -214,16 +214,27 @@ pads to the cells. The top must therefore hold every bump at the nominal
 supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
-At placement, with estimated power (79.5 mW), the worst drop is 5.93 mV
-(0.85%) on VDD and 4.71 mV (0.67%) on VSS. The sign-off figure on the routed
-layout with the sustained run's power is not measured yet.
+On the routed layout the sign-off command solves both rails for the
+sustained run's power, fed only at the bump pads. In the release run (see
+Routed block) the worst static drop is 9.64 mV (1.38%) on VDD and
+7.63 mV (1.09%) on VSS at 99.4 mW, which is 1.72% and
+1.36% at 1.25 times that power, against 3%. The VDD peak is a
+cell of the parser's CRC tree at a row end against the keep-out of
+``u_ingest.u_buf_b_lo``, 4.7 um of rail past the last VDD via stack. The VSS
+peak is a clock leaf buffer at a row end against the keep-out of
+``u_ingest.u_buf_a_lo``. Both are local, and the median drop over the die is
+about 3 mV on each rail.
+The SRAM power in these figures is an estimate: each macro's typical view
+plus the specification's 4.0 or 2.5 mW, 72.8 mW in all. The drop maps of
+both rails and the figures of each run are in the record "Static drop on the
+peak workload", and ``make drop-maps`` draws them from a sign-off run's output.
 
 Hand-off views
 --------------
 
-``make`` builds the views from the block's own checkout. The flow reaches
-detailed placement so far, so the views of the routed block are not built
-yet.
+``make all`` builds every view from the block's own checkout, and ``make
+signoff`` builds them from an empty build folder before the sign-off run.
+Files are under ``build/mysid_gc``.
 
 .. list-table::
    :header-rows: 1
@@ -231,48 +242,46 @@ yet.
    * - View
      - Target
      - File
-     - State
-   * - Netlist, synthesized
-     - ``make synth``
-     - ``build/mysid_gc/synth/synth.v``
-     - Built
-   * - Netlist and DEF, placed, with scan chains and port buffers
-     - ``make place``
-     - ``build/mysid_gc/place.v``, ``build/mysid_gc/place.def``
-     - Built
-   * - SDC, one file for each mode
-     -
-     - ``constraints/func.sdc``, ``shift.sdc``, ``mbist.sdc``, which read
-       ``constraints/mysid_gc.sdc``
-     - Committed
+   * - Netlist and DEF, routed, with scan chains
+     - ``make final``
+     - ``final/final.v``, ``final/final_pg.v`` (with supplies),
+       ``final/final.def``
+   * - GDS, cell layouts merged
+     - ``make gds``
+     - ``final/final.gds``
+   * - LEF abstract, with the reserved M7 tracks open and the supplies on
+       their M9 straps
+     - ``make views``
+     - ``views/mysid_gc.lef``
+   * - Parasitics
+     - ``make views``
+     - ``views/mysid_gc.spef``
+   * - Liberty timing model, one file for each corner
+     - ``make views``
+     - ``views/mysid_gc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - SDC, plain, one file for each mode
+     - ``make views``
+     - ``views/mysid_gc_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+   * - Pin order
+     - committed
+     - ``pins/mysid_gc.pins``
+   * - Drop maps and figures of the peak run
+     - ``make drop-maps``
+     - ``drop_maps/``
    * - Layout picture
-     - ``make picture``
-     - ``build/mysid_gc/place.png``
-     - Built
-   * - GDS
-     -
-     -
-     - Not built, no target yet
-   * - LEF abstract
-     -
-     -
-     - Not built, no target yet
-   * - Liberty, slow, fast and typical corners
-     -
-     -
-     - Not built, no target yet
-   * - SPEF
-     -
-     -
-     - Not built, no target yet
-   * - Netlist, routed
-     -
-     -
-     - Not built, no target yet
+     - ``make picture-final``
+     - ``layout.png``
 
-The SDC files read the sign-off command's SDC procedures for port budgets,
-so they are read where that command is installed. The LEF abstract is to
-show the reserved M7 tracks as free.
+The SDC files of ``constraints/`` read the sign-off command's SDC procedures
+for the port budgets, so the top reads the plain SDC files of the views
+instead. They hold the clocks, case analysis, port delays as numbers and the
+exceptions, and need nothing but a timer. Each port budget is written as a
+number against a reference register of the block, whose clock arrival stands
+for the mean arrival at the port registers, with the slow corner's reference
+registers. ``make sdc-check`` times every port of the final netlist with each
+plain file and with the mode's own constraints. In the release run they agree
+exactly at slow, and within 15.0 ps at fast, where the sign-off command picks
+its reference registers again (record "Timing model check").
 
 Timing model
 ------------
@@ -320,9 +329,63 @@ and a minimum delay of 0 outside for hold.
      -
      - Static in each mode
 
-The Liberty model is to be written for each corner from the routed database,
-with the same clocks and modes. It will carry setup and hold arcs at the
-inputs and clock-to-output arcs at the outputs, against ``clk``, ``tck`` and
-``clk_lite``, which the top derives from ``clk`` and its own phase. The
-SRAMs have a typical view only, so timing through them carries a 10% derate
-and is an estimate.
+Each corner's Liberty model is written in a session of its own, from the
+functional constraints without a driving cell, so that the fast view keeps
+the fast clock-to-output and the arcs do not carry the input's driver. Every
+port has setup and hold arcs or clock-to-output arcs against ``clk`` or
+``tck``. The ``axil_`` ports also relate to ``clk``, because the divider sits
+inside the block. The top must therefore time them against its own
+divide-by-2 clock, defined on the block's clock pin, and cut the paths
+between that clock and ``clk`` at those pins.
+
+The clock-to-output arcs come without the block's 5% derate, while its setup
+and hold arcs carry it. The top must derate the block instance's delay arcs
+(``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05`` on the
+instance) and leave its check arcs alone. ``make model-check`` times the
+model and abstract in a wrapper of its own that holds the port budgets, in
+``func``, setup at slow and hold at fast, and compares every port with the
+flat block. In the release run, with the derate, the model was within 1.2 ps
+of the flat block at every input, and 5 to 44 ps pessimistic at outputs,
+worst on AXI4-Lite, because the model cannot give the credit for the clock
+path shared inside the block. At no port was it more than 1.2 ps optimistic
+(record "Timing model check" for the method). The model can therefore be
+trusted for setup and hold at the block's inputs and outputs in ``func`` at
+both corners, with a margin of 2 ps.
+The reset arcs do not express the block's own bound on ``rst_n`` and
+``trst_n``, which is met inside the block. The typical corner, ``shift`` and
+``mbist`` were not compared. The SRAMs have a typical view only, so timing
+through them carries a 10% derate and is an estimate.
+
+The clock latency that the model states (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk``) is what the top's tree must be balanced
+to. In the release run it is 235 to 299 ps at slow and 140 to 178 ps at
+fast, at the smallest input slew of the tables.
+
+Routed block
+------------
+
+The figures come from the release run, ``make signoff`` from a clean
+checkout at commit 725a809, which ended in SIGNOFF PASS (record
+"Release 1.0 sign-off run").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, core
+     - 228.96 x 177.12 um, 224.64 x 172.80 um
+   * - Placed cells, cell area
+     - 52,928, 8,698 um2
+   * - Worst setup slack, ``func`` and ``mbist`` at SS
+     - +63.7 ps
+   * - Worst hold slack, FF
+     - +10.6 ps
+   * - Clock insertion delay and skew of ``clk`` at SS
+     - 294 ps mean, 20.7 ps over the free flops
+   * - Power on the sustained run, typical corner (estimate)
+     - 99.4 mW, 72.8 mW of it in the SRAMs
+   * - Worst static drop, VDD and VSS
+     - 1.38% and 1.09% at the run's power
+   * - Sustained throughput
+     - 538 cycles a page
