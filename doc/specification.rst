@@ -1530,8 +1530,19 @@ At 1.25 times this power the worst drop would be 7.4 mV, 1.06%. The power
 grid generator leaves out 379 vias from M2 to M5, most of them on the two M5
 straps that run along the keep-outs of ``u_table_hash`` (x = 109.73 um) and
 ``u_buf_even_hi`` (x = 217.30 um). The worst VDD point lies beside the first
-of these. The sign-off analysis on the routed layout, with the power of the
-sustained run, has not been made yet.
+of these.
+
+Drop on the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command solves both rails of the routed layout for the power of
+the sustained run, 99.4 mW at the typical corner, with the bumps' feed points
+as the only sources. In the release run (runs, Release 1.0 sign-off run) the
+worst drop is 9.64 mV (1.38%) on VDD and 7.63 mV (1.09%) on VSS, which is
+1.72% and 1.36% at 1.25 times that power, against 3%. Both peaks lie at row
+ends against the keep-outs of the west ingest macros, a few microns of rail
+from the nearest via stack. The figures are estimates, since the SRAMs take their views'
+own power plus the stated power (runs, Static drop on the peak workload).
 
 Budgets
 -------
