@@ -270,3 +270,14 @@ netlist, so the new stimulus has not yet been seen on the synthesized and
 final netlists. The four-state runs of ``tb/run.sh`` were not repeated. The
 scratch copies, scripts and assertions stay in the build folder and are not
 part of the project.
+
+Later runs
+----------
+
+The whole runs after the change to the update unit's reads (records
+"Seventh whole sign-off run" and "Release 1.0 sign-off run") draw other
+mutants, since the RTL changed. Their survivors are 8 (``gc_liveness.sv:409``,
+as above) and 105 (``gc_repacker.sv:276``, the mutation of 104 above), with
+29 of 30 and 19 of 20 caught. The release run, on the new stimulus, has 100%
+of lines and branches covered, and its gate-level runs of all twelve tests
+passed on the synthesized and the final netlists.

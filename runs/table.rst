@@ -160,3 +160,12 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - signoff_seventh
+   * - Release 1.0, fresh clone, commit 725a809
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - signoff_release
