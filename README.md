@@ -8,60 +8,82 @@ a compare-and-swap. This repository holds the whole block `mysid_gc` at full
 size: RTL, testbench, constraints by mode, and the flow that takes it to GDS
 in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 
-![Routed block: M7 wiring between the 11 SRAM macros](runs/layout_m7.png)
+![Routed block: the 11 SRAM macros, cells by kind, the M8 and M9 supply straps and the pins](runs/layout.png)
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It is signed off by `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 725a809, which rebuilt
+the block from an empty build folder to GDS and the hand-off views, passed
+the project's own checks and ended in **SIGNOFF PASS** with the release bars
+(runs/, "Release 1.0 sign-off run"). The commits after 725a809 up to the
+release add only documents and the record of figures (`runs/signoff.csv`).
+MBIST passes in that run's simulation of the final netlist (runs `mbist` and
+`mbist_fault`).
 
 ## Targets and results
 
-Figures come from the fifth whole sign-off run (`signoff run
-signoff/mysid_gc.toml`, recorded in runs/, "Fifth whole sign-off run") on the
-RTL, testbench and flow of commit fdd4c88, and from the project's own
-checks (`make check-targets scan-shift reset-x`) on the same layout. SRAM
-timing and power rest on typical-only views and the stated macro powers, so
-those parts of slack, power and drop are estimates.
+Figures come from the release run on commit 725a809. SRAM timing and power
+rest on typical-only views and the stated macro powers, so those parts of
+slack, power and drop are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, every mode, SS with 5% OCV | >= 0 | +55.2 ps (`func`, `mbist`), +586 ps (`shift`) |
-| Hold, every mode, SS, TT and FF | >= 0 | +9.6 ps (FF), +17.5 ps (TT), +27.9 ps (SS) |
-| SLVT share of cells | <= 32% | 1.6% (841 of 52,821) |
-| Static IR drop per rail at the workload's power | <= 2.4% (3% at 1.25 times power) | 1.74% (12.2 mV) at 99.2 mW |
-| Starting utilization | 53% | 53.0% at the floorplan |
-| Size | about 50,000 cells, 11 macros | 52,821 placed cells, 36,520 synthesized, 11 macros |
-| Throughput, `page_cycles` | <= 600 cycles | 539 at `WINDOW_DEPTH` 14 |
-| Clock skew, slow corner | plan: 30 ps free branches, 80 ps all sinks | 24.9 ps and 56.4 ps, 305 ps mean insertion |
+| Setup, every mode, SS with 5% OCV | >= 0 | +63.7 ps (`func`, `mbist`), +583 ps (`shift`) |
+| Hold, every mode, SS, TT and FF | >= 0 | +10.6 ps (FF), +17.6 ps (TT), +27.0 ps (SS) |
+| SLVT share of cells | <= 32% | 2.1% (1,096 of 52,928) |
+| Static IR drop per rail at 1.25 times the workload's power | <= 3% | VDD 1.72%, VSS 1.36% (1.38% and 1.09% at 99.4 mW) |
+| Starting utilization | 53% | 52.9% at the floorplan |
+| Outline, fixed at RTL freeze | die <= 40,554 um2 | 228.96 x 177.12 um, 40,553 um2 |
+| Size | about 50,000 cells, 11 macros | 52,928 placed cells, 36,374 synthesized, 11 macros |
+| Throughput, `page_cycles` | <= 600 cycles | 538 at `WINDOW_DEPTH` 14 |
+| Clock skew and insertion, slow corner | plan: 30 ps free branches, 80 ps all sinks, 350 ps | 20.7 ps, 52.4 ps, 294 ps mean |
 | MBIST on the final netlist | passes | passes (gate simulation of every bench run) |
 | Scan shift through all 16 chains | passes | passes |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 29 of 30, 19 of 20 |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) |
 
-The die is 228.96 by 177.12 um (40,553 um2), the core 224.64 by 172.80 um.
+The core is 224.64 by 172.80 um. The drop at 1.25 times the power is scaled
+from the sign-off command's solve at the workload's own power, whose limit is
+2.4%.
 
 ## Status
 
 Closed: the full-size RTL of every unit, the twelve-run testbench with its
-reference model (coverage and mutants pass: 29 of 30 and 18 of 20 mutants
-caught), the protocol models of the conditional update (`make model`), the
-flow from synthesis through placement, clock tree, routing, an ECO round and
-the GDS merge, the hand-off views, and a whole sign-off run in every mode at
-the slow, typical and fast corners. The fifth whole run passed every check
-and failed only on pending rows that no longer had a failure under them. The
-run of the same database after those rows were removed, on commit fdd4c88,
-ended in **SIGNOFF PASS** (runs/, Final whole sign-off run). The pending list
-`signoff/pending` is empty.
+reference model, the protocol models of the conditional update (`make
+model`), the flow from synthesis through placement, clock tree, routing, an
+ECO round and the GDS merge, the hand-off views (GDS, LEF abstract, Liberty
+for each corner, plain SDC for each mode, netlist, SPEF, pin order) with
+checks of the SDC and the timing model against the flat block, the drop maps
+of the peak run, and `make signoff` from a clean checkout with SIGNOFF PASS
+in every mode at the slow, typical and fast corners. The pending list
+`signoff/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
+change since, padded reads in the update unit (review case C1), was made
+because the equivalence check had to accept unknown values.
 
-RTL freeze is declared at commit fdd4c88, with the outline above. From here
-an RTL change needs a reason from a report, a review or a failing test.
+Open and not measured, each written down in runs/:
 
-Open, and not measured: the design review's run at 8 window entries can't
-be made with the top-level bench, which may not override parameters (the
-update unit's own bench measures 934 cycles a page at 8 entries). Two
-mutants survive in the draw; the records in runs/ explain why none of them
-changes the block's ports. Drop and power of the SRAMs rest on stated
-estimates. Liberty views of the block come from the flow's timing model, one
-corner a session, and are not compared with a flat run at the top. The
-project's own equivalence check in CI (`make equiv`) lets an unknown value
-of the RTL, such as a read past the end of a three-entry issue queue in
-`gc_update`, match either value, because synthesis chose one there; the
-sign-off command's own `equiv` and `rtl` checks passed on the final netlist.
+- SRAM timing, power and drop rest on typical-only views and stated powers.
+  The drop was solved at the typical 0.7 V only, not at the slow corner's
+  0.63 V, and dynamic drop and current density were not judged.
+- The Liberty model gives clock-to-output arcs without the 5% derate, so the
+  top must derate the block instance's delay arcs (integration notes, Timing
+  model). The model was compared with the flat block in `func` at the slow
+  and fast corners only, not at typical nor in `shift` and `mbist`. The plain
+  SDC files match the block's constraints exactly at slow and within 15 ps at
+  fast.
+- The sign-off command's RTL check rests 32 bits of the parser's CRC state on
+  random simulation. The project's own equivalence check (`make equiv`, in
+  CI) proves the placed netlist in full, with unknown values left free.
+- Two mutants survive in the sign-off draw, and a third in an earlier draw.
+  None can change a port; the arguments are in runs/ ("Surviving mutants and
+  coverage").
+- At 8 window entries the sustained run takes 910 cycles a page, not the
+  hand-off sheet's 800, because an update holds its slot for 28 cycles
+  (`make throughput`, runs/ "Window depth and page_cycles"). The design
+  stays at 14 entries.
+- The sign-off DRC deck samples 83 of 414 windows, and markers of 12 rules
+  that stock blocks also break are not judged.
 
 ## Building and testing
 
@@ -79,10 +101,18 @@ views (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC).
 `make signoff` rebuilds the block from an empty build folder and runs the
 project's own checks and the sign-off command.
 
+`make throughput` runs the sustained workload at 8, 14 and 16 window
+entries outside sign-off, and `make model-check`, `make sdc-check` and `make
+drop-maps` check the hand-off views and draw the drop maps (all also run by
+`make signoff`).
+
 The project needs the `signoff` command (version 1.6d), which is its
-sign-off, the tools listed with their versions in `tools/README.rst`,
-Verilator, OpenROAD and KLayout, the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`, and Rumur for `make model`.
+sign-off, the tools listed with their versions and steps in
+`tools/README.rst`, Verilator (which builds the top-level testbench for
+`tb/run.sh` and for the sign-off command's bench, coverage, mutant and
+gate-level runs), OpenROAD and KLayout, the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`, and Rumur for `make model`. `make
+tools-check`, which CI runs first, fails when one of them is missing.
 
 ## Contents
 
