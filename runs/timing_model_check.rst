@@ -140,3 +140,56 @@ ports). They are written with the slow corner's reference registers, while
 sign-off picks them again in each corner's session, so at fast they differ by
 up to 14.1 ps in func and mbist (``idx_req_data[124]``) and 2.8 ps in shift.
 The check allows 0.5 ps at slow and 15 ps at fast.
+
+Release run
+-----------
+
+``make signoff`` runs both checks on its own layout. In the release run
+(record "Release 1.0 sign-off run", commit 725a809) every port passed both.
+The model table of that run (``build/mysid_gc/model_check/table.rst``, setup at
+slow and hold at fast, model minus flat, with the derate):
+
+.. code-block:: text
+
+   ================ ================ ===== ================ ================= =============== ==================
+   Corner and check Port group       Ports Slack, flat (ps) Slack, model (ps) Difference (ps) Range by port (ps)
+   ================ ================ ===== ================ ================= =============== ==================
+   slow             West stream in   277   191.4            192.2             0.8             0.7 to 0.8
+   slow             West stream out  1     155.1            137.3             -17.8           -17.8 to -17.8
+   slow             East stream in   1     106.2            107.0             0.8             0.8 to 0.8
+   slow             East stream out  262   191.6            179.4             -12.3           -18.1 to -12.2
+   slow             Index in         130   86.9             87.7              0.8             0.5 to 1.1
+   slow             Index out        130   134.7            122.6             -12.0           -12.4 to -11.9
+   slow             Notifications in 89    266.0            266.9             1.0             0.8 to 1.0
+   slow             Divider phase in 1     357.9            358.6             0.8             0.8 to 0.8
+   slow             AXI4-Lite in     65    773.0            773.7             0.8             0.8 to 0.8
+   slow             AXI4-Lite out    41    917.1            878.7             -38.4           -43.6 to -38.2
+   slow             Scan on clk in   15    185.8            186.7             0.9             0.8 to 0.9
+   slow             Scan on clk out  15    192.4            174.4             -18.0           -41.5 to -12.3
+   slow             Test port in     3     2874.4           2875.1            0.7             0.6 to 0.7
+   slow             Test port out    2     2764.0           2755.1            -8.9            -13.9 to -8.9
+   slow             Resets           2     576.1            815.0             239.0           146.3 to 239.0
+   slow             Test controls    2     none             none              none            none
+   fast             West stream in   277   21.3             21.4              0.1             0.1 to 0.2
+   fast             West stream out  1     92.9             86.6              -6.3            -6.3 to -6.3
+   fast             East stream in   1     29.5             29.6              0.1             0.1 to 0.1
+   fast             East stream out  262   36.4             30.3              -6.1            -6.1 to -6.1
+   fast             Index in         130   18.8             19.6              0.8             0.1 to 1.2
+   fast             Index out        130   33.7             27.5              -6.1            -10.3 to -6.1
+   fast             Notifications in 89    16.8             16.9              0.1             0.1 to 0.4
+   fast             Divider phase in 1     28.6             28.7              0.1             0.1 to 0.1
+   fast             AXI4-Lite in     65    12.7             12.8              0.1             0.1 to 0.1
+   fast             AXI4-Lite out    41    39.1             19.3              -19.8           -22.6 to -19.8
+   fast             Scan on clk in   15    15.0             15.2              0.2             0.1 to 0.4
+   fast             Scan on clk out  15    32.8             26.8              -6.1            -10.2 to -6.1
+   fast             Test port in     3     22.3             22.5              0.2             0.2 to 0.2
+   fast             Test port out    2     94.0             84.0              -10.0           -10.0 to -4.9
+   fast             Resets           2     none             none              none            none
+   fast             Test controls    2     none             none              none            none
+   ================ ================ ===== ================ ================= =============== ==================
+
+The model is at most 1.2 ps optimistic at any port (index inputs at fast),
+and up to 43.6 ps pessimistic at outputs (AXI4-Lite at slow). The resets are
+listed but not judged, as above. The plain SDC files agree exactly at slow,
+and at fast they lie between 13.5 ps below and 15.0 ps above the block's own
+constraints (scan outputs on ``clk``), inside the check's 15 ps.
