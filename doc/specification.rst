@@ -695,8 +695,9 @@ is presented to the index port when a slot is free. It is registered onto
 next edge. An update is therefore in the window from the edge on which it is
 presented until its slot is freed, and at most ``WINDOW_DEPTH`` updates are
 presented and not yet retired. The issue queue adds up to three taken
-updates that are not yet presented. An update takes about 27 cycles from
-presentation to retirement at a 24-cycle round trip.
+updates that are not yet presented. An update takes 27 cycles from
+presentation to retirement at a 24-cycle round trip, and its slot takes the
+next update one cycle later (see Throughput).
 
 .. list-table:: Timing of one update, the table otherwise idle
    :header-rows: 1
@@ -1697,4 +1698,4 @@ cells, so even 14 slots stay above 50,000. ``WINDOW_DEPTH`` is therefore
 14, the smallest depth that keeps the sustained run under 600 cycles a page
 (538 measured), and the planned size is corrected to about 53,000 cells
 rather than the function cut. The routed block at 14 slots has 52,945 cells
-(commit ce29d57).
+(commit ce29d57), and 52,928 in the release run.
