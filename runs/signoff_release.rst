@@ -134,3 +134,18 @@ flow runs at a fixed thread count and the commits between change only the
 testbench, the flags of the sign-off target and documents. The record of figures, ``runs/signoff.csv``, was
 then written by a sign-off run of its own with ``--record`` on this run's
 build, since a release run compares with the record and may not write it.
+
+Run on the release commit
+-------------------------
+
+The same command from a fresh clone of the release commit, cc6f622, which
+adds documents and the record of figures to 725a809, ended in SIGNOFF PASS
+with the release bars and the same figures, drop maps and picture:
+
+.. code-block:: text
+
+   figures: bench_page_cycles=538 synth_cells=36374 die_area_um2=40553 core_area_um2=38818
+            cell_area_um2=8697.6 wire_length_um=5.3293e+05 power_mw=99.388 period_ns=0.941
+            setup_slack_ns=0.063672 hold_slack_ns=0.010632 timed_endpoints=81820 exceptions=11
+            excepted_endpoints=140 max_delays_ns=16.641
+   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults

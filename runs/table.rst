@@ -169,3 +169,12 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - signoff_release
+   * - Release commit cc6f622, fresh clone
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - signoff_release

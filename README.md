@@ -12,18 +12,20 @@ in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It is signed off by `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of commit 725a809, which rebuilt
-the block from an empty build folder to GDS and the hand-off views, passed
-the project's own checks and ended in **SIGNOFF PASS** with the release bars
-(runs/, "Release 1.0 sign-off run"). The commits after 725a809 up to the
-release add only documents and the record of figures (`runs/signoff.csv`).
-MBIST passes in that run's simulation of the final netlist (runs `mbist` and
-`mbist_fault`).
+Release 1.0 is commit cc6f622 (tag `v1.0`). It is signed off by `make
+signoff SIGNOFF_FLAGS=--release` from a fresh clone, which rebuilt the block
+from an empty build folder to GDS and the hand-off views, passed the
+project's own checks and ended in **SIGNOFF PASS** with the release bars,
+first on commit 725a809 and then, with the same figures, on cc6f622 itself
+(runs/, "Release 1.0 sign-off run"). The commits between the two add only
+documents and the record of figures (`runs/signoff.csv`), and the commits
+after the release only this record of it. MBIST passes in that run's
+simulation of the final netlist (runs `mbist` and `mbist_fault`).
 
 ## Targets and results
 
-Figures come from the release run on commit 725a809. SRAM timing and power
+Figures come from the release run on commit 725a809, which the run on the
+release commit cc6f622 repeated exactly. SRAM timing and power
 rest on typical-only views and the stated macro powers, so those parts of
 slack, power and drop are estimates.
 
