@@ -116,8 +116,9 @@ VIEWS := $(BUILD)/views
 CORNERS := slow typical fast
 MODES := func shift mbist
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
-       $(FINAL)/final.gds
+PLAIN_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.sdc))
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(PLAIN_SDC) $(FINAL)/final.gds
 
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -128,8 +129,9 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).spef
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mysid_gc.sdc
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
-# Each mode's constraints as plain SDC, with the port budgets as numbers against a reference register
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef constraints/%.sdc constraints/mysid_gc.sdc
+# Each mode's constraints as plain SDC for each corner, with the port budgets as numbers against a reference
+# register
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef $(MODES:%=constraints/%.sdc) constraints/mysid_gc.sdc
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*_sdc.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
 
 # Port slacks of the flat block and of its hand-off views, one corner a session
@@ -144,21 +146,20 @@ $(CHECK)/flat_%.txt: $(VIEWS)/$(TOP).spef $(FINAL)/final.odb scripts/model_check
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	CHECK_SIDE=flat CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_TABLE=$@ $(PORT_SLACKS)
 
-$(CHECK)/plain_%.txt: $(VIEWS)/$(TOP).spef $(FINAL)/final.odb scripts/model_check.tcl $(MODES:%=$(VIEWS)/$(TOP)_%.sdc)
+$(CHECK)/plain_%.txt: $(VIEWS)/$(TOP).spef $(FINAL)/final.odb scripts/model_check.tcl $(PLAIN_SDC)
 	@mkdir -p $(CHECK)
 	mode=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
-	CHECK_SIDE=plain CORNER=$$corner CHECK_SDC=$(VIEWS)/$(TOP)_$$mode.sdc CHECK_TABLE=$@ $(PORT_SLACKS)
+	CHECK_SIDE=plain CORNER=$$corner CHECK_SDC=$(VIEWS)/$(TOP)_$${mode}_$${corner}.sdc CHECK_TABLE=$@ $(PORT_SLACKS)
 
-# The plain constraints must time every port as the mode's own constraints do. They are written with the
-# slow corner's reference registers, so they must match exactly there. At the fast corner sign-off chooses
-# its own registers, whose arrivals differ by up to 15 ps from the slow choice.
-sdc-check: $(foreach side,flat plain,$(foreach mode,$(MODES),$(CHECK)/$(side)_$(mode)_slow.txt $(CHECK)/$(side)_$(mode)_fast.txt))
-	python3 scripts/model_compare.py --reference flat --candidate plain --optimistic 0.5 --pessimistic 0.5 \
-	  $(foreach mode,$(MODES),--pair "$(mode) slow" setup $(CHECK)/flat_$(mode)_slow.txt $(CHECK)/plain_$(mode)_slow.txt) \
-	  --table $(CHECK)/sdc_slow.rst
-	python3 scripts/model_compare.py --reference flat --candidate plain --optimistic 15 --pessimistic 15 \
-	  $(foreach mode,$(MODES),--pair "$(mode) fast" hold $(CHECK)/flat_$(mode)_fast.txt $(CHECK)/plain_$(mode)_fast.txt) \
-	  --table $(CHECK)/sdc_fast.rst
+# The plain constraints of each mode and corner must time every port, setup and hold, as the mode's own
+# constraints do at that corner.
+sdc-check: $(foreach side,flat plain,$(foreach mode,$(MODES),$(CORNERS:%=$(CHECK)/$(side)_$(mode)_%.txt)))
+	@for corner in $(CORNERS); do \
+	  python3 scripts/model_compare.py --reference flat --candidate plain --optimistic 0.5 --pessimistic 0.5 \
+	    $(foreach mode,$(MODES),$(foreach check,setup hold,--pair "$(mode) $$corner $(check)" $(check) \
+	      $(CHECK)/flat_$(mode)_$$corner.txt $(CHECK)/plain_$(mode)_$$corner.txt)) \
+	    --table $(CHECK)/sdc_$$corner.rst || exit 1; \
+	done
 
 # Timing model and abstract in a wrapper, against the flat block in func
 $(CHECK)/wrapper.v: $(VIEWS)/$(TOP)_slow.lib scripts/model_wrapper.py

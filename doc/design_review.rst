@@ -8,7 +8,7 @@ came from a later reading of the plan against the hand-off sheet. Cases F1 and F
 so they are listed here with the same columns. Cases V1 to V6 came from the
 mutant draw and the coverage of the sign-off runs after RTL freeze. They
 changed no RTL, and their fix is a test, or the reason why no test can see
-the change. Cases C1 to C6 came from a reading of the landed design, its
+the change. Cases C1 to C7 came from a reading of the landed design, its
 first rebuild from a clean checkout and the checks of its hand-off views. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 the case.
@@ -273,3 +273,13 @@ the case.
        delay arcs. The model check applies that derate and finds the model
        at most 1.6 ps optimistic.
      - ``make model-check``, record "Timing model check"
+   * - C7
+     - medium
+     - The plain SDC files were written with the slow corner's reference
+       registers. At the fast corner they read the hold of ``scan_out[5]``
+       15 ps more optimistic than the block's own constraints, more than the
+       block's 10.6 ps of hold margin.
+     - One plain file for each mode and corner, each written in a session
+       with that corner alone. Setup and hold now agree exactly at every
+       port in every mode and corner.
+     - ``make sdc-check``, record "Timing model check"

@@ -209,8 +209,8 @@ The drops of the levels of a hierarchy add, so the drop limit is divided
 between them. The target is 3% static drop per rail at 1.25 times the
 peak workload's power, which is 2.4% (16.8 mV of 0.7 V) at the workload's
 own power. The bumps feed the block directly and no grid of the top lies
-between them, so the whole 3% is the block's share, counted from the bump
-pads to the cells. The top must therefore hold every bump at the nominal
+between them, so the top's share is zero and the whole 3% is the block's,
+counted from the bump pads to the cells. The top must therefore hold every bump at the nominal
 supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
@@ -259,9 +259,10 @@ Files are under ``build/mysid_gc``.
    * - Liberty timing model, one file for each corner
      - ``make views``
      - ``views/mysid_gc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - SDC, plain, one file for each mode
+   * - SDC, plain, one file for each mode and corner
      - ``make views``
-     - ``views/mysid_gc_func.sdc``, ``_shift.sdc``, ``_mbist.sdc``
+     - ``views/mysid_gc_MODE_CORNER.sdc`` for ``func``, ``shift`` and
+       ``mbist`` at ``slow``, ``typical`` and ``fast``
    * - Pin order
      - committed
      - ``pins/mysid_gc.pins``
@@ -277,20 +278,21 @@ for the port budgets, so the top reads the plain SDC files of the views
 instead. They hold the clocks, case analysis, port delays as numbers and the
 exceptions, and need nothing but a timer. Each port budget is written as a
 number against a reference register of the block, whose clock arrival stands
-for the mean arrival at the port registers, with the slow corner's reference
-registers. ``make sdc-check`` times every port of the final netlist with each
-plain file and with the mode's own constraints. In the release run they agree
-exactly at slow, and within 15.0 ps at fast, where the sign-off command picks
-its reference registers again (record "Timing model check").
+for the mean arrival at the port registers. The sign-off command picks that
+register in each corner's session, so each corner has a file of its own.
+``make sdc-check`` times every port of the final netlist, setup and hold,
+with each plain file and with the mode's own constraints at that corner, and
+they agree exactly (record "Timing model check", Plain constraints).
 
 Timing model
 ------------
 
 Every port is registered inside the block, so a port's timing is its wire
-and buffers between the pin and one flip-flop. Until the Liberty model of the
-routed block exists, the top times the block against its port budgets. A
-budget is the time that the top may spend outside the block, counted from the
-mean clock arrival at the block's port registers. The block assumes a
+and buffers between the pin and one flip-flop. The port budgets below are
+what the block was signed off against, and what the Liberty model and the
+plain SDC files carry. A budget is the time that the top may spend outside
+the block, counted from the mean clock arrival at the block's port
+registers. The block assumes a
 ``BUFx2_ASAP7_75t_L`` driving each input and a load of 2 fF on each output,
 and a minimum delay of 0 outside for hold.
 

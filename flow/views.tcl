@@ -24,10 +24,9 @@ close $source
 close $target
 set constraints $sdc_copy/func.sdc
 
-set modes {func shift mbist}
-if {$view in $modes} {
-    set constraints constraints/$view.sdc
-    set corners slow
+if {[regexp {^(func|shift|mbist)_(slow|typical|fast)$} $view -> mode corner]} {
+    set constraints constraints/$mode.sdc
+    set corners [list $corner]
 } elseif {$view ne "abstract"} {
     set corners [list $view]
 }
@@ -107,11 +106,12 @@ if {$view eq "abstract"} {
         error "the abstract opened $cut of [llength $open_tracks] reserved M7 tracks"
     }
     puts "abstract: $cut reserved M7 tracks left open"
-} elseif {$view in $modes} {
+} elseif {[info exists mode]} {
     # Plain constraints
     # The mode's constraints are read again once the tree and its parasitics are in, so that each port
     # budget is written with its reference register. Sign-off chooses that register in each corner's own
-    # session, so the slow corner's choice is written, and budgets at the fast corner may differ slightly.
+    # session, and at the fast corner its arrival differs by up to 15 ps from the slow choice, so each
+    # corner gets a file of its own.
     read_spef $views/$top.spef
     set ::clock_tree_built 1
     read_sdc $constraints

@@ -54,7 +54,8 @@ fast, model pessimistic    -13.4              -24.0
 Result
 ------
 
-Run ``make model-check`` on the reference layout's views (rows by port
+Run ``make model-check`` on the views of the final whole sign-off run's
+layout (commit fdd4c88), which this record calls the reference layout (rows by port
 group; the difference is model minus flat, and the range is over the ports of
 the group):
 
@@ -133,13 +134,30 @@ not compared.
 Plain constraints
 -----------------
 
-``make sdc-check`` reads each mode's plain SDC from ``make views`` into a
-fresh session with the final netlist and compares every port's slack with the
-mode's own constraints. At slow all three modes agree exactly (0.0 ps at 965
-ports). They are written with the slow corner's reference registers, while
-sign-off picks them again in each corner's session, so at fast they differ by
-up to 14.1 ps in func and mbist (``idx_req_data[124]``) and 2.8 ps in shift.
-The check allows 0.5 ps at slow and 15 ps at fast.
+``make sdc-check`` reads each plain SDC from ``make views`` into a fresh
+session with the final netlist and compares every port's slack with the
+mode's own constraints. The first plain files, one for each mode, were
+written with the slow corner's reference registers. At slow all three modes
+agreed exactly (0.0 ps at 965 ports), but sign-off picks its reference
+registers again in each corner's session, so at fast they differed by up to
+14.1 ps on the reference layout (``idx_req_data[124]``) and 15.0 ps in the
+release candidate runs, where the plain file read the hold of ``scan_out[5]``
+15.0 ps more optimistic than the block's own constraints. The block's own
+hold margin is 10.6 ps, so a top that timed hold at fast with that file could
+pass a path that fails.
+
+``make views`` therefore writes one plain file for each mode and corner
+(``mysid_gc_func_fast.sdc`` and so on), each from a session with that corner
+alone, and ``make sdc-check`` compares setup and hold at every port in every
+mode at the slow, typical and fast corners, within 0.5 ps. On the release
+candidate layout (commit cc6f622) every comparison gave 0.0 ps:
+
+.. code-block:: text
+
+   compare: func fast setup: 965 ports judged, largest difference 0.0 ps
+   compare: func fast hold: 963 ports judged, largest difference 0.0 ps
+   compare: mbist fast hold: 963 ports judged, largest difference 0.0 ps
+   compare: every port within 0.5 ps optimistic and 0.5 ps pessimistic; table in .../sdc_fast.rst
 
 Release run
 -----------
@@ -190,6 +208,5 @@ slow and hold at fast, model minus flat, with the derate):
 
 The model is at most 1.2 ps optimistic at any port (index inputs at fast),
 and up to 43.6 ps pessimistic at outputs (AXI4-Lite at slow). The resets are
-listed but not judged, as above. The plain SDC files agree exactly at slow,
-and at fast they lie between 13.5 ps below and 15.0 ps above the block's own
-constraints (scan outputs on ``clk``), inside the check's 15 ps.
+listed but not judged, as above. That run still had one plain file a mode;
+the files of each corner are described under Plain constraints.
