@@ -2,36 +2,43 @@ Defined reads in the update unit
 ================================
 
 The equivalence check in CI proves the netlist of global placement equal to
-the RTL. Until now it ran with ``golden_x: dont_care`` whenever the reference
-held an unknown value, and the reference did hold some: synthesis warned of
-14 reads in ``gc_update`` that could pass the end of an array. The issue
-queue has three entries behind two-bit pointers, and the window has 14 slots
-behind four-bit pointers. The pointers wrap before the end, but the logic
-does not say so, so simulation gives x for a fourth queue entry or a
-fifteenth slot and synthesis picks any value. With ``dont_care`` a real
-mismatch at such a value would also have passed.
+the RTL. Until now it let an unknown value of the reference match any value of
+the netlist whenever the reference held one, and the reference did hold
+some: synthesis warned of 14 reads in ``gc_update`` that could pass the end
+of an array. The issue queue has three entries behind two-bit pointers, and
+the window has 14 slots behind four-bit pointers. The pointers wrap before
+the end, but the logic does not say so, so simulation gives x for a fourth
+queue entry or a fifteenth slot and synthesis picks any value. With that
+allowance a real mismatch at such a value would also have passed.
 
 Cause
 -----
 
-Synthesis of the frozen RTL (commit 1c00901) warned on these reads:
+Synthesis of the frozen RTL (commit 1c00901) warned on these reads (the
+messages are kept with the tool commands, Tools of the implementation flow,
+Log excerpts):
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   [SV-276] rtl/gc_update.sv:384: this read of queue_valid can pass the end of [2:0]
-   [SV-276] rtl/gc_update.sv:385: this read of queue_squashed can pass the end of [2:0]
-   [SV-276] rtl/gc_update.sv:385: this read of queue_match can pass the end of [2:0]
-   [SV-276] rtl/gc_update.sv:389: this read of queue_hash can pass the end of [0:2]
-   [SV-276] rtl/gc_update.sv:390: this read of queue_old can pass the end of [0:2]
-   [SV-276] rtl/gc_update.sv:391: this read of queue_new can pass the end of [0:2]
-   [SV-276] rtl/gc_update.sv:431: this read of slot_valid can pass the end of [13:0]
-   [SV-276] rtl/gc_update.sv:501: this read of queue_length can pass the end of [0:2]
-   [SV-276] rtl/gc_update.sv:511: this read of slot_answered can pass the end of [13:0]
-   [SV-276] rtl/gc_update.sv:512: this read of slot_squashed can pass the end of [13:0]
-   [SV-276] rtl/gc_update.sv:512: this read of slot_presented can pass the end of [13:0]
-   [SV-276] rtl/gc_update.sv:513: this read of slot_failed can pass the end of [13:0]
-   [SV-276] rtl/gc_update.sv:565: this read of slot_new can pass the end of [0:13]
-   [SV-276] rtl/gc_update.sv:566: this read of slot_length can pass the end of [0:13]
+   * - Lines of ``gc_update.sv``
+     - Arrays read
+     - Entries
+     - Pointer
+   * - 384, 385, 389 to 391, 501
+     - ``queue_valid``, ``queue_squashed``, ``queue_match``, ``queue_hash``,
+       ``queue_old``, ``queue_new``, ``queue_length``
+     - 3
+     - ``queue_head``, two bits
+   * - 431
+     - ``slot_valid``
+     - 14
+     - ``alloc_pointer``, four bits
+   * - 511 to 513, 565, 566
+     - ``slot_answered``, ``slot_squashed``, ``slot_presented``,
+       ``slot_failed``, ``slot_new``, ``slot_length``
+     - 14
+     - ``retire_pointer``, four bits
 
 We also read ``gc_liveness`` and ``gc_regs`` for the same pattern. Their
 variable selects are written as loops over the array's own entries
@@ -50,11 +57,11 @@ padding, and two new assertions in ``gc_update`` state that on every clock.
 The queue and the window keep their sizes, and no register was added. The
 padding's constant zeros let synthesis drop a little logic.
 
-The CI equivalence check now always runs with ``golden_x: free``, so that the
-netlist must agree with the reference whatever value an x of the reference
-holds, and the fallback to ``dont_care`` is gone (commit 34f61bc). The only
-x left in the reference are the don't-care data inputs of registers whose
-enable is off.
+The CI equivalence check now always leaves an unknown value of the reference
+free, so that the netlist must agree with the reference whatever value that
+x holds, and the fallback that let it match anything is gone (commit
+34f61bc). The only x left in the reference are the don't-care data inputs of
+registers whose enable is off.
 
 Results
 -------
@@ -66,26 +73,26 @@ equiv`` builds, with eight threads.
    :header-rows: 1
 
    * - RTL
-     - Synthesis warnings SV-276
+     - Synthesis warnings of reads past an end
      - Cells after synthesis
-     - ``golden_x``
+     - Unknown reference values
      - Verdict
    * - Frozen, commit 1c00901
      - 14
      - 36,520
-     - ``dont_care`` (former fallback)
+     - match anything (former fallback)
      - equivalent (CI at commit a10a4e0)
    * - Frozen, commit 1c00901
      - 14
      - 36,520
-     - ``free``
-     - inconclusive, exit 2 after 540 s: no relation found between the
-       registers
+     - free
+     - no proof after 540 s: the checker found no relation between the
+       registers of the two
    * - Padded reads, commit 7d12413
      - 0
      - 36,374
-     - ``free``
-     - equivalent, exit 0, in about a minute
+     - free
+     - equivalent, in about a minute
 
 After the change, the first whole ``make signoff`` from a fresh clone
 (commit e6c8213, empty build folder and home folder) ran the bench, coverage,

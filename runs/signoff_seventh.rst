@@ -35,12 +35,11 @@ RTL. The flow's own summaries show where the slack went:
    timing: routed, slow, setup 57.4 tns 0.0, hold 20.4 tns 0.0
    timing: eco, slow, setup 26.4 tns 0.0, hold 27.3 tns 0.0
 
-   [INFO RSZ-0098] No setup violations found
-   [INFO RSZ-0051] Resized 1707 instances: 233 up, 0 up match, 522 down, 952 VT
-
 The routed block had 57.4 ps. The ECO's setup repair found no violation but
 still ran its finishing step, which sizes all cells together for slack and
-area, and that took 31 ps from the worst paths. In the last passing run the
+area. It resized 1,707 cells (233 up, 522 down and 952 to another threshold
+voltage), and that took 31 ps from the worst paths (Tools of the
+implementation flow, Log excerpts). In the last passing run the
 same step changed nothing, so the loss depends on where the ECO starts.
 
 Fix
@@ -59,7 +58,6 @@ OpenROAD's commands.
 
 .. code-block:: text
 
-   2fx |  0 |  0 |  0 |  0 |  0 | +0.0% |  31.615 |  0.0 |  0 | u_parser.crc_state\[29\]$_DFF_P_/D
    timing: eco, slow, setup 57.2 tns 0.0, hold 27.2 tns 0.0
 
 .. list-table:: Setup and hold before and after the fix

@@ -59,7 +59,7 @@ and macros.
      - 126
      - 0
      - 54,389 cells, 56.2%
-     - clock_skew_srams
+     - Clock tree: SRAM clock pins and skew
    * - SRAM clock buffers, tree limit 30 ps
      - final views
      - +38.7, extracted
@@ -68,7 +68,7 @@ and macros.
      - 126
      - 0
      - 53,415 cells, 56.0%
-     - clock_skew_srams
+     - Clock tree: SRAM clock pins and skew
    * - Tree limit 20 ps, commit 4bfab90
      - whole sign-off run, FAIL
      - +36.9, sign-off
@@ -77,7 +77,7 @@ and macros.
      - 155
      - 0 (deck: 625 on M6.W.2)
      - 54,306 cells, 8,888 um2, 56.2%
-     - signoff_first
+     - First whole sign-off run
    * - Via stacks of six rows, tck ports from the tree, commit 4cf17eb
      - whole sign-off run, FAIL on pending items
      - +48.1, sign-off
@@ -86,7 +86,7 @@ and macros.
      - 32
      - 0 (deck: 0)
      - 53,880 cells, 8,841 um2, 56.1%
-     - signoff_second
+     - Second whole sign-off run
    * - make signoff from a clean build, commit ce29d57 RTL
      - whole sign-off run, FAIL on crossings and record
      - +29.6, sign-off
@@ -95,7 +95,7 @@ and macros.
      - not kept
      - 0 (deck: 0)
      - 52,945 cells, 8,654 um2, 55.7%
-     - signoff_third
+     - Third whole sign-off run, by make signoff
    * - TAP reset stages, commit 8cd5bd9 RTL, flow of 82e5748
      - whole sign-off run, FAIL on the overwrites bench run only
      - +42.9, sign-off
@@ -104,7 +104,7 @@ and macros.
      - 14
      - 0 (deck: 0)
      - 53,371 cells, 8,689 um2, 55.7%
-     - signoff_fourth
+     - Fourth whole sign-off run
    * - Outline at 53%, clean build, commit 5ad18db
      - whole sign-off run, every check passed, FAIL on stale pending rows
      - +55.2, sign-off
@@ -113,7 +113,7 @@ and macros.
      - 26
      - 0 (deck: 0)
      - 52,821 cells, 8,654 um2, 57.2%
-     - signoff_fifth
+     - Fifth whole sign-off run
    * - The same layout, pending list empty
      - whole sign-off run, SIGNOFF PASS
      - +55.2, sign-off
@@ -122,7 +122,7 @@ and macros.
      - 26
      - 0 (deck: 0)
      - 52,821 cells, 8,654 um2, 57.2%
-     - signoff_fifth
+     - Fifth whole sign-off run
    * - The same layout again, commit fdd4c88
      - whole sign-off run, SIGNOFF PASS, record compared
      - +55.2, sign-off
@@ -131,7 +131,7 @@ and macros.
      - 26
      - 0 (deck: 0)
      - 52,821 cells, 8,654 um2, 57.2%
-     - signoff_final
+     - Final whole sign-off run
    * - Defined reads in the update unit, fresh clone, commit e6c8213
      - whole ``make signoff``, every check of the design passed, FAIL on
        the record of setup slack
@@ -141,7 +141,7 @@ and macros.
      - 23
      - 0 (deck: 0)
      - 52,924 cells, 8,690 um2, 57.3%
-     - signoff_seventh
+     - Seventh whole sign-off run
    * - The same routed database, ECO setup repair limited to a few cells
      - ECO rebuilt, sign-off ``slack`` and ``electrical`` only
      - +63.7, sign-off
@@ -150,7 +150,7 @@ and macros.
      - 23
      - not run
      - not counted
-     - signoff_seventh
+     - Seventh whole sign-off run
    * - ECO fix, fresh clone, commit 8a5b5a9
      - whole ``make signoff``, SIGNOFF PASS
      - +63.7, sign-off
@@ -159,7 +159,7 @@ and macros.
      - 23
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
-     - signoff_seventh
+     - Seventh whole sign-off run
    * - Release 1.0, fresh clone, commit 725a809
      - whole ``make signoff`` with the release flag, SIGNOFF PASS
      - +63.7, sign-off
@@ -168,7 +168,7 @@ and macros.
      - 23
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
-     - signoff_release
+     - Release 1.0 sign-off run
    * - Release commit cc6f622, fresh clone
      - whole ``make signoff`` with the release flag, SIGNOFF PASS
      - +63.7, sign-off
@@ -177,4 +177,4 @@ and macros.
      - 23
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
-     - signoff_release
+     - Release 1.0 sign-off run
