@@ -6,6 +6,7 @@ build=$1
 work=$2
 cases=tests/cases/model_check
 check=$build/model_check
+rm -rf "$work"
 mkdir -p "$work/views"
 status=0
 
@@ -60,6 +61,7 @@ if "timing()" in "".join(kept) or len(kept) == len(block.splitlines()):
     sys.exit("no arcs removed")
 open(sys.argv[2], "w").write(text[:start] + "".join(kept) + text[end:])
 PYTHON
+[ $? -eq 0 ] || { echo "model check test: the view without arcs could not be written"; exit 1; }
 ln -sf "$(realpath "$build/views/mysid_gc.lef")" "$work/views/mysid_gc.lef"
 CHECK_SIDE=model CORNER=slow VIEWS=$work/views CHECK_SDC=constraints/model_top.sdc CHECK_WRAPPER=$check/wrapper.v \
     CHECK_LATENCY=$check/flat_func_slow.txt CHECK_TABLE=$work/model_no_arcs.txt \
