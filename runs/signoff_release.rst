@@ -78,7 +78,8 @@ the figures are kept here:
   rules that stock blocks also break are not judged.
 * The RTL check proves 39,759 of 39,791 compare points. The other 32, bits
   of the parser's CRC state, rest on 64 random runs of 20,000 cycles. The
-  project's own equivalence check proves the placed netlist in full.
+  project's own equivalence check proves every output and register of the
+  placed netlist, with ``scan_en`` held at 0 and the scan outputs left out.
 * Two mutants survive in the draw, 8 (``gc_liveness`` line 409) and 105
   (``gc_repacker`` line 276). Record "Surviving mutants and coverage" argues
   that neither can change a port (105 there is 104).

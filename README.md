@@ -55,7 +55,7 @@ Closed: the full-size RTL of every unit, the twelve-run testbench with its
 reference model, the protocol models of the conditional update (`make
 model`), the flow from synthesis through placement, clock tree, routing, an
 ECO round and the GDS merge, the hand-off views (GDS, LEF abstract, Liberty
-for each corner, plain SDC for each mode, netlist, SPEF, pin order) with
+for each corner, plain SDC for each mode and corner, netlist, SPEF, pin order) with
 checks of the SDC and the timing model against the flat block, the drop maps
 of the peak run, and `make signoff` from a clean checkout with SIGNOFF PASS
 in every mode at the slow, typical and fast corners. The pending list
@@ -71,12 +71,12 @@ Open and not measured, each written down in runs/:
 - The Liberty model gives clock-to-output arcs without the 5% derate, so the
   top must derate the block instance's delay arcs (integration notes, Timing
   model). The model was compared with the flat block in `func` at the slow
-  and fast corners only, not at typical nor in `shift` and `mbist`. The plain
-  SDC files match the block's constraints exactly at slow and within 15 ps at
-  fast.
+  and fast corners only, not at typical nor in `shift` and `mbist`.
 - The sign-off command's RTL check rests 32 bits of the parser's CRC state on
   random simulation. The project's own equivalence check (`make equiv`, in
-  CI) proves the placed netlist in full, with unknown values left free.
+  CI) proves every output and register of the placed netlist equal to the
+  RTL, with unknown values left free, but only with `scan_en` held at 0, the
+  scan outputs left out and no search for glitches on clocks and resets.
 - Two mutants survive in the sign-off draw, and a third in an earlier draw.
   None can change a port; the arguments are in runs/ ("Surviving mutants and
   coverage").
@@ -114,7 +114,8 @@ sign-off, the tools listed with their versions and steps in
 `tb/run.sh` and for the sign-off command's bench, coverage, mutant and
 gate-level runs), OpenROAD and KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, and Rumur for `make model`. `make
-tools-check`, which CI runs first, fails when one of them is missing.
+tools-check`, which CI runs first, fails when a tool of the table in
+`tools/README.rst` or the `signoff` command is missing.
 
 ## Contents
 
