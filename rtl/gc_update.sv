@@ -670,11 +670,13 @@ module gc_update #(
   assert property (@(posedge clk) disable iff (!rst_n)
     read2_valid |-> !head_valid_view[queue_tail]);
 
-  // The padding entries of the read views are never selected.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // The padding entries of the read views are never selected. These two
+  // have no condition to hold them off while the pointers are still unknown
+  // at power-up, so they wait for a known reset.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_head < QUEUE_BITS'(QUEUE) && queue_tail < QUEUE_BITS'(QUEUE));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     32'(alloc_pointer) < SLOTS && 32'(retire_pointer) < SLOTS);
 
   assert property (@(posedge clk) disable iff (!rst_n)

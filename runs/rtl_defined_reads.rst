@@ -111,3 +111,16 @@ The sustained run still gives 539 for ``page_cycles``. The unit benches pass,
 ``gc_update`` with the two new assertions. That run failed only its record
 check, on setup slack, which the record "Seventh whole sign-off run" takes
 up.
+
+Later finding
+-------------
+
+The two new assertions have no condition before them, so in four-state runs
+of the top-level bench they failed at power-up, while the synchronized reset
+and the pointers were still unknown. The bench's own verdict stood, and the
+four-state runs of ``tb/run.sh`` only read that verdict, so the failure went
+unseen until the depth runs, which read the simulator's exit code. The two
+assertions now wait for a known reset, and ``tb/run.sh`` also fails a run
+whose simulator exits with an error. With the old assertions all twelve
+four-state runs then failed, and with the new ones all twelve pass. The
+two-state runs of the sign-off command start from zero and never saw it.
