@@ -179,3 +179,18 @@ registers at the end). The checks it makes during the run passed up to that
 point. Only the workload run and seed 1 were run at 8 and 16, outside the
 sign-off command, and only on RTL. No synthesis or netlist run was made at
 these depths.
+
+Run after the rounding fix
+--------------------------
+
+``make throughput`` at commit 50970ef, with the testbench that rounds the
+mean once and the depth runs that fail on a miss at the block's own depth:
+
+.. code-block:: text
+
+   workload, seed 1, commit 50970ef
+
+   depth  page_cycles  verdict
+   8      910          over the limit, closing checks not run
+   14     538          pass
+   16     538          pass
