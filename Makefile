@@ -123,16 +123,19 @@ views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.li
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
 	BUILD=$(BUILD) VIEW=abstract $(LAYOUT) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	@test -s $@ && test -s $(VIEWS)/$(TOP).lef || { echo "no abstract or parasitics written"; exit 1; }
 
 $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).spef
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/mysid_gc.sdc
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	@test -s $@ || { echo "no view written: $@"; exit 1; }
 
 # Each mode's constraints as plain SDC for each corner, with the port budgets as numbers against a reference
 # register
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).spef $(MODES:%=constraints/%.sdc) constraints/mysid_gc.sdc
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*_sdc.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
+	@test -s $@ || { echo "no view written: $@"; exit 1; }
 
 # Port slacks of the flat block and of its hand-off views, one corner a session
 CHECK := $(BUILD)/model_check

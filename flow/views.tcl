@@ -24,9 +24,10 @@ close $source
 close $target
 set constraints $sdc_copy/func.sdc
 
-if {[regexp {^(func|shift|mbist)_(slow|typical|fast)$} $view -> mode corner]} {
-    set constraints constraints/$mode.sdc
-    set corners [list $corner]
+# The flow's own constraints set mode, so the plain view's mode has a name of its own.
+if {[regexp {^(func|shift|mbist)_(slow|typical|fast)$} $view -> plain_mode plain_corner]} {
+    set constraints constraints/$plain_mode.sdc
+    set corners [list $plain_corner]
 } elseif {$view ne "abstract"} {
     set corners [list $view]
 }
@@ -106,7 +107,7 @@ if {$view eq "abstract"} {
         error "the abstract opened $cut of [llength $open_tracks] reserved M7 tracks"
     }
     puts "abstract: $cut reserved M7 tracks left open"
-} elseif {[info exists mode]} {
+} elseif {[info exists plain_mode]} {
     # Plain constraints
     # The mode's constraints are read again once the tree and its parasitics are in, so that each port
     # budget is written with its reference register. Sign-off chooses that register in each corner's own
