@@ -366,9 +366,9 @@ fast, at the smallest input slew of the tables.
 Routed block
 ------------
 
-The figures come from the release run, ``make signoff`` from a clean
-checkout at commit 725a809, which ended in SIGNOFF PASS (record
-"Release 1.0 sign-off run").
+The figures come from the release run, ``make signoff`` with the release
+flag from a clean checkout at commit 917e23c, whose code release 1.0 keeps,
+and which ended in SIGNOFF PASS (record "Release 1.0 sign-off run").
 
 .. list-table::
    :header-rows: 1

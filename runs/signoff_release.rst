@@ -1,21 +1,25 @@
 Release 1.0 sign-off run
 ========================
 
-This run signs off release 1.0. It is ``make signoff`` with the release flag,
-from a fresh clone of commit 725a809 with an empty build folder and an empty
-home folder, and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``
-set:
+This run signs off release 1.0, the commit tagged ``v1.0``. It is ``make
+signoff`` with the release flag, from a fresh clone of the release commit
+with an empty build folder and an empty home folder, and only ``PATH``,
+``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set:
 
 .. code-block:: text
 
    git clone REPOSITORY mysid_gc && cd mysid_gc
    make signoff SIGNOFF_FLAGS=--release
 
-It rebuilt every stage from synthesis to GDS and the hand-off views in about
-two minutes, ran the project's own checks, then the sign-off command with
-its release bars (nothing may be open), then the drop maps, their test and
-the picture of the layout. The sign-off command took 18 minutes with eight
-threads, and the whole run 25 minutes.
+It rebuilds every stage from synthesis to GDS and the hand-off views in
+about three minutes, runs the project's own checks, then the sign-off
+command with its release bars (nothing may be open), then the drop maps,
+their test and the picture of the layout. The sign-off command takes about
+17 minutes with eight threads, and the whole run about 25 minutes. The
+release went through three candidates first (see Release candidates); the
+layout and every figure below are the same in all of them, since the flow
+runs at a fixed thread count and the changes between them left the layout's
+inputs alone.
 
 The project's own checks
 ------------------------
@@ -34,8 +38,10 @@ Each passed:
    ok   slow clk: skew 52.4 ps over all 12607 sinks, gated branches and SRAMs included (at most 80)
    ok   slow clk: insertion delay 293.8 ps mean, 302.8 ps most (mean at most 350)
    check_targets: all targets met
+   compare: func fast hold: 963 ports judged, largest difference 0.0 ps
    compare: every port within 0.5 ps optimistic and 0.5 ps pessimistic; table in .../sdc_slow.rst
-   compare: every port within 15 ps optimistic and 15 ps pessimistic; table in .../sdc_fast.rst
+   compare: every port within 0.5 ps optimistic and 0.5 ps pessimistic; table in .../sdc_typical.rst
+   compare: every port within 0.5 ps optimistic and 0.5 ps pessimistic; table in .../sdc_fast.rst
    compare: every port within 3 ps optimistic and 50 ps pessimistic; table in .../table.rst
    ok: the depth runs fail on WINDOW_DEPTH x
 
@@ -75,7 +81,9 @@ the figures are kept here:
   stated powers, so power and drop are estimates. SRAM timing rests on
   typical views under a 10% derate.
 * The DRC deck ran on 83 of the die's 414 windows, and 41,105 markers in 12
-  rules that stock blocks also break are not judged.
+  rules that stock blocks also break are not judged. A second draw of 83
+  windows (``signoff run --only drc --seed 2`` on the build of cc6f622) also
+  passed.
 * The RTL check proves 39,759 of 39,791 compare points. The other 32, bits
   of the parser's CRC state, rest on 64 random runs of 20,000 cycles. The
   project's own equivalence check proves every output and register of the
@@ -92,7 +100,7 @@ Figures against the last pass
 
    * - Figure
      - Final whole sign-off run, commit fdd4c88
-     - This run, commit 725a809
+     - This run
      - Why it moved
    * - Setup, ``func`` and ``mbist`` at SS
      - +55.2 ps
@@ -130,23 +138,40 @@ Figures against the last pass
      - the draw changed with the RTL
 
 The figures of this run equal those of the run on commit 8a5b5a9 (record
-"Seventh whole sign-off run") but for ``page_cycles``, since the layout
-flow runs at a fixed thread count and the commits between change only the
-testbench, the flags of the sign-off target and documents. The record of figures, ``runs/signoff.csv``, was
-then written by a sign-off run of its own with ``--record`` on this run's
-build, since a release run compares with the record and may not write it.
+"Seventh whole sign-off run") but for ``page_cycles``. The record of
+figures, ``runs/signoff.csv``, was written by a sign-off run of its own with
+``--record`` on the build of the first candidate, since a release run
+compares with the record and may not write it.
 
-Run on the release commit
--------------------------
+Release candidates
+------------------
 
-The same command from a fresh clone of the release commit, cc6f622, which
-adds documents and the record of figures to 725a809, ended in SIGNOFF PASS
-with the release bars and the same figures, drop maps and picture:
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
-
-   figures: bench_page_cycles=538 synth_cells=36374 die_area_um2=40553 core_area_um2=38818
-            cell_area_um2=8697.6 wire_length_um=5.3293e+05 power_mw=99.388 period_ns=0.941
-            setup_slack_ns=0.063672 hold_slack_ns=0.010632 timed_endpoints=81820 exceptions=11
-            excepted_endpoints=140 max_delays_ns=16.641
-   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults
+   * - Commit
+     - Result
+     - What followed
+   * - 725a809
+     - SIGNOFF PASS with the release bars, every own check passed
+     - the record of figures, the documents
+   * - cc6f622
+     - the same, with the same figures, drop maps and picture
+     - a reading of the whole change found that the plain SDC files, written
+       with the slow corner's reference registers, read the fast-corner hold
+       of ``scan_out[5]`` 15.0 ps optimistic (review case C7), that the
+       two new pointer assertions of the update unit failed at power-up in
+       four-state runs, which ``tb/run.sh`` did not see, and that two run
+       records quoted tool messages. All were mended.
+   * - bcc1718
+     - SIGNOFF PASS with the release bars, but ``make signoff`` failed: the
+       model check found no Liberty view
+     - the per-corner plain views had taken the variable ``mode``, which the
+       flow's own constraints also set, so the Liberty sessions wrote SDC
+       files in place of the models, and the view rules did not see that
+       their file was missing. The plain views' mode now has a name of its
+       own, and each view rule fails when its file is not written.
+   * - 917e23c
+     - SIGNOFF PASS with the release bars, every own check passed, the
+       Liberty views equal to those of cc6f622
+     - the documents of the release

@@ -160,7 +160,7 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - Seventh whole sign-off run
-   * - Release 1.0, fresh clone, commit 725a809
+   * - Release candidate, fresh clone, commit 725a809
      - whole ``make signoff`` with the release flag, SIGNOFF PASS
      - +63.7, sign-off
      - 0
@@ -169,8 +169,28 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - Release 1.0 sign-off run
-   * - Release commit cc6f622, fresh clone
+   * - Release candidate cc6f622, fresh clone
      - whole ``make signoff`` with the release flag, SIGNOFF PASS
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - Release 1.0 sign-off run
+   * - Release candidate bcc1718, plain views for each corner
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, but the
+       own model check failed (no Liberty view written)
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - Release 1.0 sign-off run
+   * - Release 1.0, fresh clone, commit 917e23c
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed
      - +63.7, sign-off
      - 0
      - +10.6, sign-off

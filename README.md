@@ -12,20 +12,19 @@ in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 
 ## Release 1.0
 
-Release 1.0 is commit cc6f622 (tag `v1.0`). It is signed off by `make
-signoff SIGNOFF_FLAGS=--release` from a fresh clone, which rebuilt the block
-from an empty build folder to GDS and the hand-off views, passed the
-project's own checks and ended in **SIGNOFF PASS** with the release bars,
-first on commit 725a809 and then, with the same figures, on cc6f622 itself
-(runs/, "Release 1.0 sign-off run"). The commits between the two add only
-documents and the record of figures (`runs/signoff.csv`), and the commits
-after the release only this record of it. MBIST passes in that run's
+Release 1.0 is the commit tagged `v1.0`. Its code, flow and checks are those
+of commit 917e23c, and it adds only documents. `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of 917e23c rebuilt the block from
+an empty build folder to GDS and the hand-off views, passed the project's own
+checks and ended in **SIGNOFF PASS** with the release bars (runs/, "Release
+1.0 sign-off run"). Three earlier candidates gave the same layout and
+figures; the record says what each one found. MBIST passes in that run's
 simulation of the final netlist (runs `mbist` and `mbist_fault`).
 
 ## Targets and results
 
-Figures come from the release run on commit 725a809, which the run on the
-release commit cc6f622 repeated exactly. SRAM timing and power
+Figures come from the release run on commit 917e23c, the same as those of
+every candidate since commit 725a809. SRAM timing and power
 rest on typical-only views and the stated macro powers, so those parts of
 slack, power and drop are estimates.
 
@@ -60,8 +59,9 @@ checks of the SDC and the timing model against the flat block, the drop maps
 of the peak run, and `make signoff` from a clean checkout with SIGNOFF PASS
 in every mode at the slow, typical and fast corners. The pending list
 `signoff/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
-change since, padded reads in the update unit (review case C1), was made
-because the equivalence check had to accept unknown values.
+change since, padded reads in the update unit with two assertions (review
+case C1), was made because the equivalence check had to accept unknown
+values.
 
 Open and not measured, each written down in runs/:
 
@@ -85,7 +85,8 @@ Open and not measured, each written down in runs/:
   (`make throughput`, runs/ "Window depth and page_cycles"). The design
   stays at 14 entries.
 - The sign-off DRC deck samples 83 of 414 windows, and markers of 12 rules
-  that stock blocks also break are not judged.
+  that stock blocks also break are not judged. One more draw of windows
+  (`--seed 2`) on the release layout also passed; the others were not run.
 
 ## Building and testing
 
