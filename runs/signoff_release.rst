@@ -175,3 +175,22 @@ Release candidates
      - SIGNOFF PASS with the release bars, every own check passed, the
        Liberty views equal to those of cc6f622
      - the documents of the release
+
+Run on the release commit
+-------------------------
+
+The same command from a fresh clone of the release commit itself, 822d634
+(tag ``v1.0``), ended in SIGNOFF PASS with the release bars, every own check
+passed and make exited 0. The layout (DEF) is byte for byte that of 917e23c,
+and the figures are the same:
+
+.. code-block:: text
+
+   figures: bench_page_cycles=538 synth_cells=36374 die_area_um2=40553 core_area_um2=38818
+            cell_area_um2=8697.6 wire_length_um=5.3293e+05 power_mw=99.388 period_ns=0.941
+            setup_slack_ns=0.063672 hold_slack_ns=0.010632 timed_endpoints=81820 exceptions=11
+            excepted_endpoints=140 max_delays_ns=16.641
+   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run``) passed on the same commit from a fresh clone with an empty
+home folder, in about seven minutes.

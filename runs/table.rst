@@ -198,3 +198,13 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - Release 1.0 sign-off run
+   * - Release commit 822d634 (tag v1.0), fresh clone
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - Release 1.0 sign-off run

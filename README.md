@@ -17,8 +17,9 @@ of commit 917e23c, and it adds only documents. `make signoff
 SIGNOFF_FLAGS=--release` from a fresh clone of 917e23c rebuilt the block from
 an empty build folder to GDS and the hand-off views, passed the project's own
 checks and ended in **SIGNOFF PASS** with the release bars (runs/, "Release
-1.0 sign-off run"). Three earlier candidates gave the same layout and
-figures; the record says what each one found. MBIST passes in that run's
+1.0 sign-off run"). The same command on the release commit itself, 822d634,
+gave the same layout and figures, as did three earlier candidates; the
+record says what each one found. MBIST passes in that run's
 simulation of the final netlist (runs `mbist` and `mbist_fault`).
 
 ## Targets and results
