@@ -232,8 +232,10 @@ peak workload", and ``make drop-maps`` draws them from a sign-off run's output.
 Hand-off views
 --------------
 
-``make all`` builds every view from the block's own checkout, and ``make
-signoff`` builds them from an empty build folder before the sign-off run.
+``make all`` builds the netlists, DEF, GDS, abstract, parasitics, timing
+models and plain SDC from the block's own checkout. The drop maps need a
+sign-off run's output, and ``make signoff`` builds everything from an empty
+build folder, then the drop maps and the picture after its sign-off run.
 Files are under ``build/mysid_gc``.
 
 .. list-table::

@@ -67,7 +67,8 @@ Results
 -------
 
 Both equivalence runs took the netlist of global placement that ``make
-equiv`` builds, with eight threads.
+equiv`` builds, and the checker ran with eight threads. The layout of the
+frozen RTL was built with four threads, that of the padded reads with eight.
 
 .. list-table:: Equivalence of the placed netlist with the RTL
    :header-rows: 1

@@ -106,9 +106,9 @@ views (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC).
 project's own checks and the sign-off command.
 
 `make throughput` runs the sustained workload at 8, 14 and 16 window
-entries outside sign-off, and `make model-check`, `make sdc-check` and `make
-drop-maps` check the hand-off views and draw the drop maps (all also run by
-`make signoff`).
+entries outside sign-off; `make signoff` runs only its test on a bad depth.
+`make model-check`, `make sdc-check` and `make drop-maps` check the hand-off
+views and draw the drop maps, and `make signoff` runs all three.
 
 The project needs the `signoff` command (version 1.6d), which is its
 sign-off, the tools listed with their versions and steps in
