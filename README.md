@@ -59,7 +59,7 @@ for each corner, plain SDC for each mode and corner, netlist, SPEF, pin order) w
 checks of the SDC and the timing model against the flat block, the drop maps
 of the peak run, and `make signoff` from a clean checkout with SIGNOFF PASS
 in every mode at the slow, typical and fast corners. The pending list
-`signoff/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
+`tb/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
 change since, padded reads in the update unit with two assertions (review
 case C1), was made because the equivalence check had to accept unknown
 values.
@@ -125,11 +125,11 @@ tools-check`, which CI runs first, fails when a tool of the table in
 |---|---|
 | `rtl/` | The RTL, one module per file, and the wrappers of SRAMs, clock gates and synchronizers |
 | `models/` | Simulation models of the SRAM macros and the clock-gate cell |
-| `tb/` | The top-level testbench, its reference model and neighbour models; `tb/unit/` the unit benches |
+| `tb/` | The top-level testbench, its reference model and neighbour models, and the pending list; `tb/unit/` the unit benches |
 | `model/` | Murphi models of the conditional-update protocol |
 | `constraints/` | SDC by mode (`func`, `shift`, `mbist`) and the flow's own |
 | `flow/`, `scripts/`, `pins/` | The layout flow, its checks, and the pin order handed to the top |
 | `tools/` | Tool commands, the synthesis script and tool versions |
-| `signoff/` | Sign-off configuration, the specification's limits, feed points and the pending list |
+| `signoff/` | Sign-off configuration, the specification's limits and feed points |
 | `doc/` | Specification, interface, integration notes and the design review |
 | `runs/` | The table of runs and a record of each run that decided something |
