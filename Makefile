@@ -68,7 +68,7 @@ $(BUILD)/place.odb: $(BUILD)/place.sha
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl flow/summary.tcl constraints/flow.sdc constraints/mysid_gc.sdc
+	@$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl flow/scan.tcl flow/summary.tcl constraints/flow.sdc constraints/mysid_gc.sdc
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/cts.log; exit 1; }
@@ -118,7 +118,15 @@ MODES := func shift mbist
 
 PLAIN_SDC := $(foreach mode,$(MODES),$(CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.sdc))
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(PLAIN_SDC) $(FINAL)/final.gds
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(PLAIN_SDC) $(FINAL)/final.gds \
+  $(VIEWS)/$(TOP)_scan_chains.txt
+
+# Scan chain order for the tester, as the clock tree stage stitched it
+$(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb
+	@mkdir -p $(VIEWS)
+	python3 scripts/chain_order.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt > $(VIEWS)/chain_order.txt \
+	  || { cat $(VIEWS)/chain_order.txt; exit 1; }
+	cp $(BUILD)/scan_chains.txt $@
 
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -222,7 +230,8 @@ reset-x: $(FINAL)/final.odb
 	python3 scripts/reset_x.py --netlist $(FINAL)/final.v --work $(BUILD)/netlist_sim --simulator "$(SIMULATE_NETLIST)" \
 	  --models $(NETLIST_MODELS)
 
-# The final-netlist checks must fail on a broken chain, an unknown control output and a late flop
+# The final-netlist checks must fail on a broken chain, a wrong chain order, an unknown control output and a late
+# flop
 test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
 	python3 tests/netlist_checks_bad.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt \
 	  --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports --work $(BUILD)/tests/netlist \

@@ -4,6 +4,7 @@ set start_db $::env(BUILD)/place.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] summary.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 
 set block [ord::get_db_block]
 
@@ -29,6 +30,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 timing_summary tree
+
+# Scan chains along the tree
+# Chains stitched by place step between branches of the tree, and each such hop needs hold buffers. The
+# chains are stitched again now, branch by branch, with the same ports and lengths.
+restitch_scan_chains 15 $::env(BUILD)/scan_chains.txt
+estimate_parasitics -placement
+timing_summary restitch
 
 # Setup repair
 repair_timing -setup -setup_margin 10

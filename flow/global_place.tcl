@@ -8,7 +8,7 @@ global_placement -timing_driven -density 0.62
 write_db $::env(BUILD)/global_place.odb
 
 # Scan chains
-stitch_scan_chains 15 $::env(BUILD)/scan_chains.txt
+stitch_scan_chains 15 $::env(BUILD)/scan_chains_place.txt
 
 # Port buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L

@@ -135,12 +135,10 @@ proc wire_chain {block index flops} {
     $output connect $previous
 }
 
-# Stitches 15 chains on clk, balanced by place, and chain 15 on tck. A flop whose output only feeds the
-# next flop's data pin (a synchronizer's first stage) is followed by that flop in its chain, so no chain
-# ends on it and its output reaches nothing else. Falling-edge flops lead their chain. SDFH has only QN,
-# so the chain inverts at every stage.
-proc stitch_scan_chains {core_chains order_file} {
-    set block [ord::get_db_block]
+# Scan flops in units that must stay together, by clock port and edge. A flop whose output only feeds the
+# next flop's data pin (a synchronizer's first stage) is followed by that flop, so no chain ends on it and its
+# output reaches nothing else.
+proc scan_units {block} {
     set flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 
     set domain {}
@@ -159,7 +157,6 @@ proc stitch_scan_chains {core_chains order_file} {
         }
     }
 
-    # units of flops that must stay together
     set units {clk {} tck {}}
     set falling {clk {} tck {}}
     foreach flop $flops {
@@ -175,20 +172,51 @@ proc stitch_scan_chains {core_chains order_file} {
             dict lappend units $source $unit
         }
     }
+    return [list $units $falling]
+}
+
+# Cuts a sequence of units into chains of equal flop count, each a list of units.
+proc cut_chains {units chains} {
+    set count 0
+    foreach unit $units {
+        incr count [llength $unit]
+    }
+    set cut [lrepeat $chains {}]
+    set taken 0
+    foreach unit $units {
+        set chain [expr {min($chains - 1, $taken * $chains / $count)}]
+        set part [lindex $cut $chain]
+        lappend part $unit
+        lset cut $chain $part
+        incr taken [llength $unit]
+    }
+    return $cut
+}
+
+proc write_chain_order {chains core_chains order_file} {
+    set file [open $order_file w]
+    puts $file "# chain clock length, then its flops from scan_in to scan_out; every SDFH stage inverts"
+    set index 0
+    foreach chain $chains {
+        puts $file "chain $index [expr {$index < $core_chains ? "clk" : "tck"}] [llength $chain]"
+        foreach flop $chain {
+            puts $file "  [$flop getName]"
+        }
+        puts "scan chain $index: [llength $chain] flops"
+        incr index
+    }
+    close $file
+}
+
+# Stitches 15 chains on clk, balanced by place, and chain 15 on tck. Falling-edge flops lead their chain.
+# SDFH has only QN, so the chain inverts at every stage.
+proc stitch_scan_chains {core_chains order_file} {
+    set block [ord::get_db_block]
+    lassign [scan_units $block] units falling
 
     # core chains: stripes of equal flop count from west to east
-    set ordered [lsort -integer -index 1 [lmap unit [dict get $units clk] { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]]
-    set count 0
-    foreach item $ordered {
-        incr count [llength [lindex $item 0]]
-    }
-    set stripes [lrepeat $core_chains {}]
-    set taken 0
-    foreach item $ordered {
-        set chain [expr {min($core_chains - 1, $taken * $core_chains / $count)}]
-        lset stripes $chain [concat [lindex $stripes $chain] [list [lindex $item 0]]]
-        incr taken [llength [lindex $item 0]]
-    }
+    set ordered [lmap item [lsort -integer -index 1 [lmap unit [dict get $units clk] { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]] { lindex $item 0 }]
+    set stripes [cut_chains $ordered $core_chains]
     set chains {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set head {}
@@ -199,17 +227,273 @@ proc stitch_scan_chains {core_chains order_file} {
     }
     lappend chains [concat {*}[dict get $falling tck] [order_by_place [dict get $units tck]]]
 
-    set file [open $order_file w]
-    puts $file "# chain clock length, then its flops from scan_in to scan_out; every SDFH stage inverts"
     set index 0
     foreach chain $chains {
         wire_chain $block $index $chain
-        puts $file "chain $index [expr {$index < $core_chains ? "clk" : "tck"}] [llength $chain]"
-        foreach flop $chain {
-            puts $file "  [$flop getName]"
-        }
-        puts "scan chain $index: [llength $chain] flops"
         incr index
     }
-    close $file
+    write_chain_order $chains $core_chains $order_file
+}
+
+# Restitching by clock branch, once the tree is built
+
+# Clock nets from a flop's clock pin up to its port, the port's net first.
+proc clock_path {flop} {
+    set path {}
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        set path [linsert $path 0 [$net getName]]
+        if {[llength [$net getBTerms]]} {
+            return $path
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    error "no clock port above [$flop getName]"
+}
+
+# Early arrival over the loaded corners, which is the fast corner's, where shift hold is tightest.
+proc clock_arrival {flop} {
+    set pin [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"]
+    set arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e5} {
+        error "no clock arrival at [$flop getName]"
+    }
+    return $arrival
+}
+
+namespace eval scan_tree {
+    variable children {}
+    variable members {}
+    variable arrival {}
+    variable point {0 0}
+    variable order {}
+}
+
+# Mean clock arrival of the units under a clock net.
+proc scan_tree::subtree_arrival {net} {
+    variable children
+    variable members
+    variable arrival
+    set sum 0.0
+    set count 0
+    if {[dict exists $members $net]} {
+        foreach unit [dict get $members $net] {
+            set sum [expr {$sum + [dict get $arrival $unit]}]
+            incr count
+        }
+    }
+    if {[dict exists $children $net]} {
+        foreach child [dict get $children $net] {
+            lassign [subtree_arrival $child] child_sum child_count
+            set sum [expr {$sum + $child_sum}]
+            incr count $child_count
+        }
+    }
+    return [list $sum $count]
+}
+
+# Units clocked from one net, nearest first from where the chain stands.
+proc scan_tree::visit_members {units} {
+    variable point
+    variable order
+    set left [lmap unit $units { list $unit {*}[flop_centre [lindex $unit 0]] }]
+    while {[llength $left]} {
+        lassign $point x y
+        set best 0
+        set best_distance Inf
+        set index 0
+        foreach item $left {
+            set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+            if {$distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set item [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend order [lindex $item 0]
+        set point [flop_centre [lindex $item 0 end]]
+    }
+}
+
+# Depth first through the tree. The branches of a net, and the group of units that it clocks itself, are
+# taken latest clocked first, so a hop between branches goes into a flop clocked no later than its source.
+proc scan_tree::visit {net} {
+    variable children
+    variable members
+    set items {}
+    if {[dict exists $children $net]} {
+        foreach child [dict get $children $net] {
+            lassign [subtree_arrival $child] sum count
+            lappend items [list branch $child [expr {$sum / $count}]]
+        }
+    }
+    if {[dict exists $members $net]} {
+        lassign [subtree_arrival_members $net] sum count
+        lappend items [list members $net [expr {$sum / $count}]]
+    }
+    foreach item [lsort -real -decreasing -index 2 $items] {
+        lassign $item kind name
+        if {$kind eq "branch"} {
+            visit $name
+        } else {
+            visit_members [dict get $members $name]
+        }
+    }
+}
+
+proc scan_tree::subtree_arrival_members {net} {
+    variable members
+    variable arrival
+    set sum 0.0
+    foreach unit [dict get $members $net] {
+        set sum [expr {$sum + [dict get $arrival $unit]}]
+    }
+    return [list $sum [llength [dict get $members $net]]]
+}
+
+# Units in chain order along the clock tree: every flop of a leaf net in a row, and the leaves of one branch
+# together.
+proc order_by_tree {units} {
+    set scan_tree::children {}
+    set scan_tree::members {}
+    set scan_tree::arrival {}
+    set scan_tree::order {}
+    set roots {}
+    foreach unit $units {
+        dict set scan_tree::arrival $unit [clock_arrival [lindex $unit 0]]
+        set path [clock_path [lindex $unit 0]]
+        dict lappend scan_tree::members [lindex $path end] $unit
+        set parent ""
+        foreach net $path {
+            if {$parent eq ""} {
+                if {$net ni $roots} {
+                    lappend roots $net
+                }
+            } elseif {![dict exists $scan_tree::children $parent] || $net ni [dict get $scan_tree::children $parent]} {
+                dict lappend scan_tree::children $parent $net
+            }
+            set parent $net
+        }
+    }
+    if {[llength $roots] != 1} {
+        error "scan units under [llength $roots] clock roots"
+    }
+    set scan_tree::point [flop_centre [lindex $units 0 0]]
+    scan_tree::visit [lindex $roots 0]
+    if {[llength $scan_tree::order] != [llength $units]} {
+        error "ordered [llength $scan_tree::order] of [llength $units] scan units"
+    }
+    return $scan_tree::order
+}
+
+# The net that a scan input reaches a chain on, through its port buffers.
+proc chain_head {block index} {
+    set net [port_net $block "scan_in\[$index\]"]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set buffer ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+                if {[[$iterm getMTerm] getName] ne "SI"} {
+                    error "scan_in\[$index\] reaches [$inst getName] off its scan input"
+                }
+                return $net
+            }
+            set buffer $inst
+        }
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} break
+        set net [[$buffer findITerm Y] getNet]
+    }
+    error "scan_in\[$index\] reaches no chain"
+}
+
+# The pin that takes a chain's last output towards its scan output, through the port buffers.
+proc chain_tail {block index} {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set net [$bterm getNet]
+    set sink $bterm
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            return $sink
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set sink [$inst findITerm A]
+        set net [$sink getNet]
+    }
+    error "scan_out\[$index\] is driven by no chain"
+}
+
+# Buffers and inverters that drove only the given nets' old scan loads, removed back to the first cell
+# that still drives something else.
+proc remove_idle_buffers {nets} {
+    set removed 0
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL" && $input ni $nets} {
+            lappend nets $input
+        }
+    }
+    return $removed
+}
+
+# Restitches every chain along the clock tree that now exists. Placement alone puts neighbours on different
+# branches of the tree, and a shift hop between branches carries their arrival difference and the derate of
+# both unshared paths, which a QN-to-SI hop has almost no delay to cover. Chain lengths and the scan ports
+# stay as stitched at placement.
+proc restitch_scan_chains {core_chains order_file} {
+    set block [ord::get_db_block]
+    lassign [scan_units $block] units falling
+
+    set ends {}
+    for {set index 0} {$index <= $core_chains} {incr index} {
+        lappend ends [chain_head $block $index] [chain_tail $block $index]
+    }
+
+    set chains [lmap part [cut_chains [order_by_tree [dict get $units clk]] $core_chains] { concat {*}$part }]
+    lset chains 0 [concat {*}[dict get $falling clk] [lindex $chains 0]]
+    lappend chains [concat {*}[dict get $falling tck] {*}[order_by_tree [dict get $units tck]]]
+
+    set old_nets {}
+    foreach chain $chains {
+        foreach flop $chain {
+            set pin [$flop findITerm SI]
+            lappend old_nets [$pin getNet]
+            $pin disconnect
+        }
+    }
+    set index 0
+    foreach chain $chains {
+        lassign [lrange $ends [expr {2 * $index}] [expr {2 * $index + 1}]] previous tail
+        foreach flop $chain {
+            [$flop findITerm SI] connect $previous
+            set previous [[$flop findITerm QN] getNet]
+        }
+        $tail disconnect
+        $tail connect $previous
+        incr index
+    }
+    puts "removed [remove_idle_buffers [lsort -unique $old_nets]] buffers left idle by the new chains"
+    write_chain_order $chains $core_chains $order_file
 }

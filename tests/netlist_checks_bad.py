@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The final-layout checks must fail on a broken chain, an unknown control output and a late flop."""
+"""The final-layout checks must fail on a broken chain, a wrong chain order, an unknown control output and a late
+flop."""
 import argparse
 import re
 import subprocess
@@ -55,6 +56,20 @@ must_fail("broken scan chain",
           ["python3", "scripts/scan_shift.py", "--netlist", str(work / "broken_chain.v"), "--chains", args.chains,
            "--work", str(work / "scan"), "--simulator", args.simulator, "--models", *args.models],
           "chain 3 cycle")
+
+# Chain order: two neighbours of chain 5 swapped in the order file
+lines = Path(args.chains).read_text().splitlines()
+chain = None
+for index, line in enumerate(lines):
+    if line.startswith("chain "):
+        chain = int(line.split()[1])
+    elif chain == 5 and line.startswith("  ") and lines[index + 1].startswith("  "):
+        lines[index], lines[index + 1] = lines[index + 1], lines[index]
+        break
+(work / "swapped_chains.txt").write_text("\n".join(lines) + "\n")
+must_fail("swapped chain order",
+          ["python3", "scripts/chain_order.py", "--netlist", args.netlist, "--chains", str(work / "swapped_chains.txt")],
+          "chain 5: the netlist differs from the order file at flop 0")
 
 # Reset: the port buffer of rd_tready reads a net that nothing drives
 port = netlist.index(".Y(rd_tready));")
