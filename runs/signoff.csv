@@ -1,15 +1,15 @@
 name,figure,value
 mysid_gc,bench_page_cycles,538
-mysid_gc,cell_area_um2,8697.64
+mysid_gc,cell_area_um2,8055.2
 mysid_gc,core_area_um2,38817.8
 mysid_gc,die_area_um2,40553.4
 mysid_gc,excepted_endpoints,140
 mysid_gc,exceptions,11
-mysid_gc,hold_slack_ns,0.010632
+mysid_gc,hold_slack_ns,0.007946
 mysid_gc,max_delays_ns,16.641
 mysid_gc,period_ns,0.941
-mysid_gc,power_mw,99.3881
-mysid_gc,setup_slack_ns,0.063672
+mysid_gc,power_mw,98.8594
+mysid_gc,setup_slack_ns,0.064107
 mysid_gc,synth_cells,36374
 mysid_gc,timed_endpoints,81820
-mysid_gc,wire_length_um,532927
+mysid_gc,wire_length_um,545372
