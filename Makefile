@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
-        test-check-floorplan test-ci-checks sdc-check model-check test-model-check drop-maps test-drop-map FORCE
+        test-check-floorplan test-ci-checks sdc-check model-check test-model-check drop-maps test-drop-map shift-hops FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -347,3 +347,10 @@ early: $(BUILD)/place.odb
 # The landing flow's checks must fail on bad constraints
 test-ci-checks: $(BUILD)/scan.odb
 	LAYOUT="$(LAYOUT)" sh tests/ci_checks_bad_sdc.sh $(BUILD) $(BUILD)/tests
+
+# Shift hops before hold repair, by where the two clock paths part
+shift-hops: $(BUILD)/cts.odb
+	@mkdir -p $(BUILD)/reports
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/reports/shift_hops.log flow/shift_hops.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/reports/shift_hops.log; exit 1; }
+	python3 scripts/shift_hops.py $(BUILD)/reports/shift_hops.txt
