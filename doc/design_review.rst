@@ -9,7 +9,8 @@ so they are listed here with the same columns. Cases V1 to V6 came from the
 mutant draw and the coverage of the sign-off runs after RTL freeze. They
 changed no RTL, and their fix is a test, or the reason why no test can see
 the change. Cases C1 to C7 came from a reading of the landed design, its
-first rebuild from a clean checkout and the checks of its hand-off views. The last
+first rebuild from a clean checkout and the checks of its hand-off views.
+Cases D1 to D3 came from a reading of release 1.0 and its records. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 the case.
 
@@ -284,3 +285,30 @@ the case.
        with that corner alone. Setup and hold now agree exactly at every
        port in every mode and corner.
      - ``make sdc-check``, record "Timing model check"
+   * - D1
+     - low
+     - The README named release 1.0 by a tag, but the repository holds no
+       tags, so a reader of a clone cannot find the release.
+     - Releases are named by commit in the README and the release records
+       (1.0 is 822d634, with the code of 917e23c), and the README says how
+       to rebuild 1.0 from its commit.
+     - README, Releases
+   * - D2
+     - low
+     - The clock record on SRAM clock pins said that the SRAMs, clocked 10
+       to 35 ps after the mean of the flops, were helped by this on hold
+       into their inputs. A later capture clock makes that hold harder, and
+       the read path loses setup as well.
+     - The record now gives the effect at each SRAM pin: more setup and
+       less hold on the inputs, less setup and more hold on the read path.
+     - Record "Clock tree: SRAM clock pins and skew"
+   * - D3
+     - low
+     - The specification's size section put the buffer line down to about
+       five hold buffers on each of the 1,326 SRAM inputs and about 2,000
+       from scan. The release 1.0 layout had 653 hold buffers ending at SRAM
+       pins and 7,967 on scan paths.
+     - The section gives the hold buffers by what they feed from the cell
+       count of the release 1.1 layout, and the planned size from it.
+     - ``scripts/cell_count.py`` on the final netlist, record "Scan chains
+       along the clock tree"

@@ -152,6 +152,21 @@ The west edge faces the flash read path and the ECC engine across the die,
 the east edge the flash back end, and the north edge the index engine next to
 the block.
 
+Scan
+----
+
+The block has 16 scan chains: chains 0 to 14 on ``clk`` with 839 or 840
+flip-flops each, and chain 15 on ``tck`` with 73, which begins with
+``tdo``'s falling-edge flip-flop. In shift, ``scan_en`` and ``test_mode``
+are both held high: ``scan_en`` selects the scan inputs and opens the clock
+gates, and ``test_mode`` bypasses the reset synchronizers. Each stage inverts, since the scan flip-flop has only an
+inverted output. The order of each chain, from ``scan_in[i]`` to
+``scan_out[i]``, is the file ``views/mysid_gc_scan_chains.txt``, with
+brackets in instance names escaped as in the DEF. The flow stitches the
+chains again after the clock tree, so the order is that of the routed
+netlist and not of placement. ``make views`` traces every chain in the final
+netlist and fails if it differs from the file.
+
 Routing over the block
 ----------------------
 
@@ -265,6 +280,9 @@ Files are under ``build/mysid_gc``.
      - ``make views``
      - ``views/mysid_gc_MODE_CORNER.sdc`` for ``func``, ``shift`` and
        ``mbist`` at ``slow``, ``typical`` and ``fast``
+   * - Scan chain order, from each scan input to its scan output
+     - ``make views``
+     - ``views/mysid_gc_scan_chains.txt``
    * - Pin order
      - committed
      - ``pins/mysid_gc.pins``

@@ -1180,7 +1180,8 @@ flip-flop for its scan twin on the database (``DFFHQN`` for ``SDFH``, same
 drive and threshold voltage) and ties its scan enable to ``scan_en``. The
 four flip-flops of the two reset synchronizers have an asynchronous clear and
 no scan twin, so they stay out of the chains. After the first global
-placement the chains are stitched by location:
+placement the chains are stitched by location, so that every later stage
+times and repairs them:
 
 * The ``clk`` flip-flops are sorted from west to east and cut into 15 stripes
   of equal flip-flop count. Each chain runs from its scan input up the west
@@ -1190,15 +1191,28 @@ placement the chains are stitched by location:
   flip-flop in its chain. No chain ends on a synchronizer's first stage, and
   its output reaches nothing else.
 * Falling-edge flip-flops lead their chain. Chain 15 begins with ``tdo``.
-* ``SDFH`` has only an inverted output, so each stage of a chain inverts. The
-  chain order file that the flow writes lists the flip-flops from
-  ``scan_in`` to ``scan_out`` for the shift simulation.
+* ``SDFH`` has only an inverted output, so each stage of a chain inverts.
+
+Once the clock tree is built, the chains are stitched again along the tree,
+with the same rules, ports and lengths. A shift hop has only the clock-to-Q
+delay of its source to cover the hold time, the clock uncertainty and the
+derate of both clock paths below their common point. Between two leaves of
+the tree that derate alone uses up the hold repair margin, so a chain ordered
+by location took about 8,000 hold buffers. The new order walks the tree depth
+first and takes all flip-flops of one leaf in a row, nearest first, so almost
+every hop stays on one leaf. At each branch point the branches are taken
+latest clocked first, so a hop between branches goes into a flip-flop
+clocked no later than its source. The sequence is then cut into the 15
+``clk`` chains. Record "Scan chains along the clock tree" gives the hold
+buffers before and after. The chain order file that the flow writes
+(``scan_chains.txt``, and ``views/mysid_gc_scan_chains.txt`` for the tester)
+lists the flip-flops of each chain from ``scan_in`` to ``scan_out``.
 
 The tie cell that held a scan output low is removed, and the port moves to the
 last flip-flop's output. The port buffers, inserted after stitching, sit
 between each scan port and its chain.
 
-.. list-table:: Chains at placement, commit 620c982
+.. list-table:: Chains of release 1.1, commit 43baead
    :header-rows: 1
 
    * - Chains
@@ -1207,16 +1221,18 @@ between each scan port and its chain.
      - Shift at 100 MHz
    * - 0 to 14
      - ``clk``
-     - 851 or 852
-     - 8.52 us
+     - 839 or 840
+     - 8.40 us
    * - 15
      - ``tck``
-     - 71
-     - 0.71 us
+     - 73
+     - 0.73 us
 
-The 12,844 scan flip-flops are the 12,848 registers of synthesis less the
+The 12,669 scan flip-flops are the 12,673 registers of synthesis less the
 four synchronizer flip-flops. The ``clk`` chains are cut by flip-flop count
-rather than by area, so they stay within one flip-flop of each other.
+rather than by area, so they stay within one flip-flop of each other. The
+chain order handed to the tester is ``views/mysid_gc_scan_chains.txt``
+(integration notes, Hand-off views).
 
 Floorplan
 ---------
@@ -1641,19 +1657,57 @@ macro.
      -
      - 36,697 (12,848 flip-flops, 164 clock gates)
    * - Buffers, repair and tree
-     - 14,000
+     - 9,000 (14,000 before release 1.1)
      - 4,779 at placement
    * - Total
-     - about 56,000
+     - about 45,000 (56,000 before release 1.1)
      - 41,476 placed, before the clock tree and hold repair
 
 The buffers at placement are about 3,800 from timing repair during global
 placement, which also buffers the 273 nets that synthesis leaves to the
 layout because they drive many register pins, 959 port buffers, 18 from
-design repair and 2 behind tie cells. The buffer line of the plan is mostly
-hold. Every SRAM input has a 50 ps hold check at every corner, about five
-buffers on each of 1,326 inputs, and scan shift adds about 2,000 more. Those
-are not yet in the count, so the placed size is not final.
+design repair and 2 behind tie cells. The clock tree, hold repair and the
+ECO round add the rest. The plan had put the buffer line down mostly to hold
+repair on the 1,326 SRAM inputs, about five buffers each, with about 2,000
+more from scan. The routed layouts show otherwise:
+
+.. list-table:: Buffers of the routed block, ``scripts/cell_count.py`` on the final netlist
+   :header-rows: 1
+
+   * - Buffers
+     - Release 1.0, commit 917e23c
+     - Release 1.1, commit 43baead
+   * - Timing and design repair
+     - 4,104
+     - 4,080
+   * - Clock tree, with the SRAM clock buffers
+     - 1,277
+     - 1,277
+   * - Port buffers
+     - 967
+     - 967
+   * - Hold repair, ending at scan inputs
+     - 7,967
+     - 69
+   * - Hold repair, ending at flop data inputs
+     - 784
+     - 727
+   * - Hold repair, ending at SRAM pins
+     - 653
+     - 737
+   * - Hold repair, ending at other logic or several kinds
+     - 1,162
+     - 998
+   * - All buffers
+     - 16,914
+     - 8,855
+
+A hold buffer is counted by the pins at the end of its chain of hold
+buffers. The SRAM inputs take about 700 (the macro's 50 ps hold check, with
+the SRAM clocked 13 to 24 ps after the flops at the fast corner), not five
+on each input. Scan took most in release 1.0, where the chains were ordered
+by place alone (Scan). With the chains stitched along the clock tree, the
+planned buffer line is about 9,000 and the planned size about 45,000 cells.
 
 SLVT cells are 842 of the synthesized cells (2.3%) and 1,384 of the placed
 cells (3.3%), against a limit of 32%. Flip-flops and clock gates are LVT.
@@ -1697,5 +1751,9 @@ the routed block had 53,880 cells without taps, fill and decap (commit
 cells, so even 14 slots stay above 50,000. ``WINDOW_DEPTH`` is therefore
 14, the smallest depth that keeps the sustained run under 600 cycles a page
 (538 measured), and the planned size is corrected to about 53,000 cells
-rather than the function cut. The routed block at 14 slots has 52,945 cells
-(commit ce29d57), and 52,928 in the release run.
+rather than the function cut. The routed block at 14 slots had 52,945 cells
+(commit ce29d57), and 52,928 in release 1.0. Release 1.1 stitches the scan
+chains along the clock tree, which removes about 7,900 hold buffers, so the
+block has 44,888 cells (commit 43baead), about 10% under 50,000. The window
+stays at 14 slots, since it is sized for throughput, and it is not grown to
+restore the count.

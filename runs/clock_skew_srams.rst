@@ -75,4 +75,18 @@ The tighter limit cost 15 ps of insertion delay at the slow corner. Setup at
 the slow corner after the ECO went from +38.7 to +29.7 ps in the flow's own
 timing, and hold at the fast corner from +10.1 to +7.2 ps, with 659 hold
 buffers added in the ECO round. The SRAMs now sit 10 to 35 ps after the mean
-of the flops, which helps hold into their inputs and costs the read path.
+of the flops.
+
+A later SRAM clock gives the paths into the SRAM (address, write data,
+enables) that much more time for setup, and takes the same amount from their
+hold, since the SRAM captures later while the flops launch at the same time.
+On top of the macro's own 50 ps hold check, this is why hold repair puts
+buffers on the SRAM inputs. The read path pays twice: the SRAM launches its
+read data later, and the flops that capture it are clocked no later, so its
+setup loses the same amount and its hold gains it. An earlier text of this
+record had hold into the SRAM inputs helped by the late clock, which is
+wrong.
+
+In the release 1.1 layout (record "Scan chains along the clock tree") the
+SRAMs sit 27 to 39 ps after the mean of the flops at the slow corner and 13
+to 24 ps after it at the fast corner, and 737 hold buffers end at SRAM pins.
