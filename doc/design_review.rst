@@ -272,8 +272,8 @@ the case.
        derate, so a top read the block's outputs up to 16 ps optimistic.
      - The integration notes require the top to derate the block instance's
        delay arcs. The model check applies that derate and finds the model
-       at most 1.6 ps optimistic on the layout of commit fdd4c88, and 1.2 ps
-       in the release run.
+       at most 1.6 ps optimistic on the layout of commit fdd4c88, 1.2 ps
+       in the release 1.0 run and 1.4 ps in the release 1.1 run.
      - ``make model-check``, record "Timing model check"
    * - C7
      - medium

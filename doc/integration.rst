@@ -231,13 +231,12 @@ block's and must be budgeted by the chip outside this figure.
 
 On the routed layout the sign-off command solves both rails for the
 sustained run's power, fed only at the bump pads. In the release run (see
-Routed block) the worst static drop is 9.64 mV (1.38%) on VDD and
-7.63 mV (1.09%) on VSS at 99.4 mW, which is 1.72% and
-1.36% at 1.25 times that power, against 3%. The VDD peak is a
-cell of the parser's CRC tree at a row end against the keep-out of
-``u_ingest.u_buf_b_lo``, 4.7 um of rail past the last VDD via stack. The VSS
-peak is a clock leaf buffer at a row end against the keep-out of
-``u_ingest.u_buf_a_lo``. Both are local, and the median drop over the die is
+Routed block) the worst static drop is 9.59 mV (1.37%) on VDD and
+7.69 mV (1.10%) on VSS at 98.9 mW, which is 1.71% and
+1.37% at 1.25 times that power, against 3%. The VDD peak is a
+cell of the parser's CRC tree 2.5 um from the keep-out of
+``u_ingest.u_buf_b_lo``. The VSS peak is the row-end cell of a row against
+the keep-out of ``u_ingest.u_buf_a_lo``. Both are local, and the median drop over the die is
 about 3 mV on each rail.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's 4.0 or 2.5 mW, 72.8 mW in all. The drop maps of
@@ -366,10 +365,10 @@ and hold arcs carry it. The top must derate the block instance's delay arcs
 instance) and leave its check arcs alone. ``make model-check`` times the
 model and abstract in a wrapper of its own that holds the port budgets, in
 ``func``, setup at slow and hold at fast, and compares every port with the
-flat block. In the release run, with the derate, the model was within 1.2 ps
-of the flat block at every input, and 5 to 44 ps pessimistic at outputs,
+flat block. In the release run, with the derate, the model was within 1.4 ps
+of the flat block at every input, and 3 to 44 ps pessimistic at outputs,
 worst on AXI4-Lite, because the model cannot give the credit for the clock
-path shared inside the block. At no port was it more than 1.2 ps optimistic
+path shared inside the block. At no port was it more than 1.4 ps optimistic
 (record "Timing model check" for the method). The model can therefore be
 trusted for setup and hold at the block's inputs and outputs in ``func`` at
 both corners, with a margin of 2 ps.
@@ -380,15 +379,16 @@ through them carries a 10% derate and is an estimate.
 
 The clock latency that the model states (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``) is what the top's tree must be balanced
-to. In the release run it is 235 to 299 ps at slow and 140 to 178 ps at
+to. In the release run it is 236 to 298 ps at slow and 141 to 178 ps at
 fast, at the smallest input slew of the tables.
 
 Routed block
 ------------
 
-The figures come from the release run, ``make signoff`` with the release
-flag from a clean checkout at commit 917e23c, whose code release 1.0 keeps,
-and which ended in SIGNOFF PASS (record "Release 1.0 sign-off run").
+The figures come from the release run of release 1.1, ``make signoff`` with
+the release flag from a clean checkout at commit 6002104, whose code release
+1.1 keeps, and which ended in SIGNOFF PASS (record "Release 1.1 sign-off
+run").
 
 .. list-table::
    :header-rows: 1
@@ -398,16 +398,16 @@ and which ended in SIGNOFF PASS (record "Release 1.0 sign-off run").
    * - Die, core
      - 228.96 x 177.12 um, 224.64 x 172.80 um
    * - Placed cells, cell area
-     - 52,928, 8,698 um2
+     - 44,888, 8,055 um2
    * - Worst setup slack, ``func`` and ``mbist`` at SS
-     - +63.7 ps
+     - +64.1 ps
    * - Worst hold slack, FF
-     - +10.6 ps
+     - +7.9 ps
    * - Clock insertion delay and skew of ``clk`` at SS
      - 294 ps mean, 20.7 ps over the free flops
    * - Power on the sustained run, typical corner (estimate)
-     - 99.4 mW, 72.8 mW of it in the SRAMs
+     - 98.9 mW, 72.8 mW of it in the SRAMs
    * - Worst static drop, VDD and VSS
-     - 1.38% and 1.09% at the run's power
+     - 1.37% and 1.10% at the run's power
    * - Sustained throughput
      - 538 cycles a page

@@ -1553,12 +1553,12 @@ Drop on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command solves both rails of the routed layout for the power of
-the sustained run, 99.4 mW at the typical corner, with the bumps' feed points
-as the only sources. In the release run (runs, Release 1.0 sign-off run) the
-worst drop is 9.64 mV (1.38%) on VDD and 7.63 mV (1.09%) on VSS, which is
-1.72% and 1.36% at 1.25 times that power, against 3%. Both peaks lie at row
-ends against the keep-outs of the west ingest macros, a few microns of rail
-from the nearest via stack. The figures are estimates, since the SRAMs take their views'
+the sustained run, 98.9 mW at the typical corner, with the bumps' feed points
+as the only sources. In the release 1.1 run (runs, Release 1.1 sign-off run)
+the worst drop is 9.59 mV (1.37%) on VDD and 7.69 mV (1.10%) on VSS, which is
+1.71% and 1.37% at 1.25 times that power, against 3%. Both peaks lie within
+3 um of the keep-outs of the west ingest macros. Release 1.0 had 1.38% and
+1.09% at 99.4 mW. The figures are estimates, since the SRAMs take their views'
 own power plus the stated power (runs, Static drop on the peak workload).
 
 Budgets

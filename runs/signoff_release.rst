@@ -1,14 +1,16 @@
 Release 1.0 sign-off run
 ========================
 
-This run signs off release 1.0, the commit tagged ``v1.0``. It is ``make
-signoff`` with the release flag, from a fresh clone of the release commit
-with an empty build folder and an empty home folder, and only ``PATH``,
-``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set:
+This run signs off release 1.0. Release 1.0 is commit 822d634, which adds
+only documents to commit 917e23c, the commit of this run. It is ``make
+signoff`` with the release flag, from a fresh clone with an empty build
+folder and an empty home folder, and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT`` and ``PYTHON_EXE`` set. To rebuild release 1.0, check out
+822d634 in a fresh clone and run:
 
 .. code-block:: text
 
-   git clone REPOSITORY mysid_gc && cd mysid_gc
+   git clone REPOSITORY mysid_gc && cd mysid_gc && git checkout 822d634
    make signoff SIGNOFF_FLAGS=--release
 
 It rebuilds every stage from synthesis to GDS and the hand-off views in
@@ -179,8 +181,8 @@ Release candidates
 Run on the release commit
 -------------------------
 
-The same command from a fresh clone of the release commit itself, 822d634
-(tag ``v1.0``), ended in SIGNOFF PASS with the release bars, every own check
+The same command from a fresh clone of the release commit itself, 822d634,
+ended in SIGNOFF PASS with the release bars, every own check
 passed and make exited 0. The layout (DEF) is byte for byte that of 917e23c,
 and the figures are the same:
 

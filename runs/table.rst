@@ -198,7 +198,7 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - Release 1.0 sign-off run
-   * - Release commit 822d634 (tag v1.0), fresh clone
+   * - Release 1.0, commit 822d634, fresh clone
      - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
        check passed
      - +63.7, sign-off
@@ -208,3 +208,41 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - Release 1.0 sign-off run
+   * - Scan chains along the clock tree, commit 43baead
+     - whole sign-off run: every check passed but the record, which failed
+       only on the cell area and wire length that moved
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     - 12
+     - 0 (deck: 0)
+     - 44,888 cells, 8,055 um2, 55.7%
+     - Scan chains along the clock tree
+   * - Variant: nearest branch within 2 ps of the latest (not committed)
+     - ECO, routed
+     - +32.7, extracted
+     - 0
+     - +10.9, extracted
+     - 20
+     - 0
+     - 44,955 cells
+     - Scan chains along the clock tree, Tried and not taken
+   * - Record of figures for release 1.1, build of 43baead
+     - sign-off run with the record flag, SIGNOFF PASS
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     - 12
+     - 0 (deck: 0)
+     - 44,888 cells, 8,055 um2, 55.7%
+     - Release 1.1 sign-off run
+   * - Release 1.1, fresh clone, commit 6002104
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     - 12
+     - 0 (deck: 0)
+     - 44,888 cells, 8,055 um2, 55.7%
+     - Release 1.1 sign-off run

@@ -10,36 +10,54 @@ in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 
 ![Routed block: the 11 SRAM macros, cells by kind, the M8 and M9 supply straps and the pins](runs/layout.png)
 
+## Release 1.1
+
+Release 1.1 is the commit that adds this README to commit 6002104, whose
+code, flow and checks it keeps. `make signoff SIGNOFF_FLAGS=--release` from a
+fresh clone of 6002104 rebuilt the block from an empty build folder to GDS
+and the hand-off views, passed every one of the project's own checks and
+ended in **SIGNOFF PASS** with the release bars (runs/, "Release 1.1 sign-off
+run"). The figures below come from that run.
+
+What changed from release 1.0: once the clock tree is built, the flow
+stitches the scan chains again along the tree, every flip-flop of a leaf in
+a row, so a shift hop rarely crosses between branches. Hold repair had spent
+7,967 buffers on such hops for the derate on their unshared clock paths; it
+now spends 69. The block went from 52,928 to 44,888 cells and from 99.39 to
+98.86 mW, and hold at SS from +27.0 to +13.1 ps, since the SRAM inputs now
+set it. The chain order for the tester is a hand-off view, checked against
+the netlist, and the pending list is `tb/pending`. The record "Scan chains
+along the clock tree" has the cause and a before-and-after table.
+
+What did not change: RTL, testbench, constraints, clock uncertainty, derates,
+hold-repair margins, outline, floorplan, pins, the 16 chains and their
+lengths, and `WINDOW_DEPTH` of 14.
+
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its code, flow and checks are those
-of commit 917e23c, and it adds only documents. `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of 917e23c rebuilt the block from
-an empty build folder to GDS and the hand-off views, passed the project's own
-checks and ended in **SIGNOFF PASS** with the release bars (runs/, "Release
-1.0 sign-off run"). The same command on the release commit itself, 822d634,
-gave the same layout and figures, as did three earlier candidates; the
-record says what each one found. MBIST passes in that run's
-simulation of the final netlist (runs `mbist` and `mbist_fault`).
+Release 1.0 is commit 822d634, which adds only documents to commit 917e23c.
+To rebuild it, check out 822d634 in a fresh clone and run `make signoff
+SIGNOFF_FLAGS=--release` (runs/, "Release 1.0 sign-off run").
 
 ## Targets and results
 
-Figures come from the release run on commit 917e23c, the same as those of
-every candidate since commit 725a809. SRAM timing and power
-rest on typical-only views and the stated macro powers, so those parts of
-slack, power and drop are estimates.
+Figures come from the release 1.1 run on commit 6002104. SRAM timing and
+power rest on typical-only views and the stated macro powers, so those parts
+of slack, power and drop are estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup, every mode, SS with 5% OCV | >= 0 | +63.7 ps (`func`, `mbist`), +583 ps (`shift`) |
-| Hold, every mode, SS, TT and FF | >= 0 | +10.6 ps (FF), +17.6 ps (TT), +27.0 ps (SS) |
-| SLVT share of cells | <= 32% | 2.1% (1,096 of 52,928) |
-| Static IR drop per rail at 1.25 times the workload's power | <= 3% | VDD 1.72%, VSS 1.36% (1.38% and 1.09% at 99.4 mW) |
+| Setup, every mode, SS with 5% OCV | >= 0 | +64.1 ps (`func`, `mbist`), +584 ps (`shift`) |
+| Hold, every mode, SS, TT and FF | >= 0 | +7.9 ps (FF), +14.7 ps (TT), +13.1 ps (SS) |
+| SLVT share of cells | <= 32% | 3.0% (1,353 of 44,888) |
+| Static IR drop per rail at 1.25 times the workload's power | <= 3% | VDD 1.71%, VSS 1.37% (1.37% and 1.10% at 98.9 mW) |
 | Starting utilization | 53% | 52.9% at the floorplan |
 | Outline, fixed at RTL freeze | die <= 40,554 um2 | 228.96 x 177.12 um, 40,553 um2 |
-| Size | about 50,000 cells, 11 macros | 52,928 placed cells, 36,374 synthesized, 11 macros |
+| Size | about 50,000 cells, 11 macros | 44,888 placed cells, 36,374 synthesized, 11 macros |
 | Throughput, `page_cycles` | <= 600 cycles | 538 at `WINDOW_DEPTH` 14 |
-| Clock skew and insertion, slow corner | plan: 30 ps free branches, 80 ps all sinks, 350 ps | 20.7 ps, 52.4 ps, 294 ps mean |
+| Clock skew and insertion, slow corner | plan: 30 ps free branches, 80 ps all sinks, 350 ps | 20.7 ps, 50.9 ps, 295 ps mean |
+| Hold-repair buffers (release 1.1) | <= 4,000, <= 1,000 on scan paths | 2,531, 69 on scan inputs |
+| Power on the peak workload (release 1.1) | below 99.39 mW | 98.86 mW (logic 26.06 mW, was 26.58) |
 | MBIST on the final netlist | passes | passes (gate simulation of every bench run) |
 | Scan shift through all 16 chains | passes | passes |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 29 of 30, 19 of 20 |
@@ -47,7 +65,9 @@ slack, power and drop are estimates.
 
 The core is 224.64 by 172.80 um. The drop at 1.25 times the power is scaled
 from the sign-off command's solve at the workload's own power, whose limit is
-2.4%.
+2.4%. The block is 10% under the hand-off sheet's estimate of 50,000 cells,
+because the hold buffers that release 1.0 spent on scan hops are gone; the
+window was not grown to make up the count.
 
 ## Status
 
@@ -58,8 +78,12 @@ ECO round and the GDS merge, the hand-off views (GDS, LEF abstract, Liberty
 for each corner, plain SDC for each mode and corner, netlist, SPEF, pin order) with
 checks of the SDC and the timing model against the flat block, the drop maps
 of the peak run, and `make signoff` from a clean checkout with SIGNOFF PASS
-in every mode at the slow, typical and fast corners. The pending list
-`tb/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
+in every mode at the slow, typical and fast corners. Release 1.1 adds the
+scan chains stitched along the clock tree, with every target of the
+hold-buffer recovery met at the first attempt (2,531 hold buffers, 69 on
+scan inputs; 98.86 mW), the chain order for the tester, and the shift hop
+report. The specification's limits also fix the testbench, and the pending
+list `tb/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
 change since, padded reads in the update unit with two assertions (review
 case C1), was made because the equivalence check had to accept unknown
 values.
@@ -87,7 +111,17 @@ Open and not measured, each written down in runs/:
   stays at 14 entries.
 - The sign-off DRC deck samples 83 of 414 windows, and markers of 12 rules
   that stock blocks also break are not judged. One more draw of windows
-  (`--seed 2`) on the release layout also passed; the others were not run.
+  (`--seed 2`) passed on the release 1.0 layout; on release 1.1 only the
+  default draw ran.
+- The model check's own wrapper constraints cut the paths between `clk` and
+  `clk_lite`, both defined on the wrapper's clock port, with a written reason
+  but no proof or assertion. This touches only the check harness and the
+  advice to the top, not the block's sign-off constraints.
+- Release 1.1 has less hold margin than 1.0 (+7.9 ps at FF, +13.1 ps at SS,
+  against +10.6 and +27.0 ps). The worst hold is now an SRAM address pin,
+  where the SRAM is clocked about 45 ps after the launching flop.
+- The shift hop report reads the database before hold repair with estimated
+  wires, not the routed layout.
 
 ## Building and testing
 
@@ -101,14 +135,17 @@ constraint, macro and supply checks, equivalence of that netlist with the
 RTL, the sign-off command's early checks on the placed layout, and the
 floorplan and scan target check with the tests that show these checks
 failing on bad input. `make all` builds every database and the hand-off
-views (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC).
+views (GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC, scan
+chain order).
 `make signoff` rebuilds the block from an empty build folder and runs the
 project's own checks and the sign-off command.
 
 `make throughput` runs the sustained workload at 8, 14 and 16 window
 entries outside sign-off; `make signoff` runs only its test on a bad depth.
 `make model-check`, `make sdc-check` and `make drop-maps` check the hand-off
-views and draw the drop maps, and `make signoff` runs all three.
+views and draw the drop maps, and `make signoff` runs all three. `make
+shift-hops` reports the scan hops before hold repair by where their clock
+paths part.
 
 The project needs the `signoff` command (version 1.6d), which is its
 sign-off, the tools listed with their versions and steps in
