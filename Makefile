@@ -122,7 +122,9 @@ views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.li
   $(VIEWS)/$(TOP)_scan_chains.txt
 
 # Scan chain order for the tester, as the clock tree stage stitched it
-$(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb
+$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
+
+$(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb $(BUILD)/scan_chains.txt scripts/chain_order.py
 	@mkdir -p $(VIEWS)
 	python3 scripts/chain_order.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt > $(VIEWS)/chain_order.txt \
 	  || { cat $(VIEWS)/chain_order.txt; exit 1; }

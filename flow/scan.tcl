@@ -323,7 +323,8 @@ proc scan_tree::visit_members {units} {
 }
 
 # Depth first through the tree. The branches of a net, and the group of units that it clocks itself, are
-# taken latest clocked first, so a hop between branches goes into a flop clocked no later than its source.
+# taken latest clocked first by their mean arrival, so that a hop between branches mostly goes into a flop
+# clocked no later than its source.
 proc scan_tree::visit {net} {
     variable children
     variable members

@@ -1,5 +1,4 @@
-# Shift hops before hold repair: for each scan flop fed straight from another, where their clock paths part,
-# the hold slack of its scan input, both clock arrivals and the hop's length
+# Shift hops before hold repair
 
 set start_db $::env(BUILD)/cts_setup.odb
 source [file join [file dirname [info script]] setup.tcl]
@@ -29,17 +28,29 @@ proc sta_pin {inst pin} {
     get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"
 }
 
+# A scan input fed by a port, a buffer or an inverter is listed as skipped, with what feeds it.
 set file [open $::env(BUILD)/reports/shift_hops.txt w]
 puts $file "# capture_flop clock_nets_below_common hold_slack_ps capture_arrival_ps launch_arrival_ps length_um"
 puts $file "# slack is the worst over the corners, arrivals are the early ones of the fast corner"
+set flops 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    incr flops
     set net [[$inst findITerm SI] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL"} {
+        puts $file "skip [$inst getName] unconnected"
+        continue
+    }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL"} {
+        puts $file "skip [$inst getName] [expr {[llength [$net getBTerms]] ? "port" : "undriven"}]"
+        continue
+    }
     set source [$driver getInst]
-    if {![string match SDF* [[$source getMaster] getName]]} continue
+    if {![string match SDF* [[$source getMaster] getName]]} {
+        puts $file "skip [$inst getName] [[$source getMaster] getName]"
+        continue
+    }
 
     set capture [clock_nets [$inst findITerm CLK]]
     set launch [clock_nets [$source findITerm CLK]]
@@ -56,4 +67,5 @@ foreach inst [[ord::get_db_block] getInsts] {
         [get_property [sta_pin $inst CLK] arrival_min_rise] [get_property [sta_pin $source CLK] arrival_min_rise] \
         [expr {(abs($x - $source_x) + abs($y - $source_y)) / 1000.0}]]
 }
+puts $file "# scan flops $flops"
 close $file

@@ -125,7 +125,6 @@ def chain_ends(buffer):
         seen.add(name)
         net = output_net.get(name)
         if net is None:
-            ends.add("other logic")
             continue
         if net in output_nets:
             ends.add("output port")

@@ -22,15 +22,23 @@ for path in [args.netlist, args.chains]:
 
 # Order file
 chains = []
+lengths = []
 for line in Path(args.chains).read_text().splitlines():
     if line.startswith("chain "):
+        words = line.split()
+        if len(words) != 4 or words[1] != str(len(chains)) or not words[3].isdigit():
+            sys.exit(f"chain_order: chain header not understood: {line}")
         chains.append([])
+        lengths.append(int(words[3]))
     elif line.strip() and not line.startswith("#"):
         if not chains:
             sys.exit(f"chain_order: flop before the first chain in {args.chains}")
         chains[-1].append(line.strip().replace("\\", ""))
 if len(chains) != 16:
     sys.exit(f"chain_order: {len(chains)} chains in {args.chains}, not 16")
+for index, (order, length) in enumerate(zip(chains, lengths)):
+    if len(order) != length:
+        sys.exit(f"chain_order: chain {index} lists {len(order)} flops for length {length}")
 
 # Netlist: cells, and the loads and drivers of each net
 cells = {}
