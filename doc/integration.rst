@@ -159,13 +159,14 @@ The block has 16 scan chains: chains 0 to 14 on ``clk`` with 839 or 840
 flip-flops each, and chain 15 on ``tck`` with 73, which begins with
 ``tdo``'s falling-edge flip-flop. In shift, ``scan_en`` and ``test_mode``
 are both held high: ``scan_en`` selects the scan inputs and opens the clock
-gates, and ``test_mode`` bypasses the reset synchronizers. Each stage inverts, since the scan flip-flop has only an
-inverted output. The order of each chain, from ``scan_in[i]`` to
-``scan_out[i]``, is the file ``views/mysid_gc_scan_chains.txt``, with
-brackets in instance names escaped as in the DEF. The flow stitches the
-chains again after the clock tree, so the order is that of the routed
-netlist and not of placement. ``make views`` traces every chain in the final
-netlist and fails if it differs from the file.
+gates, and ``test_mode`` bypasses the reset synchronizers. Each stage
+inverts, since the scan flip-flop has only an inverted output. The order of
+each chain, from ``scan_in[i]`` to ``scan_out[i]``, is the file
+``views/mysid_gc_scan_chains.txt``, with brackets in instance names escaped
+as in the DEF. The flow stitches the chains again after the clock tree, so
+the order is that of the routed netlist and not of placement. ``make views``
+traces every chain in the final netlist and fails if it differs from the
+file.
 
 Routing over the block
 ----------------------
@@ -234,10 +235,10 @@ sustained run's power, fed only at the bump pads. In the release run (see
 Routed block) the worst static drop is 9.59 mV (1.37%) on VDD and
 7.69 mV (1.10%) on VSS at 98.9 mW, which is 1.71% and
 1.37% at 1.25 times that power, against 3%. The VDD peak is a
-cell of the parser's CRC tree 2.5 um from the keep-out of
-``u_ingest.u_buf_b_lo``. The VSS peak is the row-end cell of a row against
-the keep-out of ``u_ingest.u_buf_a_lo``. Both are local, and the median drop over the die is
-about 3 mV on each rail.
+cell of the parser's CRC tree 2.5 um from ``u_ingest.u_buf_b_lo``, at the
+edge of its keep-out. The VSS peak is the row-end cell of a row against the
+keep-out of ``u_ingest.u_buf_a_lo``. Both are local, and the median drop
+over the die is about 3 mV on each rail.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's 4.0 or 2.5 mW, 72.8 mW in all. The drop maps of
 both rails and the figures of each run are in the record "Static drop on the
@@ -404,7 +405,7 @@ run").
    * - Worst hold slack, FF
      - +7.9 ps
    * - Clock insertion delay and skew of ``clk`` at SS
-     - 294 ps mean, 20.7 ps over the free flops
+     - 295 ps mean, 20.7 ps over the free flops
    * - Power on the sustained run, typical corner (estimate)
      - 98.9 mW, 72.8 mW of it in the SRAMs
    * - Worst static drop, VDD and VSS

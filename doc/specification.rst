@@ -1201,8 +1201,8 @@ the tree that derate alone uses up the hold repair margin, so a chain ordered
 by location took about 8,000 hold buffers. The new order walks the tree depth
 first and takes all flip-flops of one leaf in a row, nearest first, so almost
 every hop stays on one leaf. At each branch point the branches are taken
-latest clocked first, so a hop between branches goes into a flip-flop
-clocked no later than its source. The sequence is then cut into the 15
+latest clocked first by their mean arrival, so that a hop between branches
+mostly goes into a flip-flop clocked no later than its source. The sequence is then cut into the 15
 ``clk`` chains. Record "Scan chains along the clock tree" gives the hold
 buffers before and after. The chain order file that the flow writes
 (``scan_chains.txt``, and ``views/mysid_gc_scan_chains.txt`` for the tester)
@@ -1556,9 +1556,9 @@ The sign-off command solves both rails of the routed layout for the power of
 the sustained run, 98.9 mW at the typical corner, with the bumps' feed points
 as the only sources. In the release 1.1 run (runs, Release 1.1 sign-off run)
 the worst drop is 9.59 mV (1.37%) on VDD and 7.69 mV (1.10%) on VSS, which is
-1.71% and 1.37% at 1.25 times that power, against 3%. Both peaks lie within
-3 um of the keep-outs of the west ingest macros. Release 1.0 had 1.38% and
-1.09% at 99.4 mW. The figures are estimates, since the SRAMs take their views'
+1.71% and 1.37% at 1.25 times that power, against 3%. Both peaks lie 2.1 to
+2.5 um from the west ingest macros, at the edge of their keep-outs. Release
+1.0 had 1.38% and 1.09% at 99.4 mW. The figures are estimates, since the SRAMs take their views'
 own power plus the stated power (runs, Static drop on the peak workload).
 
 Budgets
@@ -1744,16 +1744,16 @@ The table comes from synthesis of ``gc_update`` with ``gc_index_port``
 beside it, at the slow corner. Each slot costs about 270 cells, most of them
 the 108 bits of its entry and its 64-bit compare. The synthesis estimate of
 these unit runs met 941 ps at every depth, with 2 to 10 ps to spare.
-``WINDOW_DEPTH`` is chosen within 14 to 32 to come nearest 50,000 placed
-cells, once the clock tree and hold repair give the final count. At 16 slots
+``WINDOW_DEPTH`` was to be chosen within 14 to 32 to come nearest 50,000
+placed cells, once the clock tree and hold repair gave the final count. At 16 slots
 the routed block had 53,880 cells without taps, fill and decap (commit
 4cf17eb), about 11,600 of them hold buffers. Two slots fewer save about 600
 cells, so even 14 slots stay above 50,000. ``WINDOW_DEPTH`` is therefore
 14, the smallest depth that keeps the sustained run under 600 cycles a page
-(538 measured), and the planned size is corrected to about 53,000 cells
-rather than the function cut. The routed block at 14 slots had 52,945 cells
+(538 measured), and for release 1.0 the planned size was corrected to about
+53,000 cells rather than the function cut. The routed block at 14 slots had 52,945 cells
 (commit ce29d57), and 52,928 in release 1.0. Release 1.1 stitches the scan
 chains along the clock tree, which removes about 7,900 hold buffers, so the
 block has 44,888 cells (commit 43baead), about 10% under 50,000. The window
-stays at 14 slots, since it is sized for throughput, and it is not grown to
-restore the count.
+stays at 14 slots. It is sized for throughput, and it is not grown to
+restore a count that hold buffers on the scan paths had filled.

@@ -21,28 +21,32 @@ reconvergence credit removes the shared part only. The flow repairs to a
 margin of 12 ps after the tree and 10 ps in the ECO round, so a hop needs
 about 12 ps of slack before repair to get no buffer.
 
-``make shift-hops`` reads every hop of the database after the tree and setup
-repair, before hold repair, and groups them by how many clock nets below the
-common one the capture flop sits. On release 1.0:
+``make shift-hops`` reads every scan input fed straight from a flop's output
+in the database after the tree and setup repair, before hold repair, and
+groups these hops by how many clock nets below the common one the capture
+flop sits. Slack is the worst over the corners. On the build of release 1.0
+(commit 917e23c):
 
 .. code-block:: text
 
-   Clock nets below the common one    Hops  Mean slack Under 12.0  Mean skew  Mean length
-   0 (same leaf net)                  3787      21.1ps         0      0.0ps        1.7um
-   1                                   848      18.8ps        32     -0.0ps        3.5um
-   2                                   823      14.0ps       473     -0.0ps        4.4um
-   3                                  1429      10.1ps      1208     -0.2ps        4.8um
-   4                                  2323       7.1ps      2093      0.1ps        2.4um
-   5                                  2600       5.9ps      2222      0.1ps        3.2um
-   6 or more                           820       6.1ps       672     -0.5ps        4.4um
-   all                               12630                  6700                 37236um in all
+   Clock nets below the common one    Hops  Mean slack  Under 0 Under 12.0  Mean skew  Mean length
+   0 (same leaf net)                  3787      21.1ps        0         0      0.0ps        1.7um
+   1                                   848      18.8ps        0        32     -0.0ps        3.5um
+   2                                   823      14.0ps        0       473     -0.0ps        4.4um
+   3                                  1429      10.1ps        1      1208     -0.2ps        4.8um
+   4                                  2323       7.1ps      108      2093      0.1ps        2.4um
+   5                                  2600       5.9ps      410      2222      0.1ps        3.2um
+   6 or more                           820       6.1ps      167       672     -0.5ps        4.4um
+   all                               12630                  686      6700                 37236um in all
+   1 hops out of falling-edge flops, with half a cycle of hold slack, left out
+   scan inputs not fed straight from a flop: 38 by buffer or inverter
 
 The mean arrival difference of a hop is zero to half a picosecond in every
 group, so the chains did not step from early to late branches on the
 whole. What costs the slack is the derate: the deeper the two clock paths
-part, the more unshared delay carries 5% each way, and two thirds of the
-hops parted three or more nets up, because a stripe ordered by place
-crosses leaf and gate boundaries at random. A typical one, at the fast
+part, the more unshared delay carries 5% each way, and 57% of the hops
+parted three or more nets up, because a stripe ordered by place crosses
+leaf and gate boundaries at random. A typical one, at the fast
 corner:
 
 .. code-block:: text
@@ -62,9 +66,8 @@ Both flops have the same early clock arrival, 156.8 ps, but their clock
 paths part at ``clkbuf_leaf_0_clk``, above the two clock gates, and of the
 24.5 ps between early launch and late capture the reconvergence credit
 gives back only 14.2 ps. The hop meets hold and still gets a buffer, since 7.3 ps is under
-the 12 ps margin. Before hold repair 691 scan inputs were negative at the
-fast corner and 6,711 were under 12 ps; at about 1.2 buffers each, that is
-the 7,967.
+the 12 ps margin. Before hold repair 686 hops were negative and 6,700 were
+under 12 ps, and the 7,967 buffers are about 1.2 for each of those.
 
 Fix
 ---
@@ -75,8 +78,11 @@ setup repair, ``flow/cts.tcl`` stitches them again along the tree
 (``restitch_scan_chains`` in ``flow/scan.tcl``). It walks the tree depth
 first from ``clk``, takes all units of a leaf net in a row, nearest first
 from where the chain stands, and at each branch point takes the branches
-latest clocked first (by the mean early arrival of their flops), so a hop
-between branches goes into a flop that is clocked no later than its source.
+latest clocked first, by the mean early arrival of their flops, so that a
+hop between branches mostly goes into a flop clocked no later than its
+source. Since the order goes by a branch's mean, single hops can still go
+into a later flop, by 0.8 to 5.5 ps on average where the paths part three
+or more nets up (table below).
 The sequence is cut into the 15 ``clk`` chains by flop count, as before,
 and chain 15 on ``tck`` is walked the same way. The rules of the first
 stitching hold: a synchronizer's first stage is followed by its second,
@@ -97,29 +103,30 @@ The same report after the fix:
 
 .. code-block:: text
 
-   Clock nets below the common one    Hops  Mean slack Under 12.0  Mean skew  Mean length
-   0 (same leaf net)                 11688      19.9ps         0      0.0ps        2.3um
-   1                                   713      24.1ps         1     -0.3ps       16.3um
-   2                                   145      25.5ps        20     -0.2ps       27.4um
-   3                                    41      23.4ps        11      0.8ps       31.8um
-   4                                    42      25.6ps         9      1.5ps       43.1um
-   5                                    17      23.6ps         5      2.8ps       46.8um
-   6 or more                             5      29.8ps         1      5.5ps       67.3um
-   all                               12651                    47                 46879um in all
+   Clock nets below the common one    Hops  Mean slack  Under 0 Under 12.0  Mean skew  Mean length
+   0 (same leaf net)                 11688      19.9ps        0         0      0.0ps        2.3um
+   1                                   713      24.1ps        0         1     -0.3ps       16.3um
+   2                                   145      25.5ps        0        20     -0.2ps       27.4um
+   3                                    41      23.4ps        0        11      0.8ps       31.8um
+   4                                    42      25.6ps        0         9      1.5ps       43.1um
+   5                                    17      23.6ps        0         5      2.8ps       46.8um
+   6 or more                             5      29.8ps        0         1      5.5ps       67.3um
+   all                               12651                    0        47                 46879um in all
+   1 hops out of falling-edge flops, with half a cycle of hold slack, left out
+   scan inputs not fed straight from a flop: 17 by buffer or inverter
 
 Hops between branches are now 963 rather than 8,843, and 47 hops are under
-the margin rather than 6,700. The price is length: a hop between leaves is
+the margin rather than 6,700, none negative. The price is length: a hop between leaves is
 16 to 67 um long, and the hops take 9.6 mm more wire.
 
 Before and after
 ----------------
 
 Hold buffers are counted by ``scripts/cell_count.py`` on the final
-netlist, each by the pins at the end of its chain of hold buffers. A
-first count of release 1.0 by hand put about 650 buffers at output ports
-and 4 at SRAM pins; the script follows the SRAMs' bus pins and finds 653 at
-SRAM pins (560 write-data bits, 21 address bits, 4 enables) and none at
-output ports.
+netlist, each by the pins at the end of its chain of hold buffers. The
+script follows the SRAMs' bus pins. In release 1.0 the 653 buffers that end
+at SRAM pins feed 585 of them (560 write-data bits, 21 address bits and 4
+enables), and no hold buffer ends at an output port.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +215,14 @@ which did not change. Wire length rose 2.3%, since the longer hops between
 leaves outweigh the wire of the removed buffers. The worst hold is now an
 SRAM address pin at the fast corner (``u_output.read_beat[1]`` into
 ``u_buf_even_lo`` ``addr_in[0]``, +7.9 ps), where the SRAM is clocked 45 ps
-after the launching flop and has its own 50 ps hold check. Hold at the slow
-corner fell from +27.0 to +13.1 ps for the same reason; the hold margin of
-the old layout at SS came from buffers that the scan hops no longer need.
+after the launching flop and has its own 50 ps hold check. At the slow and
+typical corners the worst hold is now a scan input port into its chain's
+new first flop (``scan_in[9]`` into ``u_update.g_tag[3].page[14]``, +13.1 ps
+at SS, against +27.0 ps in release 1.0). The new first flops lie far from
+the port buffers at the south edge, setup repair made the buffer a fast
+one (``BUFx8`` SLVT) to drive the 30 fF wire within the port budget, and
+hold repair left the path just above its margin. Starting each chain at a
+flop near its scan port would avoid this.
 
 Tried and not taken
 -------------------
@@ -221,12 +233,14 @@ the nearest first, to shorten the hops between leaves. It routed 534,743 um
 setup at the slow corner after the ECO was +32.7 ps in the flow's own
 timing, against +56.6 ps for the layout above, on a 32-bit counter in
 ``gc_regs`` that has no scan hop on it. The two layouts differ from the
-tree stage on, and repair and routing landed differently. The sign-off
-target is +55 ps, so the variant was not run further.
+tree stage on, and repair and routing landed differently. The variant would
+have given up about 24 ps of the setup margin that release 1.0 had, for
+wire alone, so it was not run further.
 
 Not checked
 -----------
 
 The hop report reads estimated wires before hold repair, not the routed
-layout. Shift hold after the fix was judged by the sign-off run's
-``shift`` mode only, as before.
+layout, and leaves out the scan inputs fed through a buffer or an inverter
+(17 after the fix, 38 before), which it counts. Shift hold after the fix was
+judged by the sign-off run's ``shift`` mode only, as before.

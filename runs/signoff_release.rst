@@ -196,3 +196,19 @@ and the figures are the same:
 
 CI (``.ci/run``) passed on the same commit from a fresh clone with an empty
 home folder, in about seven minutes.
+
+Rebuild after release 1.1
+-------------------------
+
+After release 1.1, with the specification's lock that now holds the
+testbench, the same command on a fresh clone of 822d634 ended again in
+SIGNOFF PASS with the release bars and every own check passed, make exiting
+0, with the figures above:
+
+.. code-block:: text
+
+   figures: bench_page_cycles=538 synth_cells=36374 die_area_um2=40553 core_area_um2=38818
+            cell_area_um2=8697.6 wire_length_um=5.3293e+05 power_mw=99.388 period_ns=0.941
+            setup_slack_ns=0.063672 hold_slack_ns=0.010632 timed_endpoints=81820 exceptions=11
+            excepted_endpoints=140 max_delays_ns=16.641
+   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults

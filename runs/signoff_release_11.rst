@@ -5,10 +5,11 @@ This run signs off release 1.1. It is ``make signoff`` with the release
 flag on commit 6002104, from a fresh clone with an empty build folder and an
 empty home folder, and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
 ``PYTHON_EXE`` set. The release commit adds only documents to 6002104 (the
-README names it). Release 1.1 differs from release 1.0 in its layout alone:
+README names it). Release 1.1 differs from release 1.0 in its layout, where
 the scan chains are stitched again along the clock tree (record "Scan chains
-along the clock tree"). RTL, testbench, constraints, margins, outline,
-floorplan and pins are those of release 1.0.
+along the clock tree"), in the chain order view and its check, in the shift
+hop report and in the place of the pending list. RTL, testbench,
+constraints, margins, outline, floorplan and pins are those of release 1.0.
 
 .. code-block:: text
 
@@ -72,13 +73,16 @@ The sign-off command
 
 The lock now holds the released testbench too, and the pending list is
 ``tb/pending``, empty. The command's notes that bear on the figures are
-those of release 1.0: SRAM power, drop and timing are estimates on typical
-views and stated powers; the DRC deck ran on 83 of 414 windows, with 41,333
-markers in 12 rules that stock blocks also break left unjudged; the RTL
-check rests 32 compare points of the parser's CRC state on random
-simulation; and mutants 8 (``gc_liveness`` line 409) and 105
-(``gc_repacker`` line 276) survive, as argued in record "Surviving mutants
-and coverage".
+those of release 1.0:
+
+* SRAM power, drop and timing are estimates on typical views and stated
+  powers.
+* The DRC deck ran on 83 of 414 windows, and 41,333 markers in 12 rules
+  that stock blocks also break were not judged.
+* The RTL check rests 32 compare points of the parser's CRC state on random
+  simulation.
+* Mutants 8 (``gc_liveness`` line 409) and 105 (``gc_repacker`` line 276)
+  survive, as argued in record "Surviving mutants and coverage".
 
 Drop
 ----

@@ -24,8 +24,9 @@ stitches the scan chains again along the tree, every flip-flop of a leaf in
 a row, so a shift hop rarely crosses between branches. Hold repair had spent
 7,967 buffers on such hops for the derate on their unshared clock paths; it
 now spends 69. The block went from 52,928 to 44,888 cells and from 99.39 to
-98.86 mW, and hold at SS from +27.0 to +13.1 ps, since the SRAM inputs now
-set it. The chain order for the tester is a hand-off view, checked against
+98.86 mW (logic 26.58 to 26.06 mW), and 2,531 hold buffers are left. Hold at
+SS fell from +27.0 to +13.1 ps, now set by a scan input port whose chain
+begins far from it. The chain order for the tester is a hand-off view, checked against
 the netlist, and the pending list is `tb/pending`. The record "Scan chains
 along the clock tree" has the cause and a before-and-after table.
 
@@ -37,7 +38,9 @@ lengths, and `WINDOW_DEPTH` of 14.
 
 Release 1.0 is commit 822d634, which adds only documents to commit 917e23c.
 To rebuild it, check out 822d634 in a fresh clone and run `make signoff
-SIGNOFF_FLAGS=--release` (runs/, "Release 1.0 sign-off run").
+SIGNOFF_FLAGS=--release` (runs/, "Release 1.0 sign-off run"). That rebuild,
+run again after release 1.1, ended in SIGNOFF PASS with the figures of
+1.0.
 
 ## Targets and results
 
@@ -56,8 +59,6 @@ of slack, power and drop are estimates.
 | Size | about 50,000 cells, 11 macros | 44,888 placed cells, 36,374 synthesized, 11 macros |
 | Throughput, `page_cycles` | <= 600 cycles | 538 at `WINDOW_DEPTH` 14 |
 | Clock skew and insertion, slow corner | plan: 30 ps free branches, 80 ps all sinks, 350 ps | 20.7 ps, 50.9 ps, 295 ps mean |
-| Hold-repair buffers (release 1.1) | <= 4,000, <= 1,000 on scan paths | 2,531, 69 on scan inputs |
-| Power on the peak workload (release 1.1) | below 99.39 mW | 98.86 mW (logic 26.06 mW, was 26.58) |
 | MBIST on the final netlist | passes | passes (gate simulation of every bench run) |
 | Scan shift through all 16 chains | passes | passes |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 29 of 30, 19 of 20 |
@@ -79,11 +80,10 @@ for each corner, plain SDC for each mode and corner, netlist, SPEF, pin order) w
 checks of the SDC and the timing model against the flat block, the drop maps
 of the peak run, and `make signoff` from a clean checkout with SIGNOFF PASS
 in every mode at the slow, typical and fast corners. Release 1.1 adds the
-scan chains stitched along the clock tree, with every target of the
-hold-buffer recovery met at the first attempt (2,531 hold buffers, 69 on
-scan inputs; 98.86 mW), the chain order for the tester, and the shift hop
-report. The specification's limits also fix the testbench, and the pending
-list `tb/pending` is empty. RTL freeze stands at commit fdd4c88; the one RTL
+scan chains stitched along the clock tree, the chain order for the tester
+with its check, and the shift hop report. The sign-off command's lock holds
+the released testbench, and reads the open items from `tb/pending`, which is
+empty. RTL freeze stands at commit fdd4c88; the one RTL
 change since, padded reads in the update unit with two assertions (review
 case C1), was made because the equivalence check had to accept unknown
 values.
@@ -118,8 +118,12 @@ Open and not measured, each written down in runs/:
   but no proof or assertion. This touches only the check harness and the
   advice to the top, not the block's sign-off constraints.
 - Release 1.1 has less hold margin than 1.0 (+7.9 ps at FF, +13.1 ps at SS,
-  against +10.6 and +27.0 ps). The worst hold is now an SRAM address pin,
-  where the SRAM is clocked about 45 ps after the launching flop.
+  against +10.6 and +27.0 ps). The worst hold at FF is an SRAM address pin,
+  where the SRAM is clocked about 45 ps after the launching flop, and at SS a
+  scan input port whose chain begins far from its port buffer.
+- CI checks the chains as stitched at placement. The chains handed to the
+  tester, stitched again after the clock tree, are traced and shifted only
+  by `make signoff` (and `make views`, `make scan-shift`).
 - The shift hop report reads the database before hold repair with estimated
   wires, not the routed layout.
 
