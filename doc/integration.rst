@@ -387,7 +387,7 @@ Routed block
 ------------
 
 The figures come from the release run of release 1.1, ``make signoff`` with
-the release flag from a clean checkout at commit 6002104, whose code release
+the release flag from a clean checkout at commit 0e0e785, whose code release
 1.1 keeps, and which ended in SIGNOFF PASS (record "Release 1.1 sign-off
 run").
 

@@ -2,9 +2,9 @@ Release 1.1 sign-off run
 ========================
 
 This run signs off release 1.1. It is ``make signoff`` with the release
-flag on commit 6002104, from a fresh clone with an empty build folder and an
+flag on commit 0e0e785, from a fresh clone with an empty build folder and an
 empty home folder, and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
-``PYTHON_EXE`` set. The release commit adds only documents to 6002104 (the
+``PYTHON_EXE`` set. The release commit adds only documents to 0e0e785 (the
 README names it). Release 1.1 differs from release 1.0 in its layout, where
 the scan chains are stitched again along the clock tree (record "Scan chains
 along the clock tree"), in the chain order view and its check, in the shift
@@ -140,6 +140,34 @@ Figures against release 1.0
    * - ``page_cycles``, coverage, mutants
      - 538, 100%, 29 of 30 and 19 of 20
      - the same
+
+Release candidates
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - What followed
+   * - 6002104
+     - SIGNOFF PASS with the release bars, every own check passed, make
+       exited 0, the same layout and figures as above
+     - a reading of the whole change found figures in the record that no
+       run had printed, a wrong cause for the lower hold at SS, a shift hop
+       report that left out 38 scan inputs without a word and could file an
+       untimed hop as a half-cycle one, a chain trace that did not compare
+       each chain's length with its header, and a chain order view that did
+       not follow its inputs. The checks were made stricter (8b264cb) and
+       the documents mended (0e0e785).
+   * - 0e0e785
+     - SIGNOFF PASS with the release bars, every own check passed, make
+       exited 0; the DEF, the picture and the drop figures are byte for byte
+       those of 6002104
+     - the release commit
+
+CI (``.ci/run``) passed on 0e0e785 from a fresh clone with an empty home
+folder, in about seven minutes.
 
 Not run
 -------

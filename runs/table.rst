@@ -236,7 +236,7 @@ and macros.
      - 0 (deck: 0)
      - 44,888 cells, 8,055 um2, 55.7%
      - Release 1.1 sign-off run
-   * - Release 1.1, fresh clone, commit 6002104
+   * - Release 1.1 candidate, fresh clone, commit 6002104
      - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
        check passed
      - +64.1, sign-off
@@ -246,3 +246,23 @@ and macros.
      - 0 (deck: 0)
      - 44,888 cells, 8,055 um2, 55.7%
      - Release 1.1 sign-off run
+   * - Release 1.1, fresh clone, commit 0e0e785
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed, the DEF of 6002104
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     - 12
+     - 0 (deck: 0)
+     - 44,888 cells, 8,055 um2, 55.7%
+     - Release 1.1 sign-off run
+   * - Release 1.0 rebuilt from 822d634, fresh clone
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed
+     - +63.7, sign-off
+     - 0
+     - +10.6, sign-off
+     - 23
+     - 0 (deck: 0)
+     - 52,928 cells, 8,698 um2, 57.3%
+     - Release 1.0 sign-off run

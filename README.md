@@ -12,12 +12,13 @@ in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this README to commit 6002104, whose
+Release 1.1 is the commit that adds this README to commit 0e0e785, whose
 code, flow and checks it keeps. `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone of 6002104 rebuilt the block from an empty build folder to GDS
+fresh clone of 0e0e785 rebuilt the block from an empty build folder to GDS
 and the hand-off views, passed every one of the project's own checks and
 ended in **SIGNOFF PASS** with the release bars (runs/, "Release 1.1 sign-off
-run"). The figures below come from that run.
+run"). The figures below come from that run. CI passed on 0e0e785 from a
+fresh clone with an empty home folder.
 
 What changed from release 1.0: once the clock tree is built, the flow
 stitches the scan chains again along the tree, every flip-flop of a leaf in
@@ -44,7 +45,7 @@ run again after release 1.1, ended in SIGNOFF PASS with the figures of
 
 ## Targets and results
 
-Figures come from the release 1.1 run on commit 6002104. SRAM timing and
+Figures come from the release 1.1 run on commit 0e0e785. SRAM timing and
 power rest on typical-only views and the stated macro powers, so those parts
 of slack, power and drop are estimates.
 
