@@ -4,8 +4,8 @@ Release 1.1 sign-off run
 This run signs off release 1.1. It is ``make signoff`` with the release
 flag on commit 0e0e785, from a fresh clone with an empty build folder and an
 empty home folder, and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and
-``PYTHON_EXE`` set. The release commit adds only documents to 0e0e785 (the
-README names it). Release 1.1 differs from release 1.0 in its layout, where
+``PYTHON_EXE`` set. The release commit, 427f430, adds only documents to
+0e0e785. Release 1.1 differs from release 1.0 in its layout, where
 the scan chains are stitched again along the clock tree (record "Scan chains
 along the clock tree"), in the chain order view and its check, in the shift
 hop report and in the place of the pending list. RTL, testbench,
@@ -172,6 +172,9 @@ folder, in about seven minutes.
 Not run
 -------
 
-The DRC deck's other window draws, the timing model at the typical corner
-and in ``shift`` and ``mbist``, and a dynamic drop analysis were not run, as
-for release 1.0.
+The timing model at the typical corner and in ``shift`` and ``mbist``, and a
+dynamic drop analysis, were not run, as for release 1.0. Four more draws of
+DRC windows, ``signoff run --only drc --seed N`` for N from 2 to 5 on the
+build of the release layout (the same DEF), passed, with 42,056 to 44,984
+markers in 12 or 13 rules that stock blocks also break left unjudged. The
+draws overlap, so some windows were never checked.

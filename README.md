@@ -12,13 +12,13 @@ in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this README to commit 0e0e785, whose
-code, flow and checks it keeps. `make signoff SIGNOFF_FLAGS=--release` from a
-fresh clone of 0e0e785 rebuilt the block from an empty build folder to GDS
-and the hand-off views, passed every one of the project's own checks and
-ended in **SIGNOFF PASS** with the release bars (runs/, "Release 1.1 sign-off
-run"). The figures below come from that run. CI passed on 0e0e785 from a
-fresh clone with an empty home folder.
+Release 1.1 is commit 427f430, which adds only documents to commit 0e0e785,
+whose code, flow and checks it keeps. `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone of 0e0e785 rebuilt the block from an empty build folder
+to GDS and the hand-off views, passed every one of the project's own checks
+and ended in **SIGNOFF PASS** with the release bars (runs/, "Release 1.1
+sign-off run"). The figures below come from that run. CI passed on 0e0e785
+from a fresh clone with an empty home folder.
 
 What changed from release 1.0: once the clock tree is built, the flow
 stitches the scan chains again along the tree, every flip-flop of a leaf in
@@ -27,9 +27,10 @@ a row, so a shift hop rarely crosses between branches. Hold repair had spent
 now spends 69. The block went from 52,928 to 44,888 cells and from 99.39 to
 98.86 mW (logic 26.58 to 26.06 mW), and 2,531 hold buffers are left. Hold at
 SS fell from +27.0 to +13.1 ps, now set by a scan input port whose chain
-begins far from it. The chain order for the tester is a hand-off view, checked against
-the netlist, and the pending list is `tb/pending`. The record "Scan chains
-along the clock tree" has the cause and a before-and-after table.
+begins far from it. The chain order for the tester is a hand-off view,
+checked against the netlist, and the pending list is `tb/pending`. The
+record "Scan chains along the clock tree" has the cause and a
+before-and-after table.
 
 What did not change: RTL, testbench, constraints, clock uncertainty, derates,
 hold-repair margins, outline, floorplan, pins, the 16 chains and their
@@ -110,10 +111,10 @@ Open and not measured, each written down in runs/:
   hand-off sheet's 800, because an update holds its slot for 28 cycles
   (`make throughput`, runs/ "Window depth and page_cycles"). The design
   stays at 14 entries.
-- The sign-off DRC deck samples 83 of 414 windows, and markers of 12 rules
-  that stock blocks also break are not judged. One more draw of windows
-  (`--seed 2`) passed on the release 1.0 layout; on release 1.1 only the
-  default draw ran.
+- The sign-off DRC deck samples 83 of 414 windows, and markers of 12 or 13
+  rules that stock blocks also break are not judged. On the release 1.1
+  layout four more draws (`--seed 2` to `5`) passed as well; since draws
+  overlap, some windows were never checked.
 - The model check's own wrapper constraints cut the paths between `clk` and
   `clk_lite`, both defined on the wrapper's clock port, with a written reason
   but no proof or assertion. This touches only the check harness and the
