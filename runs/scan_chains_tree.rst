@@ -233,9 +233,10 @@ the nearest first, to shorten the hops between leaves. It routed 534,743 um
 setup at the slow corner after the ECO was +32.7 ps in the flow's own
 timing, against +56.6 ps for the layout above, on a 32-bit counter in
 ``gc_regs`` that has no scan hop on it. The two layouts differ from the
-tree stage on, and repair and routing landed differently. The variant would
-have given up about 24 ps of the setup margin that release 1.0 had, for
-wire alone, so it was not run further.
+tree stage on, and repair and routing landed differently. In the flow's own
+timing the variant gave up about 24 ps of setup (release 1.0 had +57.2 ps
+there) for wire alone, so it was not taken to sign-off, and its code was not
+kept.
 
 Not checked
 -----------
