@@ -423,8 +423,9 @@ time of the read, and a read that meets a write to the same register in one
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D47_4301
-     - Block identifier
+     - 0x4D47_4302
+     - Block identifier. [31:8] 0x4D4743 (``MGC`` in ASCII), [7:0] revision
+       (2)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -524,7 +525,10 @@ time of the read, and a read that meets a write to the same register in one
 
 Counters are 32 bits and wrap. Two events of one counter in one cycle, such
 as a misplaced ``rd_tlast`` and a response with an unknown operation, add 2.
-A counter event in the same cycle as ``CTRL.CLEAR`` is lost.
+``CTRL.CLEAR`` loses no event. A counter restarts at the count of the events
+in the cycle in which the clear acts, so it reads 1 after one event there, or
+2 for ``FRAMING_ERRORS`` when both of its events meet in that cycle, and 0
+after none. Revision 1 (``ID`` 0x4D47_4301) lost an event in that cycle.
 
 ``CTRL.FLUSH`` is used after the last victim page. Once every page that was
 taken has been parsed, judged and copied, the open output page is closed and
