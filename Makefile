@@ -6,6 +6,21 @@ export BUILD ?= build/mysid_gc
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
+# Release 1.1 base
+# The layout of revision 2 is the release 1.1 layout with an ECO on top. The whole flow rebuilds release 1.1 in
+# $(BASE) from the revision 1 RTL, which is rtl/ with base/rtl_1_1.patch applied, and its DEF must match the
+# release run's. STAGES names the build that holds the floorplan, placement, clock tree and routing.
+BASE := build/base
+BASE_SRC := $(BASE)/src
+
+ifeq ($(BUILD),$(BASE))
+STAGES := $(BUILD)
+RTL_SOURCES := $(RTL)
+RTL := $(addprefix $(BASE_SRC)/,$(RTL_SOURCES))
+else
+STAGES := $(BASE)
+endif
+
 include tools/tools.mk
 include verify.mk
 
@@ -13,13 +28,14 @@ STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
-        test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
+        test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan base test-base \
+        grid-same test-grid-same picture-eco \
         test-check-floorplan test-ci-checks sdc-check model-check test-model-check drop-maps test-drop-map shift-hops FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
 
-$(BUILD)/synth/inputs.sha: FORCE
+$(BUILD)/synth/inputs.sha: FORCE $(if $(filter $(BASE),$(BUILD)),$(BASE_SRC)/rtl.sha)
 	@$(STAMP) $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/mysid_gc.sdc
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
@@ -29,6 +45,15 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	mv $@.tmp $@
 	python3 scripts/cell_count.py $@ > $(BUILD)/synth/cells.txt
 	@grep -E "FLOW-040|FLOW-04[12]" $(BUILD)/synth/synth.log || true
+
+# Revision 1 RTL for the base
+$(BASE_SRC)/rtl.sha: FORCE
+	@$(STAMP) $@.inputs $(RTL_SOURCES) base/rtl_1_1.patch
+	@if ! cmp -s $@.inputs $@; then \
+	  rm -rf $(BASE_SRC)/rtl && mkdir -p $(BASE_SRC)/rtl && cp $(RTL_SOURCES) $(BASE_SRC)/rtl/ && \
+	  patch -s -p1 -d $(BASE_SRC) -i $(CURDIR)/base/rtl_1_1.patch && cp $@.inputs $@; \
+	fi
+	@test -s $@ || { echo "revision 1 RTL not written"; exit 1; }
 
 # Floorplan
 floorplan: $(BUILD)/floorplan.odb
@@ -84,15 +109,46 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep "^timing:\|GRT-9010\|DRT-0199" $(BUILD)/route.log | tail -6
 
-# ECO on the routed database: repair with extracted wires, incremental routing
 eco: $(BUILD)/eco.odb
 
+ifeq ($(BUILD),$(BASE))
+# ECO on the routed database: repair with extracted wires, incremental routing
 $(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/eco.tcl flow/summary.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@grep "^timing:\|DRT-0199" $(BUILD)/eco.log | tail -6
+
+else
+# Every database of the base comes from a run of the flow on it
+$(BASE)/%: FORCE
+	$(MAKE) --no-print-directory BUILD=$(BASE) $@
+
+# Revision 2: the functional ECO on the release 1.1 database, with new cells only and incremental routing
+$(BUILD)/eco.sha: $(BASE)/final/final.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/revision2.tcl flow/summary.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco.sha
+	BUILD=$(BUILD) BASE=$(BASE) $(LAYOUT) -log $(BUILD)/eco.log flow/revision2.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep "^eco:\|^timing:\|DRT-0199" $(BUILD)/eco.log | tail -12
+endif
+
+# The rebuilt base must be the release 1.1 layout: its DEF's digest is the release run's
+base: $(BASE)/final/final.odb
+	@python3 scripts/same_digest.py $(BASE)/final/final.def base/release_1_1.md5
+
+# The digest check must fail on a changed DEF
+test-base: $(BASE)/final/final.odb
+	sh tests/same_digest_bad.sh $(BASE)/final/final.def base/release_1_1.md5 $(BUILD)/tests/base
+
+# The ECO leaves the supply grid exactly as the base has it, on every layer
+grid-same: $(BASE)/final/final.odb $(FINAL)/final.odb
+	python3 scripts/grid_same.py $(BASE)/final/final.def $(FINAL)/final.def
+
+test-grid-same: $(BASE)/final/final.odb
+	sh tests/grid_same_bad.sh $(BASE)/final/final.def $(BUILD)/tests/grid
 
 # Final database, DEF, netlist and constraints
 FINAL := $(BUILD)/final
@@ -122,13 +178,13 @@ views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.li
   $(VIEWS)/$(TOP)_scan_chains.txt
 
 # Scan chain order for the tester, as the clock tree stage stitched it
-$(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
+$(STAGES)/scan_chains.txt: $(STAGES)/cts.odb ;
 
-$(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb $(BUILD)/scan_chains.txt scripts/chain_order.py
+$(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb $(STAGES)/scan_chains.txt scripts/chain_order.py
 	@mkdir -p $(VIEWS)
-	python3 scripts/chain_order.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt > $(VIEWS)/chain_order.txt \
+	python3 scripts/chain_order.py --netlist $(FINAL)/final.v --chains $(STAGES)/scan_chains.txt > $(VIEWS)/chain_order.txt \
 	  || { cat $(VIEWS)/chain_order.txt; exit 1; }
-	cp $(BUILD)/scan_chains.txt $@
+	cp $(STAGES)/scan_chains.txt $@
 
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -197,7 +253,7 @@ test-model-check: $(CHECK)/model_slow.txt
 	LAYOUT="$(LAYOUT)" PLATFORM_DIR=$(PLATFORM_DIR) sh tests/model_check_bad.sh $(BUILD) $(BUILD)/tests/model_check
 
 # Every database and hand-off view
-all: views $(BUILD)/power_sources.toml
+all: views $(BUILD)/power_sources.toml $(BUILD)/synth/synth.v
 
 # Drop on the final layout at the estimated power, ahead of the sign-off analysis with the workload's activity
 ir-final: $(BUILD)/reports/ir_final.log
@@ -218,14 +274,14 @@ $(BUILD)/reports/clock_%.txt: $(VIEWS)/$(TOP).spef flow/clock_report.tcl flow/cl
 	  || { tail -20 $(BUILD)/reports/clock_$*.log; exit 1; }
 
 # Targets that sign-off does not judge: SLVT share, utilization, skew and insertion delay
-check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb
-	python3 scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports
+check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb $(STAGES)/floorplan.odb
+	python3 scripts/check_targets.py --floorplan $(STAGES)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports
 
 # Scan shift through every chain, and a four-state run after reset, on the final netlist
 NETLIST_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv
 
-scan-shift: $(FINAL)/final.odb
-	python3 scripts/scan_shift.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt --work $(BUILD)/netlist_sim \
+scan-shift: $(FINAL)/final.odb $(STAGES)/scan_chains.txt
+	python3 scripts/scan_shift.py --netlist $(FINAL)/final.v --chains $(STAGES)/scan_chains.txt --work $(BUILD)/netlist_sim \
 	  --simulator "$(SIMULATE_NETLIST)" --models $(NETLIST_MODELS)
 
 reset-x: $(FINAL)/final.odb
@@ -234,17 +290,17 @@ reset-x: $(FINAL)/final.odb
 
 # The final-netlist checks must fail on a broken chain, a wrong chain order, an unknown control output and a late
 # flop
-test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb
-	python3 tests/netlist_checks_bad.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt \
-	  --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports --work $(BUILD)/tests/netlist \
+test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(STAGES)/scan_chains.txt $(STAGES)/floorplan.odb
+	python3 tests/netlist_checks_bad.py --netlist $(FINAL)/final.v --chains $(STAGES)/scan_chains.txt \
+	  --floorplan $(STAGES)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports --work $(BUILD)/tests/netlist \
 	  --simulator "$(SIMULATE_NETLIST)" --models $(NETLIST_MODELS)
 
 # Sign-off: every stage from a clean build folder to GDS, the project's own checks, then the whole sign-off run.
 # The own checks run first, on the layout that sign-off then reads; a source changed during the long sign-off
 # run would otherwise rebuild the layout under them. Both run whatever the other gives, and make fails if
 # either does. The drop maps of the run and the picture of the layout follow.
-OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
-              test-model-check test-throughput
+OWN_CHECKS := base test-base grid-same test-grid-same check-floorplan check-targets scan-shift reset-x \
+              test-netlist-checks sdc-check model-check test-model-check test-throughput
 
 # A release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is
 # written by a sign-off run of its own with --record, since a release run compares with it.
@@ -259,10 +315,19 @@ signoff:
 	exit $${status:-0}
 
 # Picture of the placed layout
-picture: $(BUILD)/place.odb
-	PICTURE_DEF=$(BUILD)/place.def PICTURE_PNG=$(realpath $(BUILD))/place.png $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+picture: $(STAGES)/place.odb
+	PICTURE_DEF=$(STAGES)/place.def PICTURE_PNG=$(realpath $(BUILD))/place.png $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	@echo "picture in $(BUILD)/place.png"
+
+# Picture of the ECO's region: its new cells and the nets on their pins over the placed cells
+ECO_AREA ?= 124 0 156 27
+
+picture-eco: $(FINAL)/final.odb
+	PICTURE_DEF=$(FINAL)/final.def PICTURE_PNG=$(realpath $(BUILD))/eco_region.png PICTURE_AREA="$(ECO_AREA)" \
+	  PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="eco_*" $(PICTURE) flow/picture.tcl > $(BUILD)/picture_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture_eco.log; exit 1; }
+	@test -s $(BUILD)/eco_region.png || { echo "no picture written"; exit 1; }
 
 # Picture of the routed layout: macros, cells by kind, the M8 and M9 supply straps and the pins
 FINAL_DEF ?= $(FINAL)/final.def
@@ -289,26 +354,27 @@ test-drop-map:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/drop_map_bad.sh $(SIGNOFF_OUT) $(BUILD)/tests/drop_map $(DROP_MAP_OPTIONS)
 
 # Floorplan and scan targets on the layout
-check-floorplan: $(BUILD)/place.odb
-	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
+check-floorplan: $(STAGES)/place.odb
+	@mkdir -p $(BUILD)
+	CHECK_STAGE=floorplan CHECK_DEF=$(STAGES)/floorplan.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 \
 	  || { grep -E "^(ok|MISS|check_)|rror" $(BUILD)/check_floorplan.log; exit 1; }
-	CHECK_STAGE=place CHECK_DEF=$(BUILD)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl >> $(BUILD)/check_floorplan.log 2>&1 \
+	CHECK_STAGE=place CHECK_DEF=$(STAGES)/place.def openroad -no_splash -exit scripts/check_floorplan.tcl >> $(BUILD)/check_floorplan.log 2>&1 \
 	  || { grep -E "^(ok|MISS|check_)|rror" $(BUILD)/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|MISS|check_)" $(BUILD)/check_floorplan.log
 
 # The check must fail on a macro turned on its side
-test-check-floorplan: $(BUILD)/place.odb
-	sh tests/check_floorplan_rotated.sh $(BUILD)/place.def $(BUILD)/tests
+test-check-floorplan: $(STAGES)/place.odb
+	sh tests/check_floorplan_rotated.sh $(STAGES)/place.def $(BUILD)/tests
 
 # Flow for every landing: through global placement and scan, with the checks in every mode
 CHECKS := $(MODES:%=$(BUILD)/checks/%.done)
 
-ci-flow: $(BUILD)/scan.odb $(CHECKS)
+ci-flow: $(STAGES)/scan.odb $(CHECKS)
 	@echo "ci-flow: checks passed in $(MODES)"
 
-$(BUILD)/checks/%.done: $(BUILD)/scan.odb constraints/%.sdc constraints/mysid_gc.sdc flow/checks.tcl
+$(BUILD)/checks/%.done: $(STAGES)/scan.odb constraints/%.sdc constraints/mysid_gc.sdc flow/checks.tcl
 	@mkdir -p $(BUILD)/checks
-	BUILD=$(BUILD) CHECK_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/checks/$*.log flow/checks.tcl > /dev/null \
+	BUILD=$(STAGES) CHECK_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/checks/$*.log flow/checks.tcl > /dev/null \
 	  || { grep -E "FINDING|Error" $(BUILD)/checks/$*.log; exit 1; }
 	@python3 scripts/sdc_warnings.py $(BUILD)/checks/$*.log
 	@touch $@
@@ -326,8 +392,9 @@ $(BUILD)/reports/%.summary.txt: $(BUILD)/place.odb constraints/%.sdc constraints
 	  || { tail -20 $(BUILD)/reports/$*.log; exit 1; }
 
 # Bumps, supply feed points and the drop at placement
-$(BUILD)/power_sources.toml: $(BUILD)/pdn.odb scripts/bumps.py
-	python3 scripts/bumps.py $(BUILD)/pdn.def $(BUILD)
+$(BUILD)/power_sources.toml: $(STAGES)/pdn.odb scripts/bumps.py
+	@mkdir -p $(BUILD)
+	python3 scripts/bumps.py $(STAGES)/pdn.def $(BUILD)
 
 ir: $(BUILD)/reports/ir.log
 
@@ -336,23 +403,26 @@ $(BUILD)/reports/ir.log: $(BUILD)/place.odb $(BUILD)/power_sources.toml flow/ir.
 	BUILD=$(BUILD) $(LAYOUT) -log $@ flow/ir.tcl > /dev/null || { tail -20 $@; exit 1; }
 	@grep -E "power estimate|Worstcase|Average|Percentage|Supply|Net" $@ | grep -v "^\[INFO ODB" || true
 
-# Equivalence of the landing flow's netlist with the RTL
-equiv: $(BUILD)/scan.odb
-	$(EQUIVALENCE) $(TOP) $(BUILD)/global_place.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) > $(BUILD)/equiv.log 2>&1 \
+# Equivalence with the RTL: of the ECO's netlist with rtl/, or in the base of the placed netlist with the
+# revision 1 RTL
+EQUIV_NETLIST := $(if $(filter $(BASE),$(BUILD)),$(BUILD)/global_place.v,$(FINAL)/final.v)
+
+equiv: $(if $(filter $(BASE),$(BUILD)),$(BUILD)/scan.odb,$(FINAL)/final.odb)
+	$(EQUIVALENCE) $(TOP) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) > $(BUILD)/equiv.log 2>&1 \
 	  || { tail -30 $(BUILD)/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/equiv.log
 
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
-early: $(BUILD)/place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.def
+early: $(STAGES)/place.odb
+	signoff run signoff/$(TOP).toml --early $(STAGES)/place.def
 
 # The landing flow's checks must fail on bad constraints
-test-ci-checks: $(BUILD)/scan.odb
-	LAYOUT="$(LAYOUT)" sh tests/ci_checks_bad_sdc.sh $(BUILD) $(BUILD)/tests
+test-ci-checks: $(STAGES)/scan.odb
+	LAYOUT="$(LAYOUT)" sh tests/ci_checks_bad_sdc.sh $(STAGES) $(BUILD)/tests
 
 # Shift hops before hold repair, by where the two clock paths part
-shift-hops: $(BUILD)/cts.odb
-	@mkdir -p $(BUILD)/reports
-	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/reports/shift_hops.log flow/shift_hops.tcl > /dev/null \
-	  || { tail -20 $(BUILD)/reports/shift_hops.log; exit 1; }
-	python3 scripts/shift_hops.py $(BUILD)/reports/shift_hops.txt
+shift-hops: $(STAGES)/cts.odb
+	@mkdir -p $(STAGES)/reports
+	BUILD=$(STAGES) $(LAYOUT) -log $(STAGES)/reports/shift_hops.log flow/shift_hops.tcl > /dev/null \
+	  || { tail -20 $(STAGES)/reports/shift_hops.log; exit 1; }
+	python3 scripts/shift_hops.py $(STAGES)/reports/shift_hops.txt

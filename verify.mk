@@ -39,4 +39,5 @@ test-throughput:
 	SIMULATE="$(SIMULATE_BENCH)" sh tests/throughput_bad.sh $(BUILD)/tests/throughput
 
 # Landing checks
-ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
+ci: unit bench base test-base ci-flow equiv grid-same test-grid-same early check-floorplan test-check-floorplan \
+    test-ci-checks
