@@ -6,19 +6,24 @@ export BUILD ?= build/mysid_gc
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
-# Release 1.1 base
-# The layout of revision 2 is the release 1.1 layout with an ECO on top. The whole flow rebuilds release 1.1 in
-# $(BASE) from the revision 1 RTL, which is rtl/ with base/rtl_1_1.patch applied, and its DEF must match the
-# release run's. STAGES names the build that holds the floorplan, placement, clock tree and routing.
-BASE := build/base
-BASE_SRC := $(BASE)/src
+# Frozen design and ECO
+# rtl/, tb/ and the flow are those of release 1.1, frozen, and build the release 1.1 layout in $(BASE). The
+# register revision 2 is an ECO on that layout, built in $(ECO) from copies of rtl/ and tb/ with the patches of
+# eco/ applied. STAGES names the build that holds the floorplan, placement, clock tree and routing.
+BASE := build/mysid_gc
+ECO := build/mysid_gc_eco
+ECO_SRC := $(ECO)/src
+TB := tb
 
-ifeq ($(BUILD),$(BASE))
-STAGES := $(BUILD)
-RTL_SOURCES := $(RTL)
-RTL := $(addprefix $(BASE_SRC)/,$(RTL_SOURCES))
-else
+ifeq ($(BUILD),$(ECO))
 STAGES := $(BASE)
+RTL_SOURCES := $(RTL)
+RTL := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+TB := $(ECO_SRC)/tb
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+else
+STAGES := $(BUILD)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 endif
 
 include tools/tools.mk
@@ -29,13 +34,13 @@ PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan base test-base \
-        grid-same test-grid-same picture-eco \
+        grid-same test-grid-same picture-eco eco-src signoff-base \
         test-check-floorplan test-ci-checks sdc-check model-check test-model-check drop-maps test-drop-map shift-hops FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
 
-$(BUILD)/synth/inputs.sha: FORCE $(if $(filter $(BASE),$(BUILD)),$(BASE_SRC)/rtl.sha)
+$(BUILD)/synth/inputs.sha: FORCE $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
 	@$(STAMP) $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/mysid_gc.sdc
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
@@ -46,14 +51,19 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	python3 scripts/cell_count.py $@ > $(BUILD)/synth/cells.txt
 	@grep -E "FLOW-040|FLOW-04[12]" $(BUILD)/synth/synth.log || true
 
-# Revision 1 RTL for the base
-$(BASE_SRC)/rtl.sha: FORCE
-	@$(STAMP) $@.inputs $(RTL_SOURCES) base/rtl_1_1.patch
+# Copies of rtl/ and tb/ with the ECO's patches
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+$(ECO_SRC)/patched.sha: FORCE
+	@$(STAMP) $@.inputs $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/*.mk tb/unit/*.sv) $(ECO_PATCHES)
 	@if ! cmp -s $@.inputs $@; then \
-	  rm -rf $(BASE_SRC)/rtl && mkdir -p $(BASE_SRC)/rtl && cp $(RTL_SOURCES) $(BASE_SRC)/rtl/ && \
-	  patch -s -p1 -d $(BASE_SRC) -i $(CURDIR)/base/rtl_1_1.patch && cp $@.inputs $@; \
+	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done && \
+	  cp $@.inputs $@; \
 	fi
-	@test -s $@ || { echo "revision 1 RTL not written"; exit 1; }
+	@test -s $@ || { echo "patched copies not written"; exit 1; }
+
+eco-src: $(ECO_SRC)/patched.sha
 
 # Floorplan
 floorplan: $(BUILD)/floorplan.odb
@@ -111,7 +121,7 @@ $(BUILD)/route.odb: $(BUILD)/route.sha
 
 eco: $(BUILD)/eco.odb
 
-ifeq ($(BUILD),$(BASE))
+ifneq ($(BUILD),$(ECO))
 # ECO on the routed database: repair with extracted wires, incremental routing
 $(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/eco.tcl flow/summary.tcl
@@ -137,15 +147,15 @@ endif
 
 # The rebuilt base must be the release 1.1 layout: its DEF's digest is the release run's
 base: $(BASE)/final/final.odb
-	@python3 scripts/same_digest.py $(BASE)/final/final.def base/release_1_1.md5
+	@python3 scripts/same_digest.py $(BASE)/final/final.def eco/release_1_1.md5
 
 # The digest check must fail on a changed DEF
 test-base: $(BASE)/final/final.odb
-	sh tests/same_digest_bad.sh $(BASE)/final/final.def base/release_1_1.md5 $(BUILD)/tests/base
+	sh tests/same_digest_bad.sh $(BASE)/final/final.def eco/release_1_1.md5 $(BUILD)/tests/base
 
 # The ECO leaves the supply grid exactly as the base has it, on every layer
-grid-same: $(BASE)/final/final.odb $(FINAL)/final.odb
-	python3 scripts/grid_same.py $(BASE)/final/final.def $(FINAL)/final.def
+grid-same: $(BASE)/final/final.odb $(BUILD)/final/final.odb
+	python3 scripts/grid_same.py $(BASE)/final/final.def $(BUILD)/final/final.def
 
 test-grid-same: $(BASE)/final/final.odb
 	sh tests/grid_same_bad.sh $(BASE)/final/final.def $(BUILD)/tests/grid
@@ -299,19 +309,32 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(STAGES)/scan_chains.t
 # The own checks run first, on the layout that sign-off then reads; a source changed during the long sign-off
 # run would otherwise rebuild the layout under them. Both run whatever the other gives, and make fails if
 # either does. The drop maps of the run and the picture of the layout follow.
-OWN_CHECKS := base test-base grid-same test-grid-same check-floorplan check-targets scan-shift reset-x \
-              test-netlist-checks sdc-check model-check test-model-check test-throughput
+OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
+              test-model-check test-throughput
+ECO_CHECKS := base test-base grid-same test-grid-same $(OWN_CHECKS)
 
-# A release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is
-# written by a sign-off run of its own with --record, since a release run compares with it.
+# make signoff signs off the layout of the ECO with its own configuration, from a clean build of the frozen
+# design and the ECO, after the base's digest, the supply grid and the other checks, on the ECO's layout. A
+# release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is written
+# by a sign-off run of its own with --record, since a release run compares with it.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) all
-	$(MAKE) $(OWN_CHECKS) || status=1; \
+	rm -rf $(BASE) $(ECO)
+	$(MAKE) BUILD=$(ECO) all
+	$(MAKE) BUILD=$(ECO) $(ECO_CHECKS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) BUILD=$(ECO) drop-maps test-drop-map picture-final picture-eco SIGNOFF_OUT=build/signoff/$(TOP)_eco \
+	  || status=1; \
+	exit $${status:-0}
+
+# Sign-off of the frozen design alone: the release 1.1 layout with its own configuration
+signoff-base:
+	rm -rf $(BASE)
+	$(MAKE) BUILD=$(BASE) all
+	$(MAKE) BUILD=$(BASE) $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP) || status=1; \
-	$(MAKE) drop-maps test-drop-map picture-final SIGNOFF_OUT=build/signoff/$(TOP) || status=1; \
+	$(MAKE) BUILD=$(BASE) drop-maps test-drop-map picture-final SIGNOFF_OUT=build/signoff/$(TOP) || status=1; \
 	exit $${status:-0}
 
 # Picture of the placed layout

@@ -9,14 +9,14 @@ UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_A
 # Unit benches
 # The MBIST bench runs again with a stuck bit, since without a fault it cannot
 # see a controller that ignores its fail inputs.
-unit:
+unit: $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
 	@mkdir -p $(BUILD)/unit
 	@for bench in $(UNIT_BENCHES); do \
-	  $(SIMULATE) $(RTL) $(UNIT_MODELS) tb/unit/$${bench}_tb.sv --top $${bench}_tb > $(BUILD)/unit/$${bench}.log 2>&1; \
+	  $(SIMULATE) $(RTL) $(UNIT_MODELS) $(TB)/unit/$${bench}_tb.sv --top $${bench}_tb > $(BUILD)/unit/$${bench}.log 2>&1; \
 	  tail -1 $(BUILD)/unit/$${bench}.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/$${bench}.log; echo "unit $${bench} failed"; exit 1; }; \
 	  echo "unit $${bench}: pass"; \
 	done
-	@$(SIMULATE) $(RTL) $(UNIT_MODELS) tb/unit/gc_mbist_tb.sv --top gc_mbist_tb +mbist_fault=u_buf_b_hi > $(BUILD)/unit/gc_mbist_fault.log 2>&1; \
+	@$(SIMULATE) $(RTL) $(UNIT_MODELS) $(TB)/unit/gc_mbist_tb.sv --top gc_mbist_tb +mbist_fault=u_buf_b_hi > $(BUILD)/unit/gc_mbist_fault.log 2>&1; \
 	  tail -1 $(BUILD)/unit/gc_mbist_fault.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/gc_mbist_fault.log; echo "unit gc_mbist with a fault failed"; exit 1; }
 	@echo "unit gc_mbist with a fault: pass"
 
@@ -25,8 +25,8 @@ model:
 	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
 
 # Top-level bench on the RTL, by the sign-off command
-bench:
-	signoff run signoff/mysid_gc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_bench
+bench: $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_bench
 
 # Sustained workload at other window depths, outside sign-off: build/throughput/DEPTH.log and page_cycles.txt
 DEPTHS ?= 8 14 16
@@ -39,5 +39,7 @@ test-throughput:
 	SIMULATE="$(SIMULATE_BENCH)" sh tests/throughput_bad.sh $(BUILD)/tests/throughput
 
 # Landing checks
-ci: unit bench base test-base ci-flow equiv grid-same test-grid-same early check-floorplan test-check-floorplan \
-    test-ci-checks
+# The frozen design's checks, then the ECO's: its benches, the base's digest, the equivalence of its netlist with the
+# patched RTL and the supply grid
+ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
+	$(MAKE) BUILD=$(ECO) unit bench base test-base equiv grid-same test-grid-same

@@ -102,8 +102,10 @@ proc feed_pin {inst pin net} {
 }
 
 # Clear strobe
-# The start netlist holds s = clear | !rst_n as one net, and counter 0's bit 0 takes ~s into an AND with its own
-# QN. The restart needs clear & rst_n, given here inverted as restart_n = ~s | !rst_n.
+# The start netlist holds s = clear | !rst_n as one net, from an AO21 whose B input is reset_final's QN, and
+# counter 0's bit 0 takes a buffered ~s into an AND with its own QN. The restart needs clear & rst_n, given here
+# inverted as restart_n = NAND(s, rst_n). Both nets already reach the counters, through the buffers of ~s and of
+# the core reset, so the new gate sits among its loads and the reset's root gets no new branch.
 set reset_n [pin_net [register u_clock_reset.reset_final] QN]
 set low_bit [register {u_regs.g_counter[0].count[0]}]
 set gate [driver [pin_net $low_bit D]]
@@ -111,9 +113,31 @@ expect_master $gate AND2*
 if {[[pin_net $gate A] getName] ne [[pin_net $low_bit QN] getName]} {
     error "[$gate getName] does not take [$low_bit getName]/QN on A"
 }
-set clear_n [pin_net $gate B]
-record "found ~(clear | !rst_n) as [$clear_n getName] at [$gate getName]/B, !rst_n as [$reset_n getName]"
-set restart_n [add_gate eco_restart_n OR2x2_ASAP7_75t_R [list A $clear_n B $reset_n]]
+set clear_s [pin_net $gate B]
+set inverted 1
+set gate [driver $clear_s]
+while {[regexp {^(BUF|INV)} [[$gate getMaster] getName] kind]} {
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set clear_s [pin_net $gate A]
+    set gate [driver $clear_s]
+}
+expect_master $gate AO21*
+if {$inverted || [[pin_net $gate B] getName] ne [$reset_n getName]} {
+    error "[$clear_s getName] is not clear | !rst_n"
+}
+set reset_p {}
+foreach iterm [$reset_n getITerms] {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+        lappend reset_p [pin_net $inst Y]
+    }
+}
+if {[llength $reset_p] != 1} {
+    error "reset_final's QN drives [llength $reset_p] inverters, not one"
+}
+set reset_p [lindex $reset_p 0]
+record "found clear | !rst_n as [$clear_s getName] from [$gate getName], rst_n as [$reset_p getName]"
+set restart_n [add_gate eco_restart_n NAND2x1_ASAP7_75t_R [list A $clear_s B $reset_p]]
 
 # Single counters
 # Bit 0 loads the event instead of 0 when the clear acts. The old D is 0 whenever s is high, so an OR with
@@ -123,15 +147,12 @@ set events {
     4 u_parser.crc_error 5 u_parser.malformed 7 u_output.page_sent 8 u_update.update_ok
     9 u_update.update_failed 10 u_update.update_squashed 11 u_update.confirm_ignored
 }
-set loads {}
 dict for {index event} $events {
     set flop [register "u_regs.g_counter\[$index\].count\[0\]"]
     set event_n [pin_net [register $event] QN]
     set restart [add_gate eco_restart_$index NOR2x1_ASAP7_75t_R [list A $event_n B $restart_n]]
     set next [add_gate eco_count_${index}_0 OR2x2_ASAP7_75t_R [list A [pin_net $flop D] B $restart]]
     feed_pin $flop D $next
-    dict set loads eco_restart_$index $flop
-    dict set loads eco_count_${index}_0 $flop
 }
 
 # Framing errors
@@ -166,16 +187,11 @@ set one_n [add_gate eco_framing_one_n XNOR2xp5_ASAP7_75t_R [list A $framing_n B 
 set restart [add_gate eco_restart_6 NOR2x1_ASAP7_75t_R [list A $one_n B $restart_n]]
 set next [add_gate eco_count_6_0 OR2x2_ASAP7_75t_R [list A [pin_net $flop D] B $restart]]
 feed_pin $flop D $next
-dict set loads eco_framing_one_n $flop
-dict set loads eco_restart_6 $flop
-dict set loads eco_count_6_0 $flop
 
 set flop [register {u_regs.g_counter[6].count[1]}]
 set restart [add_gate eco_restart_6_both NOR2x1_ASAP7_75t_R [list A $both_n B $restart_n]]
 set next [add_gate eco_count_6_1 OR2x2_ASAP7_75t_R [list A [pin_net $flop D] B $restart]]
 feed_pin $flop D $next
-dict set loads eco_restart_6_both $flop
-dict set loads eco_count_6_1 $flop
 
 # ID
 # read_index == 0 is the AND of every read_index QN. The start netlist has QN 2 to 7 and QN 8 to 9 as two AND
@@ -220,11 +236,6 @@ set next [add_gate eco_read_0 AND2x2_ASAP7_75t_R [list A [pin_net $hold_0 D] B $
 feed_pin $hold_0 D $next
 set next [add_gate eco_read_1 OR2x2_ASAP7_75t_R [list A [pin_net $hold_1 D] B $is_id]]
 feed_pin $hold_1 D $next
-dict set loads eco_read_0 $hold_0
-dict set loads eco_read_1 $hold_1
-dict set loads eco_read_id_n $hold_0
-dict set loads eco_read_id $hold_1
-dict set loads eco_restart_n [register {u_regs.g_counter[6].count[0]}]
 
 # Placement
 # Each new cell goes into a run of filler and decap cells of exactly its width, nearest the pins that it drives,

@@ -1,14 +1,6 @@
 include = ["signoff/mysid_gc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# Revision 2 is an ECO on the release 1.1 layout, which the flow rebuilds in build/base. Its new gates take
-# the places of fill and decap cells, which the check does not compare, and its wires run on M1 to M6. The
-# layers listed here must stay exactly as they were: M7 and the supply layers M8 and M9, with their vias.
-[frozen]
-start = "build/base/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
-
 [files]
 synth = "build/mysid_gc/synth/synth.v"
 def = "build/mysid_gc/final/final.def"
