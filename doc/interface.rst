@@ -425,7 +425,8 @@ time of the read, and a read that meets a write to the same register in one
      - RO
      - 0x4D47_4302
      - Block identifier. [31:8] 0x4D4743 (``MGC`` in ASCII), [7:0] revision
-       (2)
+       (2). Revision 1 (0x4D47_4301) lost a counter event in the cycle of a
+       clear. The TAP's ``IDCODE`` does not carry the revision
    * - 0x004
      - ``CONFIG``
      - RO
@@ -437,7 +438,7 @@ time of the read, and a read that meets a write to the same register in one
      - RW
      - 0
      - [0] ``RUN``: take victim pages. [1] ``FLUSH``: write 1 to request a
-       flush, reads as 0. [2] ``CLEAR``: write 1 to clear every counter,
+       flush, reads as 0. [2] ``CLEAR``: write 1 to restart every counter,
        reads as 0
    * - 0x00C
      - ``STATUS``
@@ -525,10 +526,10 @@ time of the read, and a read that meets a write to the same register in one
 
 Counters are 32 bits and wrap. Two events of one counter in one cycle, such
 as a misplaced ``rd_tlast`` and a response with an unknown operation, add 2.
-``CTRL.CLEAR`` loses no event. A counter restarts at the count of the events
-in the cycle in which the clear acts, so it reads 1 after one event there, or
-2 for ``FRAMING_ERRORS`` when both of its events meet in that cycle, and 0
-after none. Revision 1 (``ID`` 0x4D47_4301) lost an event in that cycle.
+A ``CTRL.CLEAR`` write restarts every counter, on the ``clk`` edge that
+writes ``CTRL``, at the count of its events in the ``clk`` cycle before that
+edge: 0, 1, or 2 for ``FRAMING_ERRORS`` when both of its events meet there.
+Later events add to that count, so a clear loses no event.
 
 ``CTRL.FLUSH`` is used after the last victim page. Once every page that was
 taken has been parsed, judged and copied, the open output page is closed and

@@ -911,10 +911,9 @@ so each access acts exactly once. The timing below counts ``clk`` edges, with
 
 A read and a write whose requests rise on one ``clk_lite`` edge therefore
 act in the same ``clk`` cycle, and the read returns the value before the
-write. On a ``CTRL.CLEAR`` write each counter restarts at edge *E+1* at the
-count of its events in the cycle from *E* to *E+1* (0, 1, or 2 for
-``FRAMING_ERRORS``), and events in later cycles add to that, so the clear
-loses no event.
+write. On a ``CTRL.CLEAR`` write the counters restart at edge *E+1*, at the
+count of their events in the cycle from *E* to *E+1* (Mysid-GC interface,
+AXI4-Lite registers).
 
 Details of single fields:
 
@@ -925,11 +924,7 @@ Details of single fields:
 * ``LOG_LOCATION`` and ``LOG_LENGTH`` are masked to zero here while
   ``log_count`` is zero.
 * There are 12 counters, 0x010 to 0x03C. A ``framing_error`` and a
-  ``response_error`` in one cycle add 2 to ``FRAMING_ERRORS``, and restart it
-  at 2 in the cycle of a clear.
-* ``ID`` reads 0x4D47_4302, revision 2 in its low byte. Revision 1
-  (0x4D47_4301, releases 1.0 and 1.1) lost a counter event in the cycle of a
-  clear.
+  ``response_error`` in one cycle count as two events of ``FRAMING_ERRORS``.
 
 Each counter sits behind its own clock gate, opened by its event, a clear or
 the reset, and the captured read value behind another.
