@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=buf_b_hi",
-      "+test=flush"
+      "+test=flush",
+      "+test=counter_clear"
     ]
   },
   "spec": "doc/specification.rst",
