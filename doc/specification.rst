@@ -392,7 +392,13 @@ record, also when it ends on a malformed record. When the page ends right
 after a record, that record leaves first and the end marker in the next cycle
 that ``record_ready`` allows. The counter pulses ``record_good``,
 ``crc_error`` and ``malformed`` come one cycle after the check, whether or
-not the record has yet been taken. ``parser_busy`` is high from the first
+not the record has yet been taken. When the parser has been waiting for the
+beat that decides a record, the pulse is high in the cycle from *T+5* to
+*T+6*, where *T* is the edge that takes that beat at ``rd_``. The deciding
+beat is the record's last beat for ``record_good`` and ``crc_error``, and
+the beat that holds the header for a record that runs past the page end
+(``malformed``). Records that wait behind others in the parser pulse later,
+at most one a cycle. ``parser_busy`` is high from the first
 beat of a page in the parser until its end marker has been taken.
 
 Liveness
