@@ -329,9 +329,12 @@ record of page *n* has been judged and copied.
        ``half_release[h]``. The repacker releases only a full half
    * - ``page_taken``
      - Pulse in the cycle after beat 511 is written into the buffer, so
-       ``PAGES_IN`` counts pages wholly in the buffer
+       ``PAGES_IN`` counts pages wholly in the buffer. With the parser
+       ready for it, beat 511 taken at the port on edge *T* is written on
+       *T+1*, and the pulse is high from *T+1* to *T+2*
    * - ``framing_error``
-     - Pulse two cycles after the edge that took the offending beat
+     - Pulse in the cycle from *T+1* to *T+2*, *T* the edge that took the
+       offending beat
    * - ``ingest_busy``
      - From the first beat of a page taken at the port until its last beat
        is written into the buffer
@@ -611,7 +614,8 @@ cycles. With ``pg_tready`` high and the writer at one beat a cycle the stream
 runs at one beat a cycle, apart from the wait for ``page_close`` before beat
 511.
 
-``page_sent`` pulses in the cycle after beat 511 has been taken.
+``page_sent`` pulses in the cycle after beat 511 has been taken (from *T* to
+*T+1* for beat 511 taken on *T*).
 ``output_busy`` is high while a page is queued, a read is in flight or
 ``pg_tvalid`` is high.
 
@@ -669,7 +673,9 @@ Each of the 16 tags is free, open, closed or confirmed.
      - ``tag_busy`` falls on the second edge after the cycle of that read
 
 A confirm is registered at the port and acts on the next edge. A confirm for a
-tag that is not closed at that moment is ignored and counted. This covers a
+tag that is not closed at that moment is ignored and counted, with its
+counter pulse high in the cycle after the edge on which it acts (from *C+1*
+to *C+2* for a confirm sampled on *C*). This covers a
 confirm for an open page or a free tag, a second confirm of a page, and a
 confirm sampled at the port before the edge that samples the page's
 ``page_close``. The page at the head of the table is the oldest tag in use,
@@ -724,8 +730,9 @@ next update one cycle later (see Throughput).
    * - R
      - The response is sampled on ``idx_rsp_valid``
    * - R+2
-     - The update retires, with its counter pulse and, if its new copy is
-       dead, its log entry
+     - The update retires, with its log entry if its new copy is dead. Its
+       counter pulse is high in the cycle from R+2 to R+3, for a squashed
+       update too
 
 Following updates of a page are presented at most every second edge.
 
