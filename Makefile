@@ -426,11 +426,11 @@ $(BUILD)/reports/ir.log: $(BUILD)/place.odb $(BUILD)/power_sources.toml flow/ir.
 	BUILD=$(BUILD) $(LAYOUT) -log $@ flow/ir.tcl > /dev/null || { tail -20 $@; exit 1; }
 	@grep -E "power estimate|Worstcase|Average|Percentage|Supply|Net" $@ | grep -v "^\[INFO ODB" || true
 
-# Equivalence with the RTL: of the ECO's netlist with rtl/, or in the base of the placed netlist with the
-# revision 1 RTL
-EQUIV_NETLIST := $(if $(filter $(BASE),$(BUILD)),$(BUILD)/global_place.v,$(FINAL)/final.v)
+# Equivalence with the RTL: of the frozen design's placed netlist with rtl/, or of the ECO's final netlist with
+# the patched RTL
+EQUIV_NETLIST := $(if $(filter $(ECO),$(BUILD)),$(FINAL)/final.v,$(BUILD)/global_place.v)
 
-equiv: $(if $(filter $(BASE),$(BUILD)),$(BUILD)/scan.odb,$(FINAL)/final.odb)
+equiv: $(BUILD)/synth/synth.v $(if $(filter $(ECO),$(BUILD)),$(FINAL)/final.odb,$(BUILD)/scan.odb)
 	$(EQUIVALENCE) $(TOP) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) > $(BUILD)/equiv.log 2>&1 \
 	  || { tail -30 $(BUILD)/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/equiv.log
