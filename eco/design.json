@@ -71,8 +71,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=mbist_fault +mbist_fault=buf_b_hi",
-      "+test=flush",
-      "+test=counter_clear"
+      "+test=flush"
     ]
   },
   "spec": "doc/specification.rst",

@@ -122,10 +122,10 @@ index abb85f5..79690d8 100644
        if (!idx_rsp_ready) begin
          fail("idx_rsp_ready low out of reset");
 diff --git a/tb/gc_model.sv b/tb/gc_model.sv
-index 7d79ac3..286efdf 100644
+index 7d79ac3..ef93128 100644
 --- a/tb/gc_model.sv
 +++ b/tb/gc_model.sv
-@@ -9,6 +9,39 @@ package gc_model;
+@@ -9,6 +9,40 @@ package gc_model;
    localparam int LOG_DEPTH = 16;
    localparam bit [18:0] HOST_PAGE_BASE = 19'h70000;
  
@@ -143,29 +143,51 @@ index 7d79ac3..286efdf 100644
 +  localparam int COUNTER_UPDATES_SQUASHED = 10;
 +  localparam int COUNTER_CONFIRMS_IGNORED = 11;
 +
-+  // Edges from a port event to the edge on which its counter counts it, that is the end of the cycle of
-+  // its counter pulse (Mysid-GC specification: Ingest, Liveness, Index port, Update issue, Pending-update
-+  // table and page tags, Output)
-+  // rd_ beat taken on edge T: word_valid from the cycle after T, so the parser takes beat 511 on T+1 when
-+  // it has room, and framing_error and page_taken are high in the cycle from T+1 to T+2
++  // Edges from a port event to the edge on which its counter counts it, that is the end of the cycle in
++  // which its pulse is high. Each value names the section of the Mysid-GC specification that states it.
++  // Ingest events table (framing_error): beat taken at rd_ on edge T, pulse from T+1 to T+2
 +  localparam int FRAMING_LATENCY = 2;
++  // Ingest events table (page_taken): beat 511 taken on T with the parser ready, pulse from T+1 to T+2
 +  localparam int PAGES_IN_LATENCY = 2;
-+  // idx_rsp sampled on edge P is handed on in the cycle from P to P+1
++  // Record parser: deciding beat taken on T while the parser waits for it, pulse from T+5 to T+6. The
++  // deciding beat is the last beat of a good or CRC-failed record and the header beat of an overrun.
++  localparam int RECORD_LATENCY = 6;
++  // Index port: idx_rsp sampled on P is handed on in the cycle from P to P+1 (response_error)
 +  localparam int RESPONSE_ERROR_LATENCY = 1;
-+  // record_live or record_dead two cycles after the response, in the cycle from P+2 to P+3
++  // Liveness timing table: record_live or record_dead in cycle R+2 for a response in cycle R (P to P+1)
 +  localparam int VERDICT_LATENCY = 3;
-+  // an update answered on edge R retires on edge R+2, and its counter pulse is high from that edge
++  // Update issue, update timing table: response sampled on R, pulse from R+2 to R+3, squashed too
 +  localparam int RETIRE_LATENCY = 3;
-+  // a confirm sampled on edge C acts on edge C+1; an ignored one pulses from that edge, as the retirement
-+  // pulse does from the edge on which its update retires
++  // Pending-update table and page tags: confirm sampled on C, ignored, pulse from C+1 to C+2
 +  localparam int IGNORED_LATENCY = 2;
-+  // page_sent in the cycle after beat 511 was taken on the east port
++  // Output: beat 511 taken on T at the east port, page_sent from T to T+1
 +  localparam int PAGES_OUT_LATENCY = 1;
 +
    // run state shared by the bench
    int unsigned edge_now;
    bit failed;
-@@ -272,6 +305,11 @@ package gc_model;
+@@ -93,6 +127,12 @@ package gc_model;
+     return 4 * ((24 + key_length + value_length + 3) / 4);
+   endfunction
+ 
++  // A parser counter event and the beat that decides it
++  typedef struct {
++    int counter;
++    int beat;
++  } parser_event_t;
++
+   // Victim page as the flash read path sends it
+   class gc_victim;
+     bit [18:0] page;
+@@ -103,6 +143,7 @@ package gc_model;
+     bit tlast_every_beat;
+     bit [63:0] hashes [$];
+     int unsigned offsets [$];
++    parser_event_t parser_events [$];
+ 
+     function new(bit [18:0] page);
+       this.page = page;
+@@ -272,6 +313,11 @@ package gc_model;
      int sampled_edge;
    } notification_t;
  
@@ -177,7 +199,7 @@ index 7d79ac3..286efdf 100644
    // Outcome classes of an update
    localparam int OUTCOME_NONE = 0;
    localparam int OUTCOME_SQUASHED = 1;
-@@ -310,7 +348,7 @@ package gc_model;
+@@ -310,7 +356,7 @@ package gc_model;
      int bound_series [$];
      int epoch_edge;
  
@@ -186,7 +208,7 @@ index 7d79ac3..286efdf 100644
      int pages_in;
      int records_good;
      int records_live;
-@@ -320,6 +358,8 @@ package gc_model;
+@@ -320,6 +366,8 @@ package gc_model;
      int framing_errors;
      int pages_out;
      int confirms_ignored;
@@ -195,7 +217,7 @@ index 7d79ac3..286efdf 100644
      int table_full_closes;
  
      // coverage of the overwrite phases
-@@ -363,6 +403,8 @@ package gc_model;
+@@ -363,6 +411,8 @@ package gc_model;
        framing_errors = 0;
        pages_out = 0;
        confirms_ignored = 0;
@@ -204,7 +226,7 @@ index 7d79ac3..286efdf 100644
        table_full_closes = 0;
        squashed_unpresented = 0;
        squashed_presented_held = 0;
-@@ -370,19 +412,74 @@ package gc_model;
+@@ -370,19 +420,73 @@ package gc_model;
        failed_updates = 0;
      endfunction
  
@@ -250,8 +272,7 @@ index 7d79ac3..286efdf 100644
 +      endcase
 +    endfunction
 +
-+    // One event of a counter, counted on the given edge. The parser's pulses have no stated latency, so
-+    // their events carry the edge of the page's first beat, and the bench clears only once they have passed.
++    // One event of a counter, counted on the given edge
 +    function automatic void count_event(int counter, int count_edge);
 +      counter_event_t entry;
 +      entry.counter = counter;
@@ -291,8 +312,12 @@ index 7d79ac3..286efdf 100644
        end
      endfunction
  
-@@ -406,12 +503,7 @@ package gc_model;
-     // Parser walk of the Mysid-GC interface, Records
+@@ -403,15 +507,11 @@ package gc_model;
+       return best;
+     endfunction
+ 
+-    // Parser walk of the Mysid-GC interface, Records
++    // Parser walk of the Mysid-GC interface, Records. The counter events wait for their deciding beats.
      function automatic void victim_taken(gc_victim victim);
        int unsigned position;
 -      pages_in++;
@@ -302,15 +327,16 @@ index 7d79ac3..286efdf 100644
 -        end
 -      end
 +      pages_started++;
++      victim.parser_events.delete();
        position = 0;
        while (1) begin
          int unsigned key_length;
-@@ -429,14 +521,14 @@ package gc_model;
+@@ -429,14 +529,14 @@ package gc_model;
          end
          length = padded_bytes(key_length, value_length);
          if (position + length > PAGE_BYTES) begin
 -          malformed++;
-+          count_event(COUNTER_MALFORMED, edge_now + 1);
++          parser_event(victim, COUNTER_MALFORMED, position / 32);
            break;
          end
          for (int index = 0; index < 4; index++) begin
@@ -318,20 +344,41 @@ index 7d79ac3..286efdf 100644
          end
          if (stored != victim.record_crc(position, length)) begin
 -          crc_errors++;
-+          count_event(COUNTER_CRC_ERRORS, edge_now + 1);
++          parser_event(victim, COUNTER_CRC_ERRORS, (position + length - 1) / 32);
            position += length;
            continue;
          end
-@@ -455,7 +547,7 @@ package gc_model;
+@@ -455,11 +555,28 @@ package gc_model;
          latest_good[record.hash] = record;
          good_by_own[record.own] = record;
          pending_lookups.push_back(record);
 -        records_good++;
-+        count_event(COUNTER_RECORDS_GOOD, edge_now + 1);
++        parser_event(victim, COUNTER_RECORDS_GOOD, (position + length - 1) / 32);
          position += length;
        end
      endfunction
-@@ -480,11 +572,11 @@ package gc_model;
+ 
++    function automatic void parser_event(gc_victim victim, int counter, int beat);
++      parser_event_t entry;
++      entry.counter = counter;
++      entry.beat = beat;
++      victim.parser_events.push_back(entry);
++    endfunction
++
++    // A beat taken at rd_ on taken_edge counts the parser events that it decides. The edge is exact when
++    // the parser was waiting for the beat, and a lower bound otherwise, so a clear must not be placed
++    // near an event that waits behind others.
++    function automatic void beat_taken(gc_victim victim, int beat, int taken_edge);
++      while (victim.parser_events.size() != 0 && victim.parser_events[0].beat <= beat) begin
++        count_event(victim.parser_events[0].counter, taken_edge + RECORD_LATENCY);
++        void'(victim.parser_events.pop_front());
++      end
++    endfunction
++
+     function automatic gc_good lookup_requested(bit [63:0] hash);
+       gc_good record;
+       if (pending_lookups.size() == 0) begin
+@@ -480,11 +597,11 @@ package gc_model;
        record.judged_edge = edge_now + 1;
        record.live = success && hash == record.hash && location == record.own;
        if (record.live) begin
@@ -345,7 +392,7 @@ index 7d79ac3..286efdf 100644
        end
      endfunction
  
-@@ -561,7 +653,7 @@ package gc_model;
+@@ -561,7 +678,7 @@ package gc_model;
        if (page.records == 0) begin
          fail($sformatf("output page %0d holds no record", page.number));
        end
@@ -355,7 +402,7 @@ index 7d79ac3..286efdf 100644
        note($sformatf("output page %0d tag %0d: %0d records, %0d words", page.number, tag, page.records,
                       page.end_words));
 diff --git a/tb/gc_read_path_model.sv b/tb/gc_read_path_model.sv
-index 876e5cb..ffbc2d0 100644
+index 876e5cb..d856214 100644
 --- a/tb/gc_read_path_model.sv
 +++ b/tb/gc_read_path_model.sv
 @@ -20,6 +20,11 @@ module gc_read_path_model (
@@ -391,11 +438,12 @@ index 876e5cb..ffbc2d0 100644
      if (beat != 0 && gap_percent != 0 && chance(gap_percent)) begin
        rd_tvalid = 1'b0;
        rd_tlast = 1'b0;
-@@ -85,6 +97,13 @@ module gc_read_path_model (
+@@ -85,6 +97,14 @@ module gc_read_path_model (
        if (beat == 0) begin
          model.victim_taken(current);
        end
 +      taken_edges[beat] = edge_now + 1;
++      model.beat_taken(current, beat, edge_now + 1);
 +      if (current.has_tlast(beat) != (beat == PAGE_BEATS - 1)) begin
 +        model.count_event(COUNTER_FRAMING_ERRORS, edge_now + 1 + FRAMING_LATENCY);
 +      end
@@ -406,7 +454,7 @@ index 876e5cb..ffbc2d0 100644
        if (beat == PAGE_BEATS) begin
          current = null;
 diff --git a/tb/mysid_gc_tb.sv b/tb/mysid_gc_tb.sv
-index 58885d9..3d12657 100644
+index 58885d9..1514957 100644
 --- a/tb/mysid_gc_tb.sv
 +++ b/tb/mysid_gc_tb.sv
 @@ -209,6 +209,15 @@ module mysid_gc_tb;
@@ -425,11 +473,12 @@ index 58885d9..3d12657 100644
    // clock from +period_ns, which the sign-off run appends; the halves are whole picoseconds
    real high_ns;
    real low_ns;
-@@ -564,6 +573,15 @@ module mysid_gc_tb;
+@@ -564,6 +573,16 @@ module mysid_gc_tb;
      model.check_updates(updates_ok, updates_failed, updates_squashed);
    endtask
  
-+  // CTRL.CLEAR with RUN kept; it acts on the edge after the later of the two write handshakes
++  // CTRL.CLEAR with RUN kept. It acts on the edge after the later of the two write handshakes (Mysid-GC
++  // specification, Registers, register access timing).
 +  task automatic clear_counters();
 +    int handshake_edge;
 +    write_register(CTRL, CTRL_RUN | CTRL_CLEAR);
@@ -441,7 +490,7 @@ index 58885d9..3d12657 100644
    // Start of every run: both resets from time 0, then RUN
    task automatic start_run();
      bit [31:0] config_value;
-@@ -572,7 +590,7 @@ module mysid_gc_tb;
+@@ -572,7 +591,7 @@ module mysid_gc_tb;
      end
      cycles(4);
      note("first access");
@@ -450,7 +499,7 @@ index 58885d9..3d12657 100644
      read_register(CONFIG, config_value);
      if (config_value[31:24] != 0 || config_value[23:16] != 16 || config_value[15:8] != 32 ||
          config_value[7:0] < 8 || config_value[7:0] > 32) begin
-@@ -663,11 +681,11 @@ module mysid_gc_tb;
+@@ -663,11 +682,11 @@ module mysid_gc_tb;
    task automatic wait_pages_in(input int count, input int limit = 200000);
      int waited;
      waited = 0;
@@ -464,7 +513,7 @@ index 58885d9..3d12657 100644
        end
      end
    endtask
-@@ -1235,7 +1253,7 @@ module mysid_gc_tb;
+@@ -1235,7 +1254,7 @@ module mysid_gc_tb;
        expect_register(STATUS, 32'h1, "STATUS after a reset");
        write_register(CTRL, CTRL_RUN);
        expect_register(CTRL, CTRL_RUN, "CTRL written after a reset");
@@ -473,7 +522,7 @@ index 58885d9..3d12657 100644
      end
  
      // test_mode bypasses the core reset synchronizer, so the core leaves reset two edges earlier
-@@ -1392,15 +1410,14 @@ module mysid_gc_tb;
+@@ -1392,15 +1411,14 @@ module mysid_gc_tb;
        check_counters();
  
        // CLEAR acts once and keeps RUN
@@ -491,13 +540,14 @@ index 58885d9..3d12657 100644
      end
    endtask
  
-@@ -1629,6 +1646,355 @@ module mysid_gc_tb;
+@@ -1629,6 +1647,421 @@ module mysid_gc_tb;
      u_back_end.hold_pages = 0;
    endtask
  
-+  // Run 13: counter events on the edge on which CTRL.CLEAR acts, and on the edges before and after it.
-+  // Each event is placed from the port by the latencies in gc_model, and every counter is read after
-+  // each clear. Offsets are edges from the clear's edge (E+1) to the edge that counts the event.
++  // Run 9, second part (also alone as counter_clear): counter events on the edge on which CTRL.CLEAR acts,
++  // and on the edges before and after it. Each event is placed from the port by the latencies in gc_model,
++  // and every counter is read after each clear. Offsets are edges from the clear's edge (E+1) to the edge
++  // that counts the event.
 +  int clear_misses;
 +  int clears_placed;
 +
@@ -742,6 +792,68 @@ index 58885d9..3d12657 100644
 +    expect_counters(expected, $sformatf("ignored confirm counted on %s", offset_name(offset)));
 +  endtask
 +
++  // Parser counters: a good record and a CRC failure of 64 bytes on beat boundaries (beats 0 to 1 and 2 to
++  // 3), then an overrun header in beat 4. Each deciding beat is held until the parser has drained the
++  // beats before it, then taken so that its counter counts it on the planned edge. The good record's
++  // lookup response is held, so that its verdict stays out of the readings.
++  task automatic clear_parser(input int offset);
++    gc_victim victim;
++    bit [63:0] hash;
++    int deciding_beats [3] = '{1, 3, 4};
++    int counters [3] = '{COUNTER_RECORDS_GOOD, COUNTER_CRC_ERRORS, COUNTER_MALFORMED};
++    string names [3] = '{"good record", "CRC error", "malformed record"};
++    int start;
++
++    victim = new_victim();
++    hash = random64();
++    start = victim.add_record(16, 24, hash);
++    index_record(victim, start, hash, 1'b0);
++    void'(victim.add_record(16, 24, random64(), 1'b1));
++    victim.add_overrun_header(random64());
++    u_index.hold_responses = 1'b1;
++    u_read_path.pause_beat = deciding_beats[0];
++    u_read_path.resume_edge = 32'h7FFF_FFFF;
++    send(victim);
++    start = edge_now;
++
++    for (int step = 0; step < 3; step++) begin
++      int expected [12];
++      int handshake_edge;
++      int taken_edge;
++      while (u_read_path.current != victim || u_read_path.beat != deciding_beats[step]) begin
++        cycles(1);
++        check_deadline($sformatf("beat %0d", deciding_beats[step]), start + 4000);
++      end
++      cycles(16);
++
++      handshake_edge = lite_edge_ahead(12);
++      taken_edge = handshake_edge + 1 + offset - RECORD_LATENCY;
++      u_read_path.resume_edge = taken_edge;
++      until_edge(taken_edge, $sformatf("beat %0d", deciding_beats[step]));
++      if (u_read_path.taken_edges[deciding_beats[step]] != taken_edge) begin
++        fail($sformatf("beat %0d taken on edge %0d, planned %0d", deciding_beats[step],
++                       u_read_path.taken_edges[deciding_beats[step]], taken_edge));
++      end
++
++      // hold the next deciding beat, and beat 511 after the last so that PAGES_IN stays out
++      u_read_path.pause_beat = step < 2 ? deciding_beats[step + 1] : PAGE_BEATS - 1;
++      u_read_path.resume_edge = 32'h7FFF_FFFF;
++      clear_on(handshake_edge);
++      expected = '{default: 0};
++      expected[counters[step]] = offset >= 0 ? 1 : 0;
++      expect_counters(expected, $sformatf("%s counted on %s", names[step], offset_name(offset)));
++    end
++
++    // the rest of the page and the dead verdict pass before the next clear
++    u_read_path.pause_beat = -1;
++    u_index.hold_responses = 1'b0;
++    while (u_read_path.busy() || model.records_pending() || u_index.responses.size() != 0) begin
++      cycles(4);
++      check_deadline("end of the parser page", start + 12000);
++    end
++    cycles(100);
++  endtask
++
 +  task automatic run_counter_clear();
 +    gc_victim victim;
 +    int quiet [12];
@@ -832,6 +944,9 @@ index 58885d9..3d12657 100644
 +    for (int offset = -1; offset <= 1; offset++) begin
 +      clear_confirm(offset);
 +    end
++    for (int offset = -1; offset <= 1; offset++) begin
++      clear_parser(offset);
++    end
 +
 +    // a clear with nothing near it, and the revision in ID
 +    cycles(100);
@@ -847,7 +962,19 @@ index 58885d9..3d12657 100644
    // Settings that must stand before the first access
    function automatic void prepare(input string name);
      if (name == "registers") begin
-@@ -1730,6 +2096,7 @@ module mysid_gc_tb;
+@@ -1726,10 +2159,18 @@ module mysid_gc_tb;
+       "overwrites": run_overwrites();
+       "core_reset": run_core_reset();
+       "reset_random": run_reset_random();
+-      "registers": run_registers();
++      "registers": begin
++        run_registers();
++
++        // The clears need a quiet block: no page in flight, every update answered and the log empty.
++        // The registers part leaves two pages in flight, so it ends with the checks of a run's end first.
++        finish_run();
++        run_counter_clear();
++      end
        "mbist": run_mbist_pass();
        "mbist_fault": run_mbist_fault();
        "flush": run_flush();
@@ -856,7 +983,7 @@ index 58885d9..3d12657 100644
      endcase
    endtask
 diff --git a/tb/run.sh b/tb/run.sh
-index a494101..99a8209 100755
+index a494101..56e4de7 100755
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -1,6 +1,7 @@
@@ -867,15 +994,7 @@ index a494101..99a8209 100755
  set -u
  cd "$(dirname "$0")/.."
  
-@@ -24,6 +25,7 @@ runs=(
-   "+test=mbist"
-   "+test=mbist_fault +mbist_fault=buf_b_hi"
-   "+test=flush"
-+  "+test=counter_clear"
- )
- 
- {
-@@ -44,7 +46,7 @@ runs=(
+@@ -44,7 +45,7 @@ runs=(
  case "$mode" in
    verilator)
      verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module mysid_gc_tb \
