@@ -15,9 +15,10 @@ ECO := build/mysid_gc_eco
 ECO_SRC := $(ECO)/src
 TB := tb
 
+RTL_SOURCES := $(RTL)
+
 ifeq ($(BUILD),$(ECO))
 STAGES := $(BASE)
-RTL_SOURCES := $(RTL)
 RTL := $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
 TB := $(ECO_SRC)/tb
 SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
@@ -34,7 +35,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan base test-base \
-        grid-same test-grid-same picture-eco eco-src signoff-base \
+        grid-same test-grid-same picture-eco eco-src signoff-base test-revision1 \
         test-check-floorplan test-ci-checks sdc-check model-check test-model-check drop-maps test-drop-map shift-hops FORCE
 
 # Synthesis
@@ -152,6 +153,11 @@ base: $(BASE)/final/final.odb
 # The digest check must fail on a changed DEF
 test-base: $(BASE)/final/final.odb
 	sh tests/same_digest_bad.sh $(BASE)/final/final.def eco/release_1_1.md5 $(BUILD)/tests/base
+
+# The ECO's bench must fail on the revision 1 RTL. Its two builds take most of an hour, so it runs by hand and
+# not in make signoff.
+test-revision1: $(ECO_SRC)/patched.sha
+	sh tests/revision1_bench.sh $(ECO_SRC) $(BUILD)/tests/revision1 $(RTL_SOURCES)
 
 # The ECO leaves the supply grid exactly as the base has it, on every layer
 grid-same: $(BASE)/final/final.odb $(BUILD)/final/final.odb
