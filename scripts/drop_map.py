@@ -57,11 +57,12 @@ def read_report(folder, def_path, sources_path):
     except json.JSONDecodeError as error:
         fail(f"{folder / 'report.json'} is not JSON: {error}")
     inputs = report.get("inputs", {})
+    # A run with a frozen table also lists the DEF that it starts from.
     layouts = [name for name in inputs if name.endswith(".def")]
-    if len(layouts) != 1:
-        fail(f"the run lists {len(layouts)} DEF inputs, not one")
-    if sha256(def_path) != inputs[layouts[0]]:
-        fail(f"{def_path} is not the layout that the run read ({layouts[0]})")
+    if def_path.as_posix() not in layouts:
+        fail(f"the run read no DEF {def_path} (its DEFs: {', '.join(layouts) or 'none'})")
+    if sha256(def_path) != inputs[def_path.as_posix()]:
+        fail(f"{def_path} is not the layout that the run read")
     if sha256(sources_path) != inputs.get(sources_path.as_posix()):
         fail(f"{sources_path} is not the list of feed points that the run read")
     figures = report.get("figures", {})

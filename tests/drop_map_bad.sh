@@ -1,5 +1,6 @@
 #!/bin/sh
-# The drop map must fail on a VDD voltage file that is missing, empty or without rows.
+# The drop map must fail on a VDD voltage file that is missing, empty or without rows, and on a run that did not
+# read the DEF.
 # Usage: drop_map_bad.sh SIGNOFF_OUT WORK DROP_MAP_OPTIONS...
 set -e
 run=$(realpath "$1")
@@ -11,19 +12,24 @@ status=0
 [ -s "$run/ir/VDD.voltage.csv" ] || { echo "drop map test: $run/ir/VDD.voltage.csv is needed to build the cases"; exit 1; }
 
 # Each case is a copy of the run's folder, linked file by file, with its own VDD voltages
-for name in missing empty header; do
+for name in missing empty header nodef; do
     rm -rf "$work/$name"
     mkdir -p "$work/$name/ir"
-    ln -s "$run/report.json" "$work/$name/report.json"
+    [ $name = nodef ] || ln -s "$run/report.json" "$work/$name/report.json"
     ln -s "$run/power" "$work/$name/power"
     for file in "$run"/ir/*; do
-        [ "$(basename "$file")" = VDD.voltage.csv ] || ln -s "$file" "$work/$name/ir/"
+        [ "$(basename "$file")" = VDD.voltage.csv ] && [ $name != nodef ] || ln -s "$file" "$work/$name/ir/"
     done
 done
+"$python" -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+report["inputs"] = {name: digest for name, digest in report["inputs"].items() if not name.endswith(".def")}
+json.dump(report, open(sys.argv[2], "w"))' "$run/report.json" "$work/nodef/report.json"
 : > "$work/empty/ir/VDD.voltage.csv"
 head -1 "$run/ir/VDD.voltage.csv" > "$work/header/ir/VDD.voltage.csv"
 
-for item in "missing:VDD.voltage.csv is missing" "empty:VDD.voltage.csv is empty" "header:VDD.voltage.csv has no voltages"; do
+for item in "missing:VDD.voltage.csv is missing" "empty:VDD.voltage.csv is empty" "header:VDD.voltage.csv has no voltages" \
+            "nodef:the run read no DEF"; do
     name=${item%%:*}
     message=${item#*:}
     if "$python" scripts/drop_map.py "$work/$name" "$@" --out "$work/$name/maps" > "$work/$name.log" 2>&1; then
