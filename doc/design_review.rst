@@ -10,9 +10,11 @@ mutant draw and the coverage of the sign-off runs after RTL freeze. They
 changed no RTL, and their fix is a test, or the reason why no test can see
 the change. Cases C1 to C7 came from a reading of the landed design, its
 first rebuild from a clean checkout and the checks of its hand-off views.
-Cases D1 to D3 came from a reading of release 1.0 and its records. The last
-column names the testbench run (``+test=NAME``) or the flow run that covers
-the case.
+Cases D1 to D3 came from a reading of release 1.0 and its records. Cases E1
+to E9 came from a reading of register revision 2 and its ECO plan, before the
+layout work, by a reviewer who had no part in the change. The last column
+names the testbench run (``+test=NAME``) or the flow run that covers the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +314,82 @@ the case.
        count of the release 1.1 layout, and the planned size from it.
      - ``scripts/cell_count.py`` on the final netlist, record "Scan chains
        along the clock tree"
+   * - E1
+     - high
+     - The testbenches still checked revision 1. They expected ``ID``
+       0x4D47_4301, and the unit bench expected ``RECORDS_GOOD`` to read 0
+       after an event in the cycle of a clear, where revision 2 gives 1.
+       With no test of the restart, mutants such as a restart at 1 for two
+       framing events would survive.
+     - The testbench changes are part of the ECO's patches. The reference
+       model restarts its counters at the events of the clear's cycle, and
+       directed tests put an event on every counter in that cycle, and in
+       the cycles before and after it, the two framing events included. A
+       reset in the clear's own cycle has no test.
+     - ``registers`` (41 placed clears after its own sequence), the unit
+       bench of the register unit, ``make test-revision1``
+   * - E2
+     - high
+     - The change edited the frozen RTL in place and kept release 1.1's
+       source only as a reverse patch, so a clean checkout's flow through
+       placement and its equivalence check no longer built the release 1.1
+       design.
+     - ``rtl/``, ``tb/`` and the flow stay as released. Revision 2 is
+       ``eco/rtl.patch`` with the testbench patch, applied by make to a copy,
+       and has its own sign-off configuration.
+     - ``make base`` (the rebuilt DEF's digest is the release 1.1 run's),
+       CI
+   * - E3
+     - low
+     - The new rule was stated four times in the interface and the
+       specification, only once with the edge it acts on, and the ``CTRL``
+       row still said that a clear clears every counter.
+     - The interface states the rule once, with the edge, and the ``CTRL``
+       row says restart. The specification gives the edge in its timing
+       table and refers to the interface.
+     - Document reading, ``registers``
+   * - E4
+     - low
+     - The change had no rows in this review.
+     - Cases E1 to E9.
+     - This table
+   * - E5
+     - medium
+     - The plan's restart gate took the core reset from ``reset_final``'s
+       output, the root of the whole core reset, 40 to 60 um from the
+       counters, so the reset's root would gain a long new branch.
+     - The restart gate is a NAND of the existing clear-or-reset net and a
+       branch of the buffered core reset, both of which already reach the
+       counters. The root's net is not touched.
+     - The ECO's edit record and the frozen check's list of rerouted nets
+   * - E6
+     - medium
+     - Hold on the eleven new paths from event flip-flops on ``clk`` leaves
+       into counters on their gated clocks is positive but small at the fast
+       corner, about 20 to 30 ps, and the plan checked corners, not modes.
+     - New gates are RVT, like the cells around them. Sign-off times setup
+       and hold in every mode at the slow, typical and fast corners, and the
+       ECO stage reports the new paths at slow and fast.
+     - Sign-off ``slack``, the ECO's path reports
+   * - E7
+     - low
+     - The TAP's ``IDCODE`` keeps version 1, so a tester that identifies the
+       part over JTAG cannot tell the revisions apart.
+     - The interface says that only the register ``ID`` carries the
+       revision. The TAP stays as released.
+     - Document reading
+   * - E8
+     - low
+     - The capture values of the 14 changed counter flip-flops and of
+       ``read_hold[1:0]`` change, so test patterns made for release 1.1
+       would mismatch there, and the 32 new gates have no stuck-at coverage.
+     - The integration notes say so. The project has no ATPG step. Chains,
+       their order and shift are unchanged.
+     - ``make scan-shift`` on the ECO's netlist
+   * - E9
+     - low
+     - A comment in the register unit said that a counter's clock gate
+       opens only for an event. It also opens for a clear and for the
+       reset.
+     - The comment says so.
+     - Document reading

@@ -244,14 +244,63 @@ plus the specification's 4.0 or 2.5 mW, 72.8 mW in all. The drop maps of
 both rails and the figures of each run are in the record "Static drop on the
 peak workload", and ``make drop-maps`` draws them from a sign-off run's output.
 
+Release 1.2 and the register ECO
+--------------------------------
+
+Release 1.2 is release 1.1 with revision 2 of the register unit put in as a
+functional ECO: a counter event in the cycle of a ``CTRL.CLEAR`` restarts
+its counter instead of being lost, and ``ID`` reads 0x4D47_4302 (Mysid-GC
+interface, AXI4-Lite registers). Ports, pins, outline, placement, clock tree,
+scan chains and the supply grid are those of release 1.1. The ECO adds 32
+gates in place of fill and decap cells and routes their nets on M1 to M6;
+M7, M8 and M9 are unchanged (record "Register revision 2 as an ECO on
+release 1.1").
+
+The RTL of release 1.1 stays in ``rtl/``, frozen, with its testbench in
+``tb/``, and the flow rebuilds the release 1.1 layout from them in
+``build/mysid_gc``, which ``make base`` checks against the release run's
+DEF. The RTL of release 1.2 is ``rtl/`` with ``eco/rtl.patch`` applied,
+and its testbench is ``tb/`` with ``eco/tb.patch``. Make applies both to
+copies in ``build/mysid_gc_eco/src``, and that is the RTL which the ECO's
+sign-off proves the layout equal to. A later full build, which would stitch
+new chains and rebuild the tree, starts by applying the patch to ``rtl/``.
+
+What the top reloads for release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 1.1
+   * - LEF abstract, pin order, scan chain order
+     - Identical, byte for byte
+   * - Netlist, DEF, GDS
+     - Changed: the 32 new gates and the wires of 67 nets
+   * - Parasitics
+     - Changed on those nets
+   * - Liberty, each corner
+     - Changed at about 97 of 1,038 pins, by at most 0.24 ps
+   * - Plain SDC, each mode and corner
+     - ``shift`` at fast identical. The other eight changed only in the
+       reference register of the ``clk`` port budgets, another register at
+       the mean clock arrival; every number is the same
+
+Test patterns made for release 1.1, if any, mismatch at the capture of the
+14 counter flip-flops and the two read flip-flops that the ECO feeds, and
+the new gates have no stuck-at coverage. The block has no ATPG of its own.
+The chains, their order and the shift are unchanged. The TAP's ``IDCODE``
+stays 0x1D47_C001; only the register ``ID`` gives the revision.
+
 Hand-off views
 --------------
 
 ``make all`` builds the netlists, DEF, GDS, abstract, parasitics, timing
-models and plain SDC from the block's own checkout. The drop maps need a
-sign-off run's output, and ``make signoff`` builds everything from an empty
-build folder, then the drop maps and the picture after its sign-off run.
-Files are under ``build/mysid_gc``.
+models and plain SDC of the frozen design from the block's own checkout, in
+``build/mysid_gc``, and ``make BUILD=build/mysid_gc_eco all`` those of the
+ECO, which release 1.2 hands off. The drop maps need a sign-off run's
+output, and ``make signoff`` builds both from an empty build folder, then
+the drop maps and the pictures after its sign-off run of the ECO. The files
+below are under ``build/mysid_gc_eco`` for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +435,10 @@ fast, at the smallest input slew of the tables.
 Routed block
 ------------
 
-The figures come from the release run of release 1.1, ``make signoff`` with
-the release flag from a clean checkout at commit 0e0e785, whose code release
-1.1 keeps, and which ended in SIGNOFF PASS (record "Release 1.1 sign-off
-run").
+The figures come from the release run of release 1.2, ``make signoff`` with
+the release flag from a clean checkout at commit c32f5bf, which
+ended in SIGNOFF PASS (record "Register revision 2 as an ECO on release
+1.1"). Release 1.1's figures differ only where the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -399,7 +448,7 @@ run").
    * - Die, core
      - 228.96 x 177.12 um, 224.64 x 172.80 um
    * - Placed cells, cell area
-     - 44,888, 8,055 um2
+     - 44,920, 8,058 um2 (44,888 and 8,055 um2 in release 1.1)
    * - Worst setup slack, ``func`` and ``mbist`` at SS
      - +64.1 ps
    * - Worst hold slack, FF

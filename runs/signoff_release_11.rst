@@ -169,6 +169,15 @@ Release candidates
 CI (``.ci/run``) passed on 0e0e785 from a fresh clone with an empty home
 folder, in about seven minutes.
 
+Rebuild from the commit
+-----------------------
+
+Once the register ECO of release 1.2 was under way, a fresh clone of
+0e0e785 was rebuilt with ``make signoff`` and the release flag, with an
+empty build folder and an empty home folder. It ended in SIGNOFF PASS (30
+passed) with every own check passing and make exiting 0. Its DEF is byte for
+byte that of the release run, and its figures are those above.
+
 Not run
 -------
 

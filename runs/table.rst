@@ -266,3 +266,72 @@ and macros.
      - 0 (deck: 0)
      - 52,928 cells, 8,698 um2, 57.3%
      - Release 1.0 sign-off run
+   * - Register ECO on the release 1.1 database, wires of touched nets taken
+       away
+     - ECO stage, detailed routing
+     - +56.6, extracted
+     - 0
+     - +8.5, extracted
+     -
+     - 0
+     - 44,920 cells
+     - Register revision 2 as an ECO on release 1.1, Placement and routing
+   * - Register ECO, existing wires kept, restart gate from the reset's
+       branch
+     - ECO stage, detailed routing
+     - +56.6, extracted
+     - 0
+     - +8.5, extracted
+     -
+     - 0
+     - 44,920 cells
+     - Register revision 2 as an ECO on release 1.1
+   * - Register ECO, whole sign-off run of its configuration
+     - sign-off, SIGNOFF FAIL on the bench's run count and the missing record
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     -
+     - 0 (deck: 0)
+     - 44,920 cells, 8,058 um2, 55.7%
+     - Register revision 2 as an ECO on release 1.1, The release run
+   * - Release 1.1 rebuilt from 0e0e785, fresh clone
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed, the DEF of the release
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     - 12
+     - 0 (deck: 0)
+     - 44,888 cells, 8,055 um2, 55.7%
+     - Release 1.1 sign-off run
+   * - Record of figures for release 1.2, ECO build of 72979d5
+     - sign-off run of the ECO's configuration with the record flag, SIGNOFF
+       PASS
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     -
+     - 0 (deck: 0)
+     - 44,920 cells, 8,058 um2, 55.7%
+     - Register revision 2 as an ECO on release 1.1, The release run
+   * - Release 1.2 candidate, fresh clone, commit 5d3f53d
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS; make
+       stopped at the drop maps after it
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     -
+     - 0 (deck: 0)
+     - 44,920 cells, 8,058 um2, 55.7%
+     - Register revision 2 as an ECO on release 1.1, The release run
+   * - Release 1.2, fresh clone, commit c32f5bf
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS, every own
+       check passed
+     - +64.1, sign-off
+     - 0
+     - +7.9, sign-off
+     -
+     - 0 (deck: 0)
+     - 44,920 cells, 8,058 um2, 55.7%
+     - Register revision 2 as an ECO on release 1.1, The release run
