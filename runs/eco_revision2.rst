@@ -331,7 +331,8 @@ own check, and the sign-off command ended:
    VDD: at 1.25 times 11.99 mV (1.713%), 1.287 points under 3.0% (9.01 mV)
    VSS: at 1.25 times 9.61 mV (1.373%), 1.627 points under 3.0% (11.39 mV)
 
-Make exited 0. The ECO's DEF is byte for byte that of the record run's build,
+Make exited 0. Release 1.2 is commit dea383a, which adds only documents to
+c32f5bf. The ECO's DEF is byte for byte that of the record run's build,
 and every figure equals the record. CI (``.ci/run``) passed on c32f5bf from a
 fresh clone with an empty home folder in 15 minutes.
 

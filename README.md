@@ -15,9 +15,9 @@ in ASAP7 at 941 ps with 11 SRAM macros, with its sign-off configuration.
 Release 1.2 is release 1.1 with revision 2 of the register unit put in as a
 functional ECO on the release 1.1 layout. A counter event in the cycle of a
 `CTRL.CLEAR` now restarts its counter at the event's count instead of being
-lost, and `ID` reads 0x4D47_4302. The release commit of 1.2 adds only
-documents to commit c32f5bf. `make signoff
-SIGNOFF_FLAGS=--release` from a fresh clone of c32f5bf rebuilt the release
+lost, and `ID` reads 0x4D47_4302. Release 1.2 is commit dea383a, which
+adds only documents to commit c32f5bf. `make signoff SIGNOFF_FLAGS=--release`
+from a fresh clone of c32f5bf rebuilt the release
 1.1 layout and the ECO from an empty build folder to GDS and the hand-off
 views, passed every one of the project's own checks and ended in **SIGNOFF
 PASS** with the release bars for the ECO's configuration (runs/, "Register
