@@ -11,8 +11,8 @@ changed no RTL, and their fix is a test, or the reason why no test can see
 the change. Cases C1 to C7 came from a reading of the landed design, its
 first rebuild from a clean checkout and the checks of its hand-off views.
 Cases D1 to D3 came from a reading of release 1.0 and its records. Cases E1
-to E9 came from a reading of register revision 2 and its ECO plan, before the
-layout work, by a reviewer who had no part in the change. The last column
+to E9 came from a reading of register revision 2 and its ECO plan before the
+layout work, made apart from the change. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the
 case.
 
@@ -380,7 +380,7 @@ case.
      - Document reading
    * - E8
      - low
-     - The capture values of the 14 changed counter flip-flops and of
+     - The capture values of the 13 changed counter flip-flops and of
        ``read_hold[1:0]`` change, so test patterns made for release 1.1
        would mismatch there, and the 32 new gates have no stuck-at coverage.
      - The integration notes say so. The project has no ATPG step. Chains,

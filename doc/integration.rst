@@ -279,14 +279,17 @@ What the top reloads for release 1.2:
    * - Parasitics
      - Changed on those nets
    * - Liberty, each corner
-     - Changed at about 97 of 1,038 pins, by at most 0.24 ps
+     - Written again from the new parasitics. At slow and fast some tables
+       now have other load points, so the files differ widely as text. The
+       model check of the release run finds the model at most 1.4 ps
+       optimistic at any port, as for release 1.1
    * - Plain SDC, each mode and corner
      - ``shift`` at fast identical. The other eight changed only in the
        reference register of the ``clk`` port budgets, another register at
        the mean clock arrival; every number is the same
 
 Test patterns made for release 1.1, if any, mismatch at the capture of the
-14 counter flip-flops and the two read flip-flops that the ECO feeds, and
+13 counter flip-flops and the two read flip-flops that the ECO feeds, and
 the new gates have no stuck-at coverage. The block has no ATPG of its own.
 The chains, their order and the shift are unchanged. The TAP's ``IDCODE``
 stays 0x1D47_C001; only the register ``ID`` gives the revision.

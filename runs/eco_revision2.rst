@@ -1,9 +1,8 @@
 Register revision 2 as an ECO on release 1.1
 ============================================
 
-Release 1.1 was handed to the top, which placed, balanced and timed the block
-from its views. Revision 2 of the register unit then had to go in without
-moving anything: a counter event in the cycle of a ``CTRL.CLEAR`` now
+Release 1.1's views are in use at the top, so revision 2 of the register
+unit has to go in without moving anything: a counter event in the cycle of a ``CTRL.CLEAR`` now
 restarts its counter at the event's count instead of being lost, and ``ID``
 reads 0x4D47_4302 (Mysid-GC interface, AXI4-Lite registers). The change needs
 no new flip-flop, so the scan chains, the clock gates and the clock tree stay
@@ -91,8 +90,10 @@ Routing is incremental: the global router starts from the routed database,
 and the detailed router keeps the wires of every net whose pins did not
 change. A first try took away the wires of the 35 existing nets that gained
 a pin and rerouted them whole, on M1 to M7, and three neighbours moved. With
-those wires kept, the router only added branches, on M1 to M6, and no
-neighbour moved. The detailed router ended with no violation. The supply
+those wires kept, the global router still took off the wires of four of
+those nets and parts of the wires of others, and the detailed router routed
+20 nets on from what was left. The changes stay on M1 to M6, no neighbour
+moved, and the detailed router ended with no violation. The supply
 grid is the same on every layer (``make grid-same`` compares the special
 nets with the base's).
 
@@ -260,9 +261,9 @@ Every run keeps its stimulus and its checks, and the bench keeps twelve runs.
        together, both framing events and 16 random mixes
      - The same rule at the unit, where every event can be driven directly
 
-The latencies come from the specification: records and malformed pages six
-edges after the deciding beat (Record parser), ``PAGES_IN`` and framing two
-edges after the beat (Ingest events), a response error one edge after the
+The latencies come from the specification: good, CRC-failed and malformed
+records six edges after the deciding beat (Record parser), ``PAGES_IN`` and
+framing two edges after the beat (Ingest events), a response error one edge after the
 response (Index port), verdicts three (Liveness), ``PAGES_OUT`` one (Output),
 update retirement three (Update issue) and ignored confirms two (Pending-update
 table and page tags). Five of them were worded so that a reading one cycle
@@ -342,8 +343,10 @@ among the run's inputs, and a run with a frozen table lists the start DEF
 too. Commit c32f5bf has the map find the given DEF among them, and its test
 a run that read none.
 
-Earlier runs on the way: a whole sign-off run of the ECO's configuration
-failed only because the testbench then had a thirteenth run, where the
+Earlier runs on the way: a sign-off run of the layout, timing and deck
+checks, before the testbench had its patch, passed all of them but power and
+drop, whose workload run stopped on the ``ID`` that the old bench expected.
+A whole sign-off run of the ECO's configuration then failed only because the testbench then had a thirteenth run, where the
 command allows twelve, and because the record had no rows yet; the
 directed clears now run at the end of the ``registers`` run. Release 1.1,
 rebuilt from commit 0e0e785 in a fresh clone with ``make signoff`` and the
@@ -360,10 +363,12 @@ What was not checked
   with the parser waiting. A core reset in a clear's own cycle has no test.
   The equivalence proofs cover the netlist against the patched RTL, not the
   RTL against the specification.
+* A counter at 0xFFFF_FFFF with a clear and an event in one cycle, and a
+  clear when a counter wraps, have no test of their own.
 * The sign-off DRC deck samples windows of the die, and whether the draw
   covered the ECO's region was not determined; the detailed router ended
   with no violation there.
-* Test patterns for the 16 flip-flops that the ECO feeds, and stuck-at
+* Test patterns for the 15 flip-flops that the ECO feeds, and stuck-at
   coverage of the 32 new gates: the block has no ATPG.
 * The TAP's ``IDCODE`` keeps version 1; only the register ``ID`` carries the
   revision.

@@ -16,15 +16,15 @@ Release 1.2 is release 1.1 with revision 2 of the register unit put in as a
 functional ECO on the release 1.1 layout. A counter event in the cycle of a
 `CTRL.CLEAR` now restarts its counter at the event's count instead of being
 lost, and `ID` reads 0x4D47_4302. Release 1.2 is commit dea383a, which
-adds only documents to commit c32f5bf. `make signoff SIGNOFF_FLAGS=--release`
-from a fresh clone of c32f5bf rebuilt the release
+adds only documents to commit c32f5bf. `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of c32f5bf rebuilt the release
 1.1 layout and the ECO from an empty build folder to GDS and the hand-off
 views, passed every one of the project's own checks and ended in **SIGNOFF
 PASS** with the release bars for the ECO's configuration (runs/, "Register
 revision 2 as an ECO on release 1.1"). The figures below come from that
 run. CI passed on c32f5bf from a fresh clone with an empty home folder.
 
-What changed from 1.1: 32 gates, placed in fill cells next to the 14 counter
+What changed from 1.1: 32 gates, placed in fill cells next to the 13 counter
 flip-flops and two read flip-flops that they feed, and the wires of 67 nets on
 M1 to M6. The register unit's RTL and its testbench change by the patches in
 `eco/`, which make applies to copies of `rtl/` and `tb/`; the ECO has its own
@@ -49,9 +49,10 @@ Once the clock tree is built, its flow stitches the scan chains again along
 the tree, which took the block from 52,928 to 44,888 cells (runs/, "Scan
 chains along the clock tree"). Release 1.0 is commit 822d634, which adds only
 documents to commit 917e23c. To rebuild either, check out its commit in a
-fresh clone and run `make signoff SIGNOFF_FLAGS=--release`. Rebuilt so after
-release 1.2 was started, 0e0e785 ended in SIGNOFF PASS with the figures and
-the DEF of release 1.1, and 822d634 did the same for 1.0 after release 1.1
+fresh clone and run `make signoff SIGNOFF_FLAGS=--release`. Rebuilt that way
+during the work on release 1.2, 0e0e785 ended in SIGNOFF PASS with the
+figures and the DEF of release 1.1, and 822d634 did the same for 1.0 after
+release 1.1
 (runs/, "Release 1.1 sign-off run", "Release 1.0 sign-off run").
 
 ## Targets and results
@@ -64,8 +65,8 @@ parts of slack, power and drop are estimates.
 |---|---|---|
 | ECO: cells moved, cells added, cells resized | 0, at most 150, 0 | 0, 32 (all part of the change), 0 |
 | ECO: frozen ports, pins, pin order, outline, clock tree, placement, M7 to M9 | unchanged | unchanged |
-| ECO: netlist equal to the patched RTL (`equiv`, `rtl`) | proved | proved with `scan_en` at 0 |
-| Setup, every mode, SS with 5% OCV | >= +55 ps in `func` and `mbist` | +64.1 ps (`func`, `mbist`), +584 ps (`shift`) |
+| ECO: netlist equal to the patched RTL | proved | `equiv` proved against the synthesized patched RTL; `rtl` proved but for 32 CRC-state points left to random simulation; `make equiv` (in CI) proved; all with `scan_en` at 0 |
+| Setup, every mode, SS with 5% OCV | >= 0, and for the ECO >= +55 ps | +64.1 ps (`func`, `mbist`), +584 ps (`shift`) |
 | Hold, every mode, SS, TT and FF | >= 0 | +7.9 ps (FF), +15.6 ps (TT), +13.1 ps (SS) |
 | SLVT share of cells | <= 32% | 3.0% (1,353 of 44,920) |
 | Static IR drop per rail at 1.25 times the workload's power | <= 3% | VDD 1.71%, VSS 1.37% (1.37% and 1.10% at 98.9 mW) |
@@ -147,7 +148,7 @@ Open and not measured, each written down in runs/:
   by `make signoff` (and `make views`, `make scan-shift`).
 - The shift hop report reads the database before hold repair with estimated
   wires, not the routed layout.
-- Test patterns made for release 1.1, if any, mismatch at the 16 flip-flops
+- Test patterns made for release 1.1, if any, mismatch at the 15 flip-flops
   that the ECO feeds; the block has no ATPG of its own.
 - The block is 44,920 cells, 10% under the hand-off sheet's estimate of
   50,000; the window was not grown to refill it.
