@@ -53,10 +53,10 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	@grep -E "FLOW-040|FLOW-04[12]" $(BUILD)/synth/synth.log || true
 
 # Copies of rtl/ and tb/ with the ECO's patches
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
 $(ECO_SRC)/patched.sha: FORCE
-	@$(STAMP) $@.inputs $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/*.mk tb/unit/*.sv) $(ECO_PATCHES)
+	@$(STAMP) $@.inputs $(sort $(shell find rtl tb -type f)) $(ECO_PATCHES)
 	@if ! cmp -s $@.inputs $@; then \
 	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done && \
@@ -66,6 +66,13 @@ $(ECO_SRC)/patched.sha: FORCE
 
 eco-src: $(ECO_SRC)/patched.sha
 
+# The stages up to routing run in the frozen design's build only. The ECO's layout is the base's with its edits,
+# so these targets fail there rather than build a new layout from the patched RTL.
+ifeq ($(BUILD),$(ECO))
+floorplan place cts route timing ir:
+	@echo "$@ is a stage of the frozen design: make BUILD=$(BASE) $@"; exit 1
+
+else
 # Floorplan
 floorplan: $(BUILD)/floorplan.odb
 
@@ -119,10 +126,15 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep "^timing:\|GRT-9010\|DRT-0199" $(BUILD)/route.log | tail -6
+endif
 
 eco: $(BUILD)/eco.odb
 
 ifneq ($(BUILD),$(ECO))
+# Every database of the ECO comes from a run of the flow on it
+$(ECO)/%: FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO) $@
+
 # ECO on the routed database: repair with extracted wires, incremental routing
 $(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/eco.tcl flow/summary.tcl
@@ -154,14 +166,14 @@ base: $(BASE)/final/final.odb
 test-base: $(BASE)/final/final.odb
 	sh tests/same_digest_bad.sh $(BASE)/final/final.def eco/release_1_1.md5 $(BUILD)/tests/base
 
-# The ECO's bench must fail on the revision 1 RTL. Its two builds take most of an hour, so it runs by hand and
-# not in make signoff.
+# The ECO's bench must fail on the revision 1 RTL. Its two builds take about half an hour, so it runs by hand
+# and not in make signoff.
 test-revision1: $(ECO_SRC)/patched.sha
 	sh tests/revision1_bench.sh $(ECO_SRC) $(BUILD)/tests/revision1 $(RTL_SOURCES)
 
 # The ECO leaves the supply grid exactly as the base has it, on every layer
-grid-same: $(BASE)/final/final.odb $(BUILD)/final/final.odb
-	python3 scripts/grid_same.py $(BASE)/final/final.def $(BUILD)/final/final.def
+grid-same: $(BASE)/final/final.odb $(ECO)/final/final.odb
+	python3 scripts/grid_same.py $(BASE)/final/final.def $(ECO)/final/final.def
 
 test-grid-same: $(BASE)/final/final.odb
 	sh tests/grid_same_bad.sh $(BASE)/final/final.def $(BUILD)/tests/grid
@@ -352,11 +364,11 @@ picture: $(STAGES)/place.odb
 # Picture of the ECO's region: its new cells and the nets on their pins over the placed cells
 ECO_AREA ?= 124 0 156 27
 
-picture-eco: $(FINAL)/final.odb
-	PICTURE_DEF=$(FINAL)/final.def PICTURE_PNG=$(realpath $(BUILD))/eco_region.png PICTURE_AREA="$(ECO_AREA)" \
-	  PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="eco_*" $(PICTURE) flow/picture.tcl > $(BUILD)/picture_eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/picture_eco.log; exit 1; }
-	@test -s $(BUILD)/eco_region.png || { echo "no picture written"; exit 1; }
+picture-eco: $(ECO)/final/final.odb
+	PICTURE_DEF=$(ECO)/final/final.def PICTURE_PNG=$(realpath $(ECO))/eco_region.png PICTURE_AREA="$(ECO_AREA)" \
+	  PICTURE_WIDTH=900 PICTURE_HIGHLIGHT="eco_*" $(PICTURE) flow/picture.tcl > $(ECO)/picture_eco.log 2>&1 \
+	  || { tail -20 $(ECO)/picture_eco.log; exit 1; }
+	@test -s $(ECO)/eco_region.png || { echo "no picture written"; exit 1; }
 
 # Picture of the routed layout: macros, cells by kind, the M8 and M9 supply straps and the pins
 FINAL_DEF ?= $(FINAL)/final.def
@@ -411,6 +423,7 @@ $(BUILD)/checks/%.done: $(STAGES)/scan.odb constraints/%.sdc constraints/mysid_g
 # Timing at placement, by mode
 REPORTS := $(MODES:%=$(BUILD)/reports/%.summary.txt)
 
+ifneq ($(BUILD),$(ECO))
 timing: $(REPORTS)
 	@for mode in $(MODES); do echo "== $$mode"; cat $(BUILD)/reports/$$mode.summary.txt; \
 	  python3 scripts/path_summary.py $(BUILD)/reports/$$mode.setup.txt; done
@@ -419,18 +432,21 @@ $(BUILD)/reports/%.summary.txt: $(BUILD)/place.odb constraints/%.sdc constraints
 	@mkdir -p $(BUILD)/reports
 	BUILD=$(BUILD) REPORT_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/reports/$*.log flow/report.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/reports/$*.log; exit 1; }
+endif
 
 # Bumps, supply feed points and the drop at placement
 $(BUILD)/power_sources.toml: $(STAGES)/pdn.odb scripts/bumps.py
 	@mkdir -p $(BUILD)
 	python3 scripts/bumps.py $(STAGES)/pdn.def $(BUILD)
 
+ifneq ($(BUILD),$(ECO))
 ir: $(BUILD)/reports/ir.log
 
 $(BUILD)/reports/ir.log: $(BUILD)/place.odb $(BUILD)/power_sources.toml flow/ir.tcl
 	@mkdir -p $(BUILD)/reports
 	BUILD=$(BUILD) $(LAYOUT) -log $@ flow/ir.tcl > /dev/null || { tail -20 $@; exit 1; }
 	@grep -E "power estimate|Worstcase|Average|Percentage|Supply|Net" $@ | grep -v "^\[INFO ODB" || true
+endif
 
 # Equivalence with the RTL: of the frozen design's placed netlist with rtl/, or of the ECO's final netlist with
 # the patched RTL
