@@ -23,6 +23,9 @@ views, passed every one of the project's own checks and ended in **SIGNOFF
 PASS** with the release bars for the ECO's configuration (runs/, "Register
 revision 2 as an ECO on release 1.1"). The figures below come from that
 run. CI passed on c32f5bf from a fresh clone with an empty home folder.
+The commits after the release mend documents and make targets that a
+reading of the change found (947e647, 93e6860); they leave the layout as
+it is, and CI and the ECO's own checks passed again on 93e6860.
 
 What changed from 1.1: 32 gates, placed in fill cells next to the 13 counter
 flip-flops and two read flip-flops that they feed, and the wires of 67 nets on
