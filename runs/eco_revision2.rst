@@ -2,9 +2,9 @@ Register revision 2 as an ECO on release 1.1
 ============================================
 
 Release 1.1's views are in use at the top, so revision 2 of the register
-unit has to go in without moving anything: a counter event in the cycle of a ``CTRL.CLEAR`` now
-restarts its counter at the event's count instead of being lost, and ``ID``
-reads 0x4D47_4302 (Mysid-GC interface, AXI4-Lite registers). The change needs
+unit has to go in without moving anything: a counter event in the cycle of a
+``CTRL.CLEAR`` now restarts its counter at the event's count instead of
+being lost, and ``ID`` reads 0x4D47_4302 (Mysid-GC interface, AXI4-Lite registers). The change needs
 no new flip-flop, so the scan chains, the clock gates and the clock tree stay
 as they are. We put it in as a functional ECO on the release 1.1 database.
 
@@ -263,8 +263,8 @@ Every run keeps its stimulus and its checks, and the bench keeps twelve runs.
 
 The latencies come from the specification: good, CRC-failed and malformed
 records six edges after the deciding beat (Record parser), ``PAGES_IN`` and
-framing two edges after the beat (Ingest events), a response error one edge after the
-response (Index port), verdicts three (Liveness), ``PAGES_OUT`` one (Output),
+framing two edges after the beat (Ingest events), a response error one edge
+after the response (Index port), verdicts three (Liveness), ``PAGES_OUT`` one (Output),
 update retirement three (Update issue) and ignored confirms two (Pending-update
 table and page tags). Five of them were worded so that a reading one cycle
 off was possible, and a first reading of two of them failed on the patched
