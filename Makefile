@@ -42,11 +42,11 @@ PYTHON_EXE ?= python3
 synth: $(BUILD)/synth/synth.v
 
 $(BUILD)/synth/inputs.sha: FORCE $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
-	@$(STAMP) $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/mysid_gc.sdc
+	@$(STAMP) $@ $(RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func_1200.sdc constraints/grade_1200.sdc constraints/mysid_gc.sdc
 
 $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	@mkdir -p $(BUILD)/synth/stages
-	$(SYNTHESIZE) $(TOP) $@.tmp $(BUILD)/synth/stages constraints/func.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTHESIZE) $(TOP) $@.tmp $(BUILD)/synth/stages constraints/func_1200.sdc $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	mv $@.tmp $@
 	python3 scripts/cell_count.py $@ > $(BUILD)/synth/cells.txt
@@ -78,7 +78,7 @@ floorplan: $(BUILD)/floorplan.odb
 
 $(BUILD)/floorplan.sha: $(BUILD)/synth/synth.v FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/scan.tcl pins/mysid_gc.pins \
-	  constraints/flow.sdc constraints/mysid_gc.sdc
+	  constraints/flow.sdc constraints/grade_1200.sdc constraints/mysid_gc.sdc
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sha
 	BUILD=$(BUILD) NETLIST=$(BUILD)/synth/synth.v $(LAYOUT) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
@@ -111,7 +111,7 @@ $(BUILD)/place.odb: $(BUILD)/place.sha
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/cts.sha: $(BUILD)/place.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl flow/scan.tcl flow/summary.tcl constraints/flow.sdc constraints/mysid_gc.sdc
+	@$(STAMP) $@ $< flow/setup.tcl flow/cts.tcl flow/clock_nets.tcl flow/scan.tcl flow/summary.tcl constraints/flow.sdc constraints/grade_1200.sdc constraints/mysid_gc.sdc
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/cts.log flow/cts.tcl > /dev/null || { tail -20 $(BUILD)/cts.log; exit 1; }

@@ -84,7 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func_1062.sdc"
     ]
   },
   "goal": {

@@ -1,6 +1,4 @@
-# Layout constraints: functional clocks, with scan, test and BIST controls free
+# Layout constraints: functional clocks of the 1.2 GHz grade, with scan, test and BIST controls free
 set mode flow
-set clock_period 941
-set scan_budget 470
-set crossing_bound 941
+source [file join [file dirname [info script]] grade_1200.sdc]
 source [file join [file dirname [info script]] mysid_gc.sdc]

@@ -1,9 +1,7 @@
-# Memory BIST mode at the core clock
+# Memory BIST mode at the core clock, 1.0625 GHz grade
 set mode mbist
-set clock_period 941
 set scan_enable 0
 set test_enable 0
 set bist_select 1
-set scan_budget 470
-set crossing_bound 941
+source [file join [file dirname [info script]] grade_1062.sdc]
 source [file join [file dirname [info script]] mysid_gc.sdc]

@@ -1,8 +1,12 @@
 # Wrapper of the block's timing model: the block's port budgets placed on the wrapper's ports, functional mode.
 # Times in ps, loads in fF. block_latency(CLOCK,early|late) holds the clock arrival at the block's port registers.
 
+# The block's own checks judge it at the 1.2 GHz grade.
+source [file join [file dirname [info script]] grade_1200.sdc]
+set scan_budget [expr {$clock_period / 2}]
+
 # Core clock
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $clock_period [get_ports clk]
 
 # AXI4-Lite clock
 # The model relates the AXI4-Lite pins to clk, since the divider lies inside it. The divided clock is
@@ -62,18 +66,18 @@ proc set_budget {direction clock budget ports} {
     }
 }
 
-set_budget in clk 470 $west_inputs
-set_budget out clk 470 $west_outputs
-set_budget in clk 425 $east_inputs
-set_budget out clk 425 $east_outputs
-set_budget in clk 375 $index_inputs
-set_budget out clk 375 $index_outputs
-set_budget in clk 330 $notify_inputs
-set_budget in clk 330 [get_ports lite_phase]
-set_budget in clk_lite 750 $lite_inputs
-set_budget out clk_lite 750 $lite_outputs
-set_budget in clk 470 $core_scan_inputs
-set_budget out clk 470 $core_scan_outputs
+set_budget in clk $west_budget $west_inputs
+set_budget out clk $west_budget $west_outputs
+set_budget in clk $east_budget $east_inputs
+set_budget out clk $east_budget $east_outputs
+set_budget in clk $index_budget $index_inputs
+set_budget out clk $index_budget $index_outputs
+set_budget in clk $notify_budget $notify_inputs
+set_budget in clk $notify_budget [get_ports lite_phase]
+set_budget in clk_lite $lite_budget $lite_inputs
+set_budget out clk_lite $lite_budget $lite_outputs
+set_budget in clk $scan_budget $core_scan_inputs
+set_budget out clk $scan_budget $core_scan_outputs
 set_budget in tck 2000 [get_ports {scan_in[15] tms tdi}]
 set_budget out tck 2000 [get_ports {scan_out[15] tdo}]
 

@@ -1,5 +1,19 @@
-# Mysid-GC constraints shared by every mode; the mode file sets mode, clock_period and the case values.
+# Mysid-GC constraints shared by every mode and grade; the mode file sets the mode and its case values, and
+# the grade file the core clock period and the port budgets.
 # Times in ps, loads in fF.
+
+# Shift budgets
+# In shift every port counts against the tester's clock with the scan budget, and the crossings are bounded by
+# its period. In the functional modes a core scan port has half the core period.
+if {$mode eq "shift"} {
+    set scan_budget 2000
+    foreach budget {west_budget east_budget index_budget notify_budget lite_budget} {
+        set $budget $scan_budget
+    }
+} else {
+    set scan_budget [expr {$clock_period / 2}]
+}
+set crossing_bound $clock_period
 
 # Core clock
 create_clock -name clk -period $clock_period [get_ports clk]
@@ -66,29 +80,29 @@ source /opt/signoff/sdc.tcl
 # In shift the AXI4-Lite ports count against clk, since the divider's gate is open.
 set core [at_mean_arrival clk]
 set lite [expr {$mode eq "shift" ? $core : [at_mean_arrival clk_lite]}]
-set_input_delay {*}$core -max 470 $west_inputs
+set_input_delay {*}$core -max $west_budget $west_inputs
 set_input_delay {*}$core -min 0 $west_inputs
-set_output_delay {*}$core -max 470 $west_outputs
+set_output_delay {*}$core -max $west_budget $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
-set_input_delay {*}$core -max 425 $east_inputs
+set_input_delay {*}$core -max $east_budget $east_inputs
 set_input_delay {*}$core -min 0 $east_inputs
-set_output_delay {*}$core -max 425 $east_outputs
+set_output_delay {*}$core -max $east_budget $east_outputs
 set_output_delay {*}$core -min 0 $east_outputs
-set_input_delay {*}$core -max 375 $index_inputs
+set_input_delay {*}$core -max $index_budget $index_inputs
 set_input_delay {*}$core -min 0 $index_inputs
-set_output_delay {*}$core -max 375 $index_outputs
+set_output_delay {*}$core -max $index_budget $index_outputs
 set_output_delay {*}$core -min 0 $index_outputs
-set_input_delay {*}$core -max 330 $notify_inputs
+set_input_delay {*}$core -max $notify_budget $notify_inputs
 set_input_delay {*}$core -min 0 $notify_inputs
 
 # Divider phase from the controller's clock generator
-set_input_delay {*}$core -max 330 [get_ports lite_phase]
+set_input_delay {*}$core -max $notify_budget [get_ports lite_phase]
 set_input_delay {*}$core -min 0 [get_ports lite_phase]
 
 # AXI4-Lite on the divided clock
-set_input_delay {*}$lite -max 750 $lite_inputs
+set_input_delay {*}$lite -max $lite_budget $lite_inputs
 set_input_delay {*}$lite -min 0 $lite_inputs
-set_output_delay {*}$lite -max 750 $lite_outputs
+set_output_delay {*}$lite -max $lite_budget $lite_outputs
 set_output_delay {*}$lite -min 0 $lite_outputs
 
 # Scan ports

@@ -22,4 +22,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 write_verilog $final/final.v
 write_verilog -include_pwr_gnd $final/final_pg.v
-file copy -force constraints/func.sdc constraints/shift.sdc constraints/mbist.sdc constraints/mysid_gc.sdc $final
+file copy -force {*}[glob constraints/*.sdc] $final

@@ -1,0 +1,25 @@
+# 1.2 GHz grade
+include = ["signoff/mysid_gc_1200.limits.toml", "signoff/power_sources.toml", "signoff/mysid_gc_block.toml"]
+design = "design_1200.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func_1200.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist_1200.sdc"]
+
+# Ports that the specification's edge budgets leave out: clock phase, resets,
+# scan and test access. The budget of the north notifications is the tightest
+# that the SDC gives them.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.293]
+output_ns = [0.0, 0.293]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2
