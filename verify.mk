@@ -9,7 +9,7 @@ UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_A
 # Unit benches
 # The MBIST bench runs again with a stuck bit, since without a fault it cannot
 # see a controller that ignores its fail inputs.
-unit: $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
+unit:
 	@mkdir -p $(BUILD)/unit
 	@for bench in $(UNIT_BENCHES); do \
 	  $(SIMULATE) $(RTL) $(UNIT_MODELS) $(TB)/unit/$${bench}_tb.sv --top $${bench}_tb > $(BUILD)/unit/$${bench}.log 2>&1; \
@@ -24,8 +24,8 @@ unit: $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
 model:
 	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
 
-# Top-level bench on the RTL, by the sign-off command
-bench: $(if $(filter $(ECO),$(BUILD)),$(ECO_SRC)/patched.sha)
+# Top-level bench on the RTL at the 1.2 GHz period, by the sign-off command
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_bench
 
 # Sustained workload at other window depths, outside sign-off: build/throughput/DEPTH.log and page_cycles.txt
@@ -38,8 +38,6 @@ throughput:
 test-throughput:
 	SIMULATE="$(SIMULATE_BENCH)" sh tests/throughput_bad.sh $(BUILD)/tests/throughput
 
-# Landing checks
-# The frozen design's checks, then the ECO's: its benches, the base's digest, the equivalence of its netlist with the
-# patched RTL and the supply grid
+# Landing checks: the benches, the flow through global placement with its checks, the equivalence of its
+# netlist with the RTL and sign-off's early checks, all at the 1.2 GHz grade
 ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
-	$(MAKE) BUILD=$(ECO) unit bench base test-base equiv grid-same test-grid-same

@@ -9,10 +9,12 @@ file mkdir $views
 
 # Constraints without drivers
 # The timing model would count the input ports' driving cell into every arc, so the views are written from a
-# copy of the functional constraints without set_driving_cell.
+# copy of the 1.2 GHz grade's functional constraints without set_driving_cell.
 set sdc_copy $views/sdc
 file mkdir $sdc_copy
-file copy -force constraints/func.sdc $sdc_copy/func.sdc
+foreach file [glob constraints/*.sdc] {
+    file copy -force $file $sdc_copy
+}
 set source [open constraints/mysid_gc.sdc]
 set target [open $sdc_copy/mysid_gc.sdc w]
 foreach line [split [read $source] "\n"] {
@@ -22,10 +24,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-set constraints $sdc_copy/func.sdc
+set constraints $sdc_copy/func_1200.sdc
 
 # The flow's own constraints set mode, so the plain view's mode has a name of its own.
-if {[regexp {^(func|shift|mbist)_(slow|typical|fast)$} $view -> plain_mode plain_corner]} {
+if {[regexp {^(func_1200|func_1062|shift|mbist_1200|mbist_1062)_(slow|typical|fast)$} $view -> plain_mode plain_corner]} {
     set constraints constraints/$plain_mode.sdc
     set corners [list $plain_corner]
 } elseif {$view ne "abstract"} {

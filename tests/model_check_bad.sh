@@ -64,10 +64,10 @@ PYTHON
 [ $? -eq 0 ] || { echo "model check test: the view without arcs could not be written"; exit 1; }
 ln -sf "$(realpath "$build/views/mysid_gc.lef")" "$work/views/mysid_gc.lef"
 CHECK_SIDE=model CORNER=slow VIEWS=$work/views CHECK_SDC=constraints/model_top.sdc CHECK_WRAPPER=$check/wrapper.v \
-    CHECK_LATENCY=$check/flat_func_slow.txt CHECK_TABLE=$work/model_no_arcs.txt \
+    CHECK_LATENCY=$check/flat_func_1200_slow.txt CHECK_TABLE=$work/model_no_arcs.txt \
     $LAYOUT -log "$work/model_no_arcs.log" scripts/model_check.tcl > /dev/null 2>&1 \
     || { echo "model check test: the session on the view without arcs failed"; tail -5 "$work/model_no_arcs.log"; status=1; }
-expect_failure no_arcs "pg_tvalid is timed in one run only" --pair slow setup $check/flat_func_slow.txt $work/model_no_arcs.txt
+expect_failure no_arcs "pg_tvalid is timed in one run only" --pair slow setup $check/flat_func_1200_slow.txt $work/model_no_arcs.txt
 
 [ $status -eq 0 ] && echo "model check test: every bad input failed the check"
 exit $status
