@@ -30,7 +30,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
-        test-check-floorplan test-ci-checks sdc-check model-check test-model-check drop-maps test-drop-map shift-hops FORCE
+        test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map shift-hops FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -232,6 +232,18 @@ $(BUILD)/reports/clock_%.txt: $(VIEWS)/$(TOP).spef flow/clock_report.tcl flow/cl
 	@mkdir -p $(BUILD)/reports
 	BUILD=$(BUILD) CORNER=$* $(LAYOUT) -log $(BUILD)/reports/clock_$*.log flow/clock_report.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/reports/clock_$*.log; exit 1; }
+
+# Worst path of each class of the cycle budget: setup at the slow corner, hold at the fast one
+PATH_CLASSES := $(BUILD)/reports/path_classes_setup_slow.txt $(BUILD)/reports/path_classes_hold_fast.txt
+
+path-classes: $(PATH_CLASSES)
+	@cat $(PATH_CLASSES)
+
+$(BUILD)/reports/path_classes_%.txt: $(VIEWS)/$(TOP).spef flow/path_classes.tcl constraints/func_$(GRADE).sdc $(SHARED_SDC)
+	@mkdir -p $(BUILD)/reports
+	check=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	BUILD=$(BUILD) CHECK=$$check CORNER=$$corner $(LAYOUT) -log $(basename $@).log flow/path_classes.tcl > /dev/null \
+	  || { tail -20 $(basename $@).log; exit 1; }
 
 # Targets that sign-off does not judge: SLVT share, utilization, skew and insertion delay
 check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/floorplan.odb

@@ -7,7 +7,9 @@ are still live, packs those into new pages for the flash back end and, once a
 new page is programmed, moves each record's index entry to its new place with
 a compare-and-swap. The controller has one engine, and this block is that
 engine at full size: about 50,000 standard cells and 11 SRAM macros in ASAP7,
-closing at 941 ps at the slow corner (SS, 0.63 V, 100 C).
+closing at 833 ps at the slow corner (SS, 0.63 V, 100 C). One layout serves
+two speed grades of the controller, 1.2 GHz (833 ps) and 1.0625 GHz
+(941 ps), and is signed off under both.
 
 The block is one flat level, ``mysid_gc``. What is seen at its ports and
 registers is defined in the Mysid-GC interface document, and what the chip's
@@ -950,19 +952,23 @@ Clocks and resets
 
    * - Clock
      - Source
-     - ``func`` and ``mbist``
+     - ``func`` and ``mbist``, 1.2 GHz grade
+     - ``func`` and ``mbist``, 1.0625 GHz grade
      - ``shift``
    * - ``clk``
      - port ``clk``
+     - 833 ps
      - 941 ps
      - 10 ns, from the tester on the same port
    * - ``clk_lite``
      - output of the divider's clock gate ``u_lite_gate`` in
        ``gc_clock_reset``
-     - 1882 ps, rising with every second ``clk`` edge
+     - 1666 ps, rising with every second ``clk`` edge
+     - 1882 ps
      - the gate is open, so these registers see ``clk``
    * - ``tck``
      - port ``tck``
+     - 10 ns, asynchronous to ``clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
 
@@ -979,7 +985,13 @@ phase register nor the toggle register is reset, so ``clk_lite`` keeps its
 phase through a core reset.
 
 Only the AXI4-Lite channel registers run on ``clk_lite`` (see Registers).
-Paths between the two clocks are ordinary single-cycle paths of 941 ps.
+Paths between the two clocks are ordinary single-cycle paths of one ``clk``
+period.
+
+The grades differ only in the core clock's period and the port budgets,
+which keep their share of the period (Mysid-GC integration notes, Speed
+grades). The layout is built against the 1.2 GHz constraints, so the
+1.0625 GHz grade has about 100 ps more on every path.
 
 Resets
 ~~~~~~
@@ -1581,47 +1593,121 @@ Budgets
 Cycle
 ~~~~~
 
-.. list-table:: Slow-corner cycle at 941 ps (plan, estimates)
+The core cycle is planned at the slow corner for the 1.2 GHz grade, since
+the same layout then meets 941 ps with room to spare. Clock-to-output and
+setup of the scan flop (``SDFH``, LVT) and its output inverter take about
+105 ps, and skew between leaves of one tree about 30 ps. The 5% derate
+counts on the launch clock, the capture clock and the data, about 40 ps
+on a path of 833 ps with 300 ps of insertion delay on each side.
+
+.. list-table:: Slow-corner cycle (plan, estimates)
    :header-rows: 1
 
    * - Item
-     - ps
+     - 941 ps
+     - 833 ps
    * - Setup uncertainty
+     - 28
      - 28
    * - 5% OCV on launch clock, capture clock and data
      - about 45
+     - about 40
    * - Clock skew, one tree (between gated and free branches, up to 80)
+     - about 30
      - about 30
    * - Scan flip-flop clock-to-output, its output inverter, and setup
      - about 105
+     - about 105
    * - Left for logic and wire
      - about 730 (680 across a clock gate)
+     - about 630 (580 across a clock gate)
 
-.. list-table:: Worst setup slack, commit 620c982
+Every class of path loses about 100 ps against the 941 ps plan. Release
+1.2, built against 941 ps, had its worst paths at the slow corner in the
+parser (the CRC state and the header decode, +64 to +78 ps, mostly RVT full
+adders and XORs), the host-overwrite compare and the SRAM read data into
+the aligners. Built against 941 ps, synthesis and repair stop once a path
+meets, so those figures show where the logic is deep, not how fast it can
+be. The plan therefore meets 833 ps without an RTL change, by building
+against the 833 ps constraints from synthesis on:
+
+.. list-table:: How each class of path reaches 833 ps
    :header-rows: 1
 
-   * - Stage
-     - ``func``
-     - ``shift``
-     - ``mbist``
-     - Worst path
-   * - Synthesis (estimate of the layout)
-     - +6 ps
-     -
-     -
-     - ``u_regs`` counter carry
-   * - Placement (ideal clocks, placement parasitics)
-     - -32.8 ps
-     - +583.7 ps
-     - -32.8 ps
-     - ``u_update.notice_hash`` to ``u_update.presenting``, 13 levels
+   * - Class
+     - Depth at 833 ps (cells)
+     - Means
+   * - Parser CRC state (32-bit CRC32C over a 256-bit beat)
+     - 12
+     - synthesis maps the XOR tree for 833 ps; RVT is enough on most of it
+   * - Parser header decode (lengths into ``beats_left``)
+     - 21
+     - repair puts SLVT on the decode chain (19 of its 21 cells)
+   * - Host-overwrite compare (registered hash into the 14-slot window)
+     - 18
+     - SLVT on the compare and squash merge; the fan-out of the
+       registered hash is buffered by repair
+   * - Update retirement into the dead-copy log count
+     - 16
+     - LVT and SLVT by repair
+   * - SRAM read data into the aligners
+     - 2, then 9
+     - read data is registered in the wrapper (240 ps with the derate),
+       and the aligner starts from that register
+   * - SRAM inputs (address, write data, enables)
+     - up to 17
+     - sizing and SLVT by repair; a 50 ps hold check at every corner
+   * - Port paths
+     - up to 8
+     - every port is registered or drives a register through a few
+       gates; the budgets scale with the period
 
-At placement the host-overwrite compare misses by 32.8 ps into the
-presenting flip-flop and by 23.0 ps into the index port's turn register, and
-the parser's header decode misses by up to 10.8 ps (24 levels). These figures
-rest on the SRAMs' typical-only view and on ideal clocks, so they are
-estimates. Hold is not judged before the clock tree, which the flow does not
-build yet.
+The budget is spent as planned only if SLVT stays well under the
+specification's 32% limit, so that leakage and the drop at the slow corner
+do not grow much. The first full build at 833 ps placed 4.9% SLVT cells,
+against 3.3% in release 1.2.
+
+.. list-table:: Worst path of each class at 833 ps, flow timing on the final layout (``make path-classes``, commit 1fb42ee)
+   :header-rows: 1
+
+   * - Class
+     - Setup, SS (ps)
+     - Cells LVT / RVT / SLVT on the path
+   * - Parser CRC state
+     - +60.5
+     - 2 / 8 / 2
+   * - Parser header decode
+     - +55.0
+     - 2 / 0 / 19
+   * - Host-overwrite compare
+     - +77.1
+     - 4 / 4 / 10
+   * - Update retirement into the log count
+     - +54.9
+     - 12 / 0 / 4
+   * - SRAM read data into the wrapper's register
+     - +453.5
+     - 1 / 0 / 0
+   * - From the SRAM read registers on
+     - +111.1
+     - 3 / 6 / 0
+   * - SRAM inputs
+     - +73.2
+     - 3 / 4 / 9
+   * - Input ports
+     - +66.4
+     - 2 / 0 / 6
+   * - Output ports
+     - +103.0
+     - 2 / 0 / 2
+
+These are the flow's figures, which read up to 8 ps worse than sign-off's
+on the same layout (sign-off: +62.6 ps at SS, hold +10.2 ps at FF). Paths
+through the SRAMs rest on their typical-only view with a 10% derate, so
+those rows are estimates. Hold does not depend on the period. At the fast
+corner the worst hold of the same layout is +10.5 ps on a shift hop
+between two flops, +12.4 ps into an SRAM address pin and +11.5 ps from an
+input port into its register.
 
 Cells
 ~~~~~
