@@ -416,7 +416,9 @@ proc chain_head {block index} {
     error "scan_in\[$index\] reaches no chain"
 }
 
-# The pin that takes a chain's last output towards its scan output, through the port buffers.
+# The pin that takes a chain's last output towards its scan output, through the port buffers. The walk stops
+# at a net with other loads: repair may have buffered the last flop's output for its functional loads too,
+# and moving that buffer to the new chain's end would rewire them.
 proc chain_tail {block index} {
     set bterm [$block findBTerm "scan_out\[$index\]"]
     set net [$bterm getNet]
@@ -424,8 +426,9 @@ proc chain_tail {block index} {
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
+        set loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
         set inst [$driver getInst]
-        if {[string match SDF* [[$inst getMaster] getName]]} {
+        if {$loads > 1 || [string match SDF* [[$inst getMaster] getName]]} {
             return $sink
         }
         if {![string match BUF* [[$inst getMaster] getName]]} break
