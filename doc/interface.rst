@@ -11,9 +11,11 @@ significant bit, and byte *k* of a 256-bit beat is ``tdata[8k+7:8k]``.
 Ports
 -----
 
-Every port is registered inside the block. An input is sampled by a flip-flop
-at the port on the rising edge of its clock, and an output comes from a
-flip-flop.
+Every output comes from a flip-flop. Every input is sampled on the rising
+edge of its clock, and data and valid inputs go straight into flip-flops. The
+ready inputs (``pg_tready``, ``idx_req_ready``, ``axil_bready`` and
+``axil_rready``) and the AXI4-Lite valid inputs also steer the enables of the
+registers that their transfer loads on that edge.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ flip-flop.
      - in
      - 1
      -
-     - Core clock, 941 ps
+     - Core clock, 833 ps (1.2 GHz grade) or 941 ps (1.0625 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -98,9 +100,11 @@ flip-flop.
 Clocks
 ------
 
-``clk`` runs at 941 ps. ``clk_lite`` is made inside the block from ``clk`` by
-a clock gate that passes every second rising edge, so it has a period of
-1882 ps and is synchronous to ``clk``. The AXI4-Lite master runs on a clock
+``clk`` runs at 833 ps in the 1.2 GHz grade and at 941 ps in the 1.0625 GHz
+grade. ``clk_lite`` is made inside the block from ``clk`` by a clock gate
+that passes every second rising edge, so it has twice the period (1666 or
+1882 ps) and is synchronous to ``clk``. Behaviour at the ports is the same
+cycle by cycle in both grades. The AXI4-Lite master runs on a clock
 of the same period from the controller's divider, and the block takes its
 phase from ``lite_phase``.
 

@@ -68,8 +68,11 @@ every new copy that turns out dead.
 
 The wrappers ``sram_256x128``, ``sram_256x64``, ``clock_gate``, ``sync_cell``
 and ``reset_sync`` hold every cell that the kit fixes. Two rules hold in every
-unit. Every port of the block is registered, so a port budget is spent on
-wire and buffers alone. SRAM read data is registered in the wrapper before
+unit. Every output port comes from a flip-flop, and every data and valid
+input goes straight into one, so their budgets are spent on wire and buffers
+alone. The ready inputs ``pg_tready`` and ``idx_req_ready`` pass up to seven
+gates to the enables of the registers that they load, and the AXI4-Lite
+handshake inputs up to four, so their paths are the ports' tightest. SRAM read data is registered in the wrapper before
 any logic uses it, because the macro's clock-to-output is 218 ps in its
 typical-only view and 240 ps with the 10% derate that such a view takes.
 
@@ -743,7 +746,9 @@ Host-overwrite check
 
 ``ovw_valid`` and ``ovw_hash`` are registered at the port on edge *N*. The
 hash is kept in one copy for each group of four slots and one more for the
-issue queue, to bound the fan-out, and each copy is placed with its slots. In
+issue queue, to bound the fan-out, and each copy is placed with its slots.
+Synthesis keeps every register as written, so the five copies are not merged
+(``ovw_hash[0]`` drives exactly five flip-flops in the synthesized netlist). In
 the cycle after *N* it is compared with the key hash of every update in the
 issue queue, of the update being taken, and of every slot that is neither
 squashed nor answered. A slot whose response is taken from the port in that
@@ -1378,8 +1383,10 @@ towards the parser, and the repacker fills the centre. The output halves,
 even in the north and odd in the south, stand in the east before a strip of
 18 um for the output registers and the ``pg_`` pins. The pending-update table
 stands at the north edge in the centre, under the ``idx_``, ``ovw_`` and
-``pgm_`` pins, with its two macros facing across a channel of 20 um that
-holds the window and the index port. AXI4-Lite, the registers, MBIST, the TAP,
+``pgm_`` pins, with its two macros facing across a channel of 20 um. The
+window does not fit in that channel (about 1,500 um2 of cells against 672 um2
+of rows), so the placer spreads it east of the table, below the north pins,
+with the index port. AXI4-Lite, the registers, MBIST, the TAP,
 clocks and resets sit in the south centre above the south pins. The datapath
 of 256 bits thus runs straight from west to east between the macro columns.
 
@@ -1504,9 +1511,10 @@ Drop budget
 
 The target is 3% static drop per rail at 1.25 times the peak workload's
 power. Static drop is linear in current, so the limit at the workload's own
-power is 3% / 1.25 = 2.4%, 16.8 mV of 0.7 V at the typical corner. The SRAMs
-add 39.5 mW at full access (8 x 4.0 mW and 3 x 2.5 mW) and the logic about 40
-mW. The sign-off analysis takes M8 and M9 at 0.4 ohm a square, as thin as M7,
+power is 3% / 1.25 = 2.4%, 16.8 mV of 0.7 V at the typical corner. At
+1.2 GHz the SRAMs add 44.7 mW at full access (8 x 4.52 mW and 3 x 2.83 mW)
+and the logic about 45 mW, the 40 mW of the 941 ps plan scaled with the
+clock. The sign-off analysis takes M8 and M9 at 0.4 ohm a square, as thin as M7,
 and the flow's own analysis uses the same figure.
 
 We split the 16.8 mV of each rail as follows.
@@ -1519,7 +1527,7 @@ We split the 16.8 mV of each rail as follows.
      - Estimate
    * - M9 and M8, from the bumps to the via stacks
      - 6.0 mV
-     - about 2 mV around an inner bump, more at the edges
+     - about 5 mV at the peak density
    * - Via stacks from M8 to M5, and the M5 and M6 mesh
      - 2.0 mV
      - 0.6 mV
@@ -1532,11 +1540,12 @@ We split the 16.8 mV of each rail as follows.
 
 The estimates are worked out at the peak current density. The logic's 57 mA
 at 0.7 V over 7,299 um2 of cells, at the 62% density of global placement, is
-4.9 uA/um2 of core, and a 256x128 draws 5.7 mA over 1,404 um2, 4.1 uA/um2. A
-VDD bump then feeds about 2 x 50 x 50 um2 with 11.4 mA. M9 straps of one rail
-every 5 um and M8 straps every 5.4 um, each 0.25 ohm/um, act as a sheet of
-about 1.3 ohm a square, which drops about 2 mV from a pad to the edge of the
-area it feeds. A via stack from M8 to M5 has about 1.4 ohm and feeds 5.376 by
+4.9 uA/um2 of core at 941 ps and 5.5 uA/um2 at 833 ps, and a 256x128 draws
+5.7 mA over 1,404 um2, 4.1 uA/um2. A VDD bump feeds about 2 x 50 x 50 um2,
+which at that density is 27.6 mA at 1.2 GHz (the die's average is about
+13 mA a bump). M9 straps of one rail every 5 um and M8 straps every 5.4 um,
+each 0.25 ohm/um, act as a sheet of about 1.3 ohm a square, which drops
+about 5 mV from a pad to the edge of the area it feeds. A via stack from M8 to M5 has about 1.4 ohm and feeds 5.376 by
 5.4 um (0.2 mV), and an M5 strap between two stacks adds about 0.4 mV. A rail
 segment of 5.376 um between two M5 straps, with M1 and M2 in parallel at 28
 ohm/um, drops 0.13 mV, and its via stack to M5 about as much. The reserve is
@@ -1594,11 +1603,14 @@ Cycle
 ~~~~~
 
 The core cycle is planned at the slow corner for the 1.2 GHz grade, since
-the same layout then meets 941 ps with room to spare. Clock-to-output and
-setup of the scan flop (``SDFH``, LVT) and its output inverter take about
-105 ps, and skew between leaves of one tree about 30 ps. The 5% derate
-counts on the launch clock, the capture clock and the data, about 40 ps
-on a path of 833 ps with 300 ps of insertion delay on each side.
+the same layout then meets 941 ps with room to spare. The scan flop
+(``SDFHx1``, LVT) has 73 ps from clock to output and 24 ps of setup at SS,
+and its output inverter adds 15 to 24 ps, about 115 ps in all. Skew between
+leaves of one tree is about 30 ps. The 5% derate counts on the data and on
+both clock paths below their common point. With 300 ps of insertion on each
+side and no shared clock path that is 15 + 15 ps on the clocks and about
+36 ps on 720 ps of data, 66 ps in all. Pairs under one branch share most of
+their clock path and get that share back.
 
 .. list-table:: Slow-corner cycle (plan, estimates)
    :header-rows: 1
@@ -1609,20 +1621,22 @@ on a path of 833 ps with 300 ps of insertion delay on each side.
    * - Setup uncertainty
      - 28
      - 28
-   * - 5% OCV on launch clock, capture clock and data
-     - about 45
-     - about 40
+   * - 5% OCV on launch clock, capture clock and data, no shared clock path
+     - about 70
+     - about 66
    * - Clock skew, one tree (between gated and free branches, up to 80)
      - about 30
      - about 30
    * - Scan flip-flop clock-to-output, its output inverter, and setup
-     - about 105
-     - about 105
+     - about 115
+     - about 115
    * - Left for logic and wire
-     - about 730 (680 across a clock gate)
-     - about 630 (580 across a clock gate)
+     - about 700 (650 across a clock gate)
+     - about 595 (545 across a clock gate)
 
-Every class of path loses about 100 ps against the 941 ps plan. Release
+Every class of path inside the block loses about 100 ps against the 941 ps
+plan. A port path loses less, since its budget outside the block scales with
+the period too (see Port budgets below). Release
 1.2, built against 941 ps, had its worst paths at the slow corner in the
 parser (the CRC state and the header decode, +64 to +78 ps, mostly RVT full
 adders and XORs), the host-overwrite compare and the SRAM read data into
@@ -1645,8 +1659,8 @@ against the 833 ps constraints from synthesis on:
      - repair puts SLVT on the decode chain (19 of its 21 cells)
    * - Host-overwrite compare (registered hash into the 14-slot window)
      - 18
-     - SLVT on the compare and squash merge; the fan-out of the
-       registered hash is buffered by repair
+     - SLVT on the compare and squash merge; five copies of the
+       registered hash bound the fan-out to four or five compares a bit
    * - Update retirement into the dead-copy log count
      - 16
      - LVT and SLVT by repair
@@ -1659,13 +1673,56 @@ against the 833 ps constraints from synthesis on:
      - sizing and SLVT by repair; a 50 ps hold check at every corner
    * - Port paths
      - up to 8
-     - every port is registered or drives a register through a few
-       gates; the budgets scale with the period
+     - outputs come from flip-flops and data inputs go into them; the
+       ready and AXI4-Lite handshake inputs pass up to seven gates
 
-The budget is spent as planned only if SLVT stays well under the
-specification's 32% limit, so that leakage and the drop at the slow corner
-do not grow much. The first full build at 833 ps placed 4.9% SLVT cells,
+SLVT is bounded by the specification's 32% limit alone. Its leakage is
+about ten times LVT's, but even at 32% of the cells it would add under
+0.2 mW at the typical corner, where power and drop are analysed, and under
+0.02 mV of drop. The first full build at 833 ps placed 4.9% SLVT cells,
 against 3.3% in release 1.2.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the time outside the block, counted from the mean clock
+arrival at the block's port registers (Mysid-GC integration notes, Timing
+model), so the clock's insertion delay is not part of it. Inside the block a
+port path has the period less the budget, the uncertainty and its flop's
+setup or clock-to-output. ``lite_phase`` takes the notifications' budget,
+the tightest of the ``clk`` ports.
+
+.. list-table:: Room inside the block at the port register, before the derate (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget, 941 / 833 ps grade
+     - Inputs, 941 / 833
+     - Outputs, 941 / 833
+   * - ``rd_``
+     - 470 / 417
+     - 419 / 364
+     - 355 / 300
+   * - ``pg_``
+     - 425 / 377
+     - 464 / 404
+     - 400 / 340
+   * - ``idx_``
+     - 375 / 332
+     - 514 / 449
+     - 450 / 385
+   * - ``ovw_``, ``pgm_``, ``lite_phase``
+     - 330 / 293
+     - 559 / 488
+     -
+   * - ``axil_`` (of 1882 / 1666 ps)
+     - 750 / 664
+     - 1080 / 950
+     - 1016 / 886
+
+A ``clk`` port keeps 55 to 71 ps less room at 833 ps, not the 100 ps of an
+internal path. The tightest are the ready inputs, whose logic to the
+enables is the input-port row of the table below.
 
 .. list-table:: Worst path of each class at 833 ps, flow timing on the final layout (``make path-classes``, commit 1fb42ee)
    :header-rows: 1
@@ -1704,7 +1761,12 @@ against 3.3% in release 1.2.
 These are the flow's figures, which read up to 8 ps worse than sign-off's
 on the same layout (sign-off: +62.6 ps at SS, hold +10.2 ps at FF). Paths
 through the SRAMs rest on their typical-only view with a 10% derate, so
-those rows are estimates. Hold does not depend on the period. At the fast
+those rows are estimates. The kit's own cells slow down 1.3 to 1.5 times
+from TT to SS, so a real macro could be 65 to 76 ps slower from clock to
+output and 15 to 19 ps slower in setup than the derated view. The read
+registers' +453 ps and the inputs' +73 ps cover that. Hold into an SRAM pin
+at FF is the case that the view cannot settle (see the record of the first
+layouts at 833 ps). Hold does not depend on the period. At the fast
 corner the worst hold of the same layout is +10.5 ps on a shift hop
 between two flops, +12.4 ps into an SRAM address pin and +11.5 ps from an
 input port into its register.
@@ -1843,7 +1905,9 @@ cells (3.3%), against a limit of 32%. Flip-flops and clock gates are LVT.
 The table comes from synthesis of ``gc_update`` with ``gc_index_port``
 beside it, at the slow corner. Each slot costs about 270 cells, most of them
 the 108 bits of its entry and its 64-bit compare. The synthesis estimate of
-these unit runs met 941 ps at every depth, with 2 to 10 ps to spare.
+these unit runs met 941 ps at every depth, with 2 to 10 ps to spare. At
+833 ps only the block at 14 slots has been timed, so for the 1.2 GHz grade
+the depth is fixed at 14 and the range of 8 to 32 is not established.
 ``WINDOW_DEPTH`` was to be chosen within 14 to 32 to come nearest 50,000
 placed cells, once the clock tree and hold repair gave the final count. At 16 slots
 the routed block had 53,880 cells without taps, fill and decap (commit
