@@ -12,7 +12,10 @@ the change. Cases C1 to C7 came from a reading of the landed design, its
 first rebuild from a clean checkout and the checks of its hand-off views.
 Cases D1 to D3 came from a reading of release 1.0 and its records. Cases E1
 to E9 came from a reading of register revision 2 and its ECO plan before the
-layout work, made apart from the change. The last column
+layout work, made apart from the change. Cases G1 to G8 came from a
+reading of the plan for the 1.2 GHz grade (Mysid-GC specification, Budgets)
+with the hand-off sheet and the grade's limits, made apart from the plan and
+after the first layout at 833 ps. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the
 case.
 
@@ -393,3 +396,88 @@ case.
        reset.
      - The comment says so.
      - Document reading
+   * - G1
+     - medium
+     - The cycle budget took the 5% derate as 5% of the period (40 ps). With
+       300 ps of insertion on each side and no shared clock path it is
+       15 + 15 ps on the clocks and 36 ps on 720 ps of data, 66 ps. The scan
+       flop's clock-to-output, setup and inverter are 112 to 121 ps, not
+       105. About 595 ps is left for logic at 833 ps, not 630, and a depth
+       sized on the old table would have been 6% optimistic.
+     - The table counts the derate on both unshared clock paths and the
+       data, and the flop at 115 ps, in both grades' columns.
+     - ``make path-classes`` and sign-off's slack under ``mysid_gc_1200``
+   * - G2
+     - medium
+     - The plan did not say where a port budget is counted from. Counted
+       from the clock at the pin, ``rd_tready`` would be 15 ps short at
+       833 ps before any wire. It also said that every port is registered,
+       while ``pg_tready``, ``idx_req_ready`` and the AXI4-Lite handshake
+       inputs pass up to seven gates to the enables that they steer, so a
+       ``clk`` port keeps only 55 to 71 ps less room at 833 ps, not 100.
+     - Budgets count from the mean clock arrival at the port registers, as
+       the constraints set them. The specification gives the room inside the
+       block for each group in both grades, and the specification and the
+       interface name the inputs with logic before their registers. They
+       stay as they are, since registering them would change the ports'
+       cycle behaviour.
+     - Sign-off's port budgets and slack under ``mysid_gc_1200``;
+       ``make path-classes`` (input ports)
+   * - G3
+     - low
+     - The SRAMs' typical-only view took a 10% derate, a third of the kit's
+       own spread from TT (clock to output 1.40 times at SS, setup 1.47
+       times). Timed with that spread and a hold check 1.3 times as long at
+       FF, the first layout at 833 ps missed hold into an SRAM write-data
+       pin by 0.9 ps.
+     - The constraints derate the SRAMs as the kit's flops spread, and the
+       flow repairs hold against that. The SRAM figures stay estimates.
+     - ``make path-classes`` (SRAM inputs at FF) and sign-off's slack
+   * - G4
+     - low
+     - The drop budget was stated at the 1.0625 GHz power. Scaled to 1.2 GHz
+       the routed layout draws about 112 mW and VDD drops about 10.8 mV,
+       within 16.8 mV but past the three budgeted lines. Its per-bump
+       current (11.4 mA) was the die's average, not the peak density
+       (27.6 mA at 1.2 GHz). The plan also bounded SLVT for leakage and
+       drop, which at 32% would add under 0.2 mW at the typical corner.
+     - The drop budget is restated at 1.2 GHz power with the peak bump
+       current, and SLVT is bounded by the specification's limit alone.
+     - Sign-off's ``ir`` under ``mysid_gc_1200``, on the sustained run at
+       833 ps
+   * - G5
+     - low
+     - The interface gave ``clk`` at 941 ps and ``clk_lite`` at 1882 ps only,
+       so a testbench written from it would run the slower grade alone.
+     - The interface gives both grades and says that behaviour at the ports
+       is the same cycle by cycle.
+     - Sign-off's ``bench`` under ``mysid_gc_1200`` (every run at 833 ps), in
+       CI
+   * - G6
+     - low
+     - ``lite_phase`` belongs to no port group of the limits, and the plan gave
+       it no budget.
+     - It takes the notifications' budget (293 ps at 833 ps), which the
+       configuration's entry for the remaining ports also holds it to.
+     - Sign-off's port budgets under ``mysid_gc_1200``
+   * - G7
+     - low
+     - The window depth's table was timed at 941 ps with 2 to 10 ps to spare,
+       so the accepted range of 8 to 32 slots is not shown at 833 ps.
+     - The depth is fixed at 14 for the 1.2 GHz grade, and the other depths
+       are listed as untimed at 833 ps.
+     - ``make throughput`` (cycles at 8, 14 and 16 slots); no timing of
+       other depths
+   * - G8
+     - low
+     - The plan said both that the registered hash is kept in five copies and
+       that repair buffers its fan-out; one merged copy would drive 19
+       compares a bit. The window, about 1,500 um2 of cells, does not fit
+       the 672 um2 channel that the plan put it in. A second compare stage
+       would change the ports' outcomes, so the one-cycle check has no
+       fallback but its margin.
+     - The synthesis keeps every register, and ``ovw_hash[0]`` drives exactly
+       five flip-flops. The floorplan text places the window east of the
+       table. The check's margin is reported with each layout.
+     - ``make path-classes`` (host-overwrite compare); the synthesized
+       netlist
