@@ -55,11 +55,34 @@ proc clock_source {iterm} {
     return ""
 }
 
-# The flop whose data pin a flop's output alone reaches, straight or through one buffer or inverter.
+# A load that only the chains use: a scan input, or a buffer or inverter in front of scan inputs alone.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The flop whose data pin a flop's output alone reaches, straight or through one buffer or inverter. Loads
+# of the chains stitched before are left out, so that a restitch finds the same units.
 proc only_follower {flop} {
     set net [[$flop findITerm QN] getNet]
     for {set depth 0} {$depth < 2} {incr depth} {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![scan_only $iterm] ? $iterm : [continue]} }]
         if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
             return ""
         }
