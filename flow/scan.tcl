@@ -198,6 +198,37 @@ proc scan_units {block} {
     return [list $units $falling]
 }
 
+# Single-flop units nearest to each of the ports, one a port, taken out of the named list of units.
+proc take_near_ports {block units_name ports} {
+    upvar $units_name units
+    set taken {}
+    foreach port $ports {
+        set box [[$block findBTerm $port] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best -1
+        set best_distance Inf
+        set index 0
+        foreach unit $units {
+            if {[llength $unit] == 1} {
+                lassign [flop_centre [lindex $unit 0]] unit_x unit_y
+                set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        if {$best < 0} {
+            error "no single scan flop left for $port"
+        }
+        lappend taken [lindex $units $best]
+        set units [lreplace $units $best $best]
+    }
+    return $taken
+}
+
 # Cuts a sequence of units into chains of equal flop count, each a list of units.
 proc cut_chains {units chains} {
     set count 0
@@ -231,14 +262,29 @@ proc write_chain_order {chains core_chains order_file} {
     close $file
 }
 
+proc port_names {base count} {
+    set names {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend names "$base\[$index\]"
+    }
+    return $names
+}
+
 # Stitches 15 chains on clk, balanced by place, and chain 15 on tck. Falling-edge flops lead their chain.
 # SDFH has only QN, so the chain inverts at every stage.
 proc stitch_scan_chains {core_chains order_file} {
     set block [ord::get_db_block]
     lassign [scan_units $block] units falling
 
+    # port flops
+    set clk_units [dict get $units clk]
+    set heads [take_near_ports $block clk_units [port_names scan_in $core_chains]]
+    set tails [take_near_ports $block clk_units [port_names scan_out $core_chains]]
+    set tck_units [dict get $units tck]
+    set tck_tail [take_near_ports $block tck_units [list "scan_out\[$core_chains\]"]]
+
     # core chains: stripes of equal flop count from west to east
-    set ordered [lmap item [lsort -integer -index 1 [lmap unit [dict get $units clk] { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]] { lindex $item 0 }]
+    set ordered [lmap item [lsort -integer -index 1 [lmap unit $clk_units { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]] { lindex $item 0 }]
     set stripes [cut_chains $ordered $core_chains]
     set chains {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -246,9 +292,9 @@ proc stitch_scan_chains {core_chains order_file} {
         if {$chain == 0} {
             set head [concat {*}[dict get $falling clk]]
         }
-        lappend chains [concat $head [order_by_place [lindex $stripes $chain]]]
+        lappend chains [concat $head {*}[lindex $heads $chain] [order_by_place [lindex $stripes $chain]] {*}[lindex $tails $chain]]
     }
-    lappend chains [concat {*}[dict get $falling tck] [order_by_place [dict get $units tck]]]
+    lappend chains [concat {*}[dict get $falling tck] [order_by_place $tck_units] {*}[lindex $tck_tail 0]]
 
     set index 0
     foreach chain $chains {
@@ -495,9 +541,25 @@ proc restitch_scan_chains {core_chains order_file} {
         lappend ends [chain_head $block $index] [chain_tail $block $index]
     }
 
-    set chains [lmap part [cut_chains [order_by_tree [dict get $units clk]] $core_chains] { concat {*}$part }]
+    # Port flops
+    # A cut of the tree order can start or end a chain anywhere on the die. Each chain therefore starts and
+    # ends at a flop beside its scan ports, so the long wire out to its branches is a shift hop, which has a
+    # whole cycle, rather than a port path within the port budget.
+    set clk_units [dict get $units clk]
+    set heads [take_near_ports $block clk_units [port_names scan_in $core_chains]]
+    set tails [take_near_ports $block clk_units [port_names scan_out $core_chains]]
+    set tck_units [dict get $units tck]
+    set tck_tail [take_near_ports $block tck_units [list "scan_out\[$core_chains\]"]]
+
+    # Chains along the tree
+    set chains {}
+    set index 0
+    foreach part [cut_chains [order_by_tree $clk_units] $core_chains] {
+        lappend chains [concat {*}[lindex $heads $index] {*}$part {*}[lindex $tails $index]]
+        incr index
+    }
     lset chains 0 [concat {*}[dict get $falling clk] [lindex $chains 0]]
-    lappend chains [concat {*}[dict get $falling tck] {*}[order_by_tree [dict get $units tck]]]
+    lappend chains [concat {*}[dict get $falling tck] {*}[order_by_tree $tck_units] {*}[lindex $tck_tail 0]]
 
     set old_nets {}
     foreach chain $chains {
