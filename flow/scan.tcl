@@ -276,15 +276,8 @@ proc stitch_scan_chains {core_chains order_file} {
     set block [ord::get_db_block]
     lassign [scan_units $block] units falling
 
-    # port flops
-    set clk_units [dict get $units clk]
-    set heads [take_near_ports $block clk_units [port_names scan_in $core_chains]]
-    set tails [take_near_ports $block clk_units [port_names scan_out $core_chains]]
-    set tck_units [dict get $units tck]
-    set tck_tail [take_near_ports $block tck_units [list "scan_out\[$core_chains\]"]]
-
     # core chains: stripes of equal flop count from west to east
-    set ordered [lmap item [lsort -integer -index 1 [lmap unit $clk_units { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]] { lindex $item 0 }]
+    set ordered [lmap item [lsort -integer -index 1 [lmap unit [dict get $units clk] { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]] { lindex $item 0 }]
     set stripes [cut_chains $ordered $core_chains]
     set chains {}
     for {set chain 0} {$chain < $core_chains} {incr chain} {
@@ -292,9 +285,9 @@ proc stitch_scan_chains {core_chains order_file} {
         if {$chain == 0} {
             set head [concat {*}[dict get $falling clk]]
         }
-        lappend chains [concat $head {*}[lindex $heads $chain] [order_by_place [lindex $stripes $chain]] {*}[lindex $tails $chain]]
+        lappend chains [concat $head [order_by_place [lindex $stripes $chain]]]
     }
-    lappend chains [concat {*}[dict get $falling tck] [order_by_place $tck_units] {*}[lindex $tck_tail 0]]
+    lappend chains [concat {*}[dict get $falling tck] [order_by_place [dict get $units tck]]]
 
     set index 0
     foreach chain $chains {
