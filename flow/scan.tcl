@@ -55,11 +55,34 @@ proc clock_source {iterm} {
     return ""
 }
 
-# The flop whose data pin a flop's output alone reaches, straight or through one buffer or inverter.
+# A load that only the chains use: a scan input, or a buffer or inverter in front of scan inputs alone.
+proc scan_only {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        return [expr {[[$iterm getMTerm] getName] eq "SI"}]
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![scan_only $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The flop whose data pin a flop's output alone reaches, straight or through one buffer or inverter. Loads
+# of the chains stitched before are left out, so that a restitch finds the same units.
 proc only_follower {flop} {
     set net [[$flop findITerm QN] getNet]
     for {set depth 0} {$depth < 2} {incr depth} {
-        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![scan_only $iterm] ? $iterm : [continue]} }]
         if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
             return ""
         }
@@ -175,6 +198,37 @@ proc scan_units {block} {
     return [list $units $falling]
 }
 
+# Single-flop units nearest to each of the ports, one a port, taken out of the named list of units.
+proc take_near_ports {block units_name ports} {
+    upvar $units_name units
+    set taken {}
+    foreach port $ports {
+        set box [[$block findBTerm $port] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set best -1
+        set best_distance Inf
+        set index 0
+        foreach unit $units {
+            if {[llength $unit] == 1} {
+                lassign [flop_centre [lindex $unit 0]] unit_x unit_y
+                set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            incr index
+        }
+        if {$best < 0} {
+            error "no single scan flop left for $port"
+        }
+        lappend taken [lindex $units $best]
+        set units [lreplace $units $best $best]
+    }
+    return $taken
+}
+
 # Cuts a sequence of units into chains of equal flop count, each a list of units.
 proc cut_chains {units chains} {
     set count 0
@@ -206,6 +260,14 @@ proc write_chain_order {chains core_chains order_file} {
         incr index
     }
     close $file
+}
+
+proc port_names {base count} {
+    set names {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend names "$base\[$index\]"
+    }
+    return $names
 }
 
 # Stitches 15 chains on clk, balanced by place, and chain 15 on tck. Falling-edge flops lead their chain.
@@ -475,9 +537,25 @@ proc restitch_scan_chains {core_chains order_file} {
         lappend ends [chain_head $block $index] [chain_tail $block $index]
     }
 
-    set chains [lmap part [cut_chains [order_by_tree [dict get $units clk]] $core_chains] { concat {*}$part }]
+    # Port flops
+    # A cut of the tree order can start or end a chain anywhere on the die. Each chain therefore starts and
+    # ends at a flop beside its scan ports, so the long wire out to its branches is a shift hop, which has a
+    # whole cycle, rather than a port path within the port budget.
+    set clk_units [dict get $units clk]
+    set heads [take_near_ports $block clk_units [port_names scan_in $core_chains]]
+    set tails [take_near_ports $block clk_units [port_names scan_out $core_chains]]
+    set tck_units [dict get $units tck]
+    set tck_tail [take_near_ports $block tck_units [list "scan_out\[$core_chains\]"]]
+
+    # Chains along the tree
+    set chains {}
+    set index 0
+    foreach part [cut_chains [order_by_tree $clk_units] $core_chains] {
+        lappend chains [concat {*}[lindex $heads $index] {*}$part {*}[lindex $tails $index]]
+        incr index
+    }
     lset chains 0 [concat {*}[dict get $falling clk] [lindex $chains 0]]
-    lappend chains [concat {*}[dict get $falling tck] {*}[order_by_tree [dict get $units tck]]]
+    lappend chains [concat {*}[dict get $falling tck] {*}[order_by_tree $tck_units] {*}[lindex $tck_tail 0]]
 
     set old_nets {}
     foreach chain $chains {
