@@ -233,17 +233,16 @@ $(BUILD)/reports/clock_%.txt: $(VIEWS)/$(TOP).spef flow/clock_report.tcl flow/cl
 	BUILD=$(BUILD) CORNER=$* $(LAYOUT) -log $(BUILD)/reports/clock_$*.log flow/clock_report.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/reports/clock_$*.log; exit 1; }
 
-# Worst path of each class of the cycle budget: setup at the slow corner, hold at the fast one, each also with
-# the SRAMs spread as the kit's cells are
-PATH_CLASSES := $(foreach run,setup_slow hold_fast,$(BUILD)/reports/path_classes_$(run).txt $(BUILD)/reports/path_classes_$(run)_spread.txt)
+# Worst path of each class of the cycle budget: setup at the slow corner, hold at the fast one
+PATH_CLASSES := $(BUILD)/reports/path_classes_setup_slow.txt $(BUILD)/reports/path_classes_hold_fast.txt
 
 path-classes: $(PATH_CLASSES)
 	@cat $(PATH_CLASSES)
 
 $(BUILD)/reports/path_classes_%.txt: $(VIEWS)/$(TOP).spef flow/path_classes.tcl constraints/func_$(GRADE).sdc $(SHARED_SDC)
 	@mkdir -p $(BUILD)/reports
-	check=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); spread=$$(echo $* | grep -c _spread); \
-	BUILD=$(BUILD) CHECK=$$check CORNER=$$corner SPREAD=$$spread $(LAYOUT) -log $(basename $@).log flow/path_classes.tcl > /dev/null \
+	check=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
+	BUILD=$(BUILD) CHECK=$$check CORNER=$$corner $(LAYOUT) -log $(basename $@).log flow/path_classes.tcl > /dev/null \
 	  || { tail -20 $(basename $@).log; exit 1; }
 
 # Targets that sign-off does not judge: SLVT share, utilization, skew and insertion delay

@@ -34,11 +34,15 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Derates
-# The SRAM macros have a typical view only, so they take 10% each way instead of the 5% of the cells.
+# The SRAM macros have a typical view only. They are derated as the kit's own flops spread from TT: clock to
+# output 0.73 times at FF and 1.47 times at SS, setup 1.47 times and hold 1.3 times.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.73 $srams
+set_timing_derate -cell_delay -late 1.47 $srams
+set_timing_derate -cell_check -early 1.3 $srams
+set_timing_derate -cell_check -late 1.47 $srams
 
 # Mode
 # The layout's own constraints leave the test controls free, so that shift and BIST paths get repaired too.

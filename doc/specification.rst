@@ -74,7 +74,8 @@ alone. The ready inputs ``pg_tready`` and ``idx_req_ready`` pass up to seven
 gates to the enables of the registers that they load, and the AXI4-Lite
 handshake inputs up to four, so their paths are the ports' tightest. SRAM read data is registered in the wrapper before
 any logic uses it, because the macro's clock-to-output is 218 ps in its
-typical-only view and 240 ps with the 10% derate that such a view takes.
+typical-only view, and the constraints derate it to 320 ps at SS as the
+kit's own flops spread from TT (see Budgets).
 
 Terms
 -----
@@ -1666,7 +1667,7 @@ against the 833 ps constraints from synthesis on:
      - LVT and SLVT by repair
    * - SRAM read data into the aligners
      - 2, then 9
-     - read data is registered in the wrapper (240 ps with the derate),
+     - read data is registered in the wrapper (320 ps with the derate),
        and the aligner starts from that register
    * - SRAM inputs (address, write data, enables)
      - up to 17
@@ -1761,12 +1762,17 @@ enables is the input-port row of the table below.
 These are the flow's figures, which read up to 8 ps worse than sign-off's
 on the same layout (sign-off: +62.6 ps at SS, hold +10.2 ps at FF). Paths
 through the SRAMs rest on their typical-only view with a 10% derate, so
-those rows are estimates. The kit's own cells slow down 1.3 to 1.5 times
-from TT to SS, so a real macro could be 65 to 76 ps slower from clock to
-output and 15 to 19 ps slower in setup than the derated view. The read
-registers' +453 ps and the inputs' +73 ps cover that. Hold into an SRAM pin
-at FF is the case that the view cannot settle (see the record of the first
-layouts at 833 ps). Hold does not depend on the period. At the fast
+those rows are estimates.
+
+The kit's own flops are 1.40 times slower from clock to output at SS than at
+TT, 1.47 times in setup, and about 0.73 times as fast at FF. A 10% derate
+covers a third of that. With the SRAMs timed as if they spread the same way
+and their hold check 1.3 times as long at FF, the layout above missed hold
+into an SRAM write-data pin at FF by 0.9 ps (``make path-classes`` with the
+spread, commit 719945b). The constraints now derate the SRAMs so: clock to
+output 0.73 times early and 1.47 times late, setup 1.47 times and hold 1.3
+times. The flow repairs against that, and the SRAM rows remain estimates
+(record "First layouts at 833 ps"). Hold does not depend on the period. At the fast
 corner the worst hold of the same layout is +10.5 ps on a shift hop
 between two flops, +12.4 ps into an SRAM address pin and +11.5 ps from an
 input port into its register.

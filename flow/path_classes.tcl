@@ -1,6 +1,5 @@
 # Worst path of each class of the plan's cycle budget, on the final layout with its parasitics, one corner a
-# session (CORNER), in the 1.2 GHz grade's functional mode: setup, or hold with CHECK=hold. SPREAD=1 times the
-# SRAMs as if they spread from their typical view as the kit's own cells do from TT.
+# session (CORNER), in the 1.2 GHz grade's functional mode: setup, or hold with CHECK=hold.
 
 set build $::env(BUILD)
 set corner $::env(CORNER)
@@ -14,22 +13,6 @@ read_spef $build/views/$top.spef
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-
-# SRAM spread
-# The kit's flops are 1.40 times slower from clock to output and 1.47 times in setup at SS than at TT, and
-# about 0.73 times as fast at FF. The SRAM view's hold check is taken 1.3 times as long at FF.
-set spread [expr {[info exists ::env(SPREAD)] && $::env(SPREAD)}]
-if {$spread} {
-    set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
-    if {$corner eq "slow"} {
-        set_timing_derate -cell_delay -late 1.47 $sram_cells
-        set_timing_derate -cell_check -late 1.47 $sram_cells
-    } else {
-        set_timing_derate -cell_delay -early 0.73 $sram_cells
-        set_timing_derate -cell_check -early 1.3 $sram_cells
-        set_timing_derate -cell_check -late 1.3 $sram_cells
-    }
-}
 
 # Classes
 # Each class is a name and the start and end points that select it; an empty side is free.
@@ -57,9 +40,8 @@ proc vt_of {master} {
     return other
 }
 
-set suffix [expr {$spread ? "_spread" : ""}]
-set file [open $build/reports/path_classes_${check}_$corner$suffix.txt w]
-puts $file "# $check, corner $corner, constraints $constraints[expr {$spread ? ", SRAMs with the kit's spread" : ""}]"
+set file [open $build/reports/path_classes_${check}_$corner.txt w]
+puts $file "# $check, corner $corner, constraints $constraints"
 puts $file [format "%-24s %9s %7s %5s %5s %5s %6s  %s" class slack_ps cells LVT RVT SLVT other "start -> end"]
 foreach {name from to} $classes {
     set options [list -path_delay [expr {$check eq "hold" ? "min" : "max"}] -group_path_count 1 -endpoint_path_count 1 -corner $corner]
