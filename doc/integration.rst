@@ -3,7 +3,10 @@ Mysid-GC integration notes
 
 Mysid-GC is the garbage-collection engine of the key-value SSD controller,
 hardened as one flat block, ``mysid_gc``, in ASAP7. The die is 228.96 by
-177.12 um, the core clock runs at 941 ps, and the block holds 11 SRAM macros.
+177.12 um and the block holds 11 SRAM macros. One layout serves two speed
+grades of the controller: the core clock runs at 833 ps in the 1.2 GHz grade
+and at 941 ps in the 1.0625 GHz grade, and the block is signed off under
+both.
 Its ports and registers are defined in the Mysid-GC interface document, and
 its design in the Mysid-GC specification. These notes say what the chip's top
 level must provide and what it gets back.
@@ -17,8 +20,8 @@ Clocks
    * - Input
      - What the top provides
    * - ``clk``
-     - The core clock, 941 ps. In scan shift the tester drives 10 ns on the
-       same port
+     - The core clock, 833 ps (1.2 GHz grade) or 941 ps (1.0625 GHz grade).
+       In scan shift the tester drives 10 ns on the same port
    * - ``lite_phase``
      - High in every ``clk`` cycle that ends at a rising edge of the
        AXI4-Lite master's clock, low in the others. It is timed on ``clk``
@@ -27,7 +30,7 @@ Clocks
      - The test clock, at most 100 MHz, asynchronous to ``clk``
 
 The AXI4-Lite master must run on the controller's divide-by-2 of ``clk``
-(1,882 ps). The block divides ``clk`` itself and takes the phase from
+(1,666 or 1,882 ps). The block divides ``clk`` itself and takes the phase from
 ``lite_phase``, so that its ``clk_lite`` rises on the same ``clk`` edges as
 the master's clock. The divider has no reset and keeps its phase through a
 core reset. A correct ``lite_phase`` only confirms the phase, and a wrong
@@ -164,9 +167,12 @@ inverts, since the scan flip-flop has only an inverted output. The order of
 each chain, from ``scan_in[i]`` to ``scan_out[i]``, is the file
 ``views/mysid_gc_scan_chains.txt``, with brackets in instance names escaped
 as in the DEF. The flow stitches the chains again after the clock tree, so
-the order is that of the routed netlist and not of placement. ``make views``
-traces every chain in the final netlist and fails if it differs from the
-file.
+the order is that of the routed netlist and not of placement. Each core chain
+begins and ends at a flip-flop within about 20 um of its scan ports, and
+runs along the clock tree in between. ``make views`` traces every chain in
+the final netlist and fails if it differs from the file. The order differs
+from release 1.2's in every chain, so test patterns must be made again for
+release 2.0.
 
 Routing over the block
 ----------------------
@@ -244,66 +250,56 @@ plus the specification's 4.0 or 2.5 mW, 72.8 mW in all. The drop maps of
 both rails and the figures of each run are in the record "Static drop on the
 peak workload", and ``make drop-maps`` draws them from a sign-off run's output.
 
-Release 1.2 and the register ECO
+Release 2.0 and the speed grades
 --------------------------------
 
-Release 1.2 is release 1.1 with revision 2 of the register unit put in as a
-functional ECO: a counter event in the cycle of a ``CTRL.CLEAR`` restarts
-its counter instead of being lost, and ``ID`` reads 0x4D47_4302 (Mysid-GC
-interface, AXI4-Lite registers). Ports, pins, outline, placement, clock tree,
-scan chains and the supply grid are those of release 1.1. The ECO adds 32
-gates in place of fill and decap cells and routes their nets on M1 to M6;
-M7, M8 and M9 are unchanged (record "Register revision 2 as an ECO on
-release 1.1").
+Release 2.0 is a full build of the block against the 1.2 GHz grade's
+constraints, with register revision 2 in the RTL itself (a counter event in
+the cycle of a ``CTRL.CLEAR`` restarts its counter, and ``ID`` reads
+0x4D47_4302, as in release 1.2). It is a drop-in for release 1.2: outline,
+pins, pin order, modes, margins and corners are the same, and so is the
+behaviour at every port, cycle by cycle. The same layout is signed off under
+the 1.2 GHz grade and the 1.0625 GHz grade.
 
-The RTL of release 1.1 stays in ``rtl/``, frozen, with its testbench in
-``tb/``, and the flow rebuilds the release 1.1 layout from them in
-``build/mysid_gc``, which ``make base`` checks against the release run's
-DEF. The RTL of release 1.2 is ``rtl/`` with ``eco/rtl.patch`` applied,
-and its testbench is ``tb/`` with ``eco/tb.patch``. Make applies both to
-copies in ``build/mysid_gc_eco/src``, and that is the RTL which the ECO's
-sign-off proves the layout equal to. A later full build, which would stitch
-new chains and rebuild the tree, starts by applying the patch to ``rtl/``.
+The grades differ only in the core clock and the port budgets, which keep
+their share of the period, rounded up to the picosecond (see Timing model).
+Each grade's numbers are set once, in ``constraints/grade_1200.sdc`` and
+``constraints/grade_1062.sdc``. The functional and BIST modes of each grade
+are ``func_GRADE.sdc`` and ``mbist_GRADE.sdc``, and ``shift.sdc`` serves
+both. The sign-off configurations are ``signoff/mysid_gc_1200.toml`` and
+``signoff/mysid_gc.toml``.
 
-What the top reloads for release 1.2:
+What the top reloads for release 2.0:
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Against release 1.1
-   * - LEF abstract, pin order, scan chain order
+     - Against release 1.2
+   * - Pin order
      - Identical, byte for byte
-   * - Netlist, DEF, GDS
-     - Changed: the 32 new gates and the wires of 67 nets
-   * - Parasitics
-     - Changed on those nets
+   * - LEF abstract
+     - Same outline, pins and reserved M7 tracks; obstructions follow the
+       new routing
+   * - Netlist, DEF, GDS, parasitics
+     - New: every stage from synthesis on was built again
    * - Liberty, each corner
-     - Written again from the new parasitics. At slow and fast some tables
-       now have other load points, so the files differ widely as text. The
-       model check of the release run finds the model at most 1.4 ps
-       optimistic at any port, as for release 1.1
-   * - Plain SDC, each mode and corner
-     - ``shift`` at fast identical. The other eight changed only in the
-       reference register of the ``clk`` port budgets, another register at
-       the mean clock arrival; every number is the same
-
-Test patterns made for release 1.1, if any, mismatch at the capture of the
-13 counter flip-flops and the two read flip-flops that the ECO feeds, and
-the new gates have no stuck-at coverage. The block has no ATPG of its own.
-The chains, their order and the shift are unchanged. The TAP's ``IDCODE``
-stays 0x1D47_C001; only the register ``ID`` gives the revision.
+     - New. Arcs are independent of the grade
+   * - Plain SDC
+     - One file for each mode of each grade and corner; the 1.0625 GHz
+       files replace release 1.2's
+   * - Scan chain order
+     - Changed in every chain (see Scan)
 
 Hand-off views
 --------------
 
 ``make all`` builds the netlists, DEF, GDS, abstract, parasitics, timing
-models and plain SDC of the frozen design from the block's own checkout, in
-``build/mysid_gc``, and ``make BUILD=build/mysid_gc_eco all`` those of the
-ECO, which release 1.2 hands off. The drop maps need a sign-off run's
-output, and ``make signoff`` builds both from an empty build folder, then
-the drop maps and the pictures after its sign-off run of the ECO. The files
-below are under ``build/mysid_gc_eco`` for release 1.2.
+models and plain SDC from the block's own checkout, in ``build/mysid_gc``.
+The drop maps need a sign-off run's output, and ``make signoff`` builds
+everything from an empty build folder, then the drop maps of each grade's
+sign-off run and the picture. The files below are under
+``build/mysid_gc``.
 
 .. list-table::
    :header-rows: 1
@@ -328,19 +324,20 @@ below are under ``build/mysid_gc_eco`` for release 1.2.
    * - Liberty timing model, one file for each corner
      - ``make views``
      - ``views/mysid_gc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - SDC, plain, one file for each mode and corner
+   * - SDC, plain, one file for each mode of each grade and each corner
      - ``make views``
-     - ``views/mysid_gc_MODE_CORNER.sdc`` for ``func``, ``shift`` and
-       ``mbist`` at ``slow``, ``typical`` and ``fast``
+     - ``views/mysid_gc_MODE_CORNER.sdc`` for ``func_1200``,
+       ``mbist_1200``, ``func_1062``, ``mbist_1062`` and ``shift`` at
+       ``slow``, ``typical`` and ``fast``
    * - Scan chain order, from each scan input to its scan output
      - ``make views``
      - ``views/mysid_gc_scan_chains.txt``
    * - Pin order
      - committed
      - ``pins/mysid_gc.pins``
-   * - Drop maps and figures of the peak run
+   * - Drop maps and figures of the peak run, for each grade
      - ``make drop-maps``
-     - ``drop_maps/``
+     - ``drop_maps/mysid_gc_1200/``, ``drop_maps/mysid_gc/``
    * - Layout picture
      - ``make picture-final``
      - ``layout.png``
@@ -359,49 +356,66 @@ they agree exactly (record "Timing model check", Plain constraints).
 Timing model
 ------------
 
-Every port is registered inside the block, so a port's timing is its wire
-and buffers between the pin and one flip-flop. The port budgets below are
-what the block was signed off against, and what the Liberty model and the
-plain SDC files carry. A budget is the time that the top may spend outside
+Every output comes from a flip-flop and every data and valid input goes into
+one, so their timing is the wire and buffers between the pin and one
+flip-flop. The ready inputs (``pg_tready``, ``idx_req_ready``,
+``axil_bready``, ``axil_rready``) and the AXI4-Lite valid inputs also pass
+up to seven gates to the enables that they steer. The port budgets below are
+what the block was signed off against in each grade, and what the Liberty
+model and the plain SDC files carry. A budget is the time that the top may spend outside
 the block, counted from the mean clock arrival at the block's port
 registers. The block assumes a
 ``BUFx2_ASAP7_75t_L`` driving each input and a load of 2 fF on each output,
 and a minimum delay of 0 outside for hold.
 
-.. list-table:: Port budgets in ``func`` and ``mbist``
+.. list-table:: Port budgets in ``func`` and ``mbist``, outside the block
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget outside the block
+     - 1.2 GHz grade
+     - 1.0625 GHz grade
    * - ``rd_``
      - ``clk``
+     - 417 ps each way
      - 470 ps each way
    * - ``pg_``
      - ``clk``
+     - 377 ps each way
      - 425 ps each way
    * - ``idx_``
      - ``clk``
+     - 332 ps each way
      - 375 ps each way
    * - ``ovw_``, ``pgm_``, ``lite_phase``
      - ``clk``
+     - 293 ps
      - 330 ps
    * - ``axil_``
      - ``clk_lite``
+     - 664 ps of 1,666 ps, each way
      - 750 ps of 1,882 ps, each way
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``clk``
-     - 470 ps, and 2,000 ps of 10 ns in shift
+     - 416 ps
+     - 470 ps
    * - ``scan_in[15]``, ``scan_out[15]``, ``tms``, ``tdi``, ``tdo``
      - ``tck``
-     - 2,000 ps. ``tdo`` is launched on the falling edge of ``tck``
+     - 2,000 ps
+     - 2,000 ps
    * - ``rst_n``, ``trst_n``
      -
-     - Asynchronous. Inside the block the wire to the synchronizer is held to
-       700 ps and 5,000 ps
+     - Asynchronous
+     - Asynchronous
    * - ``scan_en``, ``test_mode``
      -
      - Static in each mode
+     - Static in each mode
+
+In ``shift`` every port has 2,000 ps of the tester's 10 ns. ``tdo`` is
+launched on the falling edge of ``tck``. Inside the block the wire from
+``rst_n`` and ``trst_n`` to their synchronizers is held to 700 ps and
+5,000 ps.
 
 Each corner's Liberty model is written in a session of its own, from the
 functional constraints without a driving cell, so that the fast view keeps
@@ -428,7 +442,10 @@ both corners, with a margin of 2 ps.
 The reset arcs do not express the block's own bound on ``rst_n`` and
 ``trst_n``, which is met inside the block. The typical corner, ``shift`` and
 ``mbist`` were not compared. The SRAMs have a typical view only, so timing
-through them carries a 10% derate and is an estimate.
+through them is an estimate. The block's constraints derate them as the
+kit's own flops spread from TT (clock to output 0.73 times early and 1.47
+times late, setup 1.47 times and hold 1.3 times), and the model carries
+that.
 
 The clock latency that the model states (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``) is what the top's tree must be balanced
