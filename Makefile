@@ -30,7 +30,8 @@ PYTHON_EXE ?= python3
 
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
-        test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map shift-hops FORCE
+        test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
+        shift-hops FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -99,6 +100,7 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(BUILD)/route.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
 	@grep "^timing:\|GRT-9010\|DRT-0199" $(BUILD)/route.log | tail -6
+
 eco: $(BUILD)/eco.odb
 
 # ECO on the routed database: repair with extracted wires, incremental routing
