@@ -55,7 +55,13 @@ proc clock_source {iterm} {
     return ""
 }
 
-# A load that only the chains use: a scan input, or a buffer or inverter in front of scan inputs alone.
+# Ports of a net other than the scan outputs.
+proc functional_ports {net} {
+    lmap bterm [$net getBTerms] { expr {[string match scan_out* [$bterm getName]] ? [continue] : $bterm} }
+}
+
+# A load that only the chains use: a scan input, or a buffer or inverter in front of scan inputs and scan
+# outputs alone.
 proc scan_only {iterm} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -66,7 +72,7 @@ proc scan_only {iterm} {
         return 0
     }
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    if {$net eq "NULL" || [llength [functional_ports $net]]} {
         return 0
     }
     foreach load [$net getITerms] {
@@ -77,19 +83,26 @@ proc scan_only {iterm} {
     return 1
 }
 
-# The flop whose data pin a flop's output alone reaches, straight or through one buffer or inverter. Loads
-# of the chains stitched before are left out, so that a restitch finds the same units.
+# The flop whose data pin a flop's output alone reaches, straight or through up to two buffers or inverters;
+# repair may put a buffer ahead of the inverter that the QN output needs. Loads of the chains stitched before,
+# scan outputs among them, are left out, so that a restitch finds the same units.
 proc only_follower {flop} {
     set net [[$flop findITerm QN] getNet]
-    for {set depth 0} {$depth < 2} {incr depth} {
+    for {set depth 0} {$depth < 3} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
         set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![scan_only $iterm] ? $iterm : [continue]} }]
-        if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        if {[llength $loads] != 1 || [llength [functional_ports $net]]} {
             return ""
         }
         set load [lindex $loads 0]
         set inst [$load getInst]
         if {[string match SDF* [[$inst getMaster] getName]]} {
             return [expr {[[$load getMTerm] getName] eq "D" ? $inst : ""}]
+        }
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+            return ""
         }
         set output [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
         if {[llength $output] != 1} {
@@ -174,7 +187,7 @@ proc scan_units {block} {
         }
         dict set domain $flop $source
         set next [only_follower $flop]
-        if {$next ne "" && [clock_source [$next findITerm CLK]] eq $source} {
+        if {$next ne "" && ![dict exists $led $next] && [clock_source [$next findITerm CLK]] eq $source} {
             dict set follower $flop $next
             dict set led $next 1
         }
