@@ -210,8 +210,141 @@ The pair rule also pairs pipeline copies, which costs about 190 hold
 buffers. Keeping it to flops fed from another clock or a port would cost
 less, but that was not tried. The detours through old port buffers on
 690a96c could be removed by taking the port path at the restitch back to
-the buffer beside the pin, which was not tried either. Only the ``slack``
+the buffer beside the pin, which the next section tries. Only the ``slack``
 group of sign-off was run on each layout. Electrical checks, routing, DRC,
 power and drop were not run. The first try, the port flops without the pair
 fix, was built and signed off for slack. It took a synchronizer's first
 stage as the tail of chain 15, so it was not kept.
+
+Port buffers at the restitch
+----------------------------
+
+On commit e231c1e, placement had put a repair buffer on three scan output
+paths, near the old last flop: ``load_slew7604`` on ``scan_out[0]``,
+``load_slew7595`` on ``scan_out[1]`` and ``load_slew7596`` on
+``scan_out[15]``. The restitch moved the input of each to the new last
+flop, so the path ran out to the buffer and back to the pin. By the placed
+positions that is about 217, 229 and 189 um, where the flops lie 11, 12 and
+84 um from their pins. No scan input had a buffer beyond its own port
+buffer. A fourth buffer, ``load_slew7600`` on ``scan_out[2]``, also drives
+the framing logic of ``u_ingest.arrive_last`` and stays where it is.
+
+The detours did not reach the final layout. Setup repair, which removed 462
+buffers, took out all three, so the final port paths of e231c1e are the
+port buffer and hold buffers only (9 to 43 um on the core inputs, 16 to
+66 um on the core outputs). The long detours of commit 690a96c are gone on
+this layout for that reason.
+
+We tried cutting each port path back at the restitch itself. ``chain_head``
+returned the net after the scan input's own port buffer, ``chain_tail``
+returned the input of the scan output's own port buffer, and the net that
+the port buffer left went to ``remove_idle_buffers``. The walk back from a
+scan output still stopped at a net with functional loads. The restitch then
+removed 9 buffers instead of 6 (the three above), kept ``load_slew7600``,
+and wrote the same chain order file. The fast setup line of the restitch
+stayed at the tree's 179.7 ps instead of falling to 160.4 ps.
+
+Every stage after the restitch then repaired a different netlist. The final
+port nets came out within 5 um of e231c1e, and the scan port slacks within
+9 ps. The layout had 189 fewer hold buffers, but hold at FF from
+``u_ingest.word_beat[6]`` into ``u_ingest.u_buf_a_lo.u_macro/addr_in[6]``,
+already the worst at FF on e231c1e, fell from +2.8 ps to -0.1 ps:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.000124 ns (at least 0), u_ingest.word_beat[6]$_DFFE_PP_/QN to u_ingest.u_buf_a_lo.u_macro/addr_in[6]
+   fail hold/shift/FF: -0.000124 ns (at least 0), u_ingest.word_beat[6]$_DFFE_PP_/QN to u_ingest.u_buf_a_lo.u_macro/addr_in[6]
+
+The change gained nothing at the ports of the final layout and lost the
+slack pass, so it was not committed and ``flow/scan.tcl`` stays as on
+e231c1e. A rebuild of e231c1e gave the same final netlist and the same
+timing lines as the first build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e231c1e
+     - e231c1e with the cut
+   * - Buffers removed at the restitch
+     - 6
+     - 9
+   * - ``scan_out[0]``, ``[1]``, ``[15]`` after the restitch (placed positions, through the buffer)
+     - 217 / 229 / 189 um
+     - 11 / 12 / 84 um
+   * - Routed port nets, core inputs, mean / most
+     - 30.0 / 43.2 um
+     - 29.9 / 43.3 um
+   * - Routed port nets, core outputs, mean / most
+     - 24.0 / 65.9 um
+     - 24.6 / 65.8 um
+   * - Routed port nets, ``scan_in[15]`` / ``scan_out[15]``
+     - 38.2 / 86.0 um
+     - 38.3 / 85.3 um
+   * - Worst ``scan_in`` setup, ``func``, SS / TT / FF
+     - +114.8 / +209.4 / +262.3 ps
+     - +105.8 / +205.5 / +258.3 ps
+   * - Worst ``scan_in`` hold, ``func``, SS / TT / FF
+     - +48.1 / +24.4 / +13.5 ps
+     - +48.5 / +24.6 / +13.8 ps
+   * - Worst ``scan_in`` hold, ``shift``, SS / TT / FF
+     - +51.3 / +25.9 / +12.5 ps
+     - +47.5 / +26.3 / +13.9 ps
+   * - Worst ``scan_out`` setup, ``func``, SS / TT / FF
+     - +196.9 / +261.3 / +297.2 ps
+     - +193.7 / +260.2 / +297.0 ps
+   * - Worst ``scan_out`` hold, ``func``, SS / TT / FF
+     - +98.1 / +63.7 / +43.8 ps
+     - +98.1 / +64.6 / +44.6 ps
+   * - Worst ``scan_out`` hold, ``shift``, SS / TT / FF
+     - +94.9 / +62.1 / +44.8 ps
+     - +99.0 / +62.8 / +44.5 ps
+   * - Setup, ``func``, SS / TT / FF
+     - +23.6 / +161.0 / +222.0 ps
+     - +29.5 / +172.5 / +225.0 ps
+   * - Hold, ``func`` and ``shift``, SS / TT / FF
+     - +31.6 / +18.9 / +2.8 ps
+     - +31.4 / +18.9 / -0.1 ps
+   * - Flow timing lines, restitch, fast setup
+     - 160.4 ps
+     - 179.7 ps
+   * - Flow timing lines, eco, slow setup / fast hold
+     - 18.0 / 3.2 ps
+     - 24.5 / 0.5 ps
+   * - Hold buffers on scan inputs / data inputs / SRAM pins
+     - 227 / 1,180 / 1,426
+     - 214 / 1,157 / 1,344
+   * - Hold buffers on output ports / other logic / more than one kind
+     - 15 / 1,601 / 136
+     - 18 / 1,585 / 78
+   * - Hold buffers in all
+     - 4,585
+     - 4,396
+   * - Cells, SLVT among them
+     - 46,825, 1,528
+     - 46,616, 1,143
+   * - ``slack`` group of sign-off
+     - pass
+     - fail
+
+In shift, setup at the scan ports has nanoseconds in hand on both layouts
+(about +2,870 ps from ``scan_in[15]`` and +7,780 ps into ``scan_out`` at SS).
+Port net lengths are the routed length of every net from the pin to the end
+flop, summed, in the final database. Both final netlists were proved
+equivalent to the RTL, and ``make scan-shift`` passed on both (SCAN PASS).
+
+Chain 15 ends on a synchronizer's first stage,
+``u_tap.g_fail_sync[4].u_fail_sync.first_stage``, on e231c1e as on the
+trial. Placement put
+``load_slew7601`` between that flop and the inverter in front of the second
+stage's data pin, and ``only_follower`` looks through one buffer or
+inverter only. The restitch therefore saw the first stage as a single flop
+and took it as the ``tck`` flop nearest ``scan_out[15]``, so its output
+now also reaches that port. This was not changed here, since the chain
+order was to stay as it is.
+
+Only the ``slack`` group of sign-off was run, on the 1.2 GHz configuration
+alone. The path lengths right after the restitch are Manhattan estimates
+from placed positions, since that database is not written. Electrical
+checks, routing, DRC, power and drop were not run, and neither was a second
+build of the trial.
