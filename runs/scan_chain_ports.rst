@@ -341,7 +341,17 @@ stage's data pin, and ``only_follower`` looks through one buffer or
 inverter only. The restitch therefore saw the first stage as a single flop
 and took it as the ``tck`` flop nearest ``scan_out[15]``, so its output
 now also reaches that port. This was not changed here, since the chain
-order was to stay as it is.
+order was to stay as it is. The 1.0625 GHz sign-off run of c3c2452 then
+failed ``crossings`` on it::
+
+    fail synchroniser/u_mbist.mbist_done: u_mbist.mbist_fail[4] to u_tap.g_fail_sync[4].u_fail_sync.first_stage: stage 1 of 2 (u_tap.g_fail_sync[4].u_fail_sync.first_stage) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[15], u_tap.g_fail_sync[4].u_fail_sync.data_out
+
+Commit f34347d mends the pair search: a follower may sit behind up to two
+buffers or inverters and behind nothing else (before, any cell with one
+output passed, so two flops feeding one gate could both claim the flop
+behind it), a scan output's port path does not count as a functional load,
+and no flop is claimed twice. No chain of the layout of f34347d ends on a
+first stage.
 
 Only the ``slack`` group of sign-off was run, on the 1.2 GHz configuration
 alone. The path lengths right after the restitch are Manhattan estimates
