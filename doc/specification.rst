@@ -1880,6 +1880,74 @@ planned buffer line is about 9,000 and the planned size about 45,000 cells.
 SLVT cells are 842 of the synthesized cells (2.3%) and 1,384 of the placed
 cells (3.3%), against a limit of 32%. Flip-flops and clock gates are LVT.
 
+At 833 ps the block is built again from synthesis on. The table counts the
+final netlists of release 1.2 (the ECO's layout rebuilt from commit c32f5bf)
+and of the 1.2 GHz layout (commit f34347d) with ``scripts/cell_count.py``.
+The units grow where repair and hold buffers land. The hold buffers of the
+1.2 GHz layout come from three causes: the SRAM derates of the constraints,
+which took the hold check at every SRAM pin from 50 to 65 ps; the chains'
+first and last flops beside the scan ports, whose short port paths need
+hold buffers; and the shorter period, after which setup repair leaves
+faster data paths to pad. Nothing was added to reach a count.
+
+.. list-table:: Placed cells by unit, final netlists
+   :header-rows: 1
+
+   * - Unit or kind
+     - Release 1.2 (941 ps)
+     - 1.2 GHz layout (833 ps)
+   * - ``gc_update``
+     - 9,416
+     - 9,458
+   * - ``gc_parser``
+     - 7,717
+     - 8,122
+   * - ``gc_liveness``
+     - 7,186
+     - 7,262
+   * - ``gc_repacker``
+     - 6,492
+     - 6,481
+   * - ``gc_output``
+     - 4,079
+     - 4,579
+   * - ``gc_ingest``
+     - 3,692
+     - 4,578
+   * - ``gc_regs``
+     - 3,167
+     - 3,094
+   * - ``gc_index_port``
+     - 1,500
+     - 1,464
+   * - ``gc_mbist``
+     - 1,333
+     - 1,329
+   * - ``gc_tap``, ``gc_clock_reset`` and the top
+     - 338
+     - 355
+   * - All cells
+     - 44,920
+     - 46,722
+   * - Hold buffers ending at scan inputs
+     - 69
+     - 274
+   * - Hold buffers ending at flop data inputs
+     - 727
+     - 1,506
+   * - Hold buffers ending at SRAM pins
+     - 737
+     - 1,047
+   * - Hold buffers ending at output ports
+     - 0
+     - 15
+   * - Hold buffers ending at other logic or several kinds
+     - 998
+     - 1,540
+   * - SLVT cells
+     - 1,353 (3.0%)
+     - 2,183 (4.7%)
+
 .. list-table:: Update unit by window depth, unit synthesis
    :header-rows: 1
 
