@@ -335,3 +335,51 @@ and macros.
      - 0 (deck: 0)
      - 44,920 cells, 8,058 um2, 55.7%
      - Register revision 2 as an ECO on release 1.1, The release run
+   * - 1.2 GHz grade, first build, layout of commit 1fb42ee
+     - sign-off timing checks; the whole run failed ``rtl`` and the
+       gate-level runs
+     - +62.6, sign-off
+     - 0
+     - +10.2, sign-off
+     -
+     - 0
+     - 45,476 cells
+     - First layouts at 833 ps
+   * - Restitch keeps shared buffers, commit 8b29073
+     - whole sign-off run of ``mysid_gc_1200``, all passed but ``record``
+     - +43.1, sign-off
+     - 0
+     - +6.5, sign-off
+     -
+     - 0 (deck: 0)
+     - 45,472 cells, 8,057 um2, 55.7%
+     - First layouts at 833 ps
+   * - Scan chains beside their ports, SRAM derates, commit e231c1e
+     - final views
+     - +18.0, extracted
+     - 0
+     - +3.2, extracted
+     -
+     - 0
+     - 46,825 cells
+     - First layouts at 833 ps; Scan chains beside their ports
+   * - ECO round on extracted wires, commit c3c2452
+     - whole sign-off run of ``mysid_gc``, stopped after ``crossings``
+       failed on chain 15
+     - +18.0, extracted
+     - 0
+     - +13.1, extracted
+     -
+     - 0
+     - 46,992 cells
+     - First layouts at 833 ps; Scan chains beside their ports
+   * - Record of figures for release 2.0, layout of commit f34347d
+     - whole sign-off runs of ``mysid_gc_1200`` and ``mysid_gc`` with the
+       record flag, both SIGNOFF PASS
+     - +54.1 at 833 ps, +121.6 at 941 ps, sign-off
+     - 0
+     - +11.9, sign-off
+     -
+     - 0 (deck: 0)
+     - 46,722 cells, 8,170 um2, 56.0%
+     - First layouts at 833 ps
