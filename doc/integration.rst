@@ -237,16 +237,16 @@ supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
 On the routed layout the sign-off command solves both rails for the
-sustained run's power, fed only at the bump pads. In the release run (see
-Routed block) the worst static drop is 9.59 mV (1.37%) on VDD and
-7.69 mV (1.10%) on VSS at 98.9 mW, which is 1.71% and
-1.37% at 1.25 times that power, against 3%. The VDD peak is a
-cell of the parser's CRC tree 2.5 um from ``u_ingest.u_buf_b_lo``, at the
-edge of its keep-out. The VSS peak is the row-end cell of a row against the
-keep-out of ``u_ingest.u_buf_a_lo``. Both are local, and the median drop
-over the die is about 3 mV on each rail.
+sustained run's power, fed only at the bump pads. In the 1.2 GHz grade the
+worst static drop is 11.02 mV (1.57%) on VDD and 10.30 mV (1.47%) on VSS at
+112.25 mW, which is 1.97% and 1.84% at 1.25 times that power, against 3%.
+In the 1.0625 GHz grade it is 1.39% and 1.30% at 99.51 mW (1.74% and
+1.63%). The VDD peak is a clock buffer 3.4 um from
+``u_ingest.u_buf_b_lo``, at the edge of its keep-out, and the VSS peak a
+cell 2.5 um from ``u_ingest.u_buf_a_lo``. Both are local.
 The SRAM power in these figures is an estimate: each macro's typical view
-plus the specification's 4.0 or 2.5 mW, 72.8 mW in all. The drop maps of
+plus the specification's stated power at full access (4.52 and 2.83 mW at
+1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.2 and 72.9 mW in all. The drop maps of
 both rails and the figures of each run are in the record "Static drop on the
 peak workload", and ``make drop-maps`` draws them from a sign-off run's output.
 
@@ -455,29 +455,35 @@ fast, at the smallest input slew of the tables.
 Routed block
 ------------
 
-The figures come from the release run of release 1.2, ``make signoff`` with
-the release flag from a clean checkout at commit c32f5bf, which
-ended in SIGNOFF PASS (record "Register revision 2 as an ECO on release
-1.1"). Release 1.1's figures differ only where the table says so.
+The figures come from the sign-off runs of both grades on the layout of
+commit f34347d, which ended in SIGNOFF PASS and wrote the record of figures,
+and from the release run of release 2.0 (record "Release 2.0 sign-off
+run"), which rebuilt the same layout from a clean checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - 1.2 GHz grade
+     - 1.0625 GHz grade
    * - Die, core
      - 228.96 x 177.12 um, 224.64 x 172.80 um
+     - the same
    * - Placed cells, cell area
-     - 44,920, 8,058 um2 (44,888 and 8,055 um2 in release 1.1)
+     - 46,722, 8,170 um2 (release 1.2: 44,920 and 8,058 um2)
+     - the same
    * - Worst setup slack, ``func`` and ``mbist`` at SS
-     - +64.1 ps
-   * - Worst hold slack, FF
-     - +7.9 ps
-   * - Clock insertion delay and skew of ``clk`` at SS
-     - 295 ps mean, 20.7 ps over the free flops
+     - +54.1 ps
+     - +121.6 ps
+   * - Worst hold slack, FF, TT and SS
+     - +11.9, +20.7, +35.9 ps
+     - the same
    * - Power on the sustained run, typical corner (estimate)
-     - 98.9 mW, 72.8 mW of it in the SRAMs
-   * - Worst static drop, VDD and VSS
-     - 1.37% and 1.10% at the run's power
+     - 112.25 mW, 82.16 mW of it in the SRAMs
+     - 99.51 mW, 72.87 mW in the SRAMs
+   * - Worst static drop, VDD and VSS, at the run's power
+     - 1.57% and 1.47%
+     - 1.39% and 1.30%
    * - Sustained throughput
+     - 538 cycles a page
      - 538 cycles a page

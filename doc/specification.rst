@@ -1589,13 +1589,15 @@ Drop on the routed layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command solves both rails of the routed layout for the power of
-the sustained run, 98.9 mW at the typical corner, with the bumps' feed points
-as the only sources. In the release 1.1 run (runs, Release 1.1 sign-off run)
-the worst drop is 9.59 mV (1.37%) on VDD and 7.69 mV (1.10%) on VSS, which is
-1.71% and 1.37% at 1.25 times that power, against 3%. Both peaks lie 2.1 to
-2.5 um from the west ingest macros, at the edge of their keep-outs. Release
-1.0 had 1.38% and 1.09% at 99.4 mW. The figures are estimates, since the SRAMs take their views'
-own power plus the stated power (runs, Static drop on the peak workload).
+the sustained run at the typical corner, with the bumps' feed points as the
+only sources. On the layout of commit f34347d at 1.2 GHz the run draws
+112.25 mW and the worst drop is 11.02 mV (1.57%) on VDD and 10.30 mV (1.47%)
+on VSS, which is 1.97% and 1.84% at 1.25 times that power, against 3%. At
+941 ps the same layout draws 99.51 mW and drops 1.39% and 1.30% (1.74% and
+1.63% at 1.25 times). Both peaks lie 2.5 to 3.4 um from the west ingest
+macros, at the edge of their keep-outs. Release 1.2 had 1.37% and 1.10% at
+98.9 mW. The figures are estimates, since the SRAMs take their views' own
+power plus the stated power (runs, Static drop on the peak workload).
 
 Budgets
 -------
