@@ -12,7 +12,9 @@ the change. Cases C1 to C7 came from a reading of the landed design, its
 first rebuild from a clean checkout and the checks of its hand-off views.
 Cases D1 to D3 came from a reading of release 1.0 and its records. Cases E1
 to E9 came from a reading of register revision 2 and its ECO plan before the
-layout work, made apart from the change. Cases G1 to G8 came from a
+layout work, made apart from the change. The ECO's build, and the make
+targets that these cases name, are those of release 1.2 (commit c32f5bf);
+release 2.0 builds revision 2 from ``rtl/`` itself. Cases G1 to G8 came from a
 reading of the plan for the 1.2 GHz grade (Mysid-GC specification, Budgets)
 with the hand-off sheet and the grade's limits, made apart from the plan and
 after the first layout at 833 ps. The last column
