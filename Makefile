@@ -282,7 +282,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) all
-	$(MAKE) $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
 	  $(MAKE) drop-maps test-drop-map SIGNOFF_NAME=$$config || status=1; \
