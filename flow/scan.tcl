@@ -83,12 +83,14 @@ proc scan_only {iterm} {
     return 1
 }
 
-# The flop whose data pin a flop's output alone reaches, straight or through up to two buffers or inverters;
-# repair may put a buffer ahead of the inverter that the QN output needs. Loads of the chains stitched before,
-# scan outputs among them, are left out, so that a restitch finds the same units.
-proc only_follower {flop} {
+# The flop whose data pin a flop's output alone reaches. At the restitch the way may pass up to two buffers or
+# inverters and nothing else, since repair may have put a buffer ahead of the inverter that the QN output
+# needs. Loads of the chains stitched before, scan outputs among them, are left out. The first stitch keeps
+# its own rule, one cell of any kind, because its chains only steer placement; with the restitch's rule there
+# too, placement and the tree changed and the free flops' skew at SS was 32.7 ps against 24.4.
+proc only_follower {flop restitch} {
     set net [[$flop findITerm QN] getNet]
-    for {set depth 0} {$depth < 3} {incr depth} {
+    for {set depth 0} {$depth < ($restitch ? 3 : 2)} {incr depth} {
         if {$net eq "NULL"} {
             return ""
         }
@@ -101,7 +103,8 @@ proc only_follower {flop} {
         if {[string match SDF* [[$inst getMaster] getName]]} {
             return [expr {[[$load getMTerm] getName] eq "D" ? $inst : ""}]
         }
-        if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {$restitch && ![string match BUF* $master] && ![string match INV* $master]} {
             return ""
         }
         set output [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
@@ -174,7 +177,7 @@ proc wire_chain {block index flops} {
 # Scan flops in units that must stay together, by clock port and edge. A flop whose output only feeds the
 # next flop's data pin (a synchronizer's first stage) is followed by that flop, so no chain ends on it and its
 # output reaches nothing else.
-proc scan_units {block} {
+proc scan_units {block restitch} {
     set flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 
     set domain {}
@@ -186,8 +189,8 @@ proc scan_units {block} {
             error "scan flop [$flop getName] is clocked from '$source'"
         }
         dict set domain $flop $source
-        set next [only_follower $flop]
-        if {$next ne "" && ![dict exists $led $next] && [clock_source [$next findITerm CLK]] eq $source} {
+        set next [only_follower $flop $restitch]
+        if {$next ne "" && !($restitch && [dict exists $led $next]) && [clock_source [$next findITerm CLK]] eq $source} {
             dict set follower $flop $next
             dict set led $next 1
         }
@@ -287,7 +290,7 @@ proc port_names {base count} {
 # SDFH has only QN, so the chain inverts at every stage.
 proc stitch_scan_chains {core_chains order_file} {
     set block [ord::get_db_block]
-    lassign [scan_units $block] units falling
+    lassign [scan_units $block 0] units falling
 
     # core chains: stripes of equal flop count from west to east
     set ordered [lmap item [lsort -integer -index 1 [lmap unit [dict get $units clk] { list $unit [lindex [flop_centre [lindex $unit 0]] 0] }]] { lindex $item 0 }]
@@ -543,7 +546,7 @@ proc remove_idle_buffers {nets} {
 # stay as stitched at placement.
 proc restitch_scan_chains {core_chains order_file} {
     set block [ord::get_db_block]
-    lassign [scan_units $block] units falling
+    lassign [scan_units $block 1] units falling
 
     set ends {}
     for {set index 0} {$index <= $core_chains} {incr index} {
