@@ -1884,7 +1884,7 @@ cells (3.3%), against a limit of 32%. Flip-flops and clock gates are LVT.
 
 At 833 ps the block is built again from synthesis on. The table counts the
 final netlists of release 1.2 (the ECO's layout rebuilt from commit c32f5bf)
-and of the 1.2 GHz layout (commit f34347d) with ``scripts/cell_count.py``.
+and of the 1.2 GHz layout (commit 767dfcf) with ``scripts/cell_count.py``.
 The units grow where repair and hold buffers land. The hold buffers of the
 1.2 GHz layout come from three causes: the SRAM derates of the constraints,
 which took the hold check at every SRAM pin from 50 to 65 ps; the chains'
@@ -1900,55 +1900,55 @@ faster data paths to pad. Nothing was added to reach a count.
      - 1.2 GHz layout (833 ps)
    * - ``gc_update``
      - 9,416
-     - 9,458
+     - 9,479
    * - ``gc_parser``
      - 7,717
-     - 8,122
+     - 8,051
    * - ``gc_liveness``
      - 7,186
-     - 7,262
+     - 7,278
    * - ``gc_repacker``
      - 6,492
-     - 6,481
+     - 6,485
    * - ``gc_output``
      - 4,079
-     - 4,579
+     - 5,050
    * - ``gc_ingest``
      - 3,692
-     - 4,578
+     - 4,543
    * - ``gc_regs``
      - 3,167
-     - 3,094
+     - 3,093
    * - ``gc_index_port``
      - 1,500
-     - 1,464
+     - 1,441
    * - ``gc_mbist``
      - 1,333
-     - 1,329
+     - 1,327
    * - ``gc_tap``, ``gc_clock_reset`` and the top
      - 338
-     - 355
+     - 362
    * - All cells
      - 44,920
-     - 46,722
+     - 47,109
    * - Hold buffers ending at scan inputs
      - 69
-     - 274
+     - 302
    * - Hold buffers ending at flop data inputs
      - 727
-     - 1,506
+     - 1,500
    * - Hold buffers ending at SRAM pins
      - 737
-     - 1,047
+     - 1,363
    * - Hold buffers ending at output ports
      - 0
-     - 15
+     - 18
    * - Hold buffers ending at other logic or several kinds
      - 998
-     - 1,540
+     - 1,641
    * - SLVT cells
      - 1,353 (3.0%)
-     - 2,183 (4.7%)
+     - 2,192 (4.7%)
 
 .. list-table:: Update unit by window depth, unit synthesis
    :header-rows: 1

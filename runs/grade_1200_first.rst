@@ -100,17 +100,54 @@ inserted 2,502 hold buffers for +7.6 ps, so it was not kept.
      - 4,585 (1,426)
      - 3.3%
    * - c3c2452, ECO round on extracted wires
-     - +18.0 / see the table of runs
-     - +13.1 / see the table of runs
+     - +18.0 / not run
+     - +13.1 / not run
      - 46,992
      - 4,752 (1,439)
      - 3.3%
+   * - f34347d, pair search mended in both stitches
+     - +50.0 / +54.1
+     - +12.5 / +11.9
+     - 46,722
+     - 4,382 (1,047)
+     - 4.7%
+   * - 767dfcf, first stitch with its own pair rule
+     - +39.4 / +45.4
+     - +12.8 / +12.6
+     - 47,109
+     - 4,824 (1,363)
+     - 4.7%
 
 Setup at SS fell from +54.9 to +18.0 ps over these builds, on paths that
 no change touched (the parser's header decode in the last two). Each change
 gives a new tree, new chains and new repairs from the clock-tree stage on,
 so the figures move by 10 to 20 ps from run to run. The SRAM derates cost
 nothing at SS on the worst path, whose end is a flop.
+
+Skew of the free flops
+----------------------
+
+The sign-off runs of both grades on f34347d passed, but the release run's
+own clock check then failed on the plan's skew::
+
+    MISS slow clk: skew 32.7 ps over 3292 flops on free branches (at most 30)
+
+The mended pair search (record "Scan chains beside their ports") had also
+changed the first stitch, which steers placement, so placement and the tree
+were new: insertion rose from 276 to 308 ps at SS, and the five flops of one
+leaf near the root (``u_clock_reset.toggle`` and four more) arrived at
+291.3 ps, 3 ps ahead of every other free flop, while the read registers of
+``u_ingest.u_buf_a_hi`` arrived at 324.0 ps. Three changes were tried on
+that layout. The tree's skew limit at 10 ps instead of 20, and level
+balancing, left the tree as it was, because the tree builder already
+balances levels and keeps a reserve for routing above any lower limit. A
+trim in the ECO round that put a buffer ahead of every leaf more than 27 ps
+early overshot (38.9 ps, the delayed leaves becoming the latest), and one
+that took the latest leaves' buffers a size up made it 34.0 ps. None was
+kept. The first stitch's chains only steer placement, so the first stitch
+now keeps its own rule and only the restitch uses the mended one (commit
+767dfcf): the skew is 24.4 ps at SS, 19.9 ps at TT and 17.2 ps at FF, and no
+chain ends on a first stage.
 
 Not checked
 -----------

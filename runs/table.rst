@@ -373,9 +373,11 @@ and macros.
      - 0
      - 46,992 cells
      - First layouts at 833 ps; Scan chains beside their ports
-   * - Record of figures for release 2.0, layout of commit f34347d
+   * - Pair search mended, layout of commit f34347d
      - whole sign-off runs of ``mysid_gc_1200`` and ``mysid_gc`` with the
-       record flag, both SIGNOFF PASS
+       record flag, both SIGNOFF PASS; the release run's own clock check then
+       failed (free-flop skew 32.7 ps at SS), and the record was written again
+       on the next layout
      - +54.1 at 833 ps, +121.6 at 941 ps, sign-off
      - 0
      - +11.9, sign-off
@@ -383,3 +385,21 @@ and macros.
      - 0 (deck: 0)
      - 46,722 cells, 8,170 um2, 56.0%
      - First layouts at 833 ps
+   * - Tighter tree limit, level balancing, skew trims in the ECO round
+     - final views and the own clock check, each failing it
+     - +48.1 to +50.0, extracted
+     - 0
+     - +12.5, extracted
+     -
+     - 0
+     - 46,722 to 46,782 cells
+     - First layouts at 833 ps, Skew of the free flops
+   * - First stitch with its own pair rule, commit 767dfcf
+     - whole sign-off runs of both grades with the record flag
+     - +45.4 at 833 ps, +113.1 at 941 ps, sign-off
+     - 0
+     - +12.6, sign-off
+     -
+     - 0 (deck: 0)
+     - 47,109 cells, 8,203 um2, 56.1%
+     - First layouts at 833 ps, Skew of the free flops
