@@ -238,12 +238,12 @@ block's and must be budgeted by the chip outside this figure.
 
 On the routed layout the sign-off command solves both rails for the
 sustained run's power, fed only at the bump pads. In the 1.2 GHz grade the
-worst static drop is 11.02 mV (1.57%) on VDD and 10.30 mV (1.47%) on VSS at
-112.25 mW, which is 1.97% and 1.84% at 1.25 times that power, against 3%.
-In the 1.0625 GHz grade it is 1.39% and 1.30% at 99.51 mW (1.74% and
-1.63%). The VDD peak is a clock buffer 3.4 um from
-``u_ingest.u_buf_b_lo``, at the edge of its keep-out, and the VSS peak a
-cell 2.5 um from ``u_ingest.u_buf_a_lo``. Both are local.
+worst static drop is 10.90 mV (1.56%) on VDD and 10.43 mV (1.49%) on VSS at
+112.35 mW, which is 1.95% and 1.86% at 1.25 times that power, against 3%.
+In the 1.0625 GHz grade it is 1.38% and 1.32% at 99.60 mW (1.72% and
+1.65%). Both peaks are clock buffers 2.6 to 3.2 um from
+``u_ingest.u_buf_b_lo``, at the edge of its keep-out, and both are
+local.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
 1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.2 and 72.9 mW in all. The drop maps of
@@ -431,14 +431,15 @@ and hold arcs carry it. The top must derate the block instance's delay arcs
 (``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05`` on the
 instance) and leave its check arcs alone. ``make model-check`` times the
 model and abstract in a wrapper of its own that holds the port budgets, in
-``func``, setup at slow and hold at fast, and compares every port with the
-flat block. In the release run, with the derate, the model was within 1.4 ps
-of the flat block at every input, and 3 to 44 ps pessimistic at outputs,
-worst on AXI4-Lite, because the model cannot give the credit for the clock
-path shared inside the block. At no port was it more than 1.4 ps optimistic
-(record "Timing model check" for the method). The model can therefore be
-trusted for setup and hold at the block's inputs and outputs in ``func`` at
-both corners, with a margin of 2 ps.
+``func`` of the 1.2 GHz grade, setup at slow and hold at fast, and compares
+every port with the flat block. On the layout of commit 767dfcf, with the
+derate, the model was within 2.0 ps of the flat block at every input, and 2
+to 42 ps pessimistic at outputs, worst on AXI4-Lite, because the model
+cannot give the credit for the clock path shared inside the block. At no
+port was it more than 2.0 ps optimistic (record "Timing model check" for the
+method). The model can therefore be trusted for setup and hold at the
+block's inputs and outputs in ``func`` at both corners, with a margin of
+3 ps.
 The reset arcs do not express the block's own bound on ``rst_n`` and
 ``trst_n``, which is met inside the block. The typical corner, ``shift`` and
 ``mbist`` were not compared. The SRAMs have a typical view only, so timing
@@ -449,16 +450,15 @@ that.
 
 The clock latency that the model states (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``) is what the top's tree must be balanced
-to. In the release run it is 236 to 298 ps at slow and 141 to 178 ps at
-fast, at the smallest input slew of the tables.
+to. On the layout of commit 767dfcf it is 225 to 289 ps at slow and 138 to
+175 ps at fast, at the smallest input slew of the tables.
 
 Routed block
 ------------
 
 The figures come from the sign-off runs of both grades on the layout of
-commit f34347d, which ended in SIGNOFF PASS and wrote the record of figures,
-and from the release run of release 2.0 (record "Release 2.0 sign-off
-run"), which rebuilt the same layout from a clean checkout.
+commit 767dfcf, which ended in SIGNOFF PASS and wrote the record of
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -470,20 +470,23 @@ run"), which rebuilt the same layout from a clean checkout.
      - 228.96 x 177.12 um, 224.64 x 172.80 um
      - the same
    * - Placed cells, cell area
-     - 46,722, 8,170 um2 (release 1.2: 44,920 and 8,058 um2)
+     - 47,109, 8,203 um2 (release 1.2: 44,920 and 8,058 um2)
      - the same
    * - Worst setup slack, ``func`` and ``mbist`` at SS
-     - +54.1 ps
-     - +121.6 ps
+     - +45.4 ps
+     - +113.1 ps
    * - Worst hold slack, FF, TT and SS
-     - +11.9, +20.7, +35.9 ps
+     - +12.6, +21.8, +37.2 ps
+     - the same
+   * - Clock insertion delay and skew of ``clk`` at SS
+     - 277 ps mean, 24.4 ps over the free flops
      - the same
    * - Power on the sustained run, typical corner (estimate)
-     - 112.25 mW, 82.16 mW of it in the SRAMs
-     - 99.51 mW, 72.87 mW in the SRAMs
+     - 112.35 mW, 82.16 mW of it in the SRAMs
+     - 99.60 mW, 72.87 mW in the SRAMs
    * - Worst static drop, VDD and VSS, at the run's power
-     - 1.57% and 1.47%
-     - 1.39% and 1.30%
+     - 1.56% and 1.49%
+     - 1.38% and 1.32%
    * - Sustained throughput
      - 538 cycles a page
      - 538 cycles a page

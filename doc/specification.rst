@@ -1590,12 +1590,12 @@ Drop on the routed layout
 
 The sign-off command solves both rails of the routed layout for the power of
 the sustained run at the typical corner, with the bumps' feed points as the
-only sources. On the layout of commit f34347d at 1.2 GHz the run draws
-112.25 mW and the worst drop is 11.02 mV (1.57%) on VDD and 10.30 mV (1.47%)
-on VSS, which is 1.97% and 1.84% at 1.25 times that power, against 3%. At
-941 ps the same layout draws 99.51 mW and drops 1.39% and 1.30% (1.74% and
-1.63% at 1.25 times). Both peaks lie 2.5 to 3.4 um from the west ingest
-macros, at the edge of their keep-outs. Release 1.2 had 1.37% and 1.10% at
+only sources. On the layout of commit 767dfcf at 1.2 GHz the run draws
+112.35 mW and the worst drop is 10.90 mV (1.56%) on VDD and 10.43 mV (1.49%)
+on VSS, which is 1.95% and 1.86% at 1.25 times that power, against 3%. At
+941 ps the same layout draws 99.60 mW and drops 1.38% and 1.32% (1.72% and
+1.65% at 1.25 times). Both peaks are clock buffers 2.6 to 3.2 um from
+``u_ingest.u_buf_b_lo``, at the edge of its keep-out. Release 1.2 had 1.37% and 1.10% at
 98.9 mW. The figures are estimates, since the SRAMs take their views' own
 power plus the stated power (runs, Static drop on the peak workload).
 
