@@ -279,8 +279,8 @@ What the top reloads for release 2.0:
    * - Pin order
      - Identical, byte for byte
    * - LEF abstract
-     - Same outline, pins and reserved M7 tracks; obstructions follow the
-       new routing
+     - Identical, byte for byte (release 1.2's rebuilt from commit c32f5bf
+       and compared)
    * - Netlist, DEF, GDS, parasitics
      - New: every stage from synthesis on was built again
    * - Liberty, each corner
