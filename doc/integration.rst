@@ -168,8 +168,9 @@ each chain, from ``scan_in[i]`` to ``scan_out[i]``, is the file
 ``views/mysid_gc_scan_chains.txt``, with brackets in instance names escaped
 as in the DEF. The flow stitches the chains again after the clock tree, so
 the order is that of the routed netlist and not of placement. Each core chain
-begins and ends at a flip-flop within about 20 um of its scan ports, and
-runs along the clock tree in between. ``make views`` traces every chain in
+begins and ends at a flip-flop within 21 um of its scan ports (Manhattan
+distance from the pin to the cell's origin, 18 um on average at the inputs
+and 14 um at the outputs), and runs along the clock tree in between. ``make views`` traces every chain in
 the final netlist and fails if it differs from the file. The order differs
 from release 1.2's in every chain, so test patterns must be made again for
 release 2.0.
@@ -246,9 +247,10 @@ In the 1.0625 GHz grade it is 1.38% and 1.32% at 99.60 mW (1.72% and
 local.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
-1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.2 and 72.9 mW in all. The drop maps of
-both rails and the figures of each run are in the record "Static drop on the
-peak workload", and ``make drop-maps`` draws them from a sign-off run's output.
+1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.2 and 72.9 mW in all. ``make
+drop-maps`` draws the maps of both rails and their figures from a sign-off
+run's output; the record "Release 2.0 sign-off run" has those of release
+2.0, and the record "Static drop on the peak workload" the method.
 
 Release 2.0 and the speed grades
 --------------------------------
@@ -258,11 +260,13 @@ constraints, with register revision 2 in the RTL itself (a counter event in
 the cycle of a ``CTRL.CLEAR`` restarts its counter, and ``ID`` reads
 0x4D47_4302, as in release 1.2). It is a drop-in for release 1.2: outline,
 pins, pin order, modes, margins and corners are the same, and so is the
-behaviour at every port, cycle by cycle. The same layout is signed off under
+behaviour at every port in the functional and BIST modes, cycle by cycle.
+In scan shift the chains' order is new (see Scan). The same layout is signed off under
 the 1.2 GHz grade and the 1.0625 GHz grade.
 
 The grades differ only in the core clock and the port budgets, which keep
-their share of the period, rounded up to the picosecond (see Timing model).
+their share of the period, rounded up to the picosecond (the table in Timing
+model).
 Each grade's numbers are set once, in ``constraints/grade_1200.sdc`` and
 ``constraints/grade_1062.sdc``. The functional and BIST modes of each grade
 are ``func_GRADE.sdc`` and ``mbist_GRADE.sdc``, and ``shift.sdc`` serves

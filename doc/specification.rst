@@ -995,9 +995,10 @@ Paths between the two clocks are ordinary single-cycle paths of one ``clk``
 period.
 
 The grades differ only in the core clock's period and the port budgets,
-which keep their share of the period (Mysid-GC integration notes, Speed
-grades). The layout is built against the 1.2 GHz constraints, so the
-1.0625 GHz grade has about 100 ps more on every path.
+which keep their share of the period (Mysid-GC integration notes, Release
+2.0 and the speed grades). The layout is built against the 1.2 GHz
+constraints, so the 1.0625 GHz grade has about 100 ps more on every path
+inside the block and 55 to 71 ps more at the ``clk`` ports (see Budgets).
 
 Resets
 ~~~~~~
@@ -1226,7 +1227,9 @@ times and repairs them:
 * ``SDFH`` has only an inverted output, so each stage of a chain inverts.
 
 Once the clock tree is built, the chains are stitched again along the tree,
-with the same rules, ports and lengths. A shift hop has only the clock-to-Q
+with the same ports and lengths. Each core chain then begins and ends at the
+flip-flop nearest its scan input and scan output, and a follower behind up
+to two buffers or inverters also counts as a pair. A shift hop has only the clock-to-Q
 delay of its source to cover the hold time, the clock uncertainty and the
 derate of both clock paths below their common point. Between two leaves of
 the tree that derate alone uses up the hold repair margin, so a chain ordered
@@ -1673,7 +1676,8 @@ against the 833 ps constraints from synthesis on:
        and the aligner starts from that register
    * - SRAM inputs (address, write data, enables)
      - up to 17
-     - sizing and SLVT by repair; a 50 ps hold check at every corner
+     - sizing and SLVT by repair; a hold check of 65 ps at every corner
+       with the derate
    * - Port paths
      - up to 8
      - outputs come from flip-flops and data inputs go into them; the
@@ -1683,7 +1687,7 @@ SLVT is bounded by the specification's 32% limit alone. Its leakage is
 about ten times LVT's, but even at 32% of the cells it would add under
 0.2 mW at the typical corner, where power and drop are analysed, and under
 0.02 mV of drop. The first full build at 833 ps placed 4.9% SLVT cells,
-against 3.3% in release 1.2.
+against 3.0% in release 1.2.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1727,57 +1731,73 @@ A ``clk`` port keeps 55 to 71 ps less room at 833 ps, not the 100 ps of an
 internal path. The tightest are the ready inputs, whose logic to the
 enables is the input-port row of the table below.
 
-.. list-table:: Worst path of each class at 833 ps, flow timing on the final layout (``make path-classes``, commit 1fb42ee)
+.. list-table:: Worst path of each class at 833 ps, flow timing on the routed layouts (``make path-classes``)
    :header-rows: 1
 
    * - Class
-     - Setup, SS (ps)
-     - Cells LVT / RVT / SLVT on the path
+     - Setup at SS, first layout (1fb42ee)
+     - Setup at SS, release layout (767dfcf)
+     - Cells LVT / RVT / SLVT on the path, 767dfcf
    * - Parser CRC state
      - +60.5
-     - 2 / 8 / 2
+     - +48.8
+     - 3 / 6 / 0
    * - Parser header decode
      - +55.0
-     - 2 / 0 / 19
+     - +47.9
+     - 9 / 0 / 13
    * - Host-overwrite compare
      - +77.1
-     - 4 / 4 / 10
+     - +77.7
+     - 6 / 3 / 9
    * - Update retirement into the log count
      - +54.9
-     - 12 / 0 / 4
+     - +44.9
+     - 7 / 1 / 10
    * - SRAM read data into the wrapper's register
      - +453.5
+     - +381.1
      - 1 / 0 / 0
    * - From the SRAM read registers on
      - +111.1
-     - 3 / 6 / 0
+     - +105.7
+     - 5 / 4 / 0
    * - SRAM inputs
      - +73.2
-     - 3 / 4 / 9
+     - +43.9
+     - 2 / 1 / 16
    * - Input ports
      - +66.4
-     - 2 / 0 / 6
+     - +50.2
+     - 3 / 3 / 5
    * - Output ports
      - +103.0
-     - 2 / 0 / 2
+     - +110.2
+     - 1 / 2 / 0
+   * - Every path
+     - +54.9
+     - +39.4 (a counter of the register unit)
+     - 6 / 1 / 22
 
 These are the flow's figures, which read up to 8 ps worse than sign-off's
-on the same layout (sign-off: +62.6 ps at SS, hold +10.2 ps at FF). Paths
-through the SRAMs rest on their typical-only view with a 10% derate, so
-those rows are estimates.
+on the same layout (sign-off: +62.6 ps at SS and hold +10.2 ps at FF on
+1fb42ee, +45.4 ps and +12.6 ps on 767dfcf). Paths through the SRAMs rest on
+their typical-only view, so those rows are estimates. The first layout timed
+the SRAMs with a 10% derate, and the release layout with the derate below.
 
 The kit's own flops are 1.40 times slower from clock to output at SS than at
 TT, 1.47 times in setup, and about 0.73 times as fast at FF. A 10% derate
 covers a third of that. With the SRAMs timed as if they spread the same way
-and their hold check 1.3 times as long at FF, the layout above missed hold
-into an SRAM write-data pin at FF by 0.9 ps (``make path-classes`` with the
-spread, commit 719945b). The constraints now derate the SRAMs so: clock to
-output 0.73 times early and 1.47 times late, setup 1.47 times and hold 1.3
-times. The flow repairs against that, and the SRAM rows remain estimates
-(record "First layouts at 833 ps"). Hold does not depend on the period. At the fast
-corner the worst hold of the same layout is +10.5 ps on a shift hop
-between two flops, +12.4 ps into an SRAM address pin and +11.5 ps from an
-input port into its register.
+and their hold check 1.3 times as long at FF, the layout of commit 8b29073
+missed hold into an SRAM write-data pin at FF by 0.9 ps (``make
+path-classes`` with the spread, commit 719945b). The constraints now derate
+the SRAMs at every corner: clock to output 0.73 times early and 1.47 times
+late, setup 1.47 times and hold 1.3 times, a little beyond the flops' 1.40
+on clock to output. The flow repairs against that, and the SRAM rows remain
+estimates (record "First layouts at 833 ps"). Hold does not depend on the
+period. At the fast corner the worst hold of the release layout is +12.6 ps
+into an SRAM address pin, +14.5 ps from an input port into its register and
+about +15 ps on a shift hop between two flops.
 
 Cells
 ~~~~~
@@ -1879,8 +1899,9 @@ on each input. Scan took most in release 1.0, where the chains were ordered
 by place alone (Scan). With the chains stitched along the clock tree, the
 planned buffer line is about 9,000 and the planned size about 45,000 cells.
 
-SLVT cells are 842 of the synthesized cells (2.3%) and 1,384 of the placed
-cells (3.3%), against a limit of 32%. Flip-flops and clock gates are LVT.
+In the synthesis of commit 620c982, SLVT cells were 842 of the synthesized
+cells (2.3%) and 1,384 of the placed cells (3.3%), against a limit of 32%.
+Flip-flops and clock gates are LVT.
 
 At 833 ps the block is built again from synthesis on. The table counts the
 final netlists of release 1.2 (the ECO's layout rebuilt from commit c32f5bf)

@@ -3,8 +3,9 @@ First layouts at 833 ps
 
 The 1.2 GHz grade is a full build: synthesis, placement, the clock tree, the
 scan chains and routing are all made against the 833 ps constraints from the
-first run on. These are the first four layouts of that build, the fault that
-the first one showed, and the two changes that followed the plan's review.
+first run on. These are the layouts of that build up to the release, the
+fault that the first one showed, the two changes that followed the plan's
+review, and the skew miss of a release candidate.
 
 The first layout
 ----------------
@@ -54,9 +55,8 @@ hold check 1.3 times as long at FF. On the layout of 8b29073 that gave::
     SRAM inputs                   -0.9       4     1     1     1      1  u_repacker.slot_length[0][2]$_DFFE_PP_/QN -> u_update.u_table_info.u_macro/wd_in[49]
 
 The constraints now derate the SRAMs that way (commit e231c1e), so the flow
-repairs against it. Built without the other changes of this record, the
-layout then had 1,285 hold buffers on SRAM pins against 693, and 46,835
-cells.
+repairs against it. A trial build of the derates alone on 719945b, not
+kept, had 1,285 hold buffers on SRAM pins against 693, and 46,835 cells.
 
 ECO round on extracted wires
 ----------------------------
@@ -118,10 +118,11 @@ inserted 2,502 hold buffers for +7.6 ps, so it was not kept.
      - 4,824 (1,363)
      - 4.7%
 
-Setup at SS fell from +54.9 to +18.0 ps over these builds, on paths that
-no change touched (the parser's header decode in the last two). Each change
-gives a new tree, new chains and new repairs from the clock-tree stage on,
-so the figures move by 10 to 20 ps from run to run. The SRAM derates cost
+Setup at SS in the flow went from +54.9 ps down to +18.0 ps and back to
++39.4 ps over these builds, on paths that no change touched (the parser's
+header decode, then a counter of the register unit). Each change gives a
+new tree, new chains and new repairs from the clock-tree stage on, so the
+figures move by 10 to 30 ps from run to run. The SRAM derates cost
 nothing at SS on the worst path, whose end is a flop.
 
 Skew of the free flops

@@ -354,6 +354,33 @@ and macros.
      - 0 (deck: 0)
      - 45,472 cells, 8,057 um2, 55.7%
      - First layouts at 833 ps
+   * - Synchronizer pairs at the restitch, commit 6c95fc1
+     - sign-off slack only
+     - +53.1, sign-off
+     - 0
+     - +7.2, sign-off
+     -
+     -
+     - 45,686 cells
+     - Scan chains beside their ports
+   * - Port flops in both stitches, commit ad804fb
+     - sign-off slack only
+     - +50.5, sign-off
+     - 0
+     - +10.2, sign-off
+     -
+     -
+     - 46,149 cells
+     - Scan chains beside their ports
+   * - Port flops at the restitch only, commit 690a96c
+     - sign-off slack only
+     - +51.1, sign-off
+     - 0
+     - +8.4, sign-off
+     -
+     -
+     - 45,797 cells
+     - Scan chains beside their ports
    * - Scan chains beside their ports, SRAM derates, commit e231c1e
      - final views
      - +18.0, extracted
@@ -363,6 +390,15 @@ and macros.
      - 0
      - 46,825 cells
      - First layouts at 833 ps; Scan chains beside their ports
+   * - Port paths cut back to the port buffers, trial on e231c1e, not kept
+     - sign-off slack only, FAIL
+     - +29.5, sign-off
+     - 0
+     - -0.1, sign-off
+     -
+     -
+     - 46,616 cells
+     - Scan chains beside their ports, Port buffers at the restitch
    * - ECO round on extracted wires, commit c3c2452
      - whole sign-off run of ``mysid_gc``, stopped after ``crossings``
        failed on chain 15

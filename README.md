@@ -16,7 +16,8 @@ configurations. One layout serves two speed grades of the controller, 1.2 GHz
 
 Release 2.0 is a full build of the block for the controller's 1.2 GHz grade,
 a drop-in for release 1.2 with the same outline, pins, pin order, modes,
-margins and corners and the same behaviour at every port, cycle by cycle.
+margins and corners and the same behaviour at every port in the functional
+and BIST modes, cycle by cycle.
 Register revision 2, which release 1.2 put in as an ECO, is now in `rtl/`
 itself, and `tb/` is the testbench of release 1.2. Synthesis, placement, the
 clock tree, the scan chains and routing are new, all built against the
@@ -33,7 +34,7 @@ Release 1.2 is commit dea383a (code of c32f5bf), release 1.1 is commit
 `make signoff SIGNOFF_FLAGS=--release`. The testbench and the limits that
 the sign-off command compares with its locked copies have changed since
 (the testbench of release 1.2 and the 1.2 GHz grade's limits), so such a run
-now fails the `lock` check by design; its other checks stand. Rebuilt that
+is expected to fail the `lock` check; this was not run for release 2.0. Rebuilt that
 way before release 2.0, 0e0e785 gave SIGNOFF PASS with the DEF of release
 1.1, and c32f5bf gave SIGNOFF PASS for release 1.2 (runs/, "Register
 revision 2 as an ECO on release 1.1").
