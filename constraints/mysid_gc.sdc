@@ -34,8 +34,9 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Derates
-# The SRAM macros have a typical view only. They are derated as the kit's own flops spread from TT: clock to
-# output 0.73 times at FF and 1.47 times at SS, setup 1.47 times and hold 1.3 times.
+# The SRAM macros have a typical view only. At every corner they are derated about as far as the kit's own
+# flops spread from TT: clock to output 0.73 times early and 1.47 times late, setup 1.47 times and hold 1.3
+# times.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set srams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]

@@ -15,18 +15,19 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 
 # Classes
-# Each class is a name and the start and end points that select it; an empty side is free.
+# Each class is a name and the queries of the start and end points that select it; an empty side is free, and
+# a query that matches nothing stops the report.
 set macros [get_cells -hierarchical *u_macro]
 set classes [list \
-    "parser CRC state" {} [get_cells u_parser.crc_state*] \
-    "parser header decode" [get_cells u_parser.header_word*] {} \
-    "host-overwrite compare" [get_cells u_update.notice_hash*] {} \
-    "update retire and log" [get_cells u_update.retire_pointer*] {} \
-    "SRAM read data" $macros {} \
-    "SRAM read registers on" [get_cells u_*.u_*.read_data*] {} \
-    "SRAM inputs" {} $macros \
-    "input ports" [all_inputs] {} \
-    "output ports" {} [all_outputs] \
+    "parser CRC state" {} {get_cells u_parser.crc_state*} \
+    "parser header decode" {get_cells u_parser.header_word*} {} \
+    "host-overwrite compare" {get_cells u_update.notice_hash*} {} \
+    "update retire and log" {get_cells u_update.retire_pointer*} {} \
+    "SRAM read data" {set macros} {} \
+    "SRAM read registers on" {get_cells u_*.u_*.read_data*} {} \
+    "SRAM inputs" {} {set macros} \
+    "input ports" {all_inputs} {} \
+    "output ports" {} {all_outputs} \
     "every path" {} {}]
 
 proc vt_of {master} {
@@ -45,11 +46,13 @@ puts $file "# $check, corner $corner, constraints $constraints"
 puts $file [format "%-24s %9s %7s %5s %5s %5s %6s  %s" class slack_ps cells LVT RVT SLVT other "start -> end"]
 foreach {name from to} $classes {
     set options [list -path_delay [expr {$check eq "hold" ? "min" : "max"}] -group_path_count 1 -endpoint_path_count 1 -corner $corner]
-    if {[llength $from]} {
-        lappend options -from $from
-    }
-    if {[llength $to]} {
-        lappend options -to $to
+    foreach {side query} [list -from $from -to $to] {
+        if {$query eq ""} continue
+        set objects [eval $query]
+        if {[llength $objects] == 0} {
+            error "class '$name': '$query' matches nothing"
+        }
+        lappend options $side $objects
     }
     set paths [find_timing_paths {*}$options]
     if {[llength $paths] == 0} {

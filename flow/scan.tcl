@@ -86,8 +86,8 @@ proc scan_only {iterm} {
 # The flop whose data pin a flop's output alone reaches. At the restitch the way may pass up to two buffers or
 # inverters and nothing else, since repair may have put a buffer ahead of the inverter that the QN output
 # needs. Loads of the chains stitched before, scan outputs among them, are left out. The first stitch keeps
-# its own rule, one cell of any kind, because its chains only steer placement; with the restitch's rule there
-# too, placement and the tree changed and the free flops' skew at SS was 32.7 ps against 24.4.
+# a looser rule of its own, one cell of any kind, because its chains only steer placement and are stitched
+# again after the tree.
 proc only_follower {flop restitch} {
     set net [[$flop findITerm QN] getNet]
     for {set depth 0} {$depth < ($restitch ? 3 : 2)} {incr depth} {
@@ -189,6 +189,7 @@ proc scan_units {block restitch} {
             error "scan flop [$flop getName] is clocked from '$source'"
         }
         dict set domain $flop $source
+        # Only the restitch refuses a second leader for one follower; the first stitch's chains are temporary.
         set next [only_follower $flop $restitch]
         if {$next ne "" && !($restitch && [dict exists $led $next]) && [clock_source [$next findITerm CLK]] eq $source} {
             dict set follower $flop $next

@@ -15,7 +15,7 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram_256x64.lef
 
 # Corners
-# The SRAMs have one typical view, which serves every corner under the constraints' 10% derate.
+# The SRAMs have one typical view, which serves every corner under the constraints' derates.
 # A hand-off view loads one corner alone.
 if {![info exists corners]} {
     set corners {slow fast typical}

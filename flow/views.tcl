@@ -1,5 +1,5 @@
 # Hand-off views of the final layout, one kind a session (VIEW=abstract, slow, typical or fast, or the
-# plain constraints of one mode, VIEW=func, shift or mbist)
+# plain constraints of one mode and corner, such as VIEW=func_1200_slow)
 
 set build $::env(BUILD)
 set view $::env(VIEW)
