@@ -7,6 +7,9 @@ THREADS := 8
 # Synthesis: top, netlist, stages folder, SDC, RTL files
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# The synthesis log's lines on size and the estimated clock
+SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-04[12]"
+
 # Layout steps: laypnr runs each OpenROAD script to its end
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
