@@ -45,7 +45,7 @@ $(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
 	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	mv $@.tmp $@
 	python3 scripts/cell_count.py $@ > $(BUILD)/synth/cells.txt
-	@grep -E "FLOW-040|FLOW-04[12]" $(BUILD)/synth/synth.log || true
+	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log || true
 
 # Floorplan
 floorplan: $(BUILD)/floorplan.odb
