@@ -439,3 +439,13 @@ and macros.
      - 0 (deck: 0)
      - 47,109 cells, 8,203 um2, 56.1%
      - First layouts at 833 ps, Skew of the free flops
+   * - Release 2.0, fresh clone, commit 5df7d75
+     - whole ``make signoff`` with the release flag, SIGNOFF PASS under both
+       grades, every own check passed
+     - +45.4 at 833 ps, +113.1 at 941 ps, sign-off
+     - 0
+     - +12.6, sign-off
+     -
+     - 0 (deck: 0)
+     - 47,109 cells, 8,203 um2, 56.1%
+     - Release 2.0 sign-off run

@@ -24,7 +24,18 @@ clock tree, the scan chains and routing are new, all built against the
 833 ps constraints. The scan chains now begin and end at flip-flops beside
 their scan ports, so the chain order for the tester changes.
 
-«RELEASE_RUN»
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 5df7d75,
+with an empty build folder and an empty home folder, built the layout from
+synthesis to GDS and the hand-off views, passed every one of the project's
+own checks and ended in **SIGNOFF PASS** with the release bars under both
+`mysid_gc_1200` and `mysid_gc`, on the same layout (runs/, "Release 2.0
+sign-off run"). Its DEF is byte for byte the layout of commit 767dfcf, whose
+sign-off runs wrote the record of figures. CI passed on 5df7d75 from a fresh
+clone with an empty home folder in 7 minutes. The commits after 5df7d75
+mend documents, comments and a report script, and a rebuild after them gave
+the same DEF. The plan at 833 ps and the closure work are in the
+specification (Budgets) and the records "First layouts at 833 ps" and "Scan
+chains beside their ports".
 
 ## Earlier releases
 
@@ -92,17 +103,23 @@ draws 0.7% more than release 1.2 at 941 ps.
 
 ## Status
 
-Closed: the full-size RTL of every unit with register revision 2, the
-twelve-run testbench with its reference model, the protocol models of the
-conditional update (`make model`), the flow from synthesis through
-placement, clock tree, routing, an ECO round on extracted wires and the GDS
-merge, built against the 1.2 GHz constraints, the hand-off views (GDS, LEF
-abstract, Liberty for each corner, plain SDC for each mode of each grade and
-each corner, netlist, SPEF, pin order, scan chain order) with checks of the
-SDC and the timing model against the flat block, the drop maps of the peak
-run for each grade, and `make signoff` from a clean checkout with SIGNOFF
-PASS under both grades' configurations. The plan at 833 ps and its review
-are in the specification (Budgets) and the design review (cases G1 to G8).
+Closed:
+
+- the full-size RTL of every unit with register revision 2, the twelve-run
+  testbench with its reference model, and the protocol models of the
+  conditional update (`make model`)
+- the flow from synthesis through placement, clock tree, routing, an ECO
+  round on extracted wires and the GDS merge, built against the 1.2 GHz
+  constraints
+- the hand-off views (GDS, LEF abstract, Liberty for each corner, plain SDC
+  for each mode of each grade and each corner, netlist, SPEF, pin order, scan
+  chain order) with checks of the SDC and the timing model against the flat
+  block, and the drop maps of the peak run for each grade
+- `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with every
+  own check passing and SIGNOFF PASS under both grades' configurations
+- the plan at 833 ps and its review, in the specification (Budgets) and the
+  design review (cases G1 to G8)
+
 The pending list `tb/pending` is empty, and there is no `signoff/pending`.
 
 Open and not measured, each written down in runs/ or doc/:
