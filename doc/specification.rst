@@ -1655,7 +1655,7 @@ against the 833 ps constraints from synthesis on:
    :header-rows: 1
 
    * - Class
-     - Depth at 833 ps (cells)
+     - Depth on the first layout at 833 ps (cells)
      - Means
    * - Parser CRC state (32-bit CRC32C over a 256-bit beat)
      - 12
