@@ -159,6 +159,10 @@ Open and not measured, each written down in runs/ or doc/:
   (argument evaluation order); every run passes in both.
 - The shift hop report reads the database before hold repair with estimated
   wires, not the routed layout.
+- The first scan stitch, whose chains only steer placement, keeps a looser
+  pair rule than the restitch, which makes the chains that the tester gets.
+- The worst hold at FF, +12.6 ps, is into an SRAM address pin and rests on
+  the SRAM derates, an assumption about a real macro.
 
 ## Building and testing
 
