@@ -2016,6 +2016,7 @@ cells, so even 14 slots stay above 50,000. ``WINDOW_DEPTH`` is therefore
 (commit ce29d57), and 52,928 in release 1.0. Release 1.1 stitches the scan
 chains along the clock tree, which removes about 7,900 hold buffers, so the
 block has 44,888 cells (commit 43baead), about 10% under 50,000. The
-register ECO of release 1.2 adds 32 gates, 44,920 in all. The window
-stays at 14 slots. It is sized for throughput, and it is not grown to
+register ECO of release 1.2 adds 32 gates, 44,920 in all, and the full
+build at 833 ps has 47,109 (see the table above). The window stays at 14
+slots. It is sized for throughput, and it is not grown to
 restore a count that hold buffers on the scan paths had filled.
