@@ -1686,7 +1686,8 @@ against the 833 ps constraints from synthesis on:
 SLVT is bounded by the specification's 32% limit alone. Its leakage is
 about ten times LVT's, but even at 32% of the cells it would add under
 0.2 mW at the typical corner, where power and drop are analysed, and under
-0.02 mV of drop. The first full build at 833 ps placed 4.9% SLVT cells,
+0.02 mV of drop (an estimate from the kit's typical leakage tables, not a
+run). The first full build at 833 ps placed 4.9% SLVT cells,
 against 3.0% in release 1.2.
 
 Port budgets

@@ -18,9 +18,9 @@ draws the layout picture.
 The record of figures, ``runs/signoff.csv``, was written first by sign-off
 runs of their own with ``--record`` on the build of commit 767dfcf (both
 SIGNOFF PASS). The layout of this run (DEF) is byte for byte that of the
-record runs' build (digest 508a3163), and the commits after 5df7d75 change
-documents, comments and the path-class report only; a rebuild after them
-gave the same DEF.
+record runs' build (digest 508a3163). The commits after 5df7d75 change
+documents, comments, the path-class report and the way the synthesis step
+prints its summary; a fresh clone of 1493cf8 rebuilt the same DEF.
 
 The project's own checks
 ------------------------
@@ -79,9 +79,11 @@ The sign-off command, 1.0625 GHz grade
 
 The drop maps and their test on a missing, an empty and a header-only
 voltage file ran after each grade's run, and the whole ``make signoff``
-took 48 minutes and ended without an error. The hand-off views were written
-by the same run. CI (``.ci/run``) passed on 5df7d75 from a fresh clone with
-an empty home folder in 7 minutes.
+took 48 minutes. Its exit status was not captured, but make printed no
+error, which it does for any failing part. The hand-off views were written
+by the same run. CI (``.ci/run``) from a fresh clone with an empty home
+folder finished every target on 5df7d75 in 7 minutes with no error printed,
+and passed with exit 0 on 95b2b2a and on 1493cf8.
 
 Figures
 -------

@@ -30,10 +30,13 @@ synthesis to GDS and the hand-off views, passed every one of the project's
 own checks and ended in **SIGNOFF PASS** with the release bars under both
 `mysid_gc_1200` and `mysid_gc`, on the same layout (runs/, "Release 2.0
 sign-off run"). Its DEF is byte for byte the layout of commit 767dfcf, whose
-sign-off runs wrote the record of figures. CI passed on 5df7d75 from a fresh
-clone with an empty home folder in 7 minutes. The commits after 5df7d75
-mend documents, comments and a report script, and a rebuild after them gave
-the same DEF. The plan at 833 ps and the closure work are in the
+sign-off runs wrote the record of figures. The run's exit status was not
+captured, but make printed no error. CI passed from a fresh clone with an
+empty home folder on 95b2b2a and on 1493cf8 (exit 0, 8 and 8.5 minutes),
+and a CI run on 5df7d75 finished every target in 7 minutes with no error
+printed. The commits after 5df7d75 mend documents, comments, the path-class
+report and the way the synthesis step prints its summary; a fresh clone of
+1493cf8 rebuilt the same DEF. The plan at 833 ps and the closure work are in the
 specification (Budgets) and the records "First layouts at 833 ps" and "Scan
 chains beside their ports".
 
