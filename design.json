@@ -5,6 +5,7 @@
     "rtl/sram_256x64.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
+    "rtl/revision_field.sv",
     "rtl/reset_sync.sv",
     "rtl/gc_clock_reset.sv",
     "rtl/gc_ingest.sv",

@@ -71,9 +71,19 @@ module gc_regs #(
   localparam logic [9:0] INDEX_LOG_LENGTH = 10'd17;
   localparam logic [9:0] INDEX_LOG_POP = 10'd18;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D47_4302;
+  localparam logic [23:0] ID_NAME = 24'h4D_4743;
   localparam logic [7:0] LOOKUP_DEPTH = 8'd32;
   localparam logic [7:0] LOG_DEPTH = 8'd16;
+
+  // ID revision byte in tie cells, changed by metal
+  logic [7:0] id_revision;
+
+  revision_field #(
+    .WIDTH (8),
+    .VALUE (8'h02)
+  ) u_id_revision (
+    .value (id_revision)
+  );
 
   // write channel (clk_lite)
   logic       aw_full;
@@ -274,7 +284,7 @@ module gc_regs #(
   always_comb begin
     read_value = '0;
     case (read_index)
-      INDEX_ID: read_value = ID_VALUE;
+      INDEX_ID: read_value = {ID_NAME, id_revision};
       INDEX_CONFIG: read_value = {8'd0, LOG_DEPTH, LOOKUP_DEPTH, 8'(WINDOW_DEPTH)};
       INDEX_CTRL: read_value = {31'd0, run};
       INDEX_STATUS: read_value = {19'd0, status_log_count, 5'd0, flush_request, log_not_empty, status_idle};

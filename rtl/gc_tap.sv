@@ -40,7 +40,10 @@ module gc_tap (
   localparam logic [3:0] MBIST_CTRL = 4'b0100;
   localparam logic [3:0] MBIST_STATUS = 4'b0101;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1D47_C001;
+  // IDCODE: version, part 0xD47C, manufacturer 0x000 with the mandatory 1
+  localparam logic [27:0] IDCODE_PART = 28'hD47_C001;
+
+  logic [3:0]  idcode_version;
 
   logic        tap_sync_n;
   logic        tap_reset_stage;
@@ -55,6 +58,14 @@ module gc_tap (
   logic [31:0] next_data_shift;
   logic [1:0]  control;
   logic        next_tdo;
+
+  // IDCODE version in tie cells, changed by metal
+  revision_field #(
+    .WIDTH (4),
+    .VALUE (4'h2)
+  ) u_idcode_version (
+    .value (idcode_version)
+  );
 
   // trst_n synchronizer
   reset_sync u_trst_sync (
@@ -141,7 +152,7 @@ module gc_tap (
     next_data_shift = data_shift;
     if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE:       next_data_shift = IDCODE_VALUE;
+        IDCODE:       next_data_shift = {idcode_version, IDCODE_PART};
         MBIST_CTRL:   next_data_shift = {30'd0, control};
         MBIST_STATUS: next_data_shift = {20'd0, status_fail, status_done};
         default:      next_data_shift = 32'd0;
