@@ -2,7 +2,8 @@
 
 UNIT_BENCHES := gc_parser gc_ingest gc_liveness gc_repacker gc_output gc_update gc_index_port \
                 gc_regs gc_clock_reset gc_mbist gc_tap
-UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv
+UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv \
+               models/TIEHIx1_ASAP7_75t_L.sv models/TIELOx1_ASAP7_75t_L.sv
 
 .PHONY: unit model bench throughput test-throughput ci ci-signoff
 
