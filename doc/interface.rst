@@ -430,7 +430,8 @@ time of the read, and a read that meets a write to the same register in one
      - 0x4D47_4302
      - Block identifier. [31:8] 0x4D4743 (``MGC`` in ASCII), [7:0] revision
        (2). Revision 1 (0x4D47_4301) lost a counter event in the cycle of a
-       clear. The TAP's ``IDCODE`` does not carry the revision
+       clear. The revision byte is held in tie cells and changes by metal
+       with every functional fix. The TAP's ``IDCODE`` does not carry it
    * - 0x004
      - ``CONFIG``
      - RO
@@ -555,7 +556,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - Data register
    * - ``IDCODE``
      - 0b0001
-     - 32 bits, 0x1D47_C001 (the reset instruction)
+     - 32 bits, 0x2D47_C001 (the reset instruction). [31:28] version (2),
+       [27:12] part 0xD47C, [11:1] manufacturer 0x000, [0] 1
    * - ``MBIST_CTRL``
      - 0b0100
      - 2 bits: [0] ``SELECT`` puts all 11 memories on the BIST paths, [1]
@@ -566,6 +568,12 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
    * - ``BYPASS``
      - 0b1111 and every other code
      - 1 bit
+
+The ``IDCODE`` version tells the tester which scan pattern set the block
+takes. It read 1 (0x1D47_C001) in releases 1.0 to 2.0, which it cannot
+separate, and reads 2 from release 2.1. It is raised with every later change
+of chain order or capture values, metal-only fixes included, and is held in
+tie cells, so such a fix changes it by metal too.
 
 Capture-DR of ``MBIST_CTRL`` loads its present value. ``tdo`` is 0 outside
 Shift-IR and Shift-DR, since the block has no tri-state output. A
