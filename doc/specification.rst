@@ -1269,6 +1269,191 @@ rather than by area, so they stay within one flip-flop of each other. The
 chain order handed to the tester is ``views/mysid_gc_scan_chains.txt``
 (integration notes, Hand-off views).
 
+Spare cells and revision fields
+-------------------------------
+
+A late functional fix must go into the block as a metal-only change, with
+every cell where it was and the base layers untouched. For that the block
+carries groups of spare cells spread over the standard-cell area, and the
+two revision fields that such a fix must change are held in tie cells with
+an opposite tie cell beside each. The spares have no function until a fix
+connects them. They stay tied off, so they only cost area and leakage.
+
+Group content
+~~~~~~~~~~~~~
+
+The mix follows the one fix that the block has taken. Register revision 2
+took 32 cells: 13 NOR2, 14 OR2 and one each of NAND2, XNOR2, AND4, AND2 and
+INV. The kit has no two-input multiplexer, so a multiplexer is an AO22 with
+an inverter, and AO21 and OA21 cover the and-or terms that such fixes add.
+The kit has no scan flop with a reset either, so a spare register is an SDFH
+flop with an AND2 in front of its data pin for a synchronous reset. Every
+spare is LVT, since a fix can land on an 833 ps path and a used spare flop
+joins the LVT flops on the tree.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Used for
+   * - ``NOR2x1``
+     - 7
+     - NOR terms, and AND4 with two NAND2
+   * - ``OR2x2``
+     - 7
+     - OR terms
+   * - ``NAND2x1``
+     - 2
+     - NAND terms
+   * - ``AND2x2``
+     - 2
+     - AND terms, and the spare register's reset
+   * - ``XNOR2x1``
+     - 1
+     - compares
+   * - ``AO21x1``, ``OA21x2``, ``AO22x1``
+     - 1 each
+     - and-or terms, a multiplexer with the inverter
+   * - ``INVx1``
+     - 1
+     - polarity, the multiplexer's select
+   * - ``BUFx2``
+     - 1
+     - a long or loaded new net
+   * - ``SDFHx1``
+     - 1
+     - a register
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+A group is 26 cells, 9.6 um of row, in two abutting rows of at most 5.02 um.
+Revision 2's mix fits in two groups: its 13 NOR2 and the AND4 (two NAND2
+and a NOR2) take the 14 NOR2 and 3 of the 4 NAND2, its 14 OR2 take the 14
+OR2, and the rest take one cell of a kind.
+
+Pool and spread
+~~~~~~~~~~~~~~~
+
+One group stands at each point of a grid of 32 um across by 28 um up,
+centred on the core. A point that falls on a macro or its keep-out takes the
+nearest free pair of rows within 14 um, which puts groups into the channels
+between facing macros and along the macros' edges, where the read registers,
+BIST multiplexers and hold buffers of the SRAM pins sit. A point with no free
+rows within 14 um gets no group. The rows stop 2 um short of every macro, so
+no spare lies in a keep-out, and no group covers a tap cell.
+
+Worked on the final layout of release 2.0 (commit 767dfcf, 47,109 cells)
+with the grid above, the pool and its spread come out as below. These are
+planning figures from a one-off calculation of the grid rule on that layout's
+rows and taps; the layout check measures the same figures on each new
+layout. The radius
+of a figure is the distance, centre to centre, within which a logic cell
+finds that many groups. The window and the parser cases are a fix of
+revision 2's size in ``gc_update``'s in-flight window and in ``gc_parser``.
+
+.. list-table:: Spare pool on release 2.0's layout
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups
+     - 40 (42 grid points, 2 on the macro columns with no rows in reach)
+   * - Spare cells
+     - 1,040, 2.2% of 47,109
+   * - Area
+     - 104 um2, 0.27% of the core
+   * - One group, every logic cell
+     - within 23.0 um (99% within 19.2 um)
+   * - Two groups (revision 2's mix), every logic cell
+     - within 44.7 um (half within 21.7 um)
+   * - Two groups from the centre of ``gc_regs``
+     - 9.1 and 23.7 um
+   * - Two groups from the centre of ``gc_update``
+     - 4.4 and 25.8 um
+   * - Two groups from the centre of ``gc_parser``
+     - 18.1 and 22.2 um
+
+The register unit lies along the south edge, so its second group is one grid
+row up, at 23.7 um rather than about 20 um. A finer grid of 28 by 28 um
+brought it to 10.5 um but took 46 groups (1,196 cells, 2.5%). The bars of
+the layout check are one group within 25 um of every logic cell and two
+within 50 um, with at least 40 groups.
+
+Placement and tie-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage runs after the power grid and before global placement, so
+the placer fills the rows around the groups. Each group's cells are placed
+side by side in its two rows, with the tie cell first, and set ``FIXED``.
+Every input of the group, the flop's clock, scan input and scan enable
+included, is on the group's ``TIELOx1``, and every output is left open. The
+gates and the tie cell are also marked don't-touch, so repair neither
+resizes nor removes them. The flops are not, since the tree builder stops on
+a don't-touch flop, but their clock is a tie net, so the tree never reaches
+them, and nothing else repairs a cell whose outputs are open.
+
+Every spare is named ``spare_GG_KIND_N`` (group, kind, index). The scan swap
+only sees plain flops, and the stitch, the chain count, the chain order file
+and the scan shift run leave out ``spare_*``. A spare flop is therefore in no
+chain until a fix splices it in.
+
+Revision fields
+~~~~~~~~~~~~~~~
+
+Two fields tell revisions apart: the ``IDCODE`` version (4 bits) in
+``gc_tap`` and the revision byte of ``ID`` in ``gc_regs``, 12 bits in all.
+Each bit is driven by the tie cell of its present value in the
+``revision_field`` wrapper, which synthesis keeps with its output net. The
+spare stage places each such tie cell with the opposite tie cell beside it
+in the same row, both ``FIXED``. The partner is named
+``revision_partner_FIELD_BIT`` and drives nothing. The four ``IDCODE``
+pairs sit in one row beside the test port's pins and the eight ``ID`` pairs
+beside the AXI4-Lite read data pins. Synthesis drops a tie cell that drives
+nothing, so the pairs cannot be written in the RTL.
+
+To change a bit, its net moves from one tie cell's output to the partner's,
+a change on V1 and M2 within 0.2 um. The ``IDCODE`` version was 1 in
+releases 1.0 to 2.0, which changed chain order at 1.1 and 2.0 and capture
+values at 1.2, so a tester cannot tell their pattern sets apart. Release 2.1
+reads 2 (0x2D47_C001). The version is raised with every later change of
+chain order or capture values, metal-only fixes included. ``ID``'s revision
+byte is raised with every functional fix.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+In ASAP7 a cell's pins lie on M1 inside the cell, and signals route on M2 to
+M7 (M8 and M9 carry power only). A metal-only fix may change the signal
+wiring on V1 and M2 to M7 and the vias between them. Everything below V1
+(wells, diffusion, gates, local interconnect and M1, the cells' pins and the
+M1 rails) stays identical, as do the power grid, the pins and every cell's
+place and orientation.
+
+A fix is made as follows:
+
+1. Change the RTL, synthesize it, and compare the new netlist with the
+   routed one to find the changed logic cones.
+2. Map the new gates onto the nearest spare groups, and connect them in the
+   database. A connected spare input leaves the tie net.
+3. A used spare flop takes its clock from the nearest leaf net of the clock
+   tree, and is spliced into its nearest chain between two flops of that
+   leaf, so that full scan holds. The chain order view is written again and
+   the ``IDCODE`` version raised.
+4. Route with placement fixed: incremental global routing, removal of the
+   wires of every touched net, then detailed routing of those nets.
+5. Sign off with a configuration whose frozen table keeps the base layers,
+   the placement, the pins and the outline of the release.
+
+Costs
+~~~~~
+
+The spares add 0.27 points of utilization and about 2% of the cells. Their
+leakage is that of 1,040 small LVT cells, about 2% of the block's, since
+their inputs are held. They draw no switching power. The drop adds nothing
+measurable. The figures of release 2.1's layout are in its run record.
+
 Floorplan
 ---------
 
@@ -1316,7 +1501,10 @@ margin of 2.16 um on every side gives a die of 228.96 by 177.12 um
      - 7,958, taps at most 25 um apart
      - detailed placement, commit 620c982
 
-The outline is fixed at RTL freeze.
+The outline is fixed at RTL freeze. From release 2.1 the floorplan script
+sets this core and die directly instead of deriving them from the cell area,
+so that the spare cells, or any later change of the netlist, cannot move a
+pin.
 
 Macros
 ~~~~~~
