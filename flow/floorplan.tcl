@@ -9,13 +9,13 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # Outline
-# The core holds the cells at their scan twins' area and the macros at 53%. It is at least as tall as two
-# 256x128 macros stacked with their keep-outs, which sets the height at this size, so the width follows from
-# the utilization (about 1.3 to 1, near 4:3). Sizes snap to 2.16 um, where the row height (0.27) meets the M4
-# pitch (0.048) that the macros' pins follow.
-set utilization 0.53
-set grid 2.16
+# The core is release 2.0's, fixed at RTL freeze: 224.64 x 172.80 um, which held the cells at their scan
+# twins' area and the macros at 53%. It is set here rather than derived from the cell area, so that spare
+# cells or a changed netlist cannot move a pin. The utilization is reported against it.
+set core_width 224.64
+set core_height 172.80
 set margin 2.16
+set grid 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -31,10 +31,6 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt(0.75 * $core_area), 2 * 84.0 + 2 * $grid)}]
-set core_height [expr {ceil($core_height / $grid) * $grid}]
-set core_width [expr {round($core_area / $core_height / $grid) * $grid}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
