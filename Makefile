@@ -65,10 +65,18 @@ $(BUILD)/pdn.sha: $(BUILD)/floorplan.odb FORCE
 $(BUILD)/pdn.odb: $(BUILD)/pdn.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/pdn.log flow/pdn.tcl > /dev/null || { tail -20 $(BUILD)/pdn.log; exit 1; }
 
+# Spare cell groups and the revision fields' tie pairs
+$(BUILD)/spares.sha: $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/setup.tcl flow/spares.tcl
+
+$(BUILD)/spares.odb: $(BUILD)/spares.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/spares.log flow/spares.tcl > /dev/null || { tail -20 $(BUILD)/spares.log; exit 1; }
+	@grep "^spares:" $(BUILD)/spares.log
+
 # Placement
 place: $(BUILD)/place.odb
 
-$(BUILD)/global_place.sha: $(BUILD)/pdn.odb FORCE
+$(BUILD)/global_place.sha: $(BUILD)/spares.odb FORCE
 	@$(STAMP) $@ $< flow/setup.tcl flow/global_place.tcl flow/scan.tcl
 
 $(BUILD)/scan.odb: $(BUILD)/global_place.sha

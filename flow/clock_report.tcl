@@ -26,7 +26,9 @@ puts $file "# corner $corner: clock branch kind instance early_ps late_ps (risin
 set count 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDFH* $master]} {
         set pin [$inst findITerm CLK]
         set kind flop
     } elseif {[[$inst getMaster] isBlock]} {

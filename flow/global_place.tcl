@@ -1,6 +1,6 @@
 # Global placement, scan chains and port buffers
 
-set start_db $::env(BUILD)/pdn.odb
+set start_db $::env(BUILD)/spares.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 

@@ -174,11 +174,16 @@ proc wire_chain {block index flops} {
     $output connect $previous
 }
 
+# A scan flop of the design. Spare flops (spare_*) join no chain until a fix splices them in.
+proc is_scan_flop {inst} {
+    expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
+}
+
 # Scan flops in units that must stay together, by clock port and edge. A flop whose output only feeds the
 # next flop's data pin (a synchronizer's first stage) is followed by that flop, so no chain ends on it and its
 # output reaches nothing else.
 proc scan_units {block restitch} {
-    set flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    set flops [lmap inst [$block getInsts] { expr {[is_scan_flop $inst] ? $inst : [continue]} }]
 
     set domain {}
     set follower {}

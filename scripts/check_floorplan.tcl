@@ -115,7 +115,8 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     # Scan chains
     # Each chain is traced from scan_in through the scan flops' SI and QN pins, past port buffers, to scan_out.
     set before $failures
-    set flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+    # spare flops stay out of the chains
+    set flops [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]
     set chained 0
     for {set chain 0} {$chain < 16} {incr chain} {
         set bterm [$block findBTerm "scan_in\[$chain\]"]
