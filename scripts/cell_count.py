@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Cell count of a flat netlist, by kind, threshold voltage and unit, and the hold-repair buffers by what they feed.
 
+Spare cells (spare_*) and the revision fields' tie cells with their partners are counted apart from the
+design's cells.
+
 Registers and macros carry their unit in their names. A gate without one is counted with the unit of the
 nearest named cell that its output reaches, or failing that, that feeds it. A hold-repair buffer (named hold*)
 is counted by the pins at the end of its chain of hold buffers: a flop's scan input, a flop's data input, an
@@ -79,11 +82,22 @@ def nearest_unit(name, edges):
     return None
 
 
+# Spare cells and the revision fields' tie cells with their partners are counted apart.
+SPARE = re.compile(r"^spare_")
+REVISION_TIE = re.compile(r"^(revision_partner_|u_tap\.u_idcode_version\.|u_regs\.u_id_revision\.)")
+
 units, flavours, kinds = Counter(), Counter(), Counter()
 macros = 0
+apart = Counter()
 for name, cell in cells.items():
     if cell.startswith("fakeram"):
         macros += 1
+        continue
+    if SPARE.match(name):
+        apart["spare cells"] += 1
+        continue
+    if REVISION_TIE.match(name):
+        apart["revision tie cells"] += 1
         continue
     unit = own_unit(name) or nearest_unit(name, fanout) or nearest_unit(name, fanin) or "(top)"
     units[unit] += 1
@@ -92,10 +106,14 @@ for name, cell in cells.items():
     kinds["flip-flops" if base.startswith(("DFF", "SDF")) else "clock gates" if base.startswith("ICG") else "logic"] += 1
 
 total = sum(units.values())
-print(f"cells {total}  macros {macros}")
+print(f"cells {total + sum(apart.values())}  macros {macros}")
+print(f"  {'design':18s} {total:7d}")
+for kind in ("spare cells", "revision tie cells"):
+    print(f"  {kind:18s} {apart[kind]:7d}")
+print("design cells by kind")
 for kind, count in sorted(kinds.items()):
     print(f"  {kind:12s} {count:7d}")
-print("by threshold voltage")
+print("design cells by threshold voltage")
 for flavour in ("L", "R", "SL"):
     print(f"  {flavour + 'VT':12s} {flavours[flavour]:7d}  {100.0 * flavours[flavour] / max(total, 1):5.1f}%")
 print("by unit (gates go with the registers they feed)")
