@@ -19,11 +19,13 @@ KINDS = [
     ("logic", (150, 160, 178)),
     ("flip-flops", (80, 185, 115)),
     ("clock buffers and gates", (245, 205, 60)),
+    ("spare cells, revision tie pairs", (255, 60, 200)),
 ]
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_MASTER = re.compile(r"^ICG")
 CLOCK_NAME = re.compile(r"^clk(buf|load)")
+SPARE_NAME = re.compile(r"^(spare_|revision_partner_|u_tap\.u_idcode_version\.|u_regs\.u_id_revision\.)")
 
 MACRO_FILL = (72, 44, 96)
 MACRO_EDGE = (205, 175, 235)
@@ -105,6 +107,8 @@ def main():
             continue
         if PHYSICAL.match(master):
             label = 1
+        elif SPARE_NAME.match(name):
+            label = 5
         elif CLOCK_NAME.match(name) or CLOCK_MASTER.match(master):
             label = 4
         elif REGISTER.match(master):
