@@ -144,7 +144,7 @@ CORNERS := slow typical fast
 PLAIN_SDC := $(foreach mode,$(ALL_MODES),$(CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.sdc))
 
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(PLAIN_SDC) $(FINAL)/final.gds \
-  $(VIEWS)/$(TOP)_scan_chains.txt
+  $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_spares.txt
 
 # Scan chain order for the tester, as the clock tree stage stitched it
 $(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
@@ -154,6 +154,11 @@ $(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb $(BUILD)/scan_chains.txt scr
 	python3 scripts/chain_order.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt > $(VIEWS)/chain_order.txt \
 	  || { cat $(VIEWS)/chain_order.txt; exit 1; }
 	cp $(BUILD)/scan_chains.txt $@
+
+# Spare cells and revision tie pairs, where a metal-only fix finds them
+$(VIEWS)/$(TOP)_spares.txt: $(FINAL)/final.odb scripts/spare_list.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/spare_list.py --def $(FINAL)/final.def --out $@
 
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -255,9 +260,11 @@ $(BUILD)/reports/path_classes_%.txt: $(VIEWS)/$(TOP).spef flow/path_classes.tcl 
 	BUILD=$(BUILD) CHECK=$$check CORNER=$$corner $(LAYOUT) -log $(basename $@).log flow/path_classes.tcl > /dev/null \
 	  || { tail -20 $(basename $@).log; exit 1; }
 
-# Targets that sign-off does not judge: SLVT share, utilization, skew and insertion delay
-check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/floorplan.odb
-	python3 scripts/check_targets.py --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports
+# Targets that sign-off does not judge: SLVT share, utilization, skew, insertion delay, spare cells and revision
+# tie pairs. Utilization is read after the spare stage, so that the spares count.
+check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/spares.odb $(BUILD)/scan_chains.txt
+	python3 scripts/check_targets.py --floorplan $(BUILD)/spares.def --final $(FINAL)/final.def --clocks $(BUILD)/reports \
+	  --spares $(BUILD)/spares.def --chains $(BUILD)/scan_chains.txt
 
 # Scan shift through every chain, and a four-state run after reset, on the final netlist
 NETLIST_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv
@@ -270,11 +277,12 @@ reset-x: $(FINAL)/final.odb
 	python3 scripts/reset_x.py --netlist $(FINAL)/final.v --work $(BUILD)/netlist_sim --simulator "$(SIMULATE_NETLIST)" \
 	  --models $(NETLIST_MODELS)
 
-# The final-netlist checks must fail on a broken chain, a wrong chain order, an unknown control output and a late
-# flop
-test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.txt $(BUILD)/floorplan.odb
+# The final-netlist checks must fail on a broken chain, a wrong chain order, an unknown control output, a late
+# flop, and a spare or tie partner that was removed, moved, clocked or chained
+test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.txt $(BUILD)/spares.odb
 	python3 tests/netlist_checks_bad.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt \
-	  --floorplan $(BUILD)/floorplan.def --final $(FINAL)/final.def --clocks $(BUILD)/reports --work $(BUILD)/tests/netlist \
+	  --floorplan $(BUILD)/spares.def --spares $(BUILD)/spares.def --final $(FINAL)/final.def --clocks $(BUILD)/reports \
+	  --work $(BUILD)/tests/netlist \
 	  --simulator "$(SIMULATE_NETLIST)" --models $(NETLIST_MODELS)
 
 # Sign-off: every stage from a clean build folder to GDS, the project's own checks, then a whole sign-off run of

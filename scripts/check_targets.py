@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""SLVT share, utilization, clock skew and insertion delay of the final layout."""
+"""SLVT share, utilization, clock skew, insertion delay, spare cells and revision tie pairs of the final layout."""
 import argparse
+import math
 import os
 import re
 import statistics
 import sys
+from collections import Counter
 from pathlib import Path
 
 SLVT_SHARE_PCT = 32.0
@@ -19,10 +21,36 @@ TREE_SKEW_PS = 80.0
 INSERTION_PS = {"slow": 350.0, "typical": 350.0, "fast": 350.0}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
+# Spare groups: kind, master and count of one group, and the spread that every logic cell must see
+SPARE_CONTENT = {
+    "tie": ("TIELOx1_ASAP7_75t_L", 1),
+    "nor2": ("NOR2x1_ASAP7_75t_L", 7),
+    "nand2": ("NAND2x1_ASAP7_75t_L", 2),
+    "xnor2": ("XNOR2x1_ASAP7_75t_L", 1),
+    "ao21": ("AO21x1_ASAP7_75t_L", 1),
+    "ao22": ("AO22x1_ASAP7_75t_L", 1),
+    "inv": ("INVx1_ASAP7_75t_L", 1),
+    "buf": ("BUFx2_ASAP7_75t_L", 1),
+    "or2": ("OR2x2_ASAP7_75t_L", 7),
+    "and2": ("AND2x2_ASAP7_75t_L", 2),
+    "oa21": ("OA21x2_ASAP7_75t_L", 1),
+    "flop": ("SDFHx1_ASAP7_75t_L", 1),
+}
+SPARE_GROUPS_MIN = 40
+NEAREST_GROUP_UM = 25.0
+SECOND_GROUP_UM = 50.0
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
+
+# Revision fields: the tie cell of each bit and its partner of the opposite value
+REVISION_FIELDS = {"idcode_version": ("u_tap", 4), "id_revision": ("u_regs", 8)}
+OPPOSITE_TIE = {"TIELOx1_ASAP7_75t_L": "TIEHIx1_ASAP7_75t_L", "TIEHIx1_ASAP7_75t_L": "TIELOx1_ASAP7_75t_L"}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--floorplan", required=True, help="DEF of the floorplan")
 parser.add_argument("--final", required=True, help="DEF of the final layout")
 parser.add_argument("--clocks", required=True, help="folder of the clock reports, clock_CORNER.txt")
+parser.add_argument("--spares", required=True, help="DEF of the spare cell stage")
+parser.add_argument("--chains", required=True, help="scan chain order file")
 parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
 args = parser.parse_args()
 
@@ -69,6 +97,104 @@ def read_def(path):
     y_max = max(int(y) for _, y, _, _ in rows) + 270 * units // 1000
     core = (x_max - x_min) * (y_max - y_min) / units / units
     return re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M), core
+
+
+def lef_masters():
+    """Width and height in um, input pins and output pins of every master."""
+    masters = {}
+    for lef in sorted(platform.glob("lef/*.lef")):
+        name = pin = None
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name, pin = words[1], None
+                masters[name] = [0.0, 0.0, set(), set()]
+            elif name and len(words) >= 4 and words[0] == "SIZE" and pin is None:
+                masters[name][0:2] = [float(words[1]), float(words[3])]
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                if words[1] == "INPUT":
+                    masters[name][2].add(pin)
+                elif words[1] == "OUTPUT":
+                    masters[name][3].add(pin)
+            elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                masters[name][2].discard(pin)
+                masters[name][3].discard(pin)
+    return masters
+
+
+def read_placement(path):
+    """Database units, every component as name: (master, status, x, y, orientation), and the DEF's text."""
+    text = need(path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not section:
+        sys.exit(f"check_targets: {path} has no units or no components")
+    placed = {}
+    for line in section.group(1).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            sys.exit(f"check_targets: {path}: component line not understood: {line.strip()[:80]}")
+        status = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
+        if status:
+            x, y = int(status.group(2)), int(status.group(3))
+            placed[words[1]] = (words[2], status.group(1), x, y, status.group(4))
+        else:
+            placed[words[1]] = (words[2], "UNPLACED", None, None, None)
+    return int(units.group(1)), placed, text
+
+
+def read_connections(text, path, wanted):
+    """Pins of every net that reaches an instance for which wanted(name) holds, as net: [(instance, pin)]."""
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = text.find("\nEND NETS", start.end()) if start else -1
+    if end < 0:
+        sys.exit(f"check_targets: {path} has no NETS section")
+    connection = re.compile(r"\( (\S+) (\S+) \)")
+    nets = {}
+    name = None
+    for line in text[start.end():end].splitlines():
+        words = line.strip()
+        if words.startswith("- "):
+            name, _, words = words[2:].partition(" ")
+            members = []
+        elif name is None:
+            continue
+        # The pins come first; wiring after the first + holds points that read like pins.
+        stop = re.search(r"(?:^|\s)[+;]", words)
+        members += connection.findall(words[:stop.start()] if stop else words)
+        if stop:
+            if any(wanted(inst) for inst, _ in members):
+                nets[name] = members
+            name = None
+    return nets
+
+
+def revision_ties(placed):
+    """Tie cells of the revision fields as (field, bit): name; brackets of the generate loop escaped or not."""
+    ties = {}
+    for field, (unit, _) in REVISION_FIELDS.items():
+        pattern = re.compile(rf"^{unit}\.u_{field}\.g_bit\\?\[(\d+)\\?\]\.g_(low|high)\.u_tie$")
+        for name in placed:
+            match = pattern.match(name)
+            if match:
+                ties[(field, int(match.group(1)))] = name
+    return ties
+
+
+def box(entry):
+    master, _, x, y, orientation = entry
+    width, height = masters[master][0:2]
+    if orientation in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x / units, y / units, x / units + width, y / units + height
+
+
+def example(items):
+    return f", e.g. {items[0]}" if items else ""
 
 
 sizes = master_sizes()
@@ -119,6 +245,183 @@ for corner in args.corners:
         result(skew <= TREE_SKEW_PS, f"{corner} {port}: skew {skew:.1f} ps over all {len(tree)} sinks, gated branches and SRAMs included (at most {TREE_SKEW_PS:.0f})")
         mean = statistics.mean(sink[5] for sink in flops)
         result(mean <= INSERTION_PS[corner], f"{corner} {port}: insertion delay {mean:.1f} ps mean, {max(sink[5] for sink in flops):.1f} ps most (mean at most {INSERTION_PS[corner]:.0f})")
+
+# Spare cells and revision tie pairs
+masters = lef_masters()
+units, final, final_text = read_placement(args.final)
+staged_units, staged, _ = read_placement(args.spares)
+if staged_units != units:
+    sys.exit(f"check_targets: {args.spares} and {args.final} differ in database units")
+unknown = sorted({entry[0] for entry in final.values() if entry[0] not in masters})
+if unknown:
+    sys.exit(f"check_targets: no LEF for {unknown[:5]}")
+
+# Count by kind
+groups = {}
+strays = []
+for name, entry in final.items():
+    match = SPARE_NAME.match(name)
+    if match:
+        groups.setdefault(match.group(1), []).append((match.group(2), name, entry))
+    elif name.startswith("spare_"):
+        strays.append(name)
+plan = Counter({(kind, master): count for kind, (master, count) in SPARE_CONTENT.items()})
+group_size = sum(plan.values())
+wrong = []
+for group, members in sorted(groups.items()):
+    content = Counter((kind, entry[0]) for kind, _, entry in members)
+    if content != plan:
+        short = " ".join(f"{kind}:{master}" for kind, master in (plan - content).elements())
+        extra = " ".join(f"{kind}:{master}" for kind, master in (content - plan).elements())
+        wrong.append(f"group {group} short of [{short}], extra [{extra}]")
+spares = sum(len(members) for members in groups.values()) + len(strays)
+result(len(groups) >= SPARE_GROUPS_MIN, f"spare groups: {len(groups)} (at least {SPARE_GROUPS_MIN})")
+result(bool(groups) and not wrong,
+       f"spare group content: {len(groups) - len(wrong)} of {len(groups)} groups hold exactly the {group_size} cells of "
+       f"the plan by kind and master{example(wrong)}")
+result(bool(groups) and not strays and spares == group_size * len(groups),
+       f"spare cells: {spares}, {group_size} in each of {len(groups)} groups{example(strays)}")
+
+# Unchanged by repair
+ties = revision_ties(final)
+kept = {name for name in staged if name.startswith(("spare_", "revision_partner_"))}
+kept |= set(revision_ties(staged).values())
+changed = []
+for name in sorted(kept):
+    entry = final.get(name)
+    before = staged[name]
+    if entry is None:
+        changed.append(f"{name} removed")
+    elif entry[0] != before[0] or entry[2:] != before[2:]:
+        changed.append(f"{name} {before[0]} ({before[2]}, {before[3]}) {before[4]} became "
+                       f"{entry[0]} ({entry[2]}, {entry[3]}) {entry[4]}")
+    elif entry[1] != "FIXED":
+        changed.append(f"{name} {entry[1]}")
+changed += [f"{name} added" for name in sorted(final) if name.startswith(("spare_", "revision_partner_"))
+            and name not in staged]
+result(bool(kept) and not changed,
+       f"spares unchanged since the spare stage: {len(kept) - len(changed)} of {len(kept)} spares, revision ties and "
+       f"partners at the same master, place and orientation and FIXED{example(changed)}")
+
+# Tie-off
+nets = read_connections(final_text, args.final,
+                        lambda inst: inst.startswith(("spare_", "revision_partner_")) or inst in ties.values())
+pin_net = {(inst, pin): net for net, members in nets.items() for inst, pin in members}
+loose = []
+tied = 0
+for group, members in sorted(groups.items()):
+    tie_net = f"spare_{group}_tie_net"
+    own = set()
+    driven = False
+    for kind, name, entry in members:
+        inputs, outputs = masters[entry[0]][2:4]
+        for pin in sorted(inputs):
+            own.add((name, pin))
+            if pin_net.get((name, pin)) == tie_net:
+                tied += 1
+            else:
+                loose.append(f"{name} {pin} on {pin_net.get((name, pin), 'no net')}")
+        for pin in sorted(outputs):
+            if kind == "tie":
+                own.add((name, pin))
+                driven |= pin_net.get((name, pin)) == tie_net
+            elif (name, pin) in pin_net:
+                loose.append(f"{name} {pin} drives {pin_net[(name, pin)]}")
+    if not driven:
+        loose.append(f"{tie_net} not driven by the group's tie cell")
+    loose += [f"{tie_net} also reaches {inst} {pin}" for inst, pin in nets.get(tie_net, []) if (inst, pin) not in own]
+result(bool(groups) and not loose,
+       f"spare tie-off: {tied} spare inputs on their groups' tie nets, every other spare output open{example(loose)}")
+flops = [(name, pin_net.get((name, "CLK")), f"spare_{group}_tie_net")
+         for group, members in groups.items() for kind, name, _ in members if kind == "flop"]
+clocked = [f"{name} CLK on {net}" for name, net, tie_net in flops if net != tie_net]
+result(bool(flops) and not clocked,
+       f"spare flops off the clock tree: {len(flops) - len(clocked)} of {len(flops)} clock pins on their tie nets"
+       f"{example(clocked)}")
+
+# Scan chains
+chain_lines = need(args.chains).read_text().splitlines()
+chain_count = sum(1 for line in chain_lines if line.startswith("chain "))
+odd_lines = [line for line in chain_lines if line.strip() and not line.startswith(("#", "chain ", "  "))]
+if not chain_count or odd_lines:
+    sys.exit(f"check_targets: {args.chains} has no chains or a line not understood: {odd_lines[:1]}")
+chained = [line.strip() for line in chain_lines if re.match(r"^\\?spare_", line.strip())]
+result(not chained, f"spares in no scan chain: {len(chained)} spare names in {chain_count} chains{example(chained)}")
+
+# Spread
+# A group's centre is the centre of its two rows' extent.
+centres = []
+for members in groups.values():
+    boxes = [box(entry) for _, _, entry in members if entry[2] is not None]
+    if boxes:
+        centres.append(((min(left for left, _, _, _ in boxes) + max(right for _, _, right, _ in boxes)) / 2,
+                        (min(bottom for _, bottom, _, _ in boxes) + max(top for _, _, _, top in boxes)) / 2))
+logic = [(name, entry) for name, entry in final.items() if not PHYSICAL.match(entry[0])
+         and not entry[0].startswith("fakeram") and not name.startswith(("spare_", "revision_partner_"))]
+unplaced = [name for name, entry in logic if entry[2] is None]
+nearest = []
+second = []
+for name, entry in logic:
+    if entry[2] is None or len(centres) < 2:
+        continue
+    left, bottom, right, top = box(entry)
+    distances = sorted(math.hypot((left + right) / 2 - x, (bottom + top) / 2 - y) for x, y in centres)
+    nearest.append(distances[0])
+    second.append(distances[1])
+if nearest:
+    result(not unplaced and max(nearest) <= NEAREST_GROUP_UM,
+           f"spread: nearest spare group within {max(nearest):.1f} um of every one of {len(nearest)} logic cells, "
+           f"median {statistics.median(nearest):.1f} um (at most {NEAREST_GROUP_UM:.0f}){example(unplaced)}")
+    result(not unplaced and max(second) <= SECOND_GROUP_UM,
+           f"spread: second spare group within {max(second):.1f} um, median {statistics.median(second):.1f} um "
+           f"(at most {SECOND_GROUP_UM:.0f}){example(unplaced)}")
+else:
+    result(False, f"spread: {len(centres)} spare groups and {len(logic) - len(unplaced)} placed logic cells")
+
+# Revision tie pairs
+expected_pairs = sum(bits for _, bits in REVISION_FIELDS.values())
+pairs = []
+odd = []
+for field, (_, bits) in REVISION_FIELDS.items():
+    for bit in range(bits):
+        tie = ties.get((field, bit))
+        partner = f"revision_partner_{field}_{bit}"
+        if tie is None or partner not in final:
+            odd.append(f"{field} bit {bit} has no {'tie cell' if tie is None else 'partner'}")
+        elif final[partner][0] != OPPOSITE_TIE.get(final[tie][0]):
+            odd.append(f"{partner} is {final[partner][0]} beside {final[tie][0]}")
+        else:
+            pairs.append((tie, partner))
+result(len(pairs) == expected_pairs and not odd,
+       f"revision tie pairs: {len(pairs)} of {expected_pairs} with a partner of the opposite tie master{example(odd)}")
+
+apart = []
+for tie, partner in pairs:
+    if final[tie][2] is None or final[partner][2] is None or final[tie][3] != final[partner][3]:
+        apart.append(f"{partner} not in the row of {tie}")
+        continue
+    tie_left, _, tie_right, _ = box(final[tie])
+    partner_left, _, partner_right, _ = box(final[partner])
+    gap = max(partner_left - tie_right, tie_left - partner_right)
+    if abs(gap) > 0.5 / units:
+        apart.append(f"{partner} {gap:.3f} um from {tie}")
+result(bool(pairs) and not apart,
+       f"revision tie pairs abutting in one row: {len(pairs) - len(apart)} of {len(pairs)}{example(apart)}")
+
+unfixed = [f"{name} {final[name][1]}" for pair in pairs for name in pair if final[name][1] != "FIXED"]
+result(bool(pairs) and not unfixed,
+       f"revision tie pairs FIXED: {2 * len(pairs) - len(unfixed)} of {2 * len(pairs)} cells{example(unfixed)}")
+
+miswired = []
+for tie, partner in pairs:
+    faults = [f"{partner} {pin} drives {pin_net[(partner, pin)]}" for pin in sorted(masters[final[partner][0]][3])
+              if (partner, pin) in pin_net]
+    if not any(len(nets.get(pin_net.get((tie, pin)), [])) > 1 for pin in masters[final[tie][0]][3]):
+        faults.append(f"{tie} drives no load")
+    miswired += faults[:1]
+result(bool(pairs) and not miswired,
+       f"revision tie pairs wired: {len(pairs) - len(miswired)} of {len(pairs)} with the partner open and the tie cell "
+       f"loaded{example(miswired)}")
 
 if misses:
     sys.exit(f"check_targets: {len(misses)} targets missed")

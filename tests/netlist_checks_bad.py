@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""The final-layout checks must fail on a broken chain, a wrong chain order, an unknown control output and a late
-flop."""
+"""The final-layout checks must fail on a broken chain, a wrong chain order, an unknown control output, a late
+flop, and a spare or revision tie partner that was removed, moved, clocked or chained."""
 import argparse
 import re
 import subprocess
@@ -12,6 +12,7 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--chains", required=True)
 parser.add_argument("--floorplan", required=True)
 parser.add_argument("--final", required=True)
+parser.add_argument("--spares", required=True)
 parser.add_argument("--clocks", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--simulator", required=True)
@@ -95,8 +96,84 @@ for index, line in enumerate(lines):
 (clocks / "clock_slow.txt").write_text("\n".join(lines) + "\n")
 must_fail("late flop",
           ["python3", "scripts/check_targets.py", "--floorplan", args.floorplan, "--final", args.final,
-           "--clocks", str(clocks), "--corners", "slow"],
+           "--clocks", str(clocks), "--corners", "slow", "--spares", args.spares, "--chains", args.chains],
           "MISS slow clk: skew")
+
+# Spares
+# Each case breaks one spare or tie partner in a copy of the final DEF or the chain file. Its MISS line must be
+# absent on the good layout, or a layout that already fails would pass the case.
+final = Path(args.final).read_text()
+chains = Path(args.chains).read_text()
+
+
+def targets(final_path, chains_path):
+    return ["python3", "scripts/check_targets.py", "--floorplan", args.floorplan, "--final", str(final_path),
+            "--clocks", args.clocks, "--spares", args.spares, "--chains", str(chains_path)]
+
+
+good = subprocess.run(targets(args.final, args.chains), capture_output=True, text=True)
+good_output = good.stdout + good.stderr
+
+
+def spare_case(name, broken_final, broken_chains, symptom):
+    if symptom in good_output:
+        failures.append(f"{name}: '{symptom}' is already there on the good layout")
+        return
+    (work / "spare_case.def").write_text(broken_final)
+    (work / "spare_case_chains.txt").write_text(broken_chains)
+    must_fail(name, targets(work / "spare_case.def", work / "spare_case_chains.txt"), symptom)
+
+
+def edit(text, changes):
+    for start, end, new in sorted(changes, reverse=True):
+        text = text[:start] + new + text[end:]
+    return text
+
+
+def component(name):
+    match = re.search(rf"^ *- {re.escape(name)} .*\n", final, re.M)
+    if not match:
+        sys.exit(f"netlist_checks_bad: no {name} in {args.final}")
+    return match
+
+
+# Spare removed
+line = component("spare_07_nor2_3")
+count = re.search(r"^COMPONENTS (\d+) ;", final, re.M)
+removed = edit(final, [(count.start(), count.end(), f"COMPONENTS {int(count.group(1)) - 1} ;"),
+                       (line.start(), line.end(), "")])
+spare_case("spare removed", removed, chains, "MISS spare group content")
+
+# Spare moved by one site
+site = int(re.search(r"^ROW \S+ \S+ .* STEP (\d+) ", final, re.M).group(1))
+line = component("spare_12_xnor2_0")
+place = re.search(r"\( (-?\d+) (-?\d+) \)", line.group(0))
+moved = edit(final, [(line.start() + place.start(1), line.start() + place.end(1), str(int(place.group(1)) + site))])
+spare_case("spare moved by one site", moved, chains, "MISS spares unchanged since the spare stage")
+
+# Spare flop on the clock tree: its clock pin leaves the tie net for the net of a chained flop's clock
+lines = chains.splitlines()
+first = next(index for index, text in enumerate(lines) if text.startswith("  "))
+first_flop = lines[first].strip()
+clock = re.search(rf"^ *- (\S+) [^;+]*\( {re.escape(first_flop)} CLK \)", final, re.M)
+tie = re.search(r"\( spare_20_flop_0 CLK \) ?", final)
+if not clock or not tie:
+    sys.exit(f"netlist_checks_bad: no clock net of {first_flop} or no tie net of spare_20_flop_0 in {args.final}")
+clocked = edit(final, [(clock.end(1), clock.end(1), " ( spare_20_flop_0 CLK )"), (tie.start(), tie.end(), "")])
+spare_case("spare flop on the clock tree", clocked, chains, "MISS spare flops off the clock tree")
+
+# Spare flop in a chain
+lines.insert(first + 1, "  spare_20_flop_0")
+spare_case("spare flop in a chain", final, "\n".join(lines) + "\n", "MISS spares in no scan chain")
+
+# Tie partner one row up
+line = component("revision_partner_id_revision_3")
+place = re.search(r"\( (-?\d+) (-?\d+) \)", line.group(0))
+row_ys = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", final, re.M)})
+row_height = min(upper - lower for lower, upper in zip(row_ys, row_ys[1:]))
+apart = edit(final, [(line.start() + place.start(2), line.start() + place.end(2),
+                     str(int(place.group(2)) + row_height))])
+spare_case("tie partner one row up", apart, chains, "MISS revision tie pairs abutting in one row")
 
 if failures:
     sys.exit("\n".join(failures))
