@@ -17,7 +17,10 @@ targets that these cases name, are those of release 1.2 (commit c32f5bf);
 release 2.0 builds revision 2 from ``rtl/`` itself. Cases G1 to G8 came from a
 reading of the plan for the 1.2 GHz grade (Mysid-GC specification, Budgets)
 with the hand-off sheet and the grade's limits, made apart from the plan and
-after the first layout at 833 ps. The last column
+after the first layout at 833 ps. Cases H1 to H7 came from a reading of the
+plan for spare cells and revision fields (Mysid-GC specification, Spare
+cells and revision fields) with the hand-off sheet, made apart from the plan
+while its first layout was built. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the
 case.
 
@@ -381,7 +384,8 @@ case.
      - The TAP's ``IDCODE`` keeps version 1, so a tester that identifies the
        part over JTAG cannot tell the revisions apart.
      - The interface says that only the register ``ID`` carries the
-       revision. The TAP stays as released.
+       revision. The TAP stays as released. Release 2.1 raises the version
+       to 2 (case H7).
      - Document reading
    * - E8
      - low
@@ -483,3 +487,62 @@ case.
        table. The check's margin is reported with each layout.
      - ``make path-classes`` (host-overwrite compare); the synthesized
        netlist
+   * - H1
+     - high
+     - The RTL's ``IDCODE`` reads 0x2D47_C001, but the unit and top-level
+       benches still expected 0x1D47_C001 (``gc_tap`` failed with 5 errors),
+       and the bench runner and depth runs did not list the tie cells'
+       models, so they stopped at elaboration.
+     - The benches expect the interface's value, built from its fields, and
+       both scripts list the models.
+     - ``make unit``; sign-off's ``bench``, ``+test=registers`` and
+       ``+test=mbist``; ``make throughput``
+   * - H2
+     - high
+     - A used spare flop was to take its clock from the nearest leaf. For 22
+       of the 40 spare flops that leaf is behind a functional clock gate, and
+       for one it is on ``tck``; the group beside ``gc_regs`` would load on
+       counter 7's events only.
+     - The flop takes the clock and clock gate of the register that it
+       implements, from the nearest leaf of that branch.
+     - Specification, Metal-only fixes; the equivalence checks of any fix
+   * - H3
+     - high
+     - Spares are left out of the chains by name, and a used flop kept its
+       name and its tied scan enable: the chain order view would list one
+       flop fewer than the chain, and in shift the flop would capture its
+       data input and break the chain.
+     - A used spare flop is renamed without the prefix and its scan enable
+       moves to ``scan_en``. The chain is then one flop longer than the
+       others.
+     - Specification, Metal-only fixes; ``make scan-shift`` and the chain
+       check on any fix
+   * - H4
+     - medium
+     - A bit change was said to touch V1 and M2 within 0.2 um, but the
+       incremental route removes and re-routes the whole net, about 40 um to
+       its load for the ``IDCODE`` bits, on any layer from M2 to M7.
+     - The plan says that the net is re-routed and that the frozen check
+       proves the base layers.
+     - Specification, Revision fields
+   * - H5
+     - medium
+     - The spares' leakage was put at 2% of the block's. From the typical
+       Liberty with inputs low a group leaks 32 nW, so the pool leaks 1.3 uW,
+       0.1%.
+     - Corrected, with the leakage measured on the layout in its record.
+     - Sign-off's ``power`` (leakage) beside release 2.0's
+   * - H6
+     - low
+     - The two grid points without a group lie in row-less gaps between the
+       north macros, not on macros as the rule said, and the check's bar of
+       40 groups has no margin.
+     - The rule covers any point without rows. The bar stays at all 40
+       groups, so that a lost group comes back to the plan.
+     - ``make check-targets`` (spare groups)
+   * - H7
+     - low
+     - The ``IDCODE`` fields split correctly (version 2, part 0xD47C, bit 0
+       set), but manufacturer 0x000 is no JEDEC code.
+     - The interface calls the field a placeholder.
+     - Document reading; the benches compare all 32 bits

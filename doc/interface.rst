@@ -557,7 +557,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
    * - ``IDCODE``
      - 0b0001
      - 32 bits, 0x2D47_C001 (the reset instruction). [31:28] version (2),
-       [27:12] part 0xD47C, [11:1] manufacturer 0x000, [0] 1
+       [27:12] part 0xD47C, [11:1] manufacturer 0x000, [0] 1. The manufacturer
+       field is a placeholder, since 0x000 is no JEDEC code
    * - ``MBIST_CTRL``
      - 0b0100
      - 2 bits: [0] ``SELECT`` puts all 11 memories on the BIST paths, [1]

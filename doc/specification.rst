@@ -1337,11 +1337,13 @@ Pool and spread
 ~~~~~~~~~~~~~~~
 
 One group stands at each point of a grid of 32 um across by 28 um up,
-centred on the core. A point that falls on a macro or its keep-out takes the
-nearest free pair of rows within 14 um, which puts groups into the channels
-between facing macros and along the macros' edges, where the read registers,
-BIST multiplexers and hold buffers of the SRAM pins sit. A point with no free
-rows within 14 um gets no group. The rows stop 2 um short of every macro, so
+centred on the core. A point without rows under it (a macro, its keep-out
+or a gap between macros) takes the nearest free pair of rows within 14 um,
+which puts groups into the channels between facing macros and along the
+macros' edges, where the read registers, BIST multiplexers and hold buffers
+of the SRAM pins sit. A point with no free rows within 14 um gets no group.
+On this floorplan that is true of two points, in the 10 um gaps between the
+north macros, where the floorplan leaves no rows. The rows stop 2 um short of every macro, so
 no spare lies in a keep-out, and no group covers a tap cell.
 
 Worked on the final layout of release 2.0 (commit 767dfcf, 47,109 cells)
@@ -1379,7 +1381,8 @@ The register unit lies along the south edge, so its second group is one grid
 row up, at 23.7 um rather than about 20 um. A finer grid of 28 by 28 um
 brought it to 10.5 um but took 46 groups (1,196 cells, 2.5%). The bars of
 the layout check are one group within 25 um of every logic cell and two
-within 50 um, with at least 40 groups.
+within 50 um, with all 40 groups. A change that loses a group is a change of
+this plan and must come back to it.
 
 Placement and tie-off
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1413,8 +1416,12 @@ pairs sit in one row beside the test port's pins and the eight ``ID`` pairs
 beside the AXI4-Lite read data pins. Synthesis drops a tie cell that drives
 nothing, so the pairs cannot be written in the RTL.
 
-To change a bit, its net moves from one tie cell's output to the partner's,
-a change on V1 and M2 within 0.2 um. The ``IDCODE`` version was 1 in
+To change a bit, its net moves from one tie cell's output to the
+partner's, whose pin is 0.162 um away. The router takes the net off the old
+pin and re-routes it from the new one, on V1 and M2 to M7. The net runs to its
+load (about 40 um for the ``IDCODE`` bits), so the re-routed wire is that long,
+and like any incremental route it may move a few neighbouring wires. The base
+layers stay, which the frozen check of the fix proves. The ``IDCODE`` version was 1 in
 releases 1.0 to 2.0, which changed chain order at 1.1 and 2.0 and capture
 values at 1.2, so a tester cannot tell their pattern sets apart. Release 2.1
 reads 2 (0x2D47_C001). The version is raised with every later change of
@@ -1437,10 +1444,16 @@ A fix is made as follows:
    routed one to find the changed logic cones.
 2. Map the new gates onto the nearest spare groups, and connect them in the
    database. A connected spare input leaves the tie net.
-3. A used spare flop takes its clock from the nearest leaf net of the clock
-   tree, and is spliced into its nearest chain between two flops of that
-   leaf, so that full scan holds. The chain order view is written again and
-   the ``IDCODE`` version raised.
+3. A used spare flop takes the clock of the register that it implements:
+   the nearest leaf net of the same clock and the same clock gate in the
+   tree (a free ``clk`` leaf, a gated one, ``clk_lite`` or ``tck``). Its scan
+   enable moves from the tie net to ``scan_en``, and it is spliced into a
+   chain of that clock between two flops of that leaf, so that full scan
+   holds. It is renamed without the ``spare_`` prefix (the name is the
+   database's alone), so that the chain count, the chain order view, the scan
+   shift run and the clock report take it in like any other flop. That chain
+   is then one flop longer than the others. The chain order view is written
+   again and the ``IDCODE`` version raised by metal.
 4. Route with placement fixed: incremental global routing, removal of the
    wires of every touched net, then detailed routing of those nets.
 5. Sign off with a configuration whose frozen table keeps the base layers,
@@ -1449,9 +1462,11 @@ A fix is made as follows:
 Costs
 ~~~~~
 
-The spares add 0.27 points of utilization and about 2% of the cells. Their
-leakage is that of 1,040 small LVT cells, about 2% of the block's, since
-their inputs are held. They draw no switching power. The drop adds nothing
+The spares add 0.27 points of utilization and about 2% of the cells. From
+the typical Liberty with every input low, a group leaks 32 nW, so the pool
+leaks about 1.3 uW, 0.1% of the block's 1.49 mW. Inputs held low are the
+NOR2 cells' leakiest state (3.6 times that with both inputs high), which at
+this total does not matter. The spares draw no switching power. The drop adds nothing
 measurable. The figures of release 2.1's layout are in its run record.
 
 Floorplan
