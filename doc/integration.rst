@@ -172,8 +172,11 @@ begins and ends at a flip-flop within 21 um of its scan ports (Manhattan
 distance from the pin to the cell's origin, 18 um on average at the inputs
 and 14 um at the outputs), and runs along the clock tree in between. ``make views`` traces every chain in
 the final netlist and fails if it differs from the file. The order differs
-from release 1.2's in every chain, so test patterns must be made again for
-release 2.0.
+from release 2.0's in every chain, as it did from release 1.2's, so test
+patterns must be made again for release 2.1. The ``IDCODE`` version tells
+the tester which set the block takes: 2 (0x2D47_C001) for release 2.1, 1 for
+releases 1.0 to 2.0, which it cannot tell apart. The 40 spare flops are in no
+chain.
 
 Routing over the block
 ----------------------
@@ -295,6 +298,72 @@ What the top reloads for release 2.0:
    * - Scan chain order
      - Changed in every chain (see Scan)
 
+Release 2.1, spare cells and revision fields
+--------------------------------------------
+
+Release 2.1 is a full build of release 2.0's design that adds what a late
+functional fix needs to go in as a metal-only change: 40 groups of spare
+cells spread over the standard-cell area, and the two revision fields in tie
+cells that a metal change can flip. The ``IDCODE`` version is raised to 2.
+Function, outline, pins, pin order, modes, margins and both grades are
+release 2.0's, and the behaviour at every port in the functional and BIST
+modes is the same cycle by cycle. In the TAP, ``IDCODE`` reads 0x2D47_C001,
+and the scan chains' order is new.
+
+What the top reloads for release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 2.0
+   * - Pin order
+     - Identical, byte for byte
+   * - LEF abstract
+     - Identical, byte for byte (compared with release 2.0's, the layout of
+       commit 767dfcf)
+   * - Netlist, DEF, GDS, parasitics
+     - New: every stage from synthesis on was built again
+   * - Liberty, each corner
+     - New
+   * - Plain SDC
+     - New files for the same modes, grades and corners
+   * - Scan chain order
+     - Changed in every chain (see Scan)
+   * - Spare cells and revision tie pairs
+     - New: ``views/mysid_gc_spares.txt``
+
+Metal-only fixes
+----------------
+
+A fix may change the signal wiring on V1 and M2 to M7 and the vias between
+them. The cells' own layers up to M1, the M1 and M2 rails, the power grid on
+M5, M6, M8 and M9, the pins and every cell's place stay as released. The
+reserved M7 tracks stay free, as they are routing obstructions in the
+database. The steps are those of the specification (Metal-only fixes): the
+changed cones from the resynthesized RTL, the new gates mapped onto the
+nearest spare groups, a used spare flop on the leaf of its register's clock
+and clock gate with its scan enable on ``scan_en`` and spliced into a chain
+of that clock, routing with placement fixed, and sign-off with a frozen table
+that keeps the base layers, placement, pins and outline.
+
+The spares are listed with instance, kind, master and place in
+``views/mysid_gc_spares.txt``, and drawn in the layout picture. Each of the
+40 groups holds 7 NOR2, 7 OR2, 2 NAND2, 2 AND2, one each of XNOR2, AO21,
+OA21, AO22, INV and BUF, one scan flop (SDFH, no reset; an AND2 in front
+gives a synchronous one) and the TIELO that holds every input low. The
+groups stand on a 32 by 28 um grid, in two rows each, so two groups, enough
+for a fix of register revision 2's 32 cells, are within 45 um of every logic
+cell. A connected spare input leaves the group's tie net, and an output is
+open until a fix uses it.
+
+Each bit of the ``IDCODE`` version (4 bits) and of ``ID``'s revision byte (8
+bits) is driven by a tie cell, with the opposite tie cell beside it in the
+same row. The same file lists each pair. To change a bit, its net moves from
+the tie cell's output to the partner's, and the router re-routes it. A fix
+raises ``ID``'s revision byte, and raises the ``IDCODE`` version when it
+changes chain order or capture values, which a used spare flop always does.
+
 Hand-off views
 --------------
 
@@ -336,6 +405,9 @@ sign-off run and the picture. The files below are under
    * - Scan chain order, from each scan input to its scan output
      - ``make views``
      - ``views/mysid_gc_scan_chains.txt``
+   * - Spare cells and revision tie pairs, with their places
+     - ``make views``
+     - ``views/mysid_gc_spares.txt``
    * - Pin order
      - committed
      - ``pins/mysid_gc.pins``
