@@ -2117,63 +2117,100 @@ first and last flops beside the scan ports, whose short port paths need
 hold buffers; and the shorter period, after which setup repair leaves
 faster data paths to pad. Nothing was added to reach a count.
 
+Release 2.1 (layout of commit HEAD21) adds the 40 spare groups and the
+revision fields' tie cells with their partners, counted apart. Its design
+cells are 518 fewer than release 2.0's. The spares moved the placement, and
+with it the clock tree and hold repair, which took 4,281 buffers against
+4,824. The synthesized logic of the units is release 2.0's but for the 12
+tie cells of the revision fields.
+
 .. list-table:: Placed cells by unit, final netlists
    :header-rows: 1
 
    * - Unit or kind
      - Release 1.2 (941 ps)
      - 1.2 GHz layout (833 ps)
+     - Release 2.1 (833 ps)
    * - ``gc_update``
      - 9,416
      - 9,479
+     - 9,484
    * - ``gc_parser``
      - 7,717
      - 8,051
+     - 8,055
    * - ``gc_liveness``
      - 7,186
      - 7,278
+     - 7,202
    * - ``gc_repacker``
      - 6,492
      - 6,485
+     - 6,419
    * - ``gc_output``
      - 4,079
      - 5,050
+     - 4,747
    * - ``gc_ingest``
      - 3,692
      - 4,543
+     - 4,277
    * - ``gc_regs``
      - 3,167
      - 3,093
+     - 3,160
    * - ``gc_index_port``
      - 1,500
      - 1,441
+     - 1,583
    * - ``gc_mbist``
      - 1,333
      - 1,327
+     - 1,306
    * - ``gc_tap``, ``gc_clock_reset`` and the top
      - 338
      - 362
+     - 358
+   * - Design cells
+     - 44,920
+     - 47,109
+     - 46,591
+   * - Spare cells
+     - 0
+     - 0
+     - 1,040
+   * - Revision tie cells and their partners
+     - 0
+     - 0
+     - 24
    * - All cells
      - 44,920
      - 47,109
+     - 47,655
    * - Hold buffers ending at scan inputs
      - 69
      - 302
+     - 325
    * - Hold buffers ending at flop data inputs
      - 727
      - 1,500
+     - 998
    * - Hold buffers ending at SRAM pins
      - 737
      - 1,363
+     - 1,161
    * - Hold buffers ending at output ports
      - 0
      - 18
+     - 7
    * - Hold buffers ending at other logic or several kinds
      - 998
      - 1,641
+     - 1,790
    * - SLVT cells
      - 1,353 (3.0%)
      - 2,192 (4.7%)
+     - 1,555 (3.3%)
 
 .. list-table:: Update unit by window depth, unit synthesis
    :header-rows: 1

@@ -449,3 +449,31 @@ and macros.
      - 0 (deck: 0)
      - 47,109 cells, 8,203 um2, 56.1%
      - Release 2.0 sign-off run
+   * - Spare cells and revision tie pairs, commit a399187
+     - final views and the own checks, which missed the free-flop skew
+       (30.5 ps)
+     - +35.5, extracted
+     - 0
+     - +12.6, extracted
+     - 18 (M6, derated)
+     - 0
+     - 47,638 cells, 56.2%
+     - Release 2.1, The first layout
+   * - Leaf buffers resized towards the median in the ECO round
+     - final views and the own clock check, failing it (35.5 ps)
+     - +35.5, extracted
+     - 0
+     - +13.0, extracted
+     - 18 (M6, derated)
+     - 0
+     - not counted
+     - Release 2.1, Skew of the free flops
+   * - Skew trim of early leaves in the ECO round, commit 2661714
+     - sign-off of every layout check at 1.2 GHz, every own check passed
+     - +41.4 at 833 ps, sign-off
+     - 0
+     - +10.2, sign-off
+     - 18 (M6, derated)
+     - 0 (deck: 0)
+     - 47,655 cells, 8,249 um2, 56.2%
+     - Release 2.1, Skew of the free flops
