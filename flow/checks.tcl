@@ -16,6 +16,34 @@ set file [open $reports/$mode.setup.txt]
 # Library notes (STA-1122) are no finding on the constraints.
 set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\s*$|STA-1122}]
 close $file
+
+# Spare flops have their clock pin on their group's tie net until a fix uses them, so the timer lists them
+# as unclocked. A list of unclocked pins is dropped only when every pin in it is such a spare flop's.
+proc spare_clock_pin {name} {
+    if {![regexp {^(spare_\d+)_flop_\d+/CLK$} $name -> group]} {
+        return 0
+    }
+    set inst [[ord::get_db_block] findInst [lindex [split $name /] 0]]
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    expr {$driver ne "NULL" && [[$driver getInst] getName] eq "${group}_tie_0"}
+}
+set kept {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $line -> count]} {
+        set pins [lmap pin [lrange $lines [expr {$index + 1}] [expr {$index + $count}]] { string trim $pin }]
+        if {[llength $pins] == $count && [llength [lmap pin $pins { expr {[spare_clock_pin $pin] ? [continue] : $pin} }]] == 0} {
+            incr index $count
+            continue
+        }
+    }
+    lappend kept $line
+}
+set lines $kept
 if {[llength $lines]} {
     lappend findings "check_setup: [lindex $lines 0] (see $reports/$mode.setup.txt)"
 }

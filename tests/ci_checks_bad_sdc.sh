@@ -1,5 +1,6 @@
 #!/bin/sh
-# The landing flow's checks must fail on constraints that match nothing and on an output without a delay.
+# The landing flow's checks must fail on constraints that match nothing, on an output without a delay and on
+# registers without a clock other than the spare flops.
 # LAYOUT names the layout command, as the Makefile gives it.
 build=$1
 work=$2
@@ -25,5 +26,14 @@ elif ! grep -q "FINDING check_setup: Warning: There is 1 output port missing set
     status=1
 fi
 
-[ $status -eq 0 ] && echo "bad-constraints test: both cases failed the checks, as they must"
+if BUILD=$build CHECK_SDC=tests/cases/func_unclocked.sdc $LAYOUT -log "$work/unclocked.log" \
+    flow/checks.tcl > /dev/null 2>&1; then
+    echo "bad-constraints test: flops without a clock passed"
+    status=1
+elif ! grep -q "FINDING check_setup: Warning: There are [0-9]* unclocked register/latch pins" "$work/unclocked.log"; then
+    echo "bad-constraints test: the unclocked flops failed for another reason"
+    status=1
+fi
+
+[ $status -eq 0 ] && echo "bad-constraints test: all three cases failed the checks, as they must"
 exit $status
