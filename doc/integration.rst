@@ -240,20 +240,21 @@ counted from the bump pads to the cells. The top must therefore hold every bump 
 supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
-On the routed layout the sign-off command solves both rails for the
-sustained run's power, fed only at the bump pads. In the 1.2 GHz grade the
-worst static drop is 10.90 mV (1.56%) on VDD and 10.43 mV (1.49%) on VSS at
-112.35 mW, which is 1.95% and 1.86% at 1.25 times that power, against 3%.
-In the 1.0625 GHz grade it is 1.38% and 1.32% at 99.60 mW (1.72% and
-1.65%). Both peaks are clock buffers 2.6 to 3.2 um from
-``u_ingest.u_buf_b_lo``, at the edge of its keep-out, and both are
-local.
+On the routed layout of release 2.1 the sign-off command solves both rails
+for the sustained run's power, fed only at the bump pads. In the 1.2 GHz
+grade the worst static drop is 12.22 mV (1.75%) on VDD and 8.92 mV (1.27%)
+on VSS at 111.73 mW, which is 2.18% and 1.59% at 1.25 times that power,
+against 3%. In the 1.0625 GHz grade it is 1.55% and 1.13% at 99.05 mW
+(1.93% and 1.41%). The VDD peak is a clock buffer 2.6 um from
+``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as in release 2.0, and
+the VSS peak a filler 2.2 um from ``u_ingest.u_buf_b_hi``. Both are local.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
-1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.2 and 72.9 mW in all. ``make
+1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.1 and 72.8 mW in all. ``make
 drop-maps`` draws the maps of both rails and their figures from a sign-off
-run's output; the record "Release 2.0 sign-off run" has those of release
-2.0, and the record "Static drop on the peak workload" the method.
+run's output; the record "Release 2.1: spare cells and revision fields" has
+those of release 2.1, and the record "Static drop on the peak workload" the
+method.
 
 Release 2.0 and the speed grades
 --------------------------------
@@ -532,9 +533,9 @@ to. On the layout of commit 767dfcf it is 225 to 289 ps at slow and 138 to
 Routed block
 ------------
 
-The figures come from the sign-off runs of both grades on the layout of
-commit 767dfcf, which ended in SIGNOFF PASS and wrote the record of
-figures.
+The figures come from the sign-off runs of both grades with the record flag
+on the layout of commit f302248 (release 2.1), which ended in SIGNOFF PASS
+and wrote the record of figures.
 
 .. list-table::
    :header-rows: 1
@@ -546,23 +547,24 @@ figures.
      - 228.96 x 177.12 um, 224.64 x 172.80 um
      - the same
    * - Placed cells, cell area
-     - 47,109, 8,203 um2 (release 1.2: 44,920 and 8,058 um2)
+     - 47,655 with 1,040 spares and 24 revision tie cells, 8,249 um2
+       (release 2.0: 47,109 and 8,203 um2)
      - the same
    * - Worst setup slack, ``func`` and ``mbist`` at SS
-     - +45.4 ps
-     - +113.1 ps
+     - +41.4 ps
+     - +101.4 ps
    * - Worst hold slack, FF, TT and SS
-     - +12.6, +21.8, +37.2 ps
+     - +10.2, +21.9, +35.7 ps
      - the same
    * - Clock insertion delay and skew of ``clk`` at SS
-     - 277 ps mean, 24.4 ps over the free flops
+     - 287 ps mean, 26.0 ps over the free flops
      - the same
    * - Power on the sustained run, typical corner (estimate)
-     - 112.35 mW, 82.16 mW of it in the SRAMs
-     - 99.60 mW, 72.87 mW in the SRAMs
+     - 111.73 mW, 82.11 mW of it in the SRAMs
+     - 99.05 mW, 72.82 mW in the SRAMs
    * - Worst static drop, VDD and VSS, at the run's power
-     - 1.56% and 1.49%
-     - 1.38% and 1.32%
+     - 1.75% and 1.27%
+     - 1.55% and 1.13%
    * - Sustained throughput
      - 538 cycles a page
      - 538 cycles a page

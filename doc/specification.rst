@@ -2117,7 +2117,7 @@ first and last flops beside the scan ports, whose short port paths need
 hold buffers; and the shorter period, after which setup repair leaves
 faster data paths to pad. Nothing was added to reach a count.
 
-Release 2.1 (layout of commit HEAD21) adds the 40 spare groups and the
+Release 2.1 (layout of commit f302248) adds the 40 spare groups and the
 revision fields' tie cells with their partners, counted apart. Its design
 cells are 518 fewer than release 2.0's. The spares moved the placement, and
 with it the clock tree and hold repair, which took 4,281 buffers against
