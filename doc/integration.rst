@@ -247,14 +247,14 @@ on VSS at 111.73 mW, which is 2.18% and 1.59% at 1.25 times that power,
 against 3%. In the 1.0625 GHz grade it is 1.55% and 1.13% at 99.05 mW
 (1.93% and 1.41%). The VDD peak is a clock buffer 2.6 um from
 ``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as in release 2.0, and
-the VSS peak a filler 2.2 um from ``u_ingest.u_buf_b_hi``. Both are local.
+the VSS peak an inverter of the parser 2.2 um from ``u_ingest.u_buf_b_hi``. Both are local.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
 1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.1 and 72.8 mW in all. ``make
 drop-maps`` draws the maps of both rails and their figures from a sign-off
 run's output; the record "Release 2.1: spare cells and revision fields" has
-those of release 2.1, and the record "Static drop on the peak workload" the
-method.
+the figures of release 2.1 and ``runs/`` its maps at 1.2 GHz, and the record
+"Static drop on the peak workload" the method.
 
 Release 2.0 and the speed grades
 --------------------------------

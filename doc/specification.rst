@@ -1328,7 +1328,8 @@ joins the LVT flops on the tree.
      - 1
      - holds every input of the group low
 
-A group is 26 cells, 9.6 um of row, in two abutting rows of at most 5.02 um.
+A group is 26 cells, 9.6 um of row, in two abutting rows of 4.97 and
+4.64 um.
 Revision 2's mix fits in two groups: its 13 NOR2 and the AND4 (two NAND2
 and a NOR2) take the 14 NOR2 and 3 of the 4 NAND2, its 14 OR2 take the 14
 OR2, and the rest take one cell of a kind.
@@ -1338,22 +1339,23 @@ Pool and spread
 
 One group stands at each point of a grid of 32 um across by 28 um up,
 centred on the core. A point without rows under it (a macro, its keep-out
-or a gap between macros) takes the nearest free pair of rows within 14 um,
+or a gap between macros) takes the nearest free pair of rows within 14 um
+in each direction,
 which puts groups into the channels between facing macros and along the
 macros' edges, where the read registers, BIST multiplexers and hold buffers
-of the SRAM pins sit. A point with no free rows within 14 um gets no group.
+of the SRAM pins sit. A point with no free rows in that reach gets no group.
 On this floorplan that is true of two points, in the 10 um gaps between the
 north macros, where the floorplan leaves no rows. The rows stop 2 um short of every macro, so
 no spare lies in a keep-out, and no group covers a tap cell.
 
 Worked on the final layout of release 2.0 (commit 767dfcf, 47,109 cells)
 with the grid above, the pool and its spread come out as below. These are
-planning figures from a one-off calculation of the grid rule on that layout's
-rows and taps; the layout check measures the same figures on each new
-layout. The radius
+planning figures of ``scripts/spare_plan.py``, which applies the grid rule to
+that layout's rows and taps. The layout check measures the spread again on
+each new layout. The radius
 of a figure is the distance, centre to centre, within which a logic cell
-finds that many groups. The window and the parser cases are a fix of
-revision 2's size in ``gc_update``'s in-flight window and in ``gc_parser``.
+finds that many groups. The rows for ``gc_update`` and ``gc_parser`` stand
+for a fix of revision 2's size in the in-flight window and in the parser.
 
 .. list-table:: Spare pool on release 2.0's layout
    :header-rows: 1
@@ -1371,15 +1373,15 @@ revision 2's size in ``gc_update``'s in-flight window and in ``gc_parser``.
    * - Two groups (revision 2's mix), every logic cell
      - within 44.7 um (half within 21.7 um)
    * - Two groups from the centre of ``gc_regs``
-     - 9.1 and 23.7 um
+     - 9.2 and 23.7 um
    * - Two groups from the centre of ``gc_update``
-     - 4.4 and 25.8 um
+     - 4.3 and 25.8 um
    * - Two groups from the centre of ``gc_parser``
      - 18.1 and 22.2 um
 
 The register unit lies along the south edge, so its second group is one grid
 row up, at 23.7 um rather than about 20 um. A finer grid of 28 by 28 um
-brought it to 10.5 um but took 46 groups (1,196 cells, 2.5%). The bars of
+brought it to 10.5 um but took 46 groups (1,196 cells, 2.5%). The limits of
 the layout check are one group within 25 um of every logic cell and two
 within 50 um, with all 40 groups. A change that loses a group is a change of
 this plan and must come back to it.
@@ -1466,8 +1468,10 @@ The spares add 0.27 points of utilization and about 2% of the cells. From
 the typical Liberty with every input low, a group leaks 32 nW, so the pool
 leaks about 1.3 uW, 0.1% of the block's 1.49 mW. Inputs held low are the
 NOR2 cells' leakiest state (3.6 times that with both inputs high), which at
-this total does not matter. The spares draw no switching power. The drop adds nothing
-measurable. The figures of release 2.1's layout are in its run record.
+this total does not matter. The spares draw no switching power, so their own
+current adds nothing to the drop, but the drop moves with the new placement
+that they cause. The figures of release 2.1's layout, the drop among them,
+are in its run record.
 
 Floorplan
 ---------
@@ -2121,8 +2125,9 @@ Release 2.1 (layout of commit f302248) adds the 40 spare groups and the
 revision fields' tie cells with their partners, counted apart. Its design
 cells are 518 fewer than release 2.0's. The spares moved the placement, and
 with it the clock tree and hold repair, which took 4,281 buffers against
-4,824. The synthesized logic of the units is release 2.0's but for the 12
-tie cells of the revision fields.
+4,824. Synthesis of the new RTL gave 36,614 cells against release 2.0's
+36,520 (the sign-off figure ``synth_cells``); 12 of them are the revision
+fields' tie cells, and the rest come from a slightly different mapping.
 
 .. list-table:: Placed cells by unit, final netlists
    :header-rows: 1

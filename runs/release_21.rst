@@ -62,18 +62,19 @@ The tree was balanced to 17.6 ps on estimated wires, and the tree builder
 itself warned that routing could add 24.5 ps. Routed and extracted, the free
 leaves spread from 272.9 ps (a leaf of 18 read registers of
 ``u_output.u_buf_odd_lo``, south-east) to 303.3 ps (a leaf of 9 parser
-window flops in the west strip). Timing the same paths on the tree stage's
-estimates and on the final parasitics showed where the spread comes from.
-The long trunks to the south and east came out about 12 ps faster than
-estimated, because the router takes them on the upper layers, and the
-crowded net of 14 branches above the west leaves came out about 7 ps slower.
+window flops in the west strip). The mean arrival at the flops of a few
+leaves, timed on the tree stage's database with placement estimates and in
+the first layout's clock report, shows where the spread comes from. The long
+trunks to the south and east came out about 12 ps faster than estimated,
+since the router takes them on the upper layers, while the west leaves kept
+their estimate within 3 ps.
 
 .. code-block:: text
 
    leaf                 estimated   extracted
-   clknet_leaf_227_clk   298.3 ps    305.6 ps   west strip, 11 levels
-   clknet_leaf_164_clk   284.5 ps    271.8 ps   south-east, 8 levels
-   clknet_leaf_55_clk    287.0 ps    274.8 ps   south, 7 levels
+   clknet_leaf_227_clk   299.7 ps    302.0 ps   west strip, 11 levels
+   clknet_leaf_164_clk   285.0 ps    272.9 ps   south-east, 8 levels
+   clknet_leaf_55_clk    288.2 ps    275.9 ps   south, 7 levels
 
 Resizing the leaf buffers towards the median was tried first in the ECO round.
 The late west leaves were the weakest drivers (BUFx4), and their siblings
@@ -128,8 +129,44 @@ The figures of release 2.0 are those of its record runs and of its own
 clock reports, kept from its build.
 At the fast corner the four delayed leaves are now the latest free leaves,
 and the free-flop skew there rose to 22.8 ps, still under 30 ps. The trim was measured with the flow's own
-extraction, which agreed with the final report's figures to 0.1 ps on these
+extraction, which agreed with the final clock report to 0.3 ps on these
 leaves.
+
+Record runs
+-----------
+
+The record of figures (``runs/signoff.csv``, commit f302248) comes from whole
+sign-off runs of both grades with the record flag on this layout, built from
+the layout inputs of commit 2661714, which no later commit changed. Both
+ended in SIGNOFF PASS with 29 checks passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS mysid_gc_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: ... cell_area_um2=8248.5 ... power_mw=111.73 period_ns=0.833 setup_slack_ns=0.041379 hold_slack_ns=0.010214 ...
+   SIGNOFF PASS mysid_gc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: ... cell_area_um2=8248.5 ... power_mw=99.05 period_ns=0.941 setup_slack_ns=0.10138 hold_slack_ns=0.010214 ...
+
+.. list-table:: Drop at the workload's power, ``make drop-maps`` on the record runs
+   :header-rows: 1
+
+   * - Grade
+     - Release 2.0, VDD and VSS
+     - Release 2.1, VDD and VSS
+     - Release 2.1 at 1.25 times the power
+   * - 1.2 GHz
+     - 1.56%, 1.49%
+     - 1.75%, 1.27%
+     - 2.18%, 1.59%
+   * - 1.0625 GHz
+     - 1.38%, 1.32%
+     - 1.55%, 1.13%
+     - 1.93%, 1.41%
+
+The worst VDD point is a clock buffer 2.6 um from ``u_ingest.u_buf_b_lo``
+in both releases, 7 um from the nearest spare group. The new placement put
+more current beside it (12.22 mV against 10.90 mV), and the VSS peak moved
+to the parser's cells beside ``u_ingest.u_buf_b_hi``.
 
 What the spares cost
 --------------------
