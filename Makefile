@@ -278,7 +278,8 @@ reset-x: $(FINAL)/final.odb
 	  --models $(NETLIST_MODELS)
 
 # The final-netlist checks must fail on a broken chain, a wrong chain order, an unknown control output, a late
-# flop, and a spare or tie partner that was removed, moved, clocked or chained
+# flop, a spare or tie partner that was removed, moved, clocked or chained, a lost spare group, a spare output on
+# a net, a logic cell far from every group, and a tie partner of the wrong master, PLACED, or on its tie cell's net
 test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.txt $(BUILD)/spares.odb
 	python3 tests/netlist_checks_bad.py --netlist $(FINAL)/final.v --chains $(BUILD)/scan_chains.txt \
 	  --floorplan $(BUILD)/spares.def --spares $(BUILD)/spares.def --final $(FINAL)/final.def --clocks $(BUILD)/reports \

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """The final-layout checks must fail on a broken chain, a wrong chain order, an unknown control output, a late
-flop, and a spare or revision tie partner that was removed, moved, clocked or chained."""
+flop, a spare or revision tie partner that was removed, moved, clocked or chained, a lost spare group, a spare
+output on a net, a logic cell far from every group, and a tie partner of the wrong master, PLACED, or on its tie
+cell's net."""
 import argparse
 import re
 import subprocess
@@ -100,8 +102,8 @@ must_fail("late flop",
           "MISS slow clk: skew")
 
 # Spares
-# Each case breaks one spare or tie partner in a copy of the final DEF or the chain file. Its MISS line must be
-# absent on the good layout, or a layout that already fails would pass the case.
+# Each case breaks one spare, tie partner or logic cell in a copy of the final DEF or the chain file. Its MISS line
+# must be absent on the good layout, or a layout that already fails would pass the case.
 final = Path(args.final).read_text()
 chains = Path(args.chains).read_text()
 
@@ -174,6 +176,65 @@ row_height = min(upper - lower for lower, upper in zip(row_ys, row_ys[1:]))
 apart = edit(final, [(line.start() + place.start(2), line.start() + place.end(2),
                      str(int(place.group(2)) + row_height))])
 spare_case("tie partner one row up", apart, chains, "MISS revision tie pairs abutting in one row")
+
+# One group fewer
+section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", final, re.S | re.M)
+group = list(re.finditer(r"^ *- spare_31_\S+ .*\n", section.group(1), re.M))
+if not group:
+    sys.exit(f"netlist_checks_bad: no spare group 31 in {args.final}")
+count = re.search(r"^COMPONENTS (\d+) ;", final, re.M)
+lost = edit(final, [(count.start(), count.end(), f"COMPONENTS {int(count.group(1)) - len(group)} ;")]
+            + [(section.start(1) + line.start(), section.start(1) + line.end(), "") for line in group])
+spare_case("spare group removed", lost, chains, "MISS spare groups")
+
+# Spare output on a logic net: the NOR2 of group 12 joins the net of a chained flop's data pin
+data = re.search(rf"^ *- (\S+) [^;+]*\( {re.escape(first_flop)} D \)", final, re.M)
+if not data:
+    sys.exit(f"netlist_checks_bad: no data net of {first_flop} in {args.final}")
+driving = edit(final, [(data.end(1), data.end(1), " ( spare_12_nor2_0 Y )")])
+spare_case("spare output on a net", driving, chains, "MISS spare tie-off")
+
+# Logic cell 30 um below the lowest spare, so no group is within 25 um of it
+logic = next((match for match in re.finditer(r"^ *- (\S+) (\S+) \+ PLACED \( (-?\d+) (-?\d+) \)",
+                                              section.group(1), re.M)
+              if not re.match(r"(TAPCELL|FILLER|DECAP|fakeram)", match.group(2))), None)
+if not logic:
+    sys.exit(f"netlist_checks_bad: no placed logic cell in {args.final}")
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", final).group(1))
+lowest = min(int(y) for y in re.findall(r"^ *- spare_\S+ \S+ \+ FIXED \( -?\d+ (-?\d+) \)", section.group(1), re.M))
+far = edit(final, [(section.start(1) + logic.start(4), section.start(1) + logic.end(4), str(lowest - 30 * units))])
+spare_case("logic cell far from every group", far, chains, "MISS spread: nearest")
+
+
+def revision_tie(field, bit):
+    match = re.search(rf"^ *- (\S+\.u_{field}\.g_bit\\\[{bit}\\\]\.g_\w+\.u_tie) (\S+) ", final, re.M)
+    if not match:
+        sys.exit(f"netlist_checks_bad: no tie cell of {field} bit {bit} in {args.final}")
+    return match.group(1), match.group(2)
+
+
+# Tie partner of the tie's own master
+_, tie_master = revision_tie("id_revision", 2)
+line = component("revision_partner_id_revision_2")
+master = re.search(r"^ *- \S+ (\S+)", line.group(0))
+same = edit(final, [(line.start() + master.start(1), line.start() + master.end(1), tie_master)])
+spare_case("tie partner of the same master", same, chains, "MISS revision tie pairs: ")
+
+# Tie partner PLACED
+line = component("revision_partner_idcode_version_0")
+status = line.group(0).index("+ FIXED")
+loose_pair = edit(final, [(line.start() + status, line.start() + status + len("+ FIXED"), "+ PLACED")])
+spare_case("tie partner PLACED", loose_pair, chains, "MISS revision tie pairs FIXED")
+
+# Tie partner shorted to its tie cell's output net
+tie, _ = revision_tie("id_revision", 5)
+output = re.search(rf"^ *- (\S+) [^;+]*\( {re.escape(tie)} [HL] \)", final, re.M)
+if not output:
+    sys.exit(f"netlist_checks_bad: no output net of {tie} in {args.final}")
+partner_master = re.search(r"^ *- \S+ (\S+)", component("revision_partner_id_revision_5").group(0)).group(1)
+partner_pin = {"TIEHIx1_ASAP7_75t_L": "H", "TIELOx1_ASAP7_75t_L": "L"}[partner_master]
+shorted = edit(final, [(output.end(1), output.end(1), f" ( revision_partner_id_revision_5 {partner_pin} )")])
+spare_case("tie partner on the tie net", shorted, chains, "MISS revision tie pairs wired")
 
 if failures:
     sys.exit("\n".join(failures))
