@@ -191,3 +191,39 @@ Not checked
   passed.
 - The skew trim's margin rests on one layout; a different placement can
   give a different set of early leaves.
+
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a fresh clone of commit
+f302248 (the record of figures and all layout inputs), with an empty build
+folder and an empty home folder, and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT`` and ``PYTHON_EXE`` set. It built the layout from synthesis to
+GDS and every hand-off view, ran every own check, then the sign-off command
+under both grades with the release bars, each with its drop maps, and drew
+the layout picture. Make's exit status was captured: 0, after 3,170 s.
+
+.. code-block:: text
+
+   ok   utilization at the floorplan 53.3% (within 2 points of 53%)
+   ok   slow clk: skew 26.0 ps over 3292 flops on free branches (at most 30)
+   ok   spare group content: 40 of 40 groups hold exactly the 26 cells of the plan by kind and master
+   ok   spares unchanged since the spare stage: 1064 of 1064 spares, revision ties and partners at the same master, place and orientation and FIXED
+   ok   spread: second spare group within 44.8 um, median 21.7 um (at most 50)
+   ok   revision tie pairs abutting in one row: 12 of 12
+   SCAN PASS
+   RESET PASS
+   SIGNOFF PASS mysid_gc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults
+   EXIT 0 after 3170 s
+
+Every check of both configurations passed, ``lock`` and ``record`` among
+them, so the figures lie within 2% of the record. The DEF is byte for byte
+that of the record runs' build (digest 39404979), and the LEF abstract is
+byte for byte release 2.0's. The tests of the own checks failed on their
+bad inputs as they must. The commits after f302248 change documents, the
+landing flow's check of unclocked pins, the bad-layout cases of the target
+check and the planning script; none is an input of the layout. The
+bad-layout cases of commit ad2cf5d were run on this layout's build and
+failed as they must. CI (``.ci/run``) on a fresh clone of f302248 with an
+empty home folder passed with exit 0 in 548 s.

@@ -477,3 +477,22 @@ and macros.
      - 0 (deck: 0)
      - 47,655 cells, 8,249 um2, 56.2%
      - Release 2.1, Skew of the free flops
+   * - Record runs of release 2.1, layout inputs of commit 2661714
+     - whole sign-off runs of both grades with the record flag, SIGNOFF PASS
+     - +41.4 at 833 ps, +101.4 at 941 ps, sign-off
+     - 0
+     - +10.2, sign-off
+     - 18 (M6, derated)
+     - 0 (deck: 0)
+     - 47,655 cells, 8,249 um2, 56.2%
+     - Release 2.1, Record runs
+   * - Release 2.1, fresh clone, commit f302248
+     - whole ``make signoff`` with the release flag, exit 0, SIGNOFF PASS
+       under both grades, every own check passed
+     - +41.4 at 833 ps, +101.4 at 941 ps, sign-off
+     - 0
+     - +10.2, sign-off
+     - 18 (M6, derated)
+     - 0 (deck: 0)
+     - 47,655 cells, 8,249 um2, 56.2%
+     - Release 2.1, The release run
