@@ -509,12 +509,12 @@ and hold arcs carry it. The top must derate the block instance's delay arcs
 instance) and leave its check arcs alone. ``make model-check`` times the
 model and abstract in a wrapper of its own that holds the port budgets, in
 ``func`` of the 1.2 GHz grade, setup at slow and hold at fast, and compares
-every port with the flat block. On the layout of commit 767dfcf, with the
-derate, the model was within 2.0 ps of the flat block at every input, and 2
-to 42 ps pessimistic at outputs, worst on AXI4-Lite, because the model
-cannot give the credit for the clock path shared inside the block. At no
-port was it more than 2.0 ps optimistic (record "Timing model check" for the
-method). The model can therefore be trusted for setup and hold at the
+every port with the flat block. On the layout of release 2.1 (the release
+run of commit f302248), with the derate, the model was within 1.2 ps of the
+flat block at every input, and 2 to 45 ps pessimistic at outputs, worst on
+AXI4-Lite, because the model cannot give the credit for the clock path
+shared inside the block. At no port was it more than 1.2 ps optimistic
+(record "Timing model check" for the method). The model can therefore be trusted for setup and hold at the
 block's inputs and outputs in ``func`` at both corners, with a margin of
 3 ps.
 The reset arcs do not express the block's own bound on ``rst_n`` and
