@@ -8,101 +8,113 @@ a compare-and-swap. This repository holds the whole block `mysid_gc` at full
 size: RTL, testbench, constraints by mode and speed grade, and the flow that
 takes it to GDS in ASAP7 with 11 SRAM macros, with its sign-off
 configurations. One layout serves two speed grades of the controller, 1.2 GHz
-(833 ps) and 1.0625 GHz (941 ps), and is signed off under both.
+(833 ps) and 1.0625 GHz (941 ps), and is signed off under both. It carries
+spare cells and metal-programmable revision fields, so that a late fix can
+go in as a metal-only change.
 
-![Routed block: the 11 SRAM macros, cells by kind, the M8 and M9 supply straps and the pins](runs/layout.png)
+![Routed block: the 11 SRAM macros, cells by kind with the spare groups in pink, the M8 and M9 supply straps and the pins](runs/layout.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a full build of the block for the controller's 1.2 GHz grade,
-a drop-in for release 1.2 with the same outline, pins, pin order, modes,
-margins and corners and the same behaviour at every port in the functional
-and BIST modes, cycle by cycle.
-Register revision 2, which release 1.2 put in as an ECO, is now in `rtl/`
-itself, and `tb/` is the testbench of release 1.2. Synthesis, placement, the
-clock tree, the scan chains and routing are new, all built against the
-833 ps constraints. The scan chains now begin and end at flip-flops beside
-their scan ports, so the chain order for the tester changes.
+Release 2.1 is release 2.0's design built again from synthesis so that a late
+functional fix can go in as a metal-only change. It adds 40 groups of 26
+spare cells (NOR2, OR2, NAND2, AND2, XNOR2, AO21, OA21, AO22, INV, BUF, a
+scan flop and a tie cell each) on a 32 by 28 um grid, fixed before placement,
+tied off and kept from repair, and holds the TAP's `IDCODE` version and the
+`ID` register's revision byte in tie cells, each with the opposite tie cell
+beside it, so a fix can change them by metal. `IDCODE` now reads version 2
+(0x2D47_C001); releases 1.0 to 2.0 all read version 1. The outline is set in
+the floorplan script, no longer derived from the cell area. Function,
+outline, pins, pin order, modes and margins of both grades are release
+2.0's, the LEF abstract is byte for byte release 2.0's, and the scan chain
+order is new. The plan is in the specification (Spare cells and revision
+fields), its review in the design review (cases H1 to H7), the build in the
+record "Release 2.1: spare cells and revision fields", and how a metal-only
+fix is made in the integration notes.
 
-`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 5df7d75,
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit f302248,
 with an empty build folder and an empty home folder, built the layout from
 synthesis to GDS and the hand-off views, passed every one of the project's
 own checks and ended in **SIGNOFF PASS** with the release bars under both
-`mysid_gc_1200` and `mysid_gc`, on the same layout (runs/, "Release 2.0
-sign-off run"). Its DEF is byte for byte the layout of commit 767dfcf, whose
-sign-off runs wrote the record of figures. The run's exit status was not
-captured, but make printed no error. CI passed from a fresh clone with an
-empty home folder on 95b2b2a and on 1493cf8 (exit 0, 8 and 8.5 minutes),
-and a CI run on 5df7d75 finished every target in 7 minutes with no error
-printed. The commits after 5df7d75 mend documents, comments, the path-class
-report and the way the synthesis step prints its summary; a fresh clone of
-1493cf8 rebuilt the same DEF. The plan at 833 ps and the closure work are in the
-specification (Budgets) and the records "First layouts at 833 ps" and "Scan
-chains beside their ports".
+`mysid_gc_1200` and `mysid_gc`, on the same layout; make's exit status was
+0, after 53 minutes (runs/, "Release 2.1: spare cells and revision fields",
+The release run). Its DEF is byte for byte that of the record runs' build,
+which wrote the record of figures. CI passed from a fresh clone of f302248
+with an empty home folder (exit 0, 9 minutes). The commits after f302248
+change documents, the planning script, and bad-layout cases of the target
+check, which were run on the same layout; none is an input of the layout.
 
 ## Earlier releases
 
-Release 1.2 is commit dea383a (code of c32f5bf), release 1.1 is commit
-427f430 (code of 0e0e785) and release 1.0 is commit 822d634 (code of
-917e23c). To rebuild one, check out its code commit in a fresh clone and run
-`make signoff SIGNOFF_FLAGS=--release`. The testbench and the limits that
-the sign-off command compares with its locked copies have changed since
-(the testbench of release 1.2 and the 1.2 GHz grade's limits), so such a run
-is expected to fail the `lock` check; this was not run for release 2.0. Rebuilt that
-way before release 2.0, 0e0e785 gave SIGNOFF PASS with the DEF of release
-1.1, and c32f5bf gave SIGNOFF PASS for release 1.2 (runs/, "Register
-revision 2 as an ECO on release 1.1").
+Release 2.0 is commit cf19fa3 (code of 5df7d75), release 1.2 is commit
+dea383a (code of c32f5bf), release 1.1 is commit 427f430 (code of 0e0e785)
+and release 1.0 is commit 822d634 (code of 917e23c). To rebuild one, check
+out its code commit in a fresh clone, link or make an empty `build/`, and
+run `make signoff SIGNOFF_FLAGS=--release`. The sign-off command compares
+the limits with their locked copies. Those of release 2.0 are today's, so a
+rebuild of 5df7d75 is expected to pass; releases 1.2 and earlier lack the
+1.2 GHz grade's limits, so their runs are expected to fail the `lock`
+check. None of these was rebuilt for release 2.1. Rebuilt that way before,
+0e0e785 gave SIGNOFF PASS with the DEF of release 1.1, c32f5bf gave SIGNOFF
+PASS for release 1.2 (runs/, "Register revision 2 as an ECO on release
+1.1"), and a fresh clone of 1493cf8, whose layout inputs are 5df7d75's,
+rebuilt release 2.0's DEF.
 
 ## Targets and results
 
-Figures come from the sign-off runs of both grades on the layout of commit
-767dfcf, which wrote the record of figures (runs/signoff.csv), and from the
-project's own checks on the same layout. SRAM timing and power rest on
-typical-only views and the stated macro powers, so those parts of slack,
-power and drop are estimates.
+Figures come from the sign-off runs of both grades with the record flag on
+the build of commit f302248, which wrote the record of figures
+(runs/signoff.csv), and from the project's own checks on the same layout.
+The release run of commit f302248 rebuilt the same DEF, and its sign-off
+runs compared equal with the record. SRAM timing and power rest on typical-only views and the stated macro powers, so
+those parts of slack, power and drop are estimates. Release 2.0's figures
+are those of its own record runs (layout of commit 767dfcf).
 
 | Target | Limit | 1.2 GHz grade (833 ps) | 1.0625 GHz grade (941 ps) |
 |---|---|---|---|
-| Setup, every mode, SS with 5% OCV and 28 ps | >= 0 | +45.4 ps (`func`, `mbist`), +586.9 ps (`shift`) | +113.1 ps (`func`, `mbist`) |
-| Hold, every mode, SS, TT and FF | > 0 | +37.2, +21.8, +12.6 ps | the same |
+| Setup, every mode, SS with 5% OCV and 28 ps | >= 0 | +41.4 ps (`func`, `mbist`), +588.0 ps (`shift`); release 2.0 +45.4 ps | +101.4 ps (`func`, `mbist`); release 2.0 +113.1 ps |
+| Hold, every mode, SS, TT and FF | > 0 | +35.7, +21.9, +10.2 ps; release 2.0 +37.2, +21.8, +12.6 ps | the same |
 | Port budgets | met in every mode | met (sign-off `sdc`, `clocks`, `slack`) | met |
-| SLVT share of cells | <= 32% | 4.7% (2,192 of 47,109) | the same layout |
-| Static drop per rail at 1.25 times the workload's power | <= 3% | VDD 1.95%, VSS 1.86% | VDD 1.72%, VSS 1.65% |
-| Starting utilization | 53%, within 2 points | 52.9% at the floorplan | |
-| Outline, pins, pin order | as release 1.2 | die 228.96 x 177.12 um (40,553 um2); pin order file unchanged; LEF abstract identical to release 1.2's, byte for byte | |
-| Size | about 50,000 cells, 11 macros | 47,109 placed cells (release 1.2: 44,920), 11 macros; by unit in the specification (Budgets, Cells) | |
+| SLVT share of cells | <= 32% | 3.3% (1,555 of 47,655) | the same layout |
+| Static drop per rail at 1.25 times the workload's power | <= 3% | VDD 2.18%, VSS 1.59% | VDD 1.93%, VSS 1.41% |
+| Starting utilization | 53%, within 2 points | 53.3% with the spares (53.0% without) | |
+| Outline, pins, pin order | as release 2.0 | die 228.96 x 177.12 um (40,553 um2); pin order file unchanged; LEF abstract identical to release 2.0's, byte for byte | |
+| Size | about 50,000 cells, 11 macros | 47,655 placed cells: 46,591 of the design (release 2.0: 47,109), 1,040 spares, 24 revision tie cells; by unit in the specification (Budgets, Cells) | |
+| Spare cells | plan: 40 groups of 26, one group within 25 um and two within 50 um of every logic cell, none chained, clocked or changed | 40 groups, 1,040 cells; 22.8 um and 44.8 um; none chained, clocked or changed; 12 tie pairs abutting (`make check-targets`) | |
 | Throughput, `page_cycles` | <= 600 | 538 at `WINDOW_DEPTH` 14 (`make throughput`: 910 at 8, 538 at 14 and 16) | the same |
-| Clock skew and insertion at SS | plan: 30 ps free branches, 80 ps all sinks, 350 ps | 24.4 ps, 53.5 ps, 277 ps mean | |
+| Clock skew and insertion at SS | plan: 30 ps free branches, 80 ps all sinks, 350 ps | 26.0 ps, 59.3 ps, 287 ps mean | |
 | MBIST on the final netlist | passes | passes (sign-off gate simulation of every bench run) | |
 | Scan shift through all 16 chains, four-state reset run | pass | pass (`make scan-shift`, `make reset-x`) | |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 100%, 100%, 29 of 30, 19 of 20 | |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | |
 
 The drop at 1.25 times the power is scaled from the sign-off command's solve
-at the workload's own power (1.56% and 1.49% at 1.2 GHz). No SDC of the block
-limits the slew on clock paths, so no own clock slew check applies; the
-sign-off command's `electrical` check judges every pin against Liberty's
-limits.
+at the workload's own power (1.75% and 1.27% at 1.2 GHz), and its worst
+point on VDD is a clock buffer at the edge of an ingest macro's keep-out, as
+in release 2.0. No SDC of the block limits the slew on clock paths, so no
+own clock slew check applies; the sign-off command's `electrical` check
+judges every pin against Liberty's limits. `make throughput` on commit
+1368131 gave 910, 538 and 538 cycles a page at 8, 14 and 16 entries.
 
 ### Power
 
 Power on the sustained workload at the typical corner, by the sign-off
-command; the SRAMs count with their view plus the specification's stated
-power at full access.
+command's record runs (SRAM and clock tree figures of its report); the SRAMs
+count with their view plus the specification's stated power at full access.
 
-| Part | Release 1.2, 941 ps | 1.2 GHz layout at 941 ps | 1.2 GHz layout at 833 ps |
-|---|---|---|---|
-| SRAMs | 72.80 mW | 72.87 mW | 82.16 mW |
-| Clock tree | 4.83 mW | 4.60 mW | 5.20 mW |
-| Leakage | 1.48 mW | 1.49 mW | 1.49 mW |
-| Other logic | 19.75 mW | 20.64 mW | 23.50 mW |
-| Total | 98.86 mW | 99.60 mW | 112.35 mW |
+| Part | Release 2.0 at 941 ps | Release 2.0 at 833 ps | Release 2.1 at 941 ps | Release 2.1 at 833 ps |
+|---|---|---|---|---|
+| SRAMs | 72.87 mW | 82.16 mW | 72.82 mW | 82.11 mW |
+| Clock tree | 4.60 mW | 5.20 mW | 4.47 mW | 5.05 mW |
+| Leakage | 1.49 mW | 1.49 mW | 1.48 mW | 1.48 mW |
+| Other logic | 20.64 mW | 23.50 mW | 20.28 mW | 23.09 mW |
+| Total | 99.60 mW | 112.35 mW | 99.05 mW | 111.73 mW |
 
-Release 1.2's parts come from a whole sign-off run of its ECO build during
-that release's work, whose total equals its release run's (98.86 mW).
-"Other logic" is the total less the SRAMs, the clock tree and the leakage.
-Power grows with the clock, 12.8% from 941 to 833 ps, and the new layout
-draws 0.7% more than release 1.2 at 941 ps.
+"Other logic" is the total less the SRAMs, the clock tree and the leakage;
+the SRAMs' leakage counts in both of their lines, as in release 2.0's table.
+The spares leak 1.27 uW and switch nothing. Release 2.1 draws 0.6% less than
+release 2.0 at either period, in its clock tree and other logic; it has 543
+fewer hold buffers.
 
 ## Status
 
@@ -122,6 +134,11 @@ Closed:
   own check passing and SIGNOFF PASS under both grades' configurations
 - the plan at 833 ps and its review, in the specification (Budgets) and the
   design review (cases G1 to G8)
+- spare cells and metal-programmable revision fields: the plan and its
+  review (cases H1 to H7), the spare stage of the flow, the own checks of
+  the spares (count, content, spread, tie-off, chains, clock tree, tie pairs)
+  with their bad-input tests, the spare list among the hand-off views, and
+  the `IDCODE` version raised to 2
 
 The pending list `tb/pending` is empty, and there is no `signoff/pending`.
 
@@ -156,15 +173,22 @@ Open and not measured, each written down in runs/ or doc/:
   `clk_lite`, both defined on the wrapper's clock port, with a written reason
   but no proof or assertion. This touches only the check harness.
 - The chain order changed in every chain, so test patterns must be made
-  again; the block has no ATPG of its own, and the TAP's `IDCODE` keeps its
-  version.
+  again, and `IDCODE` version 2 tells the tester so; the block has no ATPG
+  of its own.
+- No metal-only fix has been made on the layout, so the procedure of the
+  specification (Metal-only fixes) and a sign-off with a frozen table of its
+  result have not been run, and no revision bit has been flipped in a
+  layout. `IDCODE`'s manufacturer field (0x000) is a placeholder.
+- The skew trim of the ECO round keeps the free flops within the plan's
+  30 ps on this layout (26.0 ps at SS); another placement can give other
+  early leaves, and only the own check tells.
 - The two simulators draw different stimulus in one testbench function
   (argument evaluation order); every run passes in both.
 - The shift hop report reads the database before hold repair with estimated
   wires, not the routed layout.
 - The first scan stitch, whose chains only steer placement, keeps a looser
   pair rule than the restitch, which makes the chains that the tester gets.
-- The worst hold at FF, +12.6 ps, is into an SRAM address pin and rests on
+- The worst hold at FF, +10.2 ps, is into an SRAM address pin and rests on
   the SRAM derates, an assumption about a real macro.
 
 ## Building and testing
@@ -206,8 +230,8 @@ tools-check`, which CI runs first, fails when a tool of the table in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | The RTL, one module per file, and the wrappers of SRAMs, clock gates and synchronizers |
-| `models/` | Simulation models of the SRAM macros and the clock-gate cell |
+| `rtl/` | The RTL, one module per file, and the wrappers of SRAMs, clock gates, synchronizers and the revision fields' tie cells |
+| `models/` | Simulation models of the SRAM macros, the clock-gate cell and the tie cells |
 | `tb/` | The top-level testbench, its reference model and neighbour models, and the pending list; `tb/unit/` the unit benches |
 | `model/` | Murphi models of the conditional-update protocol |
 | `constraints/` | SDC by speed grade and mode (`func`, `shift`, `mbist`), the grades' periods and budgets, and the flow's own |
