@@ -23,7 +23,7 @@ scan flop and a tie cell each) on a 32 by 28 um grid, fixed before placement,
 tied off and kept from repair, and holds the TAP's `IDCODE` version and the
 `ID` register's revision byte in tie cells, each with the opposite tie cell
 beside it, so a fix can change them by metal. `IDCODE` now reads version 2
-(0x2D47_C001); releases 1.0 to 2.0 all read version 1. The outline is set in
+(0x2D47_C001), where releases 1.0 to 2.0 all read version 1. The outline is set in
 the floorplan script, no longer derived from the cell area. Function,
 outline, pins, pin order, modes and margins of both grades are release
 2.0's, the LEF abstract is byte for byte release 2.0's, and the scan chain
@@ -36,13 +36,13 @@ fix is made in the integration notes.
 with an empty build folder and an empty home folder, built the layout from
 synthesis to GDS and the hand-off views, passed every one of the project's
 own checks and ended in **SIGNOFF PASS** with the release bars under both
-`mysid_gc_1200` and `mysid_gc`, on the same layout; make's exit status was
+`mysid_gc_1200` and `mysid_gc`, on the same layout. Make's exit status was
 0, after 53 minutes (runs/, "Release 2.1: spare cells and revision fields",
 The release run). Its DEF is byte for byte that of the record runs' build,
 which wrote the record of figures. CI passed from a fresh clone of f302248
 with an empty home folder (exit 0, 9 minutes). The commits after f302248
 change documents, the planning script, and bad-layout cases of the target
-check, which were run on the same layout; none is an input of the layout.
+check, which were run on the same layout. None is an input of the layout.
 
 ## Earlier releases
 
@@ -52,7 +52,7 @@ and release 1.0 is commit 822d634 (code of 917e23c). To rebuild one, check
 out its code commit in a fresh clone, link or make an empty `build/`, and
 run `make signoff SIGNOFF_FLAGS=--release`. The sign-off command compares
 the limits with their locked copies. Those of release 2.0 are today's, so a
-rebuild of 5df7d75 is expected to pass; releases 1.2 and earlier lack the
+rebuild of 5df7d75 is expected to pass. Releases 1.2 and earlier lack the
 1.2 GHz grade's limits, so their runs are expected to fail the `lock`
 check. None of these was rebuilt for release 2.1. Rebuilt that way before,
 0e0e785 gave SIGNOFF PASS with the DEF of release 1.1, c32f5bf gave SIGNOFF
@@ -99,7 +99,7 @@ judges every pin against Liberty's limits. `make throughput` on commit
 ### Power
 
 Power on the sustained workload at the typical corner, by the sign-off
-command's record runs (SRAM and clock tree figures of its report); the SRAMs
+command's record runs (SRAM and clock tree figures of its report). The SRAMs
 count with their view plus the specification's stated power at full access.
 
 | Part | Release 2.0 at 941 ps | Release 2.0 at 833 ps | Release 2.1 at 941 ps | Release 2.1 at 833 ps |
@@ -110,11 +110,11 @@ count with their view plus the specification's stated power at full access.
 | Other logic | 20.64 mW | 23.50 mW | 20.28 mW | 23.09 mW |
 | Total | 99.60 mW | 112.35 mW | 99.05 mW | 111.73 mW |
 
-"Other logic" is the total less the SRAMs, the clock tree and the leakage;
-the SRAMs' leakage counts in both of their lines, as in release 2.0's table.
+"Other logic" is the total less the SRAMs, the clock tree and the leakage,
+and the SRAMs' leakage counts in both of their lines, as in release 2.0's table.
 The spares leak 1.27 uW and switch nothing. Release 2.1 draws 0.6% less than
-release 2.0 at either period, in its clock tree and other logic; it has 543
-fewer hold buffers.
+release 2.0 at either period, in its clock tree and other logic, and it has
+543 fewer hold buffers.
 
 ## Status
 
@@ -180,8 +180,10 @@ Open and not measured, each written down in runs/ or doc/:
   result have not been run, and no revision bit has been flipped in a
   layout. `IDCODE`'s manufacturer field (0x000) is a placeholder.
 - The skew trim of the ECO round keeps the free flops within the plan's
-  30 ps on this layout (26.0 ps at SS); another placement can give other
-  early leaves, and only the own check tells.
+  30 ps on this layout (26.0 ps at SS). It assumes that a buffer in front of
+  a leaf delays that leaf alone and does not time the other leaves again,
+  and the stage does not stop when the spread stays over 30 ps. Another
+  placement can give other early leaves, and only the own check tells.
 - The two simulators draw different stimulus in one testbench function
   (argument evaluation order); every run passes in both.
 - The shift hop report reads the database before hold repair with estimated
