@@ -75,7 +75,7 @@ are those of its own record runs (layout of commit 767dfcf).
 | Setup, every mode, SS with 5% OCV and 28 ps | >= 0 | +41.4 ps (`func`, `mbist`), +588.0 ps (`shift`); release 2.0 +45.4 ps | +101.4 ps (`func`, `mbist`); release 2.0 +113.1 ps |
 | Hold, every mode, SS, TT and FF | > 0 | +35.7, +21.9, +10.2 ps; release 2.0 +37.2, +21.8, +12.6 ps | the same |
 | Port budgets | met in every mode | met (sign-off `sdc`, `clocks`, `slack`) | met |
-| SLVT share of cells | <= 32% | 3.3% (1,555 of 47,655) | the same layout |
+| SLVT share of cells | <= 32% | 3.3% (1,555 of 47,655, or of the design's 46,591) | the same layout |
 | Static drop per rail at 1.25 times the workload's power | <= 3% | VDD 2.18%, VSS 1.59% | VDD 1.93%, VSS 1.41% |
 | Starting utilization | 53%, within 2 points | 53.3% with the spares (53.0% without) | |
 | Outline, pins, pin order | as release 2.0 | die 228.96 x 177.12 um (40,553 um2); pin order file unchanged; LEF abstract identical to release 2.0's, byte for byte | |
@@ -218,6 +218,8 @@ path-classes` reports the worst path of each class of the cycle budget.
 outside sign-off. `make model-check`, `make sdc-check` and `make drop-maps`
 check the hand-off views and draw the drop maps. `make shift-hops` reports
 the scan hops before hold repair by where their clock paths part.
+`scripts/spare_plan.py` gives the spare pool's planning figures on a routed
+DEF.
 
 The project needs the `signoff` command (version 1.6d), which is its
 sign-off, the tools listed with their versions and steps in
