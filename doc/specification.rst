@@ -1328,9 +1328,8 @@ joins the LVT flops on the tree.
      - 1
      - holds every input of the group low
 
-A group is 26 cells, 9.6 um of row, in two abutting rows of 4.97 and
-4.64 um.
-Revision 2's mix fits in two groups: its 13 NOR2 and the AND4 (two NAND2
+A group is 26 cells, 9.6 um of row, in two abutting rows of 4.97 and 4.64
+um. Revision 2's mix fits in two groups: its 13 NOR2 and the AND4 (two NAND2
 and a NOR2) take the 14 NOR2 and 3 of the 4 NAND2, its 14 OR2 take the 14
 OR2, and the rest take one cell of a kind.
 
@@ -1338,15 +1337,15 @@ Pool and spread
 ~~~~~~~~~~~~~~~
 
 One group stands at each point of a grid of 32 um across by 28 um up,
-centred on the core. A point without rows under it (a macro, its keep-out
-or a gap between macros) takes the nearest free pair of rows within 14 um
-in each direction,
-which puts groups into the channels between facing macros and along the
-macros' edges, where the read registers, BIST multiplexers and hold buffers
-of the SRAM pins sit. A point with no free rows in that reach gets no group.
-On this floorplan that is true of two points, in the 10 um gaps between the
-north macros, where the floorplan leaves no rows. The rows stop 2 um short of every macro, so
-no spare lies in a keep-out, and no group covers a tap cell.
+centred on the core. A point without rows under it (a macro, its keep-out or
+a gap between macros) takes the nearest free pair of rows within 14 um in
+each direction, which puts groups into the channels between facing macros
+and along the macros' edges, where the read registers, BIST multiplexers and
+hold buffers of the SRAM pins sit. A point with no free rows in that reach
+gets no group. On this floorplan that is true of two points, in the 10 um
+gaps between the north macros, where the floorplan leaves no rows. The rows
+stop 2 um short of every macro, so no spare lies in a keep-out, and no group
+covers a tap cell.
 
 Worked on the final layout of release 2.0 (commit 767dfcf, 47,109 cells)
 with the grid above, the pool and its spread come out as below. These are
