@@ -351,9 +351,10 @@ that keeps the base layers, placement, pins and outline.
 The spares are listed with instance, kind, master and place in
 ``views/mysid_gc_spares.txt``, and drawn in the layout picture. Each of the
 40 groups holds 7 NOR2, 7 OR2, 2 NAND2, 2 AND2, one each of XNOR2, AO21,
-OA21, AO22, INV and BUF, one scan flop (SDFH, no reset; an AND2 in front
-gives a synchronous one) and the TIELO that holds every input low. The
-groups stand on a 32 by 28 um grid, in two rows each, so two groups, enough
+OA21, AO22, INV and BUF, one scan flop (SDFH without a reset, so an AND2 in
+front gives a synchronous one) and the TIELO that holds every input low. The
+groups stand on a 32 by 28 um grid, in two rows each, the channels between
+facing macros and the port strips included, so two groups, enough
 for a fix of register revision 2's 32 cells, are within 45 um of every logic
 cell. A connected spare input leaves the group's tie net, and an output is
 open until a fix uses it.
