@@ -227,3 +227,12 @@ check and the planning script; none is an input of the layout. The
 bad-layout cases of commit ad2cf5d were run on this layout's build and
 failed as they must. CI (``.ci/run``) on a fresh clone of f302248 with an
 empty home folder passed with exit 0 in 548 s.
+
+Release 2.0 rebuilt from its commit
+-----------------------------------
+
+To show that release 2.0 still rebuilds from its code, ``make signoff
+SIGNOFF_FLAGS=--release`` ran the same way on a fresh clone of 5df7d75. It
+exited 0 after 3,445 s, with every own check of that release passed and
+SIGNOFF PASS under both grades (30 passed each), and its DEF is byte for byte
+release 2.0's (digest 508a3163).

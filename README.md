@@ -51,14 +51,15 @@ dea383a (code of c32f5bf), release 1.1 is commit 427f430 (code of 0e0e785)
 and release 1.0 is commit 822d634 (code of 917e23c). To rebuild one, check
 out its code commit in a fresh clone, link or make an empty `build/`, and
 run `make signoff SIGNOFF_FLAGS=--release`. The sign-off command compares
-the limits with their locked copies. Those of release 2.0 are today's, so a
-rebuild of 5df7d75 is expected to pass. Releases 1.2 and earlier lack the
-1.2 GHz grade's limits, so their runs are expected to fail the `lock`
-check. None of these was rebuilt for release 2.1. Rebuilt that way before,
-0e0e785 gave SIGNOFF PASS with the DEF of release 1.1, c32f5bf gave SIGNOFF
-PASS for release 1.2 (runs/, "Register revision 2 as an ECO on release
-1.1"), and a fresh clone of 1493cf8, whose layout inputs are 5df7d75's,
-rebuilt release 2.0's DEF.
+the limits with their locked copies, which are release 2.0's. A fresh clone
+of 5df7d75 was rebuilt so during release 2.1's work: make exited 0 after 57
+minutes with SIGNOFF PASS under both grades, and its DEF was byte for byte
+release 2.0's (runs/, "Release 2.1: spare cells and revision fields").
+Releases 1.2 and earlier lack the 1.2 GHz grade's limits, so their runs are
+expected to fail the `lock` check, and they were not rebuilt for release
+2.1. Rebuilt that way before, 0e0e785 gave SIGNOFF PASS with the DEF of
+release 1.1, and c32f5bf gave SIGNOFF PASS for release 1.2 (runs/,
+"Register revision 2 as an ECO on release 1.1").
 
 ## Targets and results
 
