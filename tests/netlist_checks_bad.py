@@ -145,6 +145,7 @@ count = re.search(r"^COMPONENTS (\d+) ;", final, re.M)
 removed = edit(final, [(count.start(), count.end(), f"COMPONENTS {int(count.group(1)) - 1} ;"),
                        (line.start(), line.end(), "")])
 spare_case("spare removed", removed, chains, "MISS spare group content")
+spare_case("spare removed, the total", removed, chains, "MISS spare cells:")
 
 # Spare moved by one site
 site = int(re.search(r"^ROW \S+ \S+ .* STEP (\d+) ", final, re.M).group(1))
@@ -186,6 +187,7 @@ count = re.search(r"^COMPONENTS (\d+) ;", final, re.M)
 lost = edit(final, [(count.start(), count.end(), f"COMPONENTS {int(count.group(1)) - len(group)} ;")]
             + [(section.start(1) + line.start(), section.start(1) + line.end(), "") for line in group])
 spare_case("spare group removed", lost, chains, "MISS spare groups")
+spare_case("spare group removed, the second group's reach", lost, chains, "MISS spread: second")
 
 # Spare output on a logic net: the NOR2 of group 12 joins the net of a chained flop's data pin
 data = re.search(rf"^ *- (\S+) [^;+]*\( {re.escape(first_flop)} D \)", final, re.M)
