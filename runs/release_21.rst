@@ -38,7 +38,7 @@ plan expected.
      - within 44.7 um, median 21.7 um
      - within 44.8 um, median 21.7 um
    * - Utilization at the floorplan, spares counted
-     - 53.2% (0.27 points for the spares)
+     - 53.2% (release 2.0's 52.9% and 0.27 points for the spares)
      - 53.3% (spare stage's DEF)
    * - Spare leakage, typical corner
      - about 1.3 uW
@@ -175,9 +175,10 @@ Against release 2.0, the 1.2 GHz grade's setup margin fell from +45.4 to
 +41.4 ps and the worst hold at FF from +12.6 to +10.2 ps (an SRAM address
 pin, as before). The spares are fixed before global placement and take
 0.27 points of the core, so they change where the placer puts the rest, and
-the tree and repair follow. The layout also took 543 fewer hold buffers, so
-the margins' change is that of a new placement rather than of the spares'
-area. Power on the sustained run at the typical corner is 111.73 mW against
+the tree and repair follow. The layout also took 543 fewer hold buffers. We
+read the margins' change as that of a new placement rather than of the
+spares' area, but no run separates the two (a build without spares on the
+fixed outline was not made). Power on the sustained run at the typical corner is 111.73 mW against
 112.35 mW, and the spares' own leakage is 1.27 uW.
 
 Not checked
@@ -191,6 +192,8 @@ Not checked
   passed.
 - The skew trim's margin rests on one layout; a different placement can
   give a different set of early leaves.
+- The cost of the spares was not separated from that of the new
+  placement.
 
 The release run
 ---------------
