@@ -16,6 +16,9 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # Equivalence of a layout netlist with the RTL: top, netlist, stages folder, work folder, RTL files
 EQUIVALENCE = sh tools/equiv.sh
 
+# Equivalence of two layout netlists, registers paired by name: top, reference, revised, work folder
+EQUIVALENCE_NETLISTS = sh tools/equiv_netlists.sh
+
 # Pictures need OpenROAD's own GUI build
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -gui
 
