@@ -31,7 +31,7 @@ PYTHON_EXE ?= python3
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
-        shift-hops FORCE
+        shift-hops equiv-eco test-equiv-eco FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -121,6 +121,9 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha
 
 # Final database, DEF, netlist and constraints
 FINAL := $(BUILD)/final
+
+# Routed netlist that an ECO's netlist is proved equal to
+BASE ?= $(BUILD)/final
 
 final: $(FINAL)/final.odb
 
@@ -393,6 +396,17 @@ equiv: $(BUILD)/synth/synth.v $(BUILD)/scan.odb
 	$(EQUIVALENCE) $(TOP) $(BUILD)/global_place.v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) > $(BUILD)/equiv.log 2>&1 \
 	  || { tail -30 $(BUILD)/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/equiv.log
+
+# Equivalence of the routed netlist with the base layout's, scan paths included
+equiv-eco: $(FINAL)/final.odb
+	@mkdir -p $(BUILD)
+	$(EQUIVALENCE_NETLISTS) $(TOP) $(BASE)/final.v $(FINAL)/final.v $(BUILD)/equiv_eco > $(BUILD)/equiv_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/equiv_eco.log; exit 1; }
+	@tail -3 $(BUILD)/equiv_eco.log
+
+# The netlist equivalence must fail on a copy of the base netlist with one NAND2 made a NOR2
+test-equiv-eco:
+	EQUIVALENCE_NETLISTS="$(EQUIVALENCE_NETLISTS)" sh tests/equiv_netlists_bad.sh $(TOP) $(BASE)/final.v $(BUILD)/tests/equiv_eco
 
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(BUILD)/place.odb
