@@ -31,7 +31,7 @@ PYTHON_EXE ?= python3
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
-        shift-hops equiv-eco test-equiv-eco FORCE
+        power-parts test-power-parts shift-hops equiv-eco test-equiv-eco FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -340,6 +340,19 @@ drop-maps:
 # The drop map must fail on a missing, empty or rowless voltage file
 test-drop-map:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/drop_map_bad.sh $(SIGNOFF_OUT) $(BUILD)/tests/drop_map $(DROP_MAP_OPTIONS)
+
+# Power of a sign-off run by kind of cell, by unit and by threshold flavour
+POWER_PARTS := $(BUILD)/reports/power_parts_$(SIGNOFF_NAME).txt
+
+power-parts:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/power_parts.py --tsv $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FINAL)/final.v > $(POWER_PARTS).tmp
+	@mv $(POWER_PARTS).tmp $(POWER_PARTS)
+	@cat $(POWER_PARTS)
+
+# The breakdown must fail on a missing column, a garbled row, an instance that the netlist lacks and a missing table
+test-power-parts:
+	PYTHON_EXE=$(PYTHON_EXE) sh tests/power_parts_bad.sh $(SIGNOFF_OUT)/power/instances.tsv $(FINAL)/final.v
 
 # Floorplan and scan targets on the layout
 check-floorplan: $(BUILD)/place.odb
