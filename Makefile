@@ -31,7 +31,7 @@ PYTHON_EXE ?= python3
 .PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
-        power-parts test-power-parts shift-hops equiv-eco test-equiv-eco FORCE
+        power-parts test-power-parts shift-hops equiv-eco test-equiv-eco slack-classes FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -262,6 +262,18 @@ $(BUILD)/reports/path_classes_%.txt: $(VIEWS)/$(TOP).spef flow/path_classes.tcl 
 	check=$$(echo $* | cut -d_ -f1); corner=$$(echo $* | cut -d_ -f2); \
 	BUILD=$(BUILD) CHECK=$$check CORNER=$$corner $(LAYOUT) -log $(basename $@).log flow/path_classes.tcl > /dev/null \
 	  || { tail -20 $(basename $@).log; exit 1; }
+
+# Worst slack of each class of cell in every mode: setup at the slow corner, hold at the fast one
+SLACK_CLASSES := $(foreach corner,slow fast,$(GRADE_MODES:%=$(BUILD)/reports/slack_classes_%_$(corner).txt))
+
+slack-classes: $(SLACK_CLASSES)
+	@cat $(SLACK_CLASSES)
+
+$(BUILD)/reports/slack_classes_%.txt: $(FINAL)/final.odb flow/slack_classes.tcl
+	@mkdir -p $(BUILD)/reports
+	stem=$*; \
+	BUILD=$(BUILD) FINAL=$(FINAL) CHECK_SDC=constraints/$${stem%_*}.sdc CORNER=$${stem##*_} TABLE=$@ \
+	  $(LAYOUT) -log $(basename $@).log flow/slack_classes.tcl > /dev/null || { tail -20 $(basename $@).log; exit 1; }
 
 # Targets that sign-off does not judge: SLVT share, utilization, skew, insertion delay, spare cells and revision
 # tie pairs. Utilization is read after the spare stage, so that the spares count.
