@@ -1472,6 +1472,207 @@ current adds nothing to the drop, but the drop moves with the new placement
 that they cause. The figures of release 2.1's layout, the drop among them,
 are in its run record.
 
+Power recovery
+--------------
+
+Release 2.2 takes release 2.1's routed layout and gives back standard-cell
+power where its extracted timing has room. The function, the netlist logic,
+the clock tree, the pins, the outline, the macros, the power grid, the spare
+cells, the tie pairs and the scan chain order stay release 2.1's, so the
+test patterns stay valid and the revision fields (``IDCODE`` 0x2D47_C001,
+``ID`` 0x4D47_4302) do not change. The recovery is a scripted stage
+(``make power``) on the database that ``make`` rebuilds from release 2.1's
+code, and the stage stops unless that database's DEF has release 2.1's
+digest.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 draws 111.73 mW at 833 ps on the sustained workload at the
+typical corner. The SRAMs' line (their view plus the stated access power) is
+82.11 mW, and no change to the logic moves it. The standard cells take the
+other 29.62 mW. The table splits them by kind, from the sign-off run's power
+of each instance (``make power-parts`` on release 2.1's run).
+
+.. list-table:: Standard-cell power of release 2.1 at 833 ps, TT
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - Flip-flops
+     - 12,673
+     - 11.02
+     - 2.10
+     - 13.16
+   * - Clock tree buffers and clock gates
+     - 943 and 162
+     - 1.79
+     - 3.25
+     - 5.04
+   * - Logic
+     - 23,670
+     - 2.08
+     - 3.67
+     - 5.76
+   * - Repair buffers
+     - 3,893
+     - 0.46
+     - 3.06
+     - 3.52
+   * - Hold buffers
+     - 4,281
+     - 0.95
+     - 0.72
+     - 1.67
+   * - Port buffers
+     - 965
+     - 0.19
+     - 0.26
+     - 0.45
+
+Leakage is 0.06 mW of the standard cells at TT (1.42 mW of the 1.48 mW is
+the SRAMs'). The flops' internal power is almost all spent at their clock
+pins on every edge, so flops and clock tree together take 61% of the
+standard-cell power. That part changes only with more clock gating, which
+would change the netlist logic, so this release leaves it. By unit, the
+parser (2.80 mW), ingest (2.34 mW), output (2.18 mW) and repacker
+(2.07 mW) spend most of the logic, repair, hold and port buffer power. Most
+of the repair buffers' power is the switching of the long, busy nets that
+they drive, which stays with the net whether or not the buffer does.
+
+What each method can give
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_bounds.tcl`` applies each change to every cell that it could
+touch, with no regard to timing, on release 2.1's sign-off database and
+workload activity. Each step adds to the one before, so each figure is an
+upper bound of what its method gives.
+
+.. list-table:: Upper bounds on release 2.1, standard cells at 833 ps, TT
+   :header-rows: 1
+
+   * - Change
+     - Standard cells (mW)
+     - Step (mW)
+   * - As signed off
+     - 29.62
+     -
+   * - Every flop from LVT to RVT
+     - 28.94
+     - -0.68
+   * - Every LVT and SLVT data cell to RVT
+     - 28.76
+     - -0.18
+   * - Every hold buffer to the delay cell of its width
+     - 28.19
+     - -0.58
+   * - Every data cell to the smallest size that the flow allows
+     - 28.04
+     - -0.14
+   * - Every clock leaf buffer one size down
+     - 27.60
+     - -0.45
+
+All of them together give 2.02 mW, 6.8%. Taking out hold buffers adds to
+that, at most their remaining 1.10 mW, but most of them are needed for hold.
+So the specification's 10% (26.66 mW) cannot be reached by these methods on
+this clock tree and flop count, and the release aims at as much of the bound
+as timing allows. Leakage does not limit anything here, because every change
+lowers it.
+
+How much slack may be used
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 2.1's layout, with the layout session's own extraction
+(``make slack-classes``), no cell has less than 35 ps of setup slack at the
+slow corner in the functional and BIST modes, and 11,535 of the 12,673
+flops and 18,902 of the 23,670 logic cells have 100 ps or more. Shift has
+582 ps or more. Hold at the fast corner is the tight side: 488 flops have
+less than 15 ps and the worst is 12.5 ps.
+
+The layout session reads setup about 6 ps under sign-off (35.5 against
+41.4 ps) and fast-corner hold about 2 ps over it (12.6 against 10.2 ps). A
+change is therefore kept only where every slack that it touches stays at
+30 ps or more for setup and 14 ps or more for hold, at every corner, or gets
+no worse where it already stood lower. A touched slack is that of every
+signal pin of the cell and of the drivers of its input nets, so a changed
+input load is seen on the other branches of those nets. The slew at the
+loads of a changed cell may rise to 270 ps against the kit's 320 ps, or stay
+no worse than it was, and no slew, load or fanout limit may be missed. Cells
+with no timed path through them, such as the scan enable's tree, are not
+changed. The stage stops when the worst setup slack falls under 24 ps or the
+worst hold slack under 12 ps after the changes and again on the routed
+result, which keeps sign-off's +25 ps and +8 ps.
+
+A flop's clock pin has 3% more load in RVT than in LVT, so the flop changes
+move every clock leaf a little later, and a port path that counts its budget
+from the tree's mean arrival can lose a few picoseconds without any of its
+cells changing. The stage's last check covers this.
+
+Methods, in the order of the stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Hold chains. Hold repair strung BUFx2 and BUFx4 cells in chains in front
+   of the SRAM pins (573 chains, 0.83 mW), flop data pins (560, 0.28 mW),
+   other logic (589, 0.51 mW) and scan inputs (264, 0.02 mW). Each buffer
+   becomes the kit's delay cell of its width (HB2xp67 for BUFx2, HB3xp67 for
+   BUFx3, HB4xp67 for BUFx4), which gives about 1.8 times a BUFx4's delay at
+   the fast corner for a sixth of its switching energy. The platform bars
+   these cells from repair for routing density; here each takes a buffer's
+   place exactly, so the density does not change.
+2. Flops from LVT to RVT where the slacks allow. RVT flops take less
+   internal power at each edge for a slower clock-to-output and a longer
+   setup time. A large flop driving a heavy net can lose 50 ps, so each flop
+   is checked on its own.
+3. LVT and SLVT data cells (logic, repair, port and hold buffers) to RVT.
+4. Data cells down to the smallest size of their family that keeps the
+   slacks, never to the sizes that the platform bars.
+5. One hold buffer out of a chain, where its slow-corner delay, scaled to
+   each corner (at least 1/1.3 of it at the typical corner and 1/1.8 at the
+   fast one), fits that corner's hold slack less the 14 ps floor and 3 ps,
+   where its output wire is under 2 fF, and where its driver can take the
+   joined load (8 fF for a delay cell, 15 fF for another driver). Its loads
+   move to its input net. The slacks of a net whose loads moved are not
+   valid until it is routed again, so this is the last change before
+   routing.
+
+The clock tree's buffers and gates, the spares and tie cells, the SRAMs and
+the fill and tap cells are not touched. Clock leaf buffers were measured as
+a bound; resizing them changes the tree's arrivals, and they are sized only
+if the first two attempts leave the target missed and the skew and insertion
+checks still hold (free-flop skew 30 ps, all sinks 80 ps and insertion 350 ps
+at SS, against release 2.1's 26.0, 59.3 and 287 ps).
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+No unchanged cell moves. A changed cell keeps its place and orientation and
+is no wider than it was: a flavour swap keeps the cell's layout apart from
+the threshold implant, a smaller size is narrower, and a delay cell has its
+buffer's width. A removed buffer leaves a gap that fill and decap cells take.
+A flavour swap keeps every pin shape, so it needs no new wires. The nets on
+the pins of every resized cell or delay cell and the input net of every
+removed buffer lose their wires and are routed again by incremental global
+and detailed routing. Every change goes to a list (instance, master before
+and after, slack before and after), which is a hand-off view.
+
+Checks of the result
+~~~~~~~~~~~~~~~~~~~~
+
+The new netlist is proved equal to release 2.1's final netlist, register by
+register with the scan paths included (``make equiv-eco``). Sign-off runs
+both grades on the new layout with a frozen table against release 2.1's
+final DEF: ports, pins, pin order, outline, the placement of every start
+cell (the removed hold buffers and the fill are listed as allowed changes),
+the clock tree and the M8 and M9 supply layers with their vias. Its
+``equiv`` and ``rtl`` checks, the gate-level runs (scan shift through every
+chain, the four-state reset run and MBIST on the final netlist), the clock
+reports, the target checks (spares and tie pairs unchanged, chains and pin
+order) and the model and constraint checks run as for every release.
+
 Floorplan
 ---------
 
