@@ -28,7 +28,7 @@ include verify.mk
 STAMP = python3 scripts/stamp.py
 PYTHON_EXE ?= python3
 
-.PHONY: synth floorplan place cts route eco final gds views all signoff clock-report check-targets scan-shift reset-x \
+.PHONY: synth floorplan place cts route eco final power gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
         power-parts test-power-parts shift-hops equiv-eco test-equiv-eco slack-classes FORCE
@@ -119,17 +119,36 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@grep "^timing:\|DRT-0199" $(BUILD)/eco.log | tail -6
 
-# Final database, DEF, netlist and constraints
-FINAL := $(BUILD)/final
+# Release 2.1's final database, DEF, netlist and constraints: the base of the power recovery
+BASE := $(BUILD)/final
+BASE_DIGEST := 394049793a9da2fa5ad34564c08e57ab
 
-# Routed netlist that an ECO's netlist is proved equal to
-BASE ?= $(BUILD)/final
+final: $(BASE)/final.odb
 
-final: $(FINAL)/final.odb
-
-$(FINAL)/final.odb: $(BUILD)/eco.odb flow/final.tcl
-	@mkdir -p $(FINAL)
+$(BASE)/final.odb: $(BUILD)/eco.odb flow/final.tcl
+	@mkdir -p $(BASE)
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
+
+# The recovery runs on release 2.1's layout alone. A base DEF of any other digest stops the build.
+$(BUILD)/base.ok: $(BASE)/final.odb
+	@digest=$$(md5sum < $(BASE)/final.def | cut -d' ' -f1); \
+	if [ "$$digest" != "$(BASE_DIGEST)" ]; then \
+	  echo "base DEF digest $$digest is not release 2.1's $(BASE_DIGEST)"; exit 1; fi
+	@echo "base DEF is release 2.1's ($(BASE_DIGEST))" > $@
+
+# Power recovery on the routed base, and the release's final database, DEF, netlist and constraints
+export FINAL := $(BUILD)/release
+
+power: $(FINAL)/final.odb
+
+$(BUILD)/power.sha: $(BUILD)/base.ok FORCE
+	@$(STAMP) $@ $(BASE)/final.odb flow/setup.tcl flow/power.tcl flow/summary.tcl
+
+$(FINAL)/final.odb: $(BUILD)/power.sha
+	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl > /dev/null || { tail -20 $(BUILD)/power.log; exit 1; }
+	@grep "^timing:\|^power:\|DRT-0199" $(BUILD)/power.log | tail -12
+
+$(FINAL)/power_changes.txt: $(FINAL)/final.odb ;
 
 # GDS: cell layouts merged into the routed DEF
 gds: $(FINAL)/final.gds
@@ -147,7 +166,7 @@ CORNERS := slow typical fast
 PLAIN_SDC := $(foreach mode,$(ALL_MODES),$(CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.sdc))
 
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(PLAIN_SDC) $(FINAL)/final.gds \
-  $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_spares.txt
+  $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_spares.txt $(VIEWS)/$(TOP)_power_changes.txt
 
 # Scan chain order for the tester, as the clock tree stage stitched it
 $(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
@@ -162,6 +181,11 @@ $(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb $(BUILD)/scan_chains.txt scr
 $(VIEWS)/$(TOP)_spares.txt: $(FINAL)/final.odb scripts/spare_list.py
 	@mkdir -p $(VIEWS)
 	python3 scripts/spare_list.py --def $(FINAL)/final.def --out $@
+
+# Cells that the power recovery changed, with their masters and slacks before and after
+$(VIEWS)/$(TOP)_power_changes.txt: $(FINAL)/power_changes.txt
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -304,11 +328,12 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.tx
 # Sign-off: every stage from a clean build folder to GDS, the project's own checks, then a whole sign-off run of
 # each grade on the same layout. The own checks run first, on the layout that sign-off then reads; a source
 # changed during the long sign-off runs would otherwise rebuild the layout under them. Every part runs whatever
-# the others give, and make fails if any does. The drop maps of each run and the picture of the layout follow.
+# the others give, and make fails if any does. The drop maps and the power breakdown of each run and the
+# picture of the layout follow.
 # A release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is
 # written by sign-off runs of their own with --record, since a release run compares with it.
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
-              test-model-check test-throughput
+              test-model-check test-throughput equiv-eco test-equiv-eco
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -317,7 +342,7 @@ signoff:
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
-	  $(MAKE) drop-maps test-drop-map SIGNOFF_NAME=$$config || status=1; \
+	  $(MAKE) drop-maps test-drop-map power-parts test-power-parts SIGNOFF_NAME=$$config || status=1; \
 	done; \
 	$(MAKE) picture-final || status=1; \
 	exit $${status:-0}

@@ -3,7 +3,7 @@
 set build $::env(BUILD)
 set corner $::env(CORNER)
 set corners [list $corner]
-set start_db $build/final/final.odb
+set start_db $::env(FINAL)/final.odb
 set constraints constraints/func_1200.sdc
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] clock_nets.tcl]

@@ -3,8 +3,8 @@
 
 set build $::env(BUILD)
 set view $::env(VIEW)
-set views $build/views
-set start_db $build/final/final.odb
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
+set start_db $::env(FINAL)/final.odb
 file mkdir $views
 
 # Constraints without drivers

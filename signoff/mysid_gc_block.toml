@@ -2,8 +2,17 @@
 
 [files]
 synth = "build/mysid_gc/synth/synth.v"
-def = "build/mysid_gc/final/final.def"
-gds = "build/mysid_gc/final/final.gds"
+def = "build/mysid_gc/release/final.def"
+gds = "build/mysid_gc/release/final.gds"
+
+# Release 2.2 is a power recovery on release 2.1's routed layout, which make rebuilds in build/mysid_gc/final
+# from the same code. Cells change master or, for hold buffers, go; nothing else moves. Fill takes the gaps of
+# removed buffers, and the wires of touched nets are routed again on M1 to M7. The supply layers above stay
+# exactly as they were.
+[frozen]
+start = "build/mysid_gc/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+layers = ["M8", "M9", "V7", "V8"]
 
 # Power from the sustained workload run of the testbench
 [power]
@@ -75,3 +84,8 @@ reason = "sticky done and fail bits cross back to tck and are stable when read"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/mysid_gc/power_sources.toml"
+
+# Targets of the power recovery
+[[goal]]
+figure = "cells_moved"
+max = 0
