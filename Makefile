@@ -31,7 +31,8 @@ PYTHON_EXE ?= python3
 .PHONY: synth floorplan place cts route eco final power gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
-        power-parts test-power-parts shift-hops equiv-eco test-equiv-eco slack-classes FORCE
+        power-parts test-power-parts shift-hops equiv-eco test-equiv-eco slack-classes unchanged-views \
+        test-unchanged-views FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -333,7 +334,7 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.tx
 # A release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is
 # written by sign-off runs of their own with --record, since a release run compares with it.
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
-              test-model-check test-throughput equiv-eco test-equiv-eco
+              test-model-check test-throughput equiv-eco test-equiv-eco unchanged-views test-unchanged-views
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -457,6 +458,26 @@ equiv-eco: $(FINAL)/final.odb
 # The netlist equivalence must fail on a copy of the base netlist with one NAND2 made a NOR2
 test-equiv-eco:
 	EQUIVALENCE_NETLISTS="$(EQUIVALENCE_NETLISTS)" sh tests/equiv_netlists_bad.sh $(TOP) $(BASE)/final.v $(BUILD)/tests/equiv_eco
+
+# Release 2.1's abstract, written again from its own database
+BASE_VIEWS := $(BUILD)/base_views
+
+$(BASE_VIEWS)/$(TOP).lef: $(BASE)/final.odb flow/views.tcl
+	@mkdir -p $(BASE_VIEWS)
+	BUILD=$(BUILD) FINAL=$(BASE) VIEWS=$(BASE_VIEWS) VIEW=abstract $(LAYOUT) -log $(BASE_VIEWS)/abstract.log flow/views.tcl \
+	  > /dev/null || { tail -20 $(BASE_VIEWS)/abstract.log; exit 1; }
+	@test -s $@ || { echo "no abstract written: $@"; exit 1; }
+
+# The release must keep release 2.1's abstract, pins, outline and rows byte for byte, since the top was built
+# on them
+unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef $(BASE)/final.odb $(FINAL)/final.odb
+	python3 scripts/unchanged_views.py --base-lef $(BASE_VIEWS)/$(TOP).lef --lef $(VIEWS)/$(TOP).lef \
+	  --base-def $(BASE)/final.def --def $(FINAL)/final.def
+
+# The comparison must fail on a changed abstract coordinate, a moved pin, a DEF without pins, another outline,
+# a missing row and a missing abstract
+test-unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(BASE)/final.odb
+	sh tests/unchanged_views_bad.sh $(BASE_VIEWS)/$(TOP).lef $(BASE)/final.def
 
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(BUILD)/place.odb
