@@ -89,7 +89,7 @@ def next_stage(net):
             cell = cells[name]
             if cell.startswith("SDF") and pin == "SI":
                 found.append(("flop", name))
-            elif cell.startswith(("BUF", "INV")) and pin == "A" and "Y" in pins[name]:
+            elif cell.startswith(("BUF", "INV", "HB")) and pin == "A" and "Y" in pins[name]:
                 stack.append(pins[name]["Y"])
     return found
 
