@@ -31,7 +31,7 @@ PYTHON_EXE ?= python3
 .PHONY: synth floorplan place cts route eco final power gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
-        power-parts test-power-parts shift-hops equiv-eco test-equiv-eco slack-classes unchanged-views \
+        power-parts test-power-parts power-estimate shift-hops equiv-eco test-equiv-eco slack-classes unchanged-views \
         test-unchanged-views FORCE
 
 # Synthesis
@@ -142,11 +142,15 @@ export FINAL := $(BUILD)/release
 
 power: $(FINAL)/final.odb
 
+# POWER_CLASSES may name a subset of the stage's classes of change; all of them by default.
+POWER_CLASSES ?=
+
 $(BUILD)/power.sha: $(BUILD)/base.ok FORCE
-	@$(STAMP) $@ $(BASE)/final.odb flow/setup.tcl flow/power.tcl flow/summary.tcl
+	@$(STAMP) $@ $(BASE)/final.odb flow/setup.tcl flow/power.tcl flow/summary.tcl flow/clock_nets.tcl \
+	  $(addprefix -class=,$(POWER_CLASSES))
 
 $(FINAL)/final.odb: $(BUILD)/power.sha
-	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl > /dev/null || { tail -20 $(BUILD)/power.log; exit 1; }
+	BUILD=$(BUILD) POWER_CLASSES="$(POWER_CLASSES)" $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl > /dev/null || { tail -20 $(BUILD)/power.log; exit 1; }
 	@grep "^timing:\|^power:\|DRT-0199" $(BUILD)/power.log | tail -12
 
 $(FINAL)/power_changes.txt: $(FINAL)/final.odb ;
@@ -389,6 +393,14 @@ power-parts:
 	@cat $(POWER_PARTS)
 
 # The breakdown must fail on a missing column, a garbled row, an instance that the netlist lacks and a missing table
+# Standard-cell power of a layout database with a sign-off run's activity, before that layout is signed off
+ESTIMATE_DB ?= $(FINAL)/final.odb
+
+power-estimate:
+	ESTIMATE_DB=$(ESTIMATE_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/power_estimate.log \
+	  scripts/power_estimate.tcl > /dev/null || { tail -20 $(BUILD)/power_estimate.log; exit 1; }
+	@grep "^estimate:" $(BUILD)/power_estimate.log
+
 test-power-parts:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/power_parts_bad.sh $(SIGNOFF_OUT)/power/instances.tsv $(FINAL)/final.v
 

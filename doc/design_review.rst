@@ -20,7 +20,10 @@ with the hand-off sheet and the grade's limits, made apart from the plan and
 after the first layout at 833 ps. Cases H1 to H7 came from a reading of the
 plan for spare cells and revision fields (Mysid-GC specification, Spare
 cells and revision fields) with the hand-off sheet, made apart from the plan
-while its first layout was built. The last column
+while its first layout was built. Cases I1 to I10 came from a reading of the
+plan for power recovery (Mysid-GC specification, Power recovery) and of its
+first stage script with the hand-off sheet, made apart from the plan before
+the first routed result. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the
 case.
 
@@ -546,3 +549,80 @@ case.
        set), but manufacturer 0x000 is no JEDEC code.
      - The interface calls the field a placeholder.
      - Document reading; the benches compare all 32 bits
+   * - I1
+     - high
+     - The chain-order trace follows only BUF and INV cells. Chain 5 enters
+       through hold10273, so once that buffer is a delay cell the trace finds
+       no scan pin, the chain view fails and so does ``make all``. 253 shift
+       hops pass hold chains too.
+     - The trace follows delay cells (HB*) as well; the bad-chain case stays.
+     - ``make views`` (chain order), ``make test-netlist-checks``
+   * - I2
+     - high
+     - The stage wrote its database and DEF after ``extract_parasitics``,
+       which drops the detailed router's patches, so the DEF that sign-off
+       reads could miss them.
+     - A last router pass follows the checks' extraction, and the database
+       and DEF are written before the final extraction and copied to the
+       release once it passes.
+     - Sign-off's ``routing`` on the release
+   * - I3
+     - high
+     - The incremental global router opened after the edits, so it marked no
+       net dirty and the moved loads of a removed buffer kept guides that did
+       not reach them.
+     - The window opens before the first edit, as in release 2.1's ECO round,
+       and again before each round that puts cells back.
+     - Sign-off's ``routing`` (opens, router markers) on the release
+   * - I4
+     - high
+     - The frozen table kept ``placement`` with no exception, so every
+       removed hold buffer fails it. A smaller master in a mirrored row could
+       also read as moved.
+     - The removed hold buffers and resized clock leaves are listed as
+       allowed changes; goals hold moved and added cells to none and removals
+       to one a chain. The first routed result showed no moved cell.
+     - Sign-off's ``frozen`` and ``goals``
+   * - I5
+     - medium
+     - Chains in series on one path each spent the whole hold slack: an HB4
+       and an HB2 in front of one SRAM write-data pin, both removable at
+       86 ps of slack, leave about 1 ps.
+     - A removal is kept only where none of its endpoints has lost a buffer
+       already.
+     - The stage's routed hold check; sign-off's ``slack`` (hold, FF)
+   * - I6
+     - medium
+     - The script sized clock leaf buffers although the plan kept the tree for
+       a later attempt, and the frozen table keeps the clock tree.
+     - The plan makes the clock leaves the third attempt with their own rule
+       and lists the leaves as allowed changes; the own clock reports judge
+       skew and insertion.
+     - ``make check-targets`` (skew, insertion); sign-off's ``frozen``
+   * - I7
+     - low
+     - The plan had the sign wrong: an RVT SDFHx1 clock pin has about 3% less
+       load than an LVT one.
+     - Corrected.
+     - Document reading
+   * - I8
+     - low
+     - ``make signoff`` did not run the netlist equivalence with release 2.1.
+     - ``equiv-eco`` and its bad case are own checks of ``make signoff``.
+     - ``make equiv-eco``, ``make test-equiv-eco``
+   * - I9
+     - low
+     - The sign-off record holds figures to 2% of ``runs/signoff.csv``, and
+       the recovery moves several by more.
+     - Record runs of both grades on the new layout come before the release
+       run.
+     - Sign-off's ``record``
+   * - I10
+     - low
+     - Plan and script disagreed: the 40 ps floor for changes that move a pin
+       and the rounds after routing were missing from the plan, the limit
+       check did not follow every class, and a comment gave the buffers'
+       corner scaling as 1.8 to 2.0 where LVT buffers scale 1.6 to 1.8.
+     - The plan states both, every class ends with the limit check, and the
+       comment gives the measured ratios and the margin that covers them.
+     - Document reading; the stage's log

@@ -1599,18 +1599,25 @@ change is therefore kept only where every slack that it touches stays at
 30 ps or more for setup and 14 ps or more for hold, at every corner, or gets
 no worse where it already stood lower. A touched slack is that of every
 signal pin of the cell and of the drivers of its input nets, so a changed
-input load is seen on the other branches of those nets. The slew at the
-loads of a changed cell may rise to 270 ps against the kit's 320 ps, or stay
-no worse than it was, and no slew, load or fanout limit may be missed. Cells
-with no timed path through them, such as the scan enable's tree, are not
-changed. The stage stops when the worst setup slack falls under 24 ps or the
-worst hold slack under 12 ps after the changes and again on the routed
-result, which keeps sign-off's +25 ps and +8 ps.
+input load is seen on the other branches of those nets. A change that moves
+a pin (a delay cell, a smaller size, a smaller clock leaf) gets new wires,
+which cost a first layout up to 15 ps on some paths, so it must keep 40 ps
+of setup slack. The slew at the loads of a changed cell may rise to 270 ps
+against the kit's 320 ps, or stay no worse than it was, and after each class
+a missed slew, load or fanout limit puts the cell that drives the net back.
+Cells with no timed path through them, such as the scan enable's tree, are
+not changed.
 
-A flop's clock pin has 3% more load in RVT than in LVT, so the flop changes
-move every clock leaf a little later, and a port path that counts its budget
-from the tree's mean arrival can lose a few picoseconds without any of its
-cells changing. The stage's last check covers this.
+Once the touched nets are routed, the wires are extracted again. Every
+changed cell on a path under 24 ps of setup slack goes back to release 2.1's
+master and its nets are routed again, for up to three rounds. The stage
+stops when the routed result has less than 24 ps of setup or 12 ps of hold
+slack or misses a limit, which keeps sign-off's +25 ps and +8 ps.
+
+An RVT flop's clock pin has about 3% less load than an LVT one's, so the
+flop changes move the clock leaves a little, and a port path that counts its
+budget from the tree's mean arrival can lose a few picoseconds without any
+of its cells changing. The routed check covers this.
 
 Methods, in the order of the stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1630,21 +1637,31 @@ Methods, in the order of the stage
 3. LVT and SLVT data cells (logic, repair, port and hold buffers) to RVT.
 4. Data cells down to the smallest size of their family that keeps the
    slacks, never to the sizes that the platform bars.
-5. One hold buffer out of a chain, where its slow-corner delay, scaled to
+5. Clock leaf buffers one size down (BUFx12f to BUFx8, BUFx6f or BUFx4),
+   where the leaf's latest flop stays no later than the latest free flop
+   before the stage (the latest sink of all for a gated leaf), the slacks at
+   its flops hold and its flops' clock slew stays under 50 ps or no worse.
+   So neither the skew nor the insertion delay grows (free-flop skew 30 ps,
+   all sinks 80 ps and insertion 350 ps at SS, against release 2.1's 26.0,
+   59.3 and 287 ps). Leaves that feed clock gates keep their size.
+6. One hold buffer out of a chain, where its slow-corner delay, scaled to
    each corner (at least 1/1.3 of it at the typical corner and 1/1.8 at the
    fast one), fits that corner's hold slack less the 14 ps floor and 3 ps,
    where its output wire is under 2 fF, and where its driver can take the
-   joined load (8 fF for a delay cell, 15 fF for another driver). Its loads
-   move to its input net. The slacks of a net whose loads moved are not
-   valid until it is routed again, so this is the last change before
-   routing.
+   joined load (8 fF for a delay cell, 15 fF for another driver). Chains can
+   stand in series on one path, so a removal is kept only where none of its
+   endpoints has lost a buffer already. Its loads move to its input net. The
+   slacks of a net whose loads moved are not valid until it is routed again,
+   so this is the last change before routing.
 
-The clock tree's buffers and gates, the spares and tie cells, the SRAMs and
-the fill and tap cells are not touched. Clock leaf buffers were measured as
-a bound; resizing them changes the tree's arrivals, and they are sized only
-if the first two attempts leave the target missed and the skew and insertion
-checks still hold (free-flop skew 30 ps, all sinks 80 ps and insertion 350 ps
-at SS, against release 2.1's 26.0, 59.3 and 287 ps).
+The clock tree's other buffers and its gates, the spares and tie cells, the
+SRAMs and the fill and tap cells are not touched.
+
+Since the bound misses the target, the release is the third of three
+attempts, each a superset of the one before: flavours alone (steps 2 and 3,
+no new wires), then the hold chains, sizes and removals (steps 1 to 4 and
+6), then the clock leaves as well. ``POWER_CLASSES`` names the steps of a
+run, so each attempt rebuilds.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1666,8 +1683,12 @@ The new netlist is proved equal to release 2.1's final netlist, register by
 register with the scan paths included (``make equiv-eco``). Sign-off runs
 both grades on the new layout with a frozen table against release 2.1's
 final DEF: ports, pins, pin order, outline, the placement of every start
-cell (the removed hold buffers and the fill are listed as allowed changes),
-the clock tree and the M8 and M9 supply layers with their vias. Its
+cell, the clock tree, the netlist logic and the M8 and M9 supply layers with
+V7 and V8. The removed hold buffers and the resized clock leaves are listed
+as allowed changes, and goals hold the moved and added cells to none and the
+removed ones to one for each of release 2.1's 2,014 hold chains.
+``make unchanged-views`` holds the abstract, the pins, the die area and the
+rows to release 2.1's byte for byte. Its
 ``equiv`` and ``rtl`` checks, the gate-level runs (scan shift through every
 chain, the four-state reset run and MBIST on the final netlist), the clock
 reports, the target checks (spares and tie pairs unchanged, chains and pin

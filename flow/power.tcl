@@ -20,6 +20,9 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 timing_summary base
 
+# The incremental global router follows every edit from here on, so the nets that change get new guides.
+global_route -start_incremental
+
 # Margins
 # Slack reads over every loaded corner: setup is the slow corner's, hold the worst of the three. This session
 # reads setup about 6 ps under sign-off and fast-corner hold about 2 ps over it, so the floors keep the
@@ -31,6 +34,19 @@ set hold_floor 14.0
 # A resized cell's nets are routed again, and their new wires can cost a path 15 ps. Changes that move a pin
 # keep 40 ps of setup slack in this session, and the routed result is checked again.
 set reroute_floor 40.0
+
+# Classes of change, in the order of the stage. POWER_CLASSES may name a subset, as the record's attempts did.
+set all_classes {hold_delay flop_flavour logic_flavour downsize clock_leaf hold_removed}
+set classes $all_classes
+if {[info exists ::env(POWER_CLASSES)] && $::env(POWER_CLASSES) ne ""} {
+    set classes $::env(POWER_CLASSES)
+}
+foreach class $classes {
+    if {$class ni $all_classes} { error "power: no class $class" }
+}
+proc class_cells {class cells} {
+    expr {$class in $::classes ? $cells : {}}
+}
 
 # Every change as it is made, and undone, for the run's record
 set changes [open $reports/power_history.txt w]
@@ -192,7 +208,7 @@ proc restore_limit_misses {} {
 # chain then no longer needs for hold are taken out.
 set delay_cell {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
 set swapped 0
-foreach inst [get_cells hold*] {
+foreach inst [class_cells hold_delay [get_cells hold*]] {
     set master [get_property $inst ref_name]
     if {![regexp {^(BUFx[234])_ASAP7} $master -> size]} continue
     set new [dict get $delay_cell $size]_ASAP7_75t_R
@@ -208,18 +224,19 @@ puts "power: $swapped hold buffers became delay cells"
 # Every flop is LVT. RVT takes less internal power at each clock edge for a few picoseconds of clock-to-output
 # and setup time, which most register paths can give.
 set flops 0
-foreach inst [get_cells -filter "ref_name =~ SDFH*_L"] {
+foreach inst [class_cells flop_flavour [get_cells -filter "ref_name =~ SDFH*_L"]] {
     set name [get_full_name $inst]
     if {[frozen_cell $name [get_property $inst ref_name]]} continue
     incr flops [try_master flop_flavour $inst [with_flavour [get_property $inst ref_name] R]]
 }
+restore_limit_misses
 puts "power: $flops flops to RVT"
 
 # Logic and buffer flavours
 # Repair left LVT and SLVT cells on paths that have slack again after routing. RVT has the same pins, so
 # these swaps need no new wires.
 set flavoured 0
-foreach inst [get_cells *] {
+foreach inst [class_cells logic_flavour [get_cells *]] {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {[frozen_cell $name $master] || [regexp {^(SDF|DFF|DLL|DHL)} $master]} continue
@@ -249,7 +266,7 @@ proc family_sizes {master} {
 }
 
 set downsized {}
-foreach inst [get_cells *] {
+foreach inst [class_cells downsize [get_cells *]] {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {[frozen_cell $name $master] || [regexp {^(SDF|DFF|DLL|DHL|HB)} $master]} continue
@@ -309,7 +326,7 @@ proc clock_arrivals {flops} {
 set leaves {}
 set free_mark -Inf
 set all_mark -Inf
-foreach inst [get_cells clkbuf_leaf*] {
+foreach inst [class_cells clock_leaf [get_cells clkbuf_leaf*]] {
     set db_net [[[$block findInst [get_full_name $inst]] findITerm Y] getNet]
     set flops [leaf_flops $db_net]
     if {[llength $flops] == 0} continue
@@ -352,6 +369,7 @@ foreach leaf $leaves {
         replace_cell $inst $old
     }
 }
+restore_limit_misses
 puts [format "power: %d of %d clock leaves downsized, marks %.1f ps free and %.1f ps all" $resized_leaves [llength $leaves] $free_mark $all_mark]
 
 # The swaps keep every net's extracted wires, so this session's timing still holds for them.
@@ -366,7 +384,8 @@ foreach {side floor} {max 24.0 min 12.0} {
 # Hold buffers no longer needed
 # A chain's hold slack at each corner, less a margin, is a budget for taking one buffer out. A buffer's delay is
 # read as its slow-corner maximum, and taken as no less than 1/1.3 of that at the typical corner and 1/1.8 at
-# the fast one; the kit's buffers and delay cells scale by 1.3 to 1.4 and 1.8 to 2.0.
+# the fast one; the kit's delay cells scale by 1.3 to 1.4 and 1.9 to 2.0, and the LVT and RVT buffers of the
+# chains by 1.3 to 1.4 and 1.6 to 1.8, with the derates' 5% on top, so the 3 ps margin covers them.
 set hold_margin 3.0
 set corner_share {slow 1.0 typical 1.3 fast 1.8}
 
@@ -400,9 +419,12 @@ proc corner_hold_slack {pin corner} {
     get_property [lindex $ends 0] slack
 }
 
+# Chains can stand in series on one path, and each budget is read as if the other chains stayed. So one
+# removal at most reaches any endpoint.
 set removed {}
 set removed_slacks {}
-foreach inst [get_cells hold*] {
+set spent_ends {}
+foreach inst [class_cells hold_removed [get_cells hold*]] {
     set db_inst [$block findInst [get_full_name $inst]]
     set in_net [[$db_inst findITerm A] getNet]
     set driver [$in_net getFirstOutput]
@@ -442,6 +464,15 @@ foreach inst [get_cells hold*] {
         }
         if {!$fits} break
         if {![load_allows_removal $buffer]} continue
+        set ends [get_fanout -from [get_pins [[lindex $chain end] getName]/Y] -endpoints_only]
+        set spent 0
+        foreach end $ends {
+            if {[dict exists $spent_ends [get_full_name $end]]} { set spent 1 }
+        }
+        if {$spent} break
+        foreach end $ends {
+            dict set spent_ends [get_full_name $end] 1
+        }
         lappend removed $buffer
         puts $changes [format "hold_removed %s %s - - - %.1f %.1f" [$buffer getName] [[$buffer getMaster] getName] $delay \
             [expr {[dict get $budget fast] - $delay / 1.8}]]
@@ -471,9 +502,9 @@ timing_summary recovered
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Wires of touched nets
-
+# The global router already has the edits. The detailed wires of every touched net go too, so that the
+# detailed router lays them afresh.
 proc route_touched {nets} {
-    global_route -start_incremental
     set count 0
     foreach name $nets {
         set net [$::block findNet $name]
@@ -491,8 +522,8 @@ puts "power: [route_touched [dict keys $touched_nets]] nets routed again"
 
 # Setup on the new wires
 # Where a path now misses the stage's floor, every changed cell on it goes back to release 2.1's master, and
-# the nets of those cells are routed again. Delay cells keep their width and the cells that go back take
-# their old footprints, whose gaps are not yet filled.
+# the nets of those cells are routed again. Cells that go back take their old footprints, whose gaps are not
+# yet filled.
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -for_timing
     timing_summary "routed $round"
@@ -504,6 +535,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     if {[dict size $back] == 0} break
+    global_route -start_incremental
     set nets {}
     dict for {name master} $back {
         set inst [get_cells $name]
@@ -517,10 +549,14 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "power: round $round puts [dict size $back] cells back, [route_touched [lsort -unique $nets]] nets routed again"
 }
-check_antennas
 close $changes
 
-# Fill the places of removed buffers
+# Extraction drops the detailed router's patches, so a last pass of the router puts them back before the
+# database is written.
+detailed_route -output_drc $reports/power_drc.rpt -verbose 1
+check_antennas
+
+# Fill the places of removed buffers and the room that smaller cells left
 set fillers {}
 foreach flavour {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -531,17 +567,22 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# The database and DEF go to a scratch name first, and to the release's once the routed result keeps the
+# stage's margins.
 write_db $::env(BUILD)/power.odb
+write_def $::env(BUILD)/power.def
 extract_parasitics -for_timing
 timing_summary power
-
-# The routed result must keep the stage's margins.
 foreach {side floor} {max 24.0 min 12.0} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
     if {$worst < $floor} {
         report_checks -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1
         error "power: worst $side slack $worst ps on the routed layout, under $floor ps"
     }
+}
+if {[llength [limit_misses]] > 0} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    error "power: the routed layout misses a slew, load or fanout limit"
 }
 
 # Changed cells
@@ -564,8 +605,8 @@ dict for {name entry} $removed_slacks {
 close $list
 
 # Final database, DEF, netlist and constraints of the release
-write_db $final/final.odb
-write_def $final/final.def
+file copy -force $::env(BUILD)/power.odb $final/final.odb
+file copy -force $::env(BUILD)/power.def $final/final.def
 
 # Netlists without taps, fill and decap
 # These cells have no timing view, so they are taken out of this session's design once the database and DEF

@@ -23,3 +23,8 @@ input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.33]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
+
+# Power at 941 ps no higher than release 2.1's 99.05 mW (Mysid-GC specification, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 99.05

@@ -23,3 +23,8 @@ input_ns = [0.0, 0.293]
 output_ns = [0.0, 0.293]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
+
+# Power at 833 ps no higher than release 2.1's 111.73 mW (Mysid-GC specification, Power recovery)
+[[goal]]
+figure = "power_mw"
+max = 111.73

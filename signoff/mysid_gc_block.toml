@@ -6,13 +6,15 @@ def = "build/mysid_gc/release/final.def"
 gds = "build/mysid_gc/release/final.gds"
 
 # Release 2.2 is a power recovery on release 2.1's routed layout, which make rebuilds in build/mysid_gc/final
-# from the same code. Cells change master or, for hold buffers, go; nothing else moves. Fill takes the gaps of
+# from the same code. Cells change master or, for hold buffers, go; nothing moves. Fill takes the gaps of
 # removed buffers, and the wires of touched nets are routed again on M1 to M7. The supply layers above stay
 # exactly as they were.
 [frozen]
 start = "build/mysid_gc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M8", "M9", "V7", "V8"]
+except = ["hold*", "clkbuf_leaf*"]
+reason = "the recovery takes hold buffers out and sizes clock leaf buffers down in place (Mysid-GC specification, Power recovery); the goals below hold every cell's place and bound the removals"
 
 # Power from the sustained workload run of the testbench
 [power]
@@ -85,7 +87,16 @@ reason = "sticky done and fail bits cross back to tck and are stable when read"
 committed = "signoff/power_sources.toml"
 built = "build/mysid_gc/power_sources.toml"
 
-# Targets of the power recovery
+# Targets of the power recovery: no cell moves or is added, and at most one hold buffer of each of release
+# 2.1's 2,014 hold chains goes
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 2014
