@@ -595,9 +595,9 @@ case.
      - medium
      - The script sized clock leaf buffers although the plan kept the tree for
        a later attempt, and the frozen table keeps the clock tree.
-     - The plan makes the clock leaves the third attempt with their own rule
-       and lists the leaves as allowed changes; the own clock reports judge
-       skew and insertion.
+     - The plan makes the clock leaves a third attempt with their own rule.
+       That attempt moved the free-flop skew to 31.5 ps, so the release
+       leaves the tree as it was and the frozen table keeps it whole.
      - ``make check-targets`` (skew, insertion); sign-off's ``frozen``
    * - I7
      - low

@@ -1640,10 +1640,11 @@ Methods, in the order of the stage
 5. Clock leaf buffers one size down (BUFx12f to BUFx8, BUFx6f or BUFx4),
    where the leaf's latest flop stays no later than the latest free flop
    before the stage (the latest sink of all for a gated leaf), the slacks at
-   its flops hold and its flops' clock slew stays under 50 ps or no worse.
-   So neither the skew nor the insertion delay grows (free-flop skew 30 ps,
-   all sinks 80 ps and insertion 350 ps at SS, against release 2.1's 26.0,
-   59.3 and 287 ps). Leaves that feed clock gates keep their size.
+   its flops hold and its flops' clock slew stays under 50 ps or no worse,
+   so that neither the skew nor the insertion delay grows (free-flop skew
+   30 ps, all sinks 80 ps and insertion 350 ps at SS, against release 2.1's
+   26.0, 59.3 and 287 ps). Leaves that feed clock gates keep their size.
+   This step is the third attempt only (see below).
 6. One hold buffer out of a chain, where its slow-corner delay, scaled to
    each corner (at least 1/1.3 of it at the typical corner and 1/1.8 at the
    fast one), fits that corner's hold slack less the 14 ps floor and 3 ps,
@@ -1654,14 +1655,17 @@ Methods, in the order of the stage
    slacks of a net whose loads moved are not valid until it is routed again,
    so this is the last change before routing.
 
-The clock tree's other buffers and its gates, the spares and tie cells, the
-SRAMs and the fill and tap cells are not touched.
+The clock tree's buffers and gates, the spares and tie cells, the SRAMs and
+the fill and tap cells are not touched in the release.
 
-Since the bound misses the target, the release is the third of three
-attempts, each a superset of the one before: flavours alone (steps 2 and 3,
-no new wires), then the hold chains, sizes and removals (steps 1 to 4 and
-6), then the clock leaves as well. ``POWER_CLASSES`` names the steps of a
-run, so each attempt rebuilds.
+Since the bound misses the target, three attempts were made, each a superset
+of the one before: flavours alone (steps 2 and 3, no new wires), then the
+hold chains, sizes and removals (steps 1 to 4 and 6), then the clock leaves
+as well. ``POWER_CLASSES`` names the steps of a run, so each attempt
+rebuilds. The release is the second. The third gained about 0.05 mW, but
+the resized leaves' parent nets, routed again for the new pin shapes, moved
+other leaves by up to 5 ps, and the free-flop skew at SS came to 31.5 ps
+against the plan's 30.
 
 Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1684,9 +1688,9 @@ register with the scan paths included (``make equiv-eco``). Sign-off runs
 both grades on the new layout with a frozen table against release 2.1's
 final DEF: ports, pins, pin order, outline, the placement of every start
 cell, the clock tree, the netlist logic and the M8 and M9 supply layers with
-V7 and V8. The removed hold buffers and the resized clock leaves are listed
-as allowed changes, and goals hold the moved and added cells to none and the
-removed ones to one for each of release 2.1's 2,014 hold chains.
+V7 and V8. The removed hold buffers are listed as allowed changes, and goals
+hold the moved and added cells to none and the removed ones to one for each
+of release 2.1's 2,014 hold chains.
 ``make unchanged-views`` holds the abstract, the pins, the die area and the
 rows to release 2.1's byte for byte. Its
 ``equiv`` and ``rtl`` checks, the gate-level runs (scan shift through every
@@ -2350,6 +2354,12 @@ with it the clock tree and hold repair, which took 4,281 buffers against
 36,520 (the sign-off figure ``synth_cells``); 12 of them are the revision
 fields' tie cells, and the rest come from a slightly different mapping.
 
+Release 2.2 (layout of the power recovery on release 2.1) changes no
+logic. It has 870 fewer hold buffers, taken out of their chains, and every
+other cell where release 2.1 had it, with 19,614 cells of another flavour,
+size or kind (Power recovery). Its SLVT cells are 1,035, since the recovery
+moves cells to RVT.
+
 .. list-table:: Placed cells by unit, final netlists
    :header-rows: 1
 
@@ -2357,86 +2367,107 @@ fields' tie cells, and the rest come from a slightly different mapping.
      - Release 1.2 (941 ps)
      - 1.2 GHz layout (833 ps)
      - Release 2.1 (833 ps)
+     - Release 2.2 (833 ps)
    * - ``gc_update``
      - 9,416
      - 9,479
      - 9,484
+     - 9,335
    * - ``gc_parser``
      - 7,717
      - 8,051
      - 8,055
+     - 8,031
    * - ``gc_liveness``
      - 7,186
      - 7,278
      - 7,202
+     - 7,147
    * - ``gc_repacker``
      - 6,492
      - 6,485
+     - 6,419
      - 6,419
    * - ``gc_output``
      - 4,079
      - 5,050
      - 4,747
+     - 4,479
    * - ``gc_ingest``
      - 3,692
      - 4,543
      - 4,277
+     - 4,021
    * - ``gc_regs``
      - 3,167
      - 3,093
      - 3,160
+     - 3,144
    * - ``gc_index_port``
      - 1,500
      - 1,441
      - 1,583
+     - 1,484
    * - ``gc_mbist``
      - 1,333
      - 1,327
      - 1,306
+     - 1,305
    * - ``gc_tap``, ``gc_clock_reset`` and the top
      - 338
      - 362
      - 358
+     - 356
    * - Design cells
      - 44,920
      - 47,109
      - 46,591
+     - 45,721
    * - Spare cells
      - 0
      - 0
+     - 1,040
      - 1,040
    * - Revision tie cells and their partners
      - 0
      - 0
      - 24
+     - 24
    * - All cells
      - 44,920
      - 47,109
      - 47,655
+     - 46,785
    * - Hold buffers ending at scan inputs
      - 69
      - 302
      - 325
+     - 287
    * - Hold buffers ending at flop data inputs
      - 727
      - 1,500
      - 998
+     - 719
    * - Hold buffers ending at SRAM pins
      - 737
      - 1,363
      - 1,161
+     - 770
    * - Hold buffers ending at output ports
      - 0
      - 18
      - 7
+     - 4
    * - Hold buffers ending at other logic or several kinds
      - 998
      - 1,641
      - 1,790
+     - 1,631
    * - SLVT cells
      - 1,353 (3.0%)
      - 2,192 (4.7%)
      - 1,555 (3.3%)
+     - 1,035 (2.2%)
 
 .. list-table:: Update unit by window depth, unit synthesis
    :header-rows: 1

@@ -35,9 +35,11 @@ set hold_floor 14.0
 # keep 40 ps of setup slack in this session, and the routed result is checked again.
 set reroute_floor 40.0
 
-# Classes of change, in the order of the stage. POWER_CLASSES may name a subset, as the record's attempts did.
+# Classes of change, in the order of the stage. POWER_CLASSES may name others, as the record's attempts did.
+# The clock leaf class is left out of the release: the new wires of the resized leaves' parent nets moved
+# other leaves by up to 5 ps, and the free-flop skew came to 31.5 ps for 0.05 mW.
 set all_classes {hold_delay flop_flavour logic_flavour downsize clock_leaf hold_removed}
-set classes $all_classes
+set classes {hold_delay flop_flavour logic_flavour downsize hold_removed}
 if {[info exists ::env(POWER_CLASSES)] && $::env(POWER_CLASSES) ne ""} {
     set classes $::env(POWER_CLASSES)
 }

@@ -13,8 +13,8 @@ gds = "build/mysid_gc/release/final.gds"
 start = "build/mysid_gc/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["hold*", "clkbuf_leaf*"]
-reason = "the recovery takes hold buffers out and sizes clock leaf buffers down in place (Mysid-GC specification, Power recovery); the goals below hold every cell's place and bound the removals"
+except = ["hold*"]
+reason = "the recovery takes hold buffers out of their chains (Mysid-GC specification, Power recovery); the goals below hold every cell's place and bound the removals"
 
 # Power from the sustained workload run of the testbench
 [power]
