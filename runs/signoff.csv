@@ -1,29 +1,29 @@
 name,figure,value
 mysid_gc,bench_page_cycles,538
-mysid_gc,cell_area_um2,8248.53
+mysid_gc,cell_area_um2,8129.91
 mysid_gc,core_area_um2,38817.8
 mysid_gc,die_area_um2,40553.4
 mysid_gc,excepted_endpoints,140
 mysid_gc,exceptions,11
-mysid_gc,hold_slack_ns,0.010214
+mysid_gc,hold_slack_ns,0.012975
 mysid_gc,max_delays_ns,16.641
 mysid_gc,period_ns,0.941
-mysid_gc,power_mw,99.0495
-mysid_gc,setup_slack_ns,0.101378
+mysid_gc,power_mw,97.6763
+mysid_gc,setup_slack_ns,0.090475
 mysid_gc,synth_cells,36614
 mysid_gc,timed_endpoints,81820
-mysid_gc,wire_length_um,554433
+mysid_gc,wire_length_um,554445
 mysid_gc_1200,bench_page_cycles,538
-mysid_gc_1200,cell_area_um2,8248.53
+mysid_gc_1200,cell_area_um2,8129.91
 mysid_gc_1200,core_area_um2,38817.8
 mysid_gc_1200,die_area_um2,40553.4
 mysid_gc_1200,excepted_endpoints,140
 mysid_gc_1200,exceptions,11
-mysid_gc_1200,hold_slack_ns,0.010214
+mysid_gc_1200,hold_slack_ns,0.012975
 mysid_gc_1200,max_delays_ns,16.533
 mysid_gc_1200,period_ns,0.833
-mysid_gc_1200,power_mw,111.728
-mysid_gc_1200,setup_slack_ns,0.041379
+mysid_gc_1200,power_mw,110.182
+mysid_gc_1200,setup_slack_ns,0.029013
 mysid_gc_1200,synth_cells,36614
 mysid_gc_1200,timed_endpoints,81820
-mysid_gc_1200,wire_length_um,554433
+mysid_gc_1200,wire_length_um,554445
