@@ -174,8 +174,9 @@ and 14 um at the outputs), and runs along the clock tree in between. ``make view
 the final netlist and fails if it differs from the file. The order differs
 from release 2.0's in every chain, as it did from release 1.2's, so test
 patterns must be made again for release 2.1. The ``IDCODE`` version tells
-the tester which set the block takes: 2 (0x2D47_C001) for release 2.1, 1 for
-releases 1.0 to 2.0, which it cannot tell apart. The 40 spare flops are in no
+the tester which set the block takes: 2 (0x2D47_C001) for releases 2.1 and
+2.2, whose chains are the same, 1 for releases 1.0 to 2.0, which it cannot
+tell apart. The 40 spare flops are in no
 chain.
 
 Routing over the block
@@ -240,20 +241,24 @@ counted from the bump pads to the cells. The top must therefore hold every bump 
 supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
-On the routed layout of release 2.1 the sign-off command solves both rails
+On the routed layout of release 2.2 the sign-off command solves both rails
 for the sustained run's power, fed only at the bump pads. In the 1.2 GHz
-grade the worst static drop is 12.22 mV (1.75%) on VDD and 8.92 mV (1.27%)
-on VSS at 111.73 mW, which is 2.18% and 1.59% at 1.25 times that power,
-against 3%. In the 1.0625 GHz grade it is 1.55% and 1.13% at 99.05 mW
-(1.93% and 1.41%). The VDD peak is a clock buffer 2.6 um from
-``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as in release 2.0, and
-the VSS peak an inverter of the parser 2.2 um from ``u_ingest.u_buf_b_hi``. Both are local.
+grade the worst static drop is 13.92 mV (1.99%) on VDD and 8.84 mV (1.26%)
+on VSS at 110.18 mW, which is 2.49% and 1.58% at 1.25 times that power,
+against 3%. In the 1.0625 GHz grade it is 1.76% and 1.12% at 97.68 mW
+(2.20% and 1.40%). The VDD peak is the node of a clock buffer 2.6 um from
+``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as in releases 2.0 and
+2.1, and the VSS peak is 2.2 um from ``u_ingest.u_buf_b_hi``. Both are local.
+Release 2.1 had 12.22 mV at the same VDD point, and why the recovery raised
+it while the power around it fell is not known (record "Release 2.2: power
+recovery on release 2.1's layout", Drop).
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
 1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.1 and 72.8 mW in all. ``make
 drop-maps`` draws the maps of both rails and their figures from a sign-off
-run's output; the record "Release 2.1: spare cells and revision fields" has
-the figures of release 2.1 and ``runs/`` its maps at 1.2 GHz, and the record
+run's output; the record "Release 2.2: power recovery on release 2.1's
+layout" has the figures of release 2.2 and ``runs/`` its maps at 1.2 GHz,
+and the record
 "Static drop on the peak workload" the method.
 
 Release 2.0 and the speed grades
@@ -334,6 +339,53 @@ What the top reloads for release 2.1:
    * - Spare cells and revision tie pairs
      - New: ``views/mysid_gc_spares.txt``
 
+Release 2.2, power recovery
+---------------------------
+
+Release 2.2 is release 2.1's routed layout with standard-cell power given
+back where timing had room: 12,116 flops and 2,842 data cells moved from LVT
+or SLVT to RVT, 1,762 data cells to a smaller size, 2,582 hold buffers to
+the delay cell of their width, and 923 hold buffers out of their chains
+(Mysid-GC specification, Power recovery). No cell moved, the clock tree is
+release 2.1's, and the netlist is proved equal to release 2.1's register by
+register, scan paths included. The function, the scan chains and their
+order, the revision fields (``IDCODE`` 0x2D47_C001, ``ID`` 0x4D47_4302), the
+spare cells and tie pairs, the outline, the pins and the power grid are
+release 2.1's, so the test patterns stay valid.
+
+What the top reloads for release 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 2.1
+   * - Pin order
+     - Identical, byte for byte
+   * - LEF abstract
+     - Identical, byte for byte (``make unchanged-views``)
+   * - Scan chain order, spare cells and revision tie pairs
+     - Identical
+   * - Netlist, DEF, GDS, parasitics
+     - New: cells of other masters, fewer hold buffers, new wires on the
+       touched nets
+   * - Liberty, each corner
+     - New: the port arcs move by a few picoseconds (see Timing model)
+   * - Plain SDC
+     - Same modes, grades and corners; the reference registers' latencies
+       move with the new layout
+   * - Changed cells
+     - New: ``views/mysid_gc_power_changes.txt``, one line each with the
+       master and the worst slacks before and after
+
+The block draws 110.18 mW at 833 ps and 97.68 mW at 941 ps on the sustained
+workload at the typical corner, against release 2.1's 111.73 and 99.05 mW;
+the standard cells' part fell 5.2% at both periods. The static drop at 1.25
+times that power is 2.49% on VDD and 1.58% on VSS at 833 ps (see Power and
+bumps). Setup at SS is +29.0 ps at 833 ps and +90.5 ps at 941 ps, and hold
++13.0 ps at FF; the port arcs of the timing model move by a few picoseconds,
+so the top times the block again with the new Liberty.
+
 Metal-only fixes
 ----------------
 
@@ -371,6 +423,8 @@ Hand-off views
 
 ``make all`` builds the netlists, DEF, GDS, abstract, parasitics, timing
 models and plain SDC from the block's own checkout, in ``build/mysid_gc``.
+It builds release 2.1's layout in ``final/`` first (``make final``), and
+the power recovery on it in ``release/``, which every view is taken from.
 The drop maps need a sign-off run's output, and ``make signoff`` builds
 everything from an empty build folder, then the drop maps of each grade's
 sign-off run and the picture. The files below are under
@@ -383,12 +437,15 @@ sign-off run and the picture. The files below are under
      - Target
      - File
    * - Netlist and DEF, routed, with scan chains
-     - ``make final``
-     - ``final/final.v``, ``final/final_pg.v`` (with supplies),
-       ``final/final.def``
+     - ``make power``
+     - ``release/final.v``, ``release/final_pg.v`` (with supplies),
+       ``release/final.def``
    * - GDS, cell layouts merged
      - ``make gds``
-     - ``final/final.gds``
+     - ``release/final.gds``
+   * - Cells that the power recovery changed, with masters and slacks
+     - ``make views``
+     - ``views/mysid_gc_power_changes.txt``
    * - LEF abstract, with the reserved M7 tracks open and the supplies on
        their M9 straps
      - ``make views``
@@ -510,11 +567,11 @@ and hold arcs carry it. The top must derate the block instance's delay arcs
 instance) and leave its check arcs alone. ``make model-check`` times the
 model and abstract in a wrapper of its own that holds the port budgets, in
 ``func`` of the 1.2 GHz grade, setup at slow and hold at fast, and compares
-every port with the flat block. On the layout of release 2.1 (the release
-run of commit f302248), with the derate, the model was within 1.2 ps of the
-flat block at every input, and 2 to 45 ps pessimistic at outputs, worst on
+every port with the flat block. On the layout of release 2.2 (the build of
+commit 6fc6c15), with the derate, the model was within 1.4 ps of the flat
+block at every input, and 2 to 45 ps pessimistic at outputs, worst on
 AXI4-Lite, because the model cannot give the credit for the clock path
-shared inside the block. At no port was it more than 1.2 ps optimistic
+shared inside the block. At no port was it more than 1.4 ps optimistic
 (record "Timing model check" for the method). The model can therefore be trusted for setup and hold at the
 block's inputs and outputs in ``func`` at both corners, with a margin of
 3 ps.
@@ -535,7 +592,7 @@ Routed block
 ------------
 
 The figures come from the sign-off runs of both grades with the record flag
-on the layout of commit f302248 (release 2.1), which ended in SIGNOFF PASS
+on the build of commit 6fc6c15 (release 2.2), which ended in SIGNOFF PASS
 and wrote the record of figures.
 
 .. list-table::
@@ -548,24 +605,24 @@ and wrote the record of figures.
      - 228.96 x 177.12 um, 224.64 x 172.80 um
      - the same
    * - Placed cells, cell area
-     - 47,655 with 1,040 spares and 24 revision tie cells, 8,249 um2
-       (release 2.0: 47,109 and 8,203 um2)
+     - 46,732 with 1,040 spares and 24 revision tie cells, 8,130 um2
+       (release 2.1: 47,655 and 8,249 um2)
      - the same
    * - Worst setup slack, ``func`` and ``mbist`` at SS
-     - +41.4 ps
-     - +101.4 ps
+     - +29.0 ps
+     - +90.5 ps
    * - Worst hold slack, FF, TT and SS
-     - +10.2, +21.9, +35.7 ps
+     - +13.0, +22.3, +37.2 ps
      - the same
    * - Clock insertion delay and skew of ``clk`` at SS
-     - 287 ps mean, 26.0 ps over the free flops
+     - 289 ps mean, 27.0 ps over the free flops
      - the same
    * - Power on the sustained run, typical corner (estimate)
-     - 111.73 mW, 82.11 mW of it in the SRAMs
-     - 99.05 mW, 72.82 mW in the SRAMs
+     - 110.18 mW, 82.10 mW of it in the SRAMs
+     - 97.68 mW, 72.82 mW in the SRAMs
    * - Worst static drop, VDD and VSS, at the run's power
-     - 1.75% and 1.27%
-     - 1.55% and 1.13%
+     - 1.99% and 1.26%
+     - 1.76% and 1.12%
    * - Sustained throughput
      - 538 cycles a page
      - 538 cycles a page

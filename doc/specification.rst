@@ -1662,7 +1662,9 @@ Since the bound misses the target, three attempts were made, each a superset
 of the one before: flavours alone (steps 2 and 3, no new wires), then the
 hold chains, sizes and removals (steps 1 to 4 and 6), then the clock leaves
 as well. ``POWER_CLASSES`` names the steps of a run, so each attempt
-rebuilds. The release is the second. The third gained about 0.05 mW, but
+rebuilds. The release is the second, whose standard cells draw 28.08 mW at
+833 ps by sign-off, 5.2% less than release 2.1's. The third gained about
+0.05 mW, but
 the resized leaves' parent nets, routed again for the new pin shapes, moved
 other leaves by up to 5 ps, and the free-flop skew at SS came to 31.5 ps
 against the plan's 30.
@@ -2355,9 +2357,9 @@ with it the clock tree and hold repair, which took 4,281 buffers against
 fields' tie cells, and the rest come from a slightly different mapping.
 
 Release 2.2 (layout of the power recovery on release 2.1) changes no
-logic. It has 870 fewer hold buffers, taken out of their chains, and every
-other cell where release 2.1 had it, with 19,614 cells of another flavour,
-size or kind (Power recovery). Its SLVT cells are 1,035, since the recovery
+logic. It has 923 fewer hold buffers, taken out of their chains, and every
+other cell where release 2.1 had it, with 19,302 cells of another flavour,
+size or kind (Power recovery). Its SLVT cells are 1,034, since the recovery
 moves cells to RVT.
 
 .. list-table:: Placed cells by unit, final netlists
@@ -2372,17 +2374,17 @@ moves cells to RVT.
      - 9,416
      - 9,479
      - 9,484
-     - 9,335
+     - 9,334
    * - ``gc_parser``
      - 7,717
      - 8,051
      - 8,055
-     - 8,031
+     - 8,041
    * - ``gc_liveness``
      - 7,186
      - 7,278
      - 7,202
-     - 7,147
+     - 7,137
    * - ``gc_repacker``
      - 6,492
      - 6,485
@@ -2392,17 +2394,17 @@ moves cells to RVT.
      - 4,079
      - 5,050
      - 4,747
-     - 4,479
+     - 4,428
    * - ``gc_ingest``
      - 3,692
      - 4,543
      - 4,277
-     - 4,021
+     - 4,020
    * - ``gc_regs``
      - 3,167
      - 3,093
      - 3,160
-     - 3,144
+     - 3,143
    * - ``gc_index_port``
      - 1,500
      - 1,441
@@ -2412,7 +2414,7 @@ moves cells to RVT.
      - 1,333
      - 1,327
      - 1,306
-     - 1,305
+     - 1,306
    * - ``gc_tap``, ``gc_clock_reset`` and the top
      - 338
      - 362
@@ -2422,7 +2424,7 @@ moves cells to RVT.
      - 44,920
      - 47,109
      - 46,591
-     - 45,721
+     - 45,668
    * - Spare cells
      - 0
      - 0
@@ -2437,17 +2439,17 @@ moves cells to RVT.
      - 44,920
      - 47,109
      - 47,655
-     - 46,785
+     - 46,732
    * - Hold buffers ending at scan inputs
      - 69
      - 302
      - 325
-     - 287
+     - 302
    * - Hold buffers ending at flop data inputs
      - 727
      - 1,500
      - 998
-     - 719
+     - 654
    * - Hold buffers ending at SRAM pins
      - 737
      - 1,363
@@ -2462,12 +2464,12 @@ moves cells to RVT.
      - 998
      - 1,641
      - 1,790
-     - 1,631
+     - 1,628
    * - SLVT cells
      - 1,353 (3.0%)
      - 2,192 (4.7%)
      - 1,555 (3.3%)
-     - 1,035 (2.2%)
+     - 1,034 (2.2%)
 
 .. list-table:: Update unit by window depth, unit synthesis
    :header-rows: 1

@@ -496,3 +496,42 @@ and macros.
      - 0 (deck: 0)
      - 47,655 cells, 8,249 um2, 56.2%
      - Release 2.1, The release run
+   * - Power recovery, first full stage, working copy before commit 3061622
+     - routed ECO on release 2.1, stopped by the stage's routed check
+     - +11.2 at 833 ps, extracted
+     - 0
+     - +13.7, extracted
+     - not counted
+     - 0
+     - not counted
+     - Release 2.2, Attempts
+   * - Power recovery, attempt 1 (flavours), commit 85e369f with
+       ``POWER_CLASSES``
+     - routed ECO on release 2.1
+     - +28.1 at 833 ps, extracted
+     - 0
+     - +13.7, extracted
+     - not counted
+     - 0
+     - 47,655 cells
+     - Release 2.2, Attempts
+   * - Power recovery, attempt 3 (clock leaves too), all classes, working
+       copy of commit 85e369f
+     - routed ECO on release 2.1, own skew check missed (31.5 ps)
+     - +24.8 at 833 ps, extracted
+     - 0
+     - +13.6, extracted
+     - not counted
+     - 0
+     - 46,785 cells
+     - Release 2.2, Attempts
+   * - Record runs of release 2.2 (attempt 2), build of commit 6fc6c15
+     - whole sign-off runs of both grades with the record flag, SIGNOFF PASS,
+       every own check passed
+     - +29.0 at 833 ps, +90.5 at 941 ps, sign-off
+     - 0
+     - +13.0, sign-off
+     - not counted
+     - 0 (deck: 0)
+     - 46,732 cells, 8,130 um2, 55.9%
+     - Release 2.2, Sign-off
