@@ -142,7 +142,7 @@ export FINAL := $(BUILD)/release
 
 power: $(FINAL)/final.odb
 
-# POWER_CLASSES may name a subset of the stage's classes of change; all of them by default.
+# POWER_CLASSES may name the stage's classes of change; by default those of the release.
 POWER_CLASSES ?=
 
 $(BUILD)/power.sha: $(BUILD)/base.ok FORCE
@@ -392,7 +392,6 @@ power-parts:
 	@mv $(POWER_PARTS).tmp $(POWER_PARTS)
 	@cat $(POWER_PARTS)
 
-# The breakdown must fail on a missing column, a garbled row, an instance that the netlist lacks and a missing table
 # Standard-cell power of a layout database with a sign-off run's activity, before that layout is signed off
 ESTIMATE_DB ?= $(FINAL)/final.odb
 
@@ -401,6 +400,7 @@ power-estimate:
 	  scripts/power_estimate.tcl > /dev/null || { tail -20 $(BUILD)/power_estimate.log; exit 1; }
 	@grep "^estimate:" $(BUILD)/power_estimate.log
 
+# The breakdown must fail on a missing column, a garbled row, an instance that the netlist lacks and a missing table
 test-power-parts:
 	PYTHON_EXE=$(PYTHON_EXE) sh tests/power_parts_bad.sh $(SIGNOFF_OUT)/power/instances.tsv $(FINAL)/final.v
 

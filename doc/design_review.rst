@@ -579,9 +579,10 @@ case.
      - The frozen table kept ``placement`` with no exception, so every
        removed hold buffer fails it. A smaller master in a mirrored row could
        also read as moved.
-     - The removed hold buffers and resized clock leaves are listed as
-       allowed changes; goals hold moved and added cells to none and removals
-       to one a chain. The first routed result showed no moved cell.
+     - The removed hold buffers are listed as allowed changes; goals hold
+       moved and added cells to none and the removals to at most 2,014, the
+       number of chains (the stage takes one a chain). The frozen trial of
+       the first routed result showed no moved cell.
      - Sign-off's ``frozen`` and ``goals``
    * - I5
      - medium

@@ -383,8 +383,14 @@ workload at the typical corner, against release 2.1's 111.73 and 99.05 mW;
 the standard cells' part fell 5.2% at both periods. The static drop at 1.25
 times that power is 2.49% on VDD and 1.58% on VSS at 833 ps (see Power and
 bumps). Setup at SS is +29.0 ps at 833 ps and +90.5 ps at 941 ps, and hold
-+13.0 ps at FF; the port arcs of the timing model move by a few picoseconds,
-so the top times the block again with the new Liberty.
++13.0 ps at FF. The recovery spent slack on the port paths too: at SS in
+``func`` of the 1.2 GHz grade, the worst port slack inside the block fell
+from 121.8 to 45.5 ps on the west stream inputs, from 137.0 to 57.9 ps on
+the east stream outputs, from 74.5 to 35.0 ps on the index inputs and from
+129.8 to 38.9 ps on the index outputs (``make model-check``, flat block,
+release 2.1's release run against release 2.2's build). Every port budget is
+met, and hold at FF grew at the ports. The top must time the block again with
+the new Liberty.
 
 Metal-only fixes
 ----------------

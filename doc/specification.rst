@@ -1485,6 +1485,14 @@ test patterns stay valid and the revision fields (``IDCODE`` 0x2D47_C001,
 code, and the stage stops unless that database's DEF has release 2.1's
 digest.
 
+The release aims at 10% less standard-cell power at 833 ps on the sustained
+workload (at most 26.66 mW), with leakage no higher than release 2.1's. It
+keeps at 833 ps a setup slack of at least +25 ps in ``func`` and ``mbist``
+at SS, hold of at least +8 ps at FF, TT and SS in every mode, and every port
+budget, and the 941 ps grade on the same layout. The SLVT share may not rise
+above release 2.1's 3.3%, and the static drop, skew and insertion limits of
+this specification stand.
+
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -1535,9 +1543,10 @@ of each instance (``make power-parts`` on release 2.1's run).
 
 Leakage is 0.06 mW of the standard cells at TT (1.42 mW of the 1.48 mW is
 the SRAMs'). The flops' internal power is almost all spent at their clock
-pins on every edge, so flops and clock tree together take 61% of the
-standard-cell power. That part changes only with more clock gating, which
-would change the netlist logic, so this release leaves it. By unit, the
+pins on every edge. Flops and clock tree together take 61% of the
+standard-cell power, and the flops' internal power with the tree 54%. That
+part changes only with more clock gating, which would change the netlist
+logic, so this release leaves it. By unit, the
 parser (2.80 mW), ingest (2.34 mW), output (2.18 mW) and repacker
 (2.07 mW) spend most of the logic, repair, hold and port buffer power. Most
 of the repair buffers' power is the switching of the long, busy nets that
@@ -1577,10 +1586,13 @@ upper bound of what its method gives.
      - -0.45
 
 All of them together give 2.02 mW, 6.8%. Taking out hold buffers adds to
-that, at most their remaining 1.10 mW, but most of them are needed for hold.
-So the specification's 10% (26.66 mW) cannot be reached by these methods on
-this clock tree and flop count, and the release aims at as much of the bound
-as timing allows. Leakage does not limit anything here, because every change
+that, at most their remaining 1.10 mW, which would reach 10.5% only with
+every hold buffer gone, and release 2.1's fast-corner hold of +10.2 ps needs
+most of them. So the release's 10% (26.66 mW) cannot be reached by these
+methods on this clock tree and flop count, and the release aims at as much
+of the bound as timing allows. The last step of the script resizes every
+BUFx12f and BUFx8 of the tree, trunk buffers included, so it bounds the
+leaves loosely. Leakage does not limit anything here, because every change
 lowers it.
 
 How much slack may be used
@@ -1608,7 +1620,9 @@ a missed slew, load or fanout limit puts the cell that drives the net back.
 Cells with no timed path through them, such as the scan enable's tree, are
 not changed.
 
-Once the touched nets are routed, the wires are extracted again. Every
+A removal shortens its own path and adds a small load to its driver, so its
+setup is judged on the routed result only. Once the touched nets are
+routed, the wires are extracted again. Every
 changed cell on a path under 24 ps of setup slack goes back to release 2.1's
 master and its nets are routed again, for up to three rounds. The stage
 stops when the routed result has less than 24 ps of setup or 12 ps of hold
@@ -1624,7 +1638,8 @@ Methods, in the order of the stage
 
 1. Hold chains. Hold repair strung BUFx2 and BUFx4 cells in chains in front
    of the SRAM pins (573 chains, 0.83 mW), flop data pins (560, 0.28 mW),
-   other logic (589, 0.51 mW) and scan inputs (264, 0.02 mW). Each buffer
+   other logic (589, 0.51 mW) and scan inputs (264, 0.02 mW), with 28 more
+   that end at several kinds, a port or nothing, 2,014 in all. Each buffer
    becomes the kit's delay cell of its width (HB2xp67 for BUFx2, HB3xp67 for
    BUFx3, HB4xp67 for BUFx4), which gives about 1.8 times a BUFx4's delay at
    the fast corner for a sixth of its switching energy. The platform bars
@@ -1637,7 +1652,7 @@ Methods, in the order of the stage
 3. LVT and SLVT data cells (logic, repair, port and hold buffers) to RVT.
 4. Data cells down to the smallest size of their family that keeps the
    slacks, never to the sizes that the platform bars.
-5. Clock leaf buffers one size down (BUFx12f to BUFx8, BUFx6f or BUFx4),
+5. Clock leaf buffers down to the smallest of BUFx4, BUFx6f and BUFx8,
    where the leaf's latest flop stays no later than the latest free flop
    before the stage (the latest sink of all for a gated leaf), the slacks at
    its flops hold and its flops' clock slew stays under 50 ps or no worse,
@@ -1676,10 +1691,14 @@ No unchanged cell moves. A changed cell keeps its place and orientation and
 is no wider than it was: a flavour swap keeps the cell's layout apart from
 the threshold implant, a smaller size is narrower, and a delay cell has its
 buffer's width. A removed buffer leaves a gap that fill and decap cells take.
-A flavour swap keeps every pin shape, so it needs no new wires. The nets on
-the pins of every resized cell or delay cell and the input net of every
-removed buffer lose their wires and are routed again by incremental global
-and detailed routing. Every change goes to a list (instance, master before
+A flavour swap keeps every pin shape. The nets on the pins of every resized
+cell or delay cell and the input net of every removed buffer lose their
+detailed wires and are routed again by incremental global and detailed
+routing. The incremental global router follows every edit from the first,
+so it re-routes the nets of flavour-swapped cells as well: 17,262 nets have
+new wires in the release (170 of them clock leaf nets), against the 7,390
+that the stage marks. The rounds after routing judge every changed cell on
+those new wires. Every change goes to a list (instance, master before
 and after, slack before and after), which is a hand-off view.
 
 Checks of the result

@@ -13,13 +13,15 @@ attempts, the classes of change of the one released, and the sign-off runs.
 Analysis
 --------
 
-Release 2.1's sign-off power at 833 ps (``make power-parts`` on its record
-run) is 111.73 mW, of which the SRAMs' line is 82.11 mW and the standard
-cells take 29.62 mW. Flops (13.16 mW, 11.02 of it internal) and the clock
-tree with its gates (5.04 mW) are 61% of the standard cells, and leakage is
-0.06 mW of them. ``scripts/power_bounds.tcl`` on the same run puts every
-method's upper bound at 2.02 mW together, 6.8%, so the 10% target (26.66 mW)
-cannot be met by changes that keep the logic and the clock tree.
+Release 2.1's sign-off power at 833 ps (``make power-parts`` on the
+1.2 GHz sign-off run of its release run) is 111.73 mW, of which the SRAMs'
+line is 82.11 mW and the standard cells take 29.62 mW. Flops (13.16 mW,
+11.02 of it internal) and the clock tree with its gates (5.04 mW) are 61% of
+the standard cells, and leakage is 0.06 mW of them.
+``scripts/power_bounds.tcl`` on the same run puts the upper bounds of the
+flavour, size and delay-cell methods at 2.02 mW together, 6.8%. Reaching the
+10% target (26.66 mW) would take most of the remaining hold buffers out as
+well, which fast-corner hold does not allow.
 
 .. code-block:: text
 
@@ -80,17 +82,37 @@ of those leaves, which take the new input pin shapes, moved their other
 leaves too: the read registers of ``u_output.u_buf_odd_lo`` came 4.7 ps
 earlier and the latest parser leaves 1.8 ps later, so the free-flop skew
 went from 26.0 to 31.5 ps for 0.05 mW. It was dropped, and the release keeps
-the clock tree whole.
+the clock tree's cells whole.
 
-The first full stage wrote its database after the extraction that its
-routed check needed, and the review found that this drops the router's
-patches (design review, I2); the later stages route once more and write the
-database before the last extraction. Its first routed result also showed
-what new wires cost: a delay cell behind a downsized driver on an SRAM write
-input lost 15 ps of setup to its new wire, down to +11.2 ps. Since then,
-changes that move a pin keep 40 ps in the session, and up to three rounds
-after routing put back the changed cells of any path under 24 ps (36 cells
-in one round in the release).
+.. code-block:: text
+
+   MISS slow clk: skew 31.5 ps over 3292 flops on free branches (at most 30)
+   ok   slow clk: skew 64.9 ps over all 12607 sinks, gated branches and SRAMs included (at most 80)
+   ok   slow clk: insertion delay 291.2 ps mean, 305.6 ps most (mean at most 350)
+
+Before these attempts, two full stages failed. The first took 1,259 hold
+buffers out one by one, each judged by the session's timing at once. Its
+slacks were not valid, because a net whose loads had moved kept its old
+extracted wires, and the routed layout missed setup by 115.4 ps behind a
+delay cell that now drove 25.6 fF into an SRAM write input.
+It also wrote its database after the extraction, which drops the router's
+patches (design review, I2). The second judged the removals by per-corner
+hold budgets and held removals to a short output wire and a light joined
+load. Its routed check stopped it at +11.2 ps of setup: a delay cell behind
+a downsized driver on an SRAM write input lost 15 ps to its new wire. Since
+then, changes that move a pin keep 40 ps in the session, and up to three
+rounds after routing put back the changed cells of any path under 24 ps (36
+cells in one round in the release). A frozen-only sign-off trial on a
+routed result of this stage counted the removed hold buffers and resized
+leaves against ``placement`` and ``clock_tree``, which set the table's
+allowed changes and goals.
+
+The base digest check was run once on a DEF that is not release 2.1's and
+stopped the build, as it must:
+
+.. code-block:: text
+
+   base DEF digest 508902eb40b4eaf1fd74afac4a35ae33 is not release 2.1's 394049793a9da2fa5ad34564c08e57ab
 
 The release
 -----------
@@ -126,7 +148,10 @@ The release
 
 No cell moved or was added, and sign-off's frozen check against release
 2.1's DEF counts 923 cells removed and 19,302 of another master, with 17,262
-nets rerouted. Setup and hold after the change are read at the cell's pins
+nets rerouted. The stage marks 7,390 nets for new wires, but the incremental
+global router follows every edit from the first one, flavour swaps included,
+and lays the nets of every changed cell again, 170 clock leaf nets among
+them. Setup and hold after the change are read at the cell's pins
 on the routed layout in the layout session, which read the release's setup
 4.8 ps under sign-off (+24.2 against +29.0 ps) and fast-corner hold 0.5 ps
 over it (+13.5 against +13.0 ps).
@@ -163,7 +188,7 @@ each, frozen and goals included, and wrote ``runs/signoff.csv``
 
 .. code-block:: text
 
-   PASS  frozen      11 of 11 items passed
+   PASS  frozen      12 of 12 items passed
    figures: cells_added=0 cells_removed=923 cells_resized=19302 cells_moved=0 nets_rerouted=17262
    SIGNOFF PASS mysid_gc_1200: 30 passed; not applicable: antenna, levels, faults, record
    SIGNOFF PASS mysid_gc: 30 passed; not applicable: antenna, levels, faults, record
@@ -223,8 +248,9 @@ Drop
 The drop fell on average (3.07 to 3.01 mV on VDD) but its worst point, the
 node of ``clkbuf_0__13960_`` at (17.5, 81.8) um beside
 ``u_ingest.u_buf_b_lo``, rose from 12.22 to 13.92 mV. The supply wires are
-identical (the SPECIALNETS sections of both DEFs match), and the power
-within 10 um of the point fell from 4.24 to 4.21 mW. The solve carries
+identical (the SPECIALNETS sections of both DEFs match), and the power of
+the instances whose DEF origin lies within 10 um of the point in x and in y,
+the macro ``u_ingest.u_buf_b_lo`` among them, fell from 4.24 to 4.21 mW. The solve carries
 13 uA more on the M2 rail at y = 81.81 um between x = 13 and 15 um, and its
 node set differs by the moved loads and new fill. Why the current takes that
 rail was not found. The drop stays 0.51 points under the 3% limit.
@@ -232,14 +258,22 @@ rail was not found. The drop stays 0.51 points under the 3% limit.
 Own checks
 ~~~~~~~~~~
 
-On the same layout, before the record runs: every own check of ``make
-signoff`` passed. The netlist is equivalent to release 2.1's (eqcheck's
-verdict EQUIVALENT, exit 0, every register paired by name, scan paths
-included); the abstract, pins, die area and rows are byte for byte release
-2.1's; scan shift through all 16 chains and the four-state reset run pass on
-the final netlist; the spares and tie pairs are unchanged since the spare
-stage; the plain SDC agree with the flat block within 0.5 ps, and the timing model
-is at most 1.4 ps optimistic at any port (fast corner, an index input).
+On the same layout, before the record runs, every own check of ``make
+signoff`` passed. The netlist equivalence with release 2.1's ended
+equivalent (exit 0), every register paired by name and the scan paths
+included. The abstract, pins, die area and rows are byte for byte release
+2.1's. Scan shift through all 16 chains and the four-state reset run pass on
+the final netlist, and the spares and tie pairs are unchanged since the
+spare stage. The plain SDC agree with the flat block within 0.5 ps, and the
+timing model is at most 1.4 ps optimistic at any port (fast corner, an index
+input).
+
+The port paths gave slack too. At SS in ``func`` of the 1.2 GHz grade the
+flat block's worst port slack fell from 121.8 to 45.5 ps on the west stream
+inputs, 137.0 to 57.9 ps on the east stream outputs, 74.5 to 35.0 ps on the
+index inputs and 129.8 to 38.9 ps on the index outputs (``make
+model-check``, release 2.1's release run against this build), and hold at FF
+grew at most ports.
 
 Not checked
 ~~~~~~~~~~~
@@ -250,5 +284,10 @@ Not checked
   other corners by fixed ratios. Sign-off's hold at every corner is what
   judges them.
 - The drop's rise at its worst point is not explained.
+- The stage reads neither the router's DRC report nor the antenna check;
+  sign-off's ``routing`` judged both on the release. Its limit check passes
+  a report line that it cannot parse.
+- The list of changed cells gives a removed hold buffer's delay-cell master,
+  not release 2.1's buffer, and its slacks at the chain's head.
 
 RELEASE_RUN_SECTION

@@ -497,6 +497,15 @@ and macros.
      - 47,655 cells, 8,249 um2, 56.2%
      - Release 2.1, The release run
    * - Power recovery, first full stage, working copy before commit 3061622
+     - routed ECO on release 2.1, removals judged on stale wires
+     - -115.4 at 833 ps, extracted
+     - -997.6
+     - +13.7, extracted
+     - not counted
+     - 0
+     - not counted
+     - Release 2.2, Attempts
+   * - Power recovery, second full stage, working copy before commit 3061622
      - routed ECO on release 2.1, stopped by the stage's routed check
      - +11.2 at 833 ps, extracted
      - 0
@@ -505,8 +514,8 @@ and macros.
      - 0
      - not counted
      - Release 2.2, Attempts
-   * - Power recovery, attempt 1 (flavours), commit 85e369f with
-       ``POWER_CLASSES``
+   * - Power recovery, attempt 1 (flavours), working copy at commit 85e369f
+       with ``POWER_CLASSES``
      - routed ECO on release 2.1
      - +28.1 at 833 ps, extracted
      - 0

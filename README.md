@@ -23,8 +23,8 @@ same code, checks that its DEF has release 2.1's digest, and the power
 recovery stage (`make power`, `flow/power.tcl`) then moves 12,116 flops and
 2,842 data cells from LVT or SLVT to RVT, takes 1,762 data cells to a
 smaller size, makes 2,582 hold buffers the delay cell of their width and
-takes 923 hold buffers out of their chains, each only where every slack it
-touches stays above the stage's floor. No cell moves, the clock tree,
+takes 923 hold buffers out of their chains, each where the stage's slack,
+slew and load rules allow. No cell moves, the clock tree,
 spares, tie pairs, pins, outline, grid and scan chain order are release
 2.1's, and the netlist is proved equal to release 2.1's register by register.
 `IDCODE` and `ID` are unchanged, so test patterns stay valid. Every changed
@@ -34,11 +34,13 @@ cell is listed with its masters and slacks in the view
 The target was 10% less standard-cell power at 833 ps (26.66 mW against
 29.62 mW). It is missed: the release's standard cells draw 28.08 mW at 833 ps, 5.2%
 less (110.18 mW in all against 111.73 mW), and 24.86 mW at 941 ps against
-26.23 mW. The flops'
-clock pins and the clock tree take 61% of the standard cells' power and
-change only with more clock gating, which would change the logic, and the
-upper bound of every method that keeps the logic and the tree is 6.8%
-(`scripts/power_bounds.tcl` on release 2.1's sign-off run). Three attempts
+26.23 mW. The flops and the clock tree take 61% of the standard cells'
+power, most of it at the flops' clock pins, and that part changes only with
+more clock gating, which would change the logic. The upper bounds of the
+flavour, size and delay-cell methods add up to 6.8%
+(`scripts/power_bounds.tcl` on release 2.1's sign-off run), and 10% would
+need most of the remaining hold buffers out as well, which hold at the fast
+corner does not allow. Three attempts
 were made: flavours alone (-1.7% by estimate), then hold chains, sizes and
 removals as well (-4.4%, released), then clock leaf buffers as well (-4.6%,
 dropped because the free-flop skew reached 31.5 ps). The plan is in the
@@ -79,8 +81,8 @@ the build of commit 6fc6c15, which wrote the record of figures
 (runs/signoff.csv), and from the project's own checks on the same layout.
 RELEASE_COMPARE_PLACEHOLDER SRAM timing and power rest on typical-only views
 and the stated macro powers, so those parts of slack, power and drop are
-estimates. Release 2.1's figures are those of its own record runs (layout of
-commit f302248).
+estimates. Release 2.1's figures are those of its own record runs, on the
+layout that its release run of commit f302248 rebuilt.
 
 | Target | Limit | 1.2 GHz grade (833 ps) | 1.0625 GHz grade (941 ps) |
 |---|---|---|---|
@@ -121,7 +123,7 @@ count with their view plus the specification's stated power at full access.
 | SRAMs | 72.82 mW | 82.11 mW | 72.82 mW | 82.10 mW |
 | Clock tree | 4.47 mW | 5.05 mW | 4.43 mW | 5.01 mW |
 | Leakage | 1.48 mW | 1.48 mW | 1.44 mW | 1.44 mW |
-| Other logic | 20.28 mW | 23.09 mW | 18.99 mW | 21.63 mW |
+| Other logic | 20.28 mW | 23.09 mW | 18.98 mW | 21.63 mW |
 | Total | 99.05 mW | 111.73 mW | 97.68 mW | 110.18 mW |
 | Standard cells (total less SRAMs) | 26.23 mW | 29.62 mW | 24.86 mW | 28.08 mW |
 
@@ -166,13 +168,27 @@ The pending list `tb/pending` is empty, and there is no `signoff/pending`.
 Open and not measured, each written down in runs/ or doc/:
 
 - The power target of release 2.2 (10% less standard-cell power at 833 ps,
-  26.66 mW) is missed: 28.08 mW, 5.2% less. The flops' clock pins and the
-  clock tree take 61% of the standard cells' power and fall only with more
-  clock gating, a logic change that the release excludes; every method that
-  keeps the logic and the tree has an upper bound of 6.8% in all. Of three
-  attempts, the third (clock leaf buffers one size down) was dropped for a
-  free-flop skew of 31.5 ps against 30, and the attempts' power figures are
-  estimates of the layout session, not sign-off runs.
+  26.66 mW) is missed: 28.08 mW, 5.2% less. The flops and the clock tree
+  take 61% of the standard cells' power and fall only with more clock
+  gating, a logic change that the release excludes. The flavour, size and
+  delay-cell methods have upper bounds of 6.8% in all, and the rest would
+  need most hold buffers out. Of three attempts, the third (smaller clock
+  leaf buffers) was dropped for a free-flop skew of 31.5 ps against 30. The
+  attempts' power figures are estimates of the layout session, not sign-off
+  runs. Sign-off passes, since its limits hold no power target.
+- The stage opens the incremental global router before its first edit, so
+  the router re-routes the nets of every changed cell, flavour swaps
+  included: sign-off's frozen check counts 17,262 nets with new wires,
+  against the 7,390 that the stage marks, and 170 clock leaf nets among
+  them. The clock tree's cells, places and sinks are release 2.1's, its
+  wires are not all. The stage reads neither the router's DRC report nor
+  the antenna check (sign-off's `routing` judges both), its limit check
+  passes any report line that it cannot parse, and the list of changed
+  cells gives a removed hold buffer's delay-cell master rather than release
+  2.1's buffer.
+- The flow scripts set the extraction rules with the layout tool's own
+  `set_extraction_rules_file`, as the ECO round and the views have since
+  release 1.0, not with an OpenROAD command.
 - Release 2.2's worst static drop on VDD rose from 12.22 to 13.92 mV at the
   same clock buffer as release 2.1's, while the power around it fell. The
   solve shows more current on the M2 rail beside it; the cause was not
