@@ -1,8 +1,7 @@
 # Power recovery on the routed layout of release 2.1
 #
-# Cells change where the extracted timing of every corner leaves room for it. Unchanged cells keep their
-# masters and places, and a changed cell keeps its place and takes no more than its old width. Flavour swaps
-# keep every pin shape, so only resized cells and the nets of removed buffers are routed again.
+# A changed cell keeps its place and takes no more than its old width. The incremental global router follows
+# every edit, so the nets of every changed cell get new wires, not only those that the stage marks.
 
 set start_db $::env(BUILD)/final/final.odb
 source [file join [file dirname [info script]] setup.tcl]
@@ -235,8 +234,7 @@ restore_limit_misses
 puts "power: $flops flops to RVT"
 
 # Logic and buffer flavours
-# Repair left LVT and SLVT cells on paths that have slack again after routing. RVT has the same pins, so
-# these swaps need no new wires.
+# Repair left LVT and SLVT cells on paths that have slack again after routing. RVT has the same pins.
 set flavoured 0
 foreach inst [class_cells logic_flavour [get_cells *]] {
     set name [get_full_name $inst]
@@ -292,7 +290,7 @@ dict for {name master} $downsized {
 puts "power: $smaller cells downsized"
 
 # Clock leaf buffers
-# A leaf buffer one size down spends less at every edge and delays its flops by a few picoseconds. A leaf
+# A smaller leaf buffer spends less at every edge and delays its flops by a few picoseconds. A leaf
 # changes only where its latest flop stays no later than the latest free flop before the stage (the latest
 # sink of all for a gated leaf), so neither the skew nor the insertion delay grows, where the slacks at its
 # flops hold and where its flops' clock slew stays under 50 ps or no worse. Leaves that feed clock gates keep
