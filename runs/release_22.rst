@@ -290,4 +290,32 @@ Not checked
 - The list of changed cells gives a removed hold buffer's delay-cell master,
   not release 2.1's buffer, and its slacks at the chain's head.
 
-RELEASE_RUN_SECTION
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+0fa9d1e (the record's commit), with an empty build folder and an empty home
+folder. It synthesized and laid out release 2.1 again, whose DEF had release
+2.1's digest, ran the power recovery, built the views, passed every own
+check and ran sign-off of both grades with the release bars.
+
+.. code-block:: text
+
+   SIGNOFF PASS mysid_gc_1200: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS mysid_gc: 31 passed; not applicable: antenna, levels, faults
+   EXIT 0 after 3985 s
+
+Its release DEF has the digest 508902eb40b4eaf1fd74afac4a35ae33, that of the
+record runs' build, and its LEF abstract is byte for byte release 2.1's.
+Its drop maps and power breakdown gave the record's figures (VDD 2.49% and
+VSS 1.58% at 1.25 times the 833 ps power, standard cells 28.08 and
+24.86 mW). CI from a fresh clone of the same commit with an empty home folder
+passed in 540 s.
+
+.. figure:: layout.png
+
+   Release 2.2's routed block, from the record runs' build.
+
+.. figure:: drop_map_1200_vdd.png
+
+   VDD drop at 1.2 GHz on the sustained run.

@@ -544,3 +544,13 @@ and macros.
      - 0 (deck: 0)
      - 46,732 cells, 8,130 um2, 55.9%
      - Release 2.2, Sign-off
+   * - Release 2.2, fresh clone, commit 0fa9d1e
+     - whole ``make signoff`` with the release flag, exit 0, SIGNOFF PASS
+       under both grades, every own check passed
+     - +29.0 at 833 ps, +90.5 at 941 ps, sign-off
+     - 0
+     - +13.0, sign-off
+     - not counted
+     - 0 (deck: 0)
+     - 46,732 cells, 8,130 um2, 55.9%
+     - Release 2.2, The release run

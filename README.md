@@ -48,7 +48,18 @@ specification (Power recovery), its review in the design review (cases I1
 to I10), and the analysis, attempts and classes of change in the record
 "Release 2.2: power recovery on release 2.1's layout".
 
-RELEASE_RUN_PLACEHOLDER
+`make signoff SIGNOFF_FLAGS=--release` from a fresh clone of commit 0fa9d1e,
+with an empty build folder and an empty home folder, rebuilt release 2.1's
+layout from its code (DEF digest checked), ran the power recovery on it,
+built the hand-off views, passed every one of the project's own checks and
+ended in **SIGNOFF PASS** with the release bars under both `mysid_gc_1200`
+and `mysid_gc`, record included, on the same layout. Make's exit status was
+0, after 66 minutes (runs/, "Release 2.2: power recovery on release 2.1's
+layout", The release run). Its DEF is byte for byte that of the record runs'
+build. CI passed from a fresh clone of 0fa9d1e with an empty home folder
+(exit 0, 9 minutes). The commits after 0fa9d1e change documents and comments
+of the Makefile and of `flow/power.tcl`; the stage run again with the new
+comments gave the same DEF.
 
 ## Earlier releases
 
@@ -79,7 +90,8 @@ release 1.1, and c32f5bf gave SIGNOFF PASS for release 1.2 (runs/,
 Figures come from the sign-off runs of both grades with the record flag on
 the build of commit 6fc6c15, which wrote the record of figures
 (runs/signoff.csv), and from the project's own checks on the same layout.
-RELEASE_COMPARE_PLACEHOLDER SRAM timing and power rest on typical-only views
+The release run of commit 0fa9d1e rebuilt the same DEF, and its sign-off
+runs compared equal with the record. SRAM timing and power rest on typical-only views
 and the stated macro powers, so those parts of slack, power and drop are
 estimates. Release 2.1's figures are those of its own record runs, on the
 layout that its release run of commit f302248 rebuilt.
