@@ -346,8 +346,8 @@ Release 2.2 is release 2.1's routed layout with standard-cell power given
 back where timing had room: 12,116 flops and 2,842 data cells moved from LVT
 or SLVT to RVT, 1,762 data cells to a smaller size, 2,582 hold buffers to
 the delay cell of their width, and 923 hold buffers out of their chains
-(Mysid-GC specification, Power recovery). No cell moved, the clock tree is
-release 2.1's, and the netlist is proved equal to release 2.1's register by
+(Mysid-GC specification, Power recovery). No cell moved, the clock tree's
+cells are release 2.1's (some of its leaf nets have new wires), and the netlist is proved equal to release 2.1's register by
 register, scan paths included. The function, the scan chains and their
 order, the revision fields (``IDCODE`` 0x2D47_C001, ``ID`` 0x4D47_4302), the
 spare cells and tie pairs, the outline, the pins and the power grid are

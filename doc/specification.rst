@@ -1477,7 +1477,7 @@ Power recovery
 
 Release 2.2 takes release 2.1's routed layout and gives back standard-cell
 power where its extracted timing has room. The function, the netlist logic,
-the clock tree, the pins, the outline, the macros, the power grid, the spare
+the clock tree's cells, the pins, the outline, the macros, the power grid, the spare
 cells, the tie pairs and the scan chain order stay release 2.1's, so the
 test patterns stay valid and the revision fields (``IDCODE`` 0x2D47_C001,
 ``ID`` 0x4D47_4302) do not change. The recovery is a scripted stage

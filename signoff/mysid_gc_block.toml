@@ -7,7 +7,7 @@ gds = "build/mysid_gc/release/final.gds"
 
 # Release 2.2 is a power recovery on release 2.1's routed layout, which make rebuilds in build/mysid_gc/final
 # from the same code. Cells change master or, for hold buffers, go; nothing moves. Fill takes the gaps of
-# removed buffers, and the wires of touched nets are routed again on M1 to M7. The supply layers above stay
+# removed buffers, and the wires of touched nets are routed again on M2 to M7. The supply layers above stay
 # exactly as they were.
 [frozen]
 start = "build/mysid_gc/final/final.def"

@@ -24,7 +24,7 @@ recovery stage (`make power`, `flow/power.tcl`) then moves 12,116 flops and
 2,842 data cells from LVT or SLVT to RVT, takes 1,762 data cells to a
 smaller size, makes 2,582 hold buffers the delay cell of their width and
 takes 923 hold buffers out of their chains, each where the stage's slack,
-slew and load rules allow. No cell moves, the clock tree,
+slew and load rules allow. No cell moves. The clock tree's cells, the
 spares, tie pairs, pins, outline, grid and scan chain order are release
 2.1's, and the netlist is proved equal to release 2.1's register by register.
 `IDCODE` and `ID` are unchanged, so test patterns stay valid. Every changed
@@ -32,16 +32,15 @@ cell is listed with its masters and slacks in the view
 `views/mysid_gc_power_changes.txt`.
 
 The target was 10% less standard-cell power at 833 ps (26.66 mW against
-29.62 mW). It is missed: the release's standard cells draw 28.08 mW at 833 ps, 5.2%
-less (110.18 mW in all against 111.73 mW), and 24.86 mW at 941 ps against
-26.23 mW. The flops and the clock tree take 61% of the standard cells'
+29.62 mW). It is missed: the release's standard cells draw 28.08 mW at
+833 ps, 5.2% less (110.18 mW in all against 111.73 mW), and 24.86 mW at
+941 ps against 26.23 mW. The flops and the clock tree take 61% of the standard cells'
 power, most of it at the flops' clock pins, and that part changes only with
 more clock gating, which would change the logic. The upper bounds of the
 flavour, size and delay-cell methods add up to 6.8%
 (`scripts/power_bounds.tcl` on release 2.1's sign-off run), and 10% would
 need most of the remaining hold buffers out as well, which hold at the fast
-corner does not allow. Three attempts
-were made: flavours alone (-1.7% by estimate), then hold chains, sizes and
+corner does not allow. Three attempts were made: flavours alone (-1.7% by estimate), then hold chains, sizes and
 removals as well (-4.4%, released), then clock leaf buffers as well (-4.6%,
 dropped because the free-flop skew reached 31.5 ps). The plan is in the
 specification (Power recovery), its review in the design review (cases I1
