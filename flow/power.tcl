@@ -173,7 +173,13 @@ proc limit_misses {} {
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
             lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "power: limit report line not understood: $line"
         }
+    }
+    set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    if {$counted > 0 && [llength $pins] == 0} {
+        error "power: $counted limit misses counted, none read from the report"
     }
     return $pins
 }

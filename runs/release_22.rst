@@ -43,7 +43,8 @@ Attempts
 Each attempt ran the whole stage on release 2.1's rebuilt layout, with
 ``POWER_CLASSES`` naming its classes. The power is ``make power-estimate``
 (standard cells at the typical corner with release 2.1's workload activity,
-about 2% over sign-off's figure), the slacks are the layout session's on the
+2 to 3% over sign-off's figure; every connected pin of each layout had the
+run's activity), the slacks are the layout session's on the
 routed result, and the skew is the free flops' at SS from the clock report.
 
 .. list-table:: Attempts, each routed
@@ -102,8 +103,8 @@ load. Its routed check stopped it at +11.2 ps of setup: a delay cell behind
 a downsized driver on an SRAM write input lost 15 ps to its new wire. Since
 then, changes that move a pin keep 40 ps in the session, and up to three
 rounds after routing put back the changed cells of any path under 24 ps (36
-cells in one round in the release). A frozen-only sign-off trial on a
-routed result of this stage counted the removed hold buffers and resized
+cells in one round in the release). A frozen-only sign-off trial on the
+routed result of the third attempt counted the removed hold buffers and resized
 leaves against ``placement`` and ``clock_tree``, which set the table's
 allowed changes and goals.
 
@@ -249,8 +250,9 @@ The drop fell on average (3.07 to 3.01 mV on VDD) but its worst point, the
 node of ``clkbuf_0__13960_`` at (17.5, 81.8) um beside
 ``u_ingest.u_buf_b_lo``, rose from 12.22 to 13.92 mV. The supply wires are
 identical (the SPECIALNETS sections of both DEFs match), and the power of
-the instances whose DEF origin lies within 10 um of the point in x and in y,
-the macro ``u_ingest.u_buf_b_lo`` among them, fell from 4.24 to 4.21 mW. The solve carries
+the cells whose DEF origin lies within 10 um of the point in x and in y fell
+from 0.84 to 0.82 mW (4.24 to 4.21 mW with the macro ``u_ingest.u_buf_a_lo``,
+whose origin lies there too). The solve carries
 13 uA more on the M2 rail at y = 81.81 um between x = 13 and 15 um, and its
 node set differs by the moved loads and new fill. Why the current takes that
 rail was not found. The drop stays 0.51 points under the 3% limit.
@@ -285,8 +287,11 @@ Not checked
   judges them.
 - The drop's rise at its worst point is not explained.
 - The stage reads neither the router's DRC report nor the antenna check;
-  sign-off's ``routing`` judged both on the release. Its limit check passes
-  a report line that it cannot parse.
+  sign-off's ``routing`` judged both on the release.
+- The limit check stops on a violation line of the report that it cannot
+  read, or on a count of misses with no line read (added after the release
+  run, whose stage gave the same DEF when run again with it). Neither guard
+  has been seen to fail.
 - The list of changed cells gives a removed hold buffer's delay-cell master,
   not release 2.1's buffer, and its slacks at the chain's head.
 

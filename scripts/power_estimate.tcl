@@ -1,6 +1,6 @@
 # Standard-cell power of a layout database at the typical corner, from the layout session's own extraction and
 # the workload activity of a sign-off run. It compares layouts of one netlist's kin, such as the attempts of
-# a power recovery, before sign-off runs on the one chosen; its figures read about 2% over sign-off's.
+# a power recovery, before sign-off runs on the one chosen; its figures read 2 to 3% over sign-off's.
 # Usage: ESTIMATE_DB=... SIGNOFF_OUT=build/signoff/mysid_gc_1200 (layout tool) scripts/power_estimate.tcl
 
 set corners typical
@@ -22,13 +22,18 @@ close $file
 if {[array size ::so::activity] == 0} {
     error "power_estimate: no activity in $run/activity/activity.tcl"
 }
+# Pins that the run has no activity for keep the default and are counted.
+set missing 0
 foreach pin [get_pins -hierarchical *] {
     set name [string map {\\ {} / .} [get_full_name $pin]]
     if {[info exists ::so::activity($name)]} {
         lassign $::so::activity($name) density duty
         set_power_activity -pins $pin -density [expr {$density * 1e-9}] -duty $duty
+    } elseif {![$pin is_pwr_gnd] && [$pin net] ne "NULL"} {
+        incr missing
     }
 }
+puts "estimate: $missing connected pins without the run's activity"
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {[info exists ::so::activity($name)]} {

@@ -193,10 +193,10 @@ Open and not measured, each written down in runs/ or doc/:
   against the 7,390 that the stage marks, and 170 clock leaf nets among
   them. The clock tree's cells, places and sinks are release 2.1's, its
   wires are not all. The stage reads neither the router's DRC report nor
-  the antenna check (sign-off's `routing` judges both), its limit check
-  passes any report line that it cannot parse, and the list of changed
-  cells gives a removed hold buffer's delay-cell master rather than release
-  2.1's buffer.
+  the antenna check (sign-off's `routing` judges both). Its limit check
+  stops on a report line that it cannot read, a guard that has not yet been
+  seen to fail. The list of changed cells gives a removed hold buffer's
+  delay-cell master rather than release 2.1's buffer.
 - The flow scripts set the extraction rules with the layout tool's own
   `set_extraction_rules_file`, as the ECO round and the views have since
   release 1.0, not with an OpenROAD command.
