@@ -56,9 +56,10 @@ and `mysid_gc`, record included, on the same layout. Make's exit status was
 0, after 66 minutes (runs/, "Release 2.2: power recovery on release 2.1's
 layout", The release run). Its DEF is byte for byte that of the record runs'
 build. CI passed from a fresh clone of 0fa9d1e with an empty home folder
-(exit 0, 9 minutes). The commits after 0fa9d1e change documents and comments
-of the Makefile and of `flow/power.tcl`; the stage run again with the new
-comments gave the same DEF.
+(exit 0, 9 minutes). The commits after 0fa9d1e change documents, comments,
+and the limit check of `flow/power.tcl`, which now stops on a report line
+that it cannot read; the stage run again after each change to that script
+gave the same DEF.
 
 ## Earlier releases
 
