@@ -1,7 +1,7 @@
 # Power recovery on the routed layout of release 2.1
 #
-# A changed cell keeps its place and takes no more than its old width. The incremental global router follows
-# every edit, so the nets of every changed cell get new wires, not only those that the stage marks.
+# A changed cell keeps its place and takes no more than its old width. Only the nets whose pins moved are
+# routed again; every other net, the clock nets among them, keeps release 2.1's wires.
 
 set start_db $::env(BUILD)/final/final.odb
 source [file join [file dirname [info script]] setup.tcl]
@@ -18,9 +18,6 @@ extract_parasitics -for_timing
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 timing_summary base
-
-# The incremental global router follows every edit from here on, so the nets that change get new guides.
-global_route -start_incremental
 
 # Margins
 # Slack reads over every loaded corner: setup is the slow corner's, hold the worst of the three. This session
@@ -153,13 +150,39 @@ proc frozen_cell {name master} {
           || [regexp {^(ICG|TIE|fakeram|FILLER|DECAP|TAPCELL)} $master]}
 }
 
-# Nets to route again: those on the pins of a resized cell, and the nets that a removed buffer joins.
+# Nets to route again: those on the pins of a cell whose pins moved, and the nets that a removed buffer joins.
+# Every net that the stage routes is kept for the list of marked nets.
 set touched_nets {}
+set marked_nets {}
 proc touch_nets_of {inst} {
     foreach pin [get_pins -of_objects $inst] {
         set net [get_nets -quiet -of_objects $pin]
         if {$net ne ""} { dict set ::touched_nets [get_full_name $net] 1 }
     }
+}
+
+# Pin and obstruction shapes of a master on the routing and cut layers. The kit's L, R and SL variants of a
+# cell differ only in their threshold implant layers, so a flavour swap keeps every wire connected and clear.
+proc footprint {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        lappend shapes [list - [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    list [$master getWidth] [$master getHeight] [lsort $shapes]
+}
+
+proc same_footprint {first second} {
+    expr {[footprint $first] eq [footprint $second]}
 }
 
 # Slew, load and fanout limits
@@ -220,7 +243,6 @@ foreach inst [class_cells hold_delay [get_cells hold*]] {
     if {![regexp {^(BUFx[234])_ASAP7} $master -> size]} continue
     set new [dict get $delay_cell $size]_ASAP7_75t_R
     if {[try_master hold_delay $inst $new $reroute_floor]} {
-        touch_nets_of $inst
         incr swapped
     }
 }
@@ -282,7 +304,6 @@ foreach inst [class_cells downsize [get_cells *]] {
         if {$new_area >= $area} break
         if {[try_master downsize $inst $new $reroute_floor]} {
             dict set downsized $name $master
-            touch_nets_of $inst
             break
         }
     }
@@ -368,7 +389,6 @@ foreach leaf $leaves {
         if {$new_late <= $mark && [slacks_hold $before $after $reroute_floor] && ($slew_after <= 50.0 || $slew_after <= $slew_before)} {
             log_change clock_leaf $inst $old $new $before $after
             dict set changed [get_full_name $inst] $old
-            touch_nets_of $inst
             incr resized_leaves
             break
         }
@@ -378,7 +398,7 @@ foreach leaf $leaves {
 restore_limit_misses
 puts [format "power: %d of %d clock leaves downsized, marks %.1f ps free and %.1f ps all" $resized_leaves [llength $leaves] $free_mark $all_mark]
 
-# The swaps keep every net's extracted wires, so this session's timing still holds for them.
+# The nets keep their extracted wires until they are routed again, so this session's timing still holds.
 timing_summary swapped
 foreach {side floor} {max 24.0 min 12.0} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -480,12 +500,39 @@ foreach inst [class_cells hold_removed [get_cells hold*]] {
             dict set spent_ends [get_full_name $end] 1
         }
         lappend removed $buffer
-        puts $changes [format "hold_removed %s %s - - - %.1f %.1f" [$buffer getName] [[$buffer getMaster] getName] $delay \
+        set base_master [[$buffer getMaster] getName]
+        if {[dict exists $changed [$buffer getName]]} {
+            set base_master [dict get $changed [$buffer getName]]
+        }
+        puts $changes [format "hold_removed %s %s - - - %.1f %.1f" [$buffer getName] $base_master $delay \
             [expr {[dict get $budget fast] - $delay / 1.8}]]
-        dict set removed_slacks [$buffer getName] [list [[$buffer getMaster] getName] [worst_slacks [list $head_pin]]]
+        dict set removed_slacks [$buffer getName] [list $base_master [worst_slacks [list $head_pin]]]
         break
     }
 }
+
+# Edits that move pins
+# Changes of footprint, and the removals, are made again with the incremental global router following them,
+# so that it routes exactly their nets. The other changes keep their wires.
+set moved {}
+set removed_names {}
+foreach db_inst $removed {
+    lappend removed_names [$db_inst getName]
+}
+dict for {name master} $changed {
+    set inst [get_cells $name]
+    set now [get_property $inst ref_name]
+    if {$name in $removed_names || [same_footprint $master $now]} continue
+    dict set moved $name $now
+    replace_cell $inst $master
+}
+global_route -start_incremental
+dict for {name master} $moved {
+    set inst [get_cells $name]
+    replace_cell $inst $master
+    touch_nets_of $inst
+}
+puts "power: [dict size $moved] changed cells moved pins"
 
 # Take the chosen buffers out: loads to the input net, then the buffer and its output net go.
 foreach db_inst $removed {
@@ -518,6 +565,7 @@ proc route_touched {nets} {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        dict set ::marked_nets $name 1
         incr count
     }
     global_route -end_incremental -congestion_report_file $::reports/congestion_power.rpt
@@ -527,9 +575,8 @@ proc route_touched {nets} {
 puts "power: [route_touched [dict keys $touched_nets]] nets routed again"
 
 # Setup on the new wires
-# Where a path now misses the stage's floor, every changed cell on it goes back to release 2.1's master, and
-# the nets of those cells are routed again. Cells that go back take their old footprints, whose gaps are not
-# yet filled.
+# Where a path now misses the stage's floor, every changed cell on it goes back to release 2.1's master. A cell
+# that goes back to another footprint has its nets routed again, with its old footprint's gap not yet filled.
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -for_timing
     timing_summary "routed $round"
@@ -541,19 +588,28 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     if {[dict size $back] == 0} break
-    global_route -start_incremental
-    set nets {}
+    set moved_back {}
     dict for {name master} $back {
         set inst [get_cells $name]
         puts $changes [format "undone %s %s %s" $name [get_property $inst ref_name] $master]
-        replace_cell $inst $master
         dict unset changed $name
-        foreach pin [get_pins -of_objects $inst] {
-            set net [get_nets -quiet -of_objects $pin]
-            if {$net ne ""} { lappend nets [get_full_name $net] }
+        if {[same_footprint $master [get_property $inst ref_name]]} {
+            replace_cell $inst $master
+        } else {
+            dict set moved_back $name $master
         }
     }
-    puts "power: round $round puts [dict size $back] cells back, [route_touched [lsort -unique $nets]] nets routed again"
+    set touched_nets {}
+    if {[dict size $moved_back] > 0} {
+        global_route -start_incremental
+        dict for {name master} $moved_back {
+            set inst [get_cells $name]
+            replace_cell $inst $master
+            touch_nets_of $inst
+        }
+        route_touched [dict keys $touched_nets]
+    }
+    puts "power: round $round puts [dict size $back] cells back, [dict size $touched_nets] nets routed again"
 }
 close $changes
 
@@ -591,9 +647,17 @@ if {[llength [limit_misses]] > 0} {
     error "power: the routed layout misses a slew, load or fanout limit"
 }
 
+# Nets that the stage routed again, for the check of new wires against release 2.1
+set list [open $final/power_marked_nets.txt w]
+puts $list "# Nets whose pins moved, routed again by the power recovery, written by flow/power.tcl"
+foreach name [lsort [dict keys $marked_nets]] {
+    if {[$block findNet $name] ne "NULL"} { puts $list $name }
+}
+close $list
+
 # Changed cells
 # One line for each cell whose master differs from release 2.1's and each removed hold buffer, with the worst
-# slacks at its pins when it was changed and on the routed result.
+# slacks at its pins when it was changed and on the routed result. A removed buffer's master is release 2.1's.
 set list [open $final/power_changes.txt w]
 puts $list "# Cells changed by the power recovery on release 2.1's layout, written by flow/power.tcl"
 puts $list "# class instance master_before master_after setup_before setup_after hold_before hold_after (ps, worst over the cell's pins and corners)"
