@@ -170,7 +170,10 @@ CORNERS := slow typical fast
 
 PLAIN_SDC := $(foreach mode,$(ALL_MODES),$(CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.sdc))
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(PLAIN_SDC) $(FINAL)/final.gds \
+# The functional timing models serve func and mbist of both grades; shift has models of its own.
+MODEL_VIEWS := $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(CORNERS:%=$(VIEWS)/$(TOP)_shift_%.lib)
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(MODEL_VIEWS) $(PLAIN_SDC) $(FINAL)/final.gds \
   $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_spares.txt $(VIEWS)/$(TOP)_power_changes.txt
 
 # Scan chain order for the tester, as the clock tree stage stitched it
@@ -201,6 +204,12 @@ $(VIEWS)/$(TOP).lef: $(VIEWS)/$(TOP).spef
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef constraints/func_$(GRADE).sdc $(SHARED_SDC)
 	BUILD=$(BUILD) VIEW=$* $(LAYOUT) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	@test -s $@ || { echo "no view written: $@"; exit 1; }
+
+# In shift, test_mode takes the reset synchronizers out of the path and opens the clock gates.
+$(VIEWS)/$(TOP)_shift_%.lib: $(VIEWS)/$(TOP).spef constraints/shift.sdc $(SHARED_SDC)
+	BUILD=$(BUILD) VIEW=$* VIEW_MODE=shift $(LAYOUT) -log $(VIEWS)/shift_$*.log flow/views.tcl > /dev/null \
+	  || { tail -20 $(VIEWS)/shift_$*.log; exit 1; }
 	@test -s $@ || { echo "no view written: $@"; exit 1; }
 
 # Each mode's constraints as plain SDC for each corner, with the port budgets as numbers against a reference

@@ -1,5 +1,6 @@
 # Hand-off views of the final layout, one kind a session (VIEW=abstract, slow, typical or fast, or the
-# plain constraints of one mode and corner, such as VIEW=func_1200_slow)
+# plain constraints of one mode and corner, such as VIEW=func_1200_slow). VIEW_MODE=shift with a corner gives
+# the timing model of scan shift.
 
 set build $::env(BUILD)
 set view $::env(VIEW)
@@ -9,8 +10,10 @@ file mkdir $views
 
 # Constraints without drivers
 # The timing model would count the input ports' driving cell into every arc, so the views are written from a
-# copy of the 1.2 GHz grade's functional constraints without set_driving_cell.
-set sdc_copy $views/sdc
+# copy of the constraints without set_driving_cell: the 1.2 GHz grade's functional ones, or those of VIEW_MODE.
+# Each session writes its own copy, since make may run several at once.
+set model_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func_1200"}]
+set sdc_copy $views/sdc/${model_mode}_$view
 file mkdir $sdc_copy
 foreach file [glob constraints/*.sdc] {
     file copy -force $file $sdc_copy
@@ -24,7 +27,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
-set constraints $sdc_copy/func_1200.sdc
+set constraints $sdc_copy/$model_mode.sdc
+if {![file exists $constraints]} {
+    error "views: no constraints for mode $model_mode"
+}
 
 # The flow's own constraints set mode, so the plain view's mode has a name of its own.
 if {[regexp {^(func_1200|func_1062|shift|mbist_1200|mbist_1062)_(slow|typical|fast)$} $view -> plain_mode plain_corner]} {
@@ -137,5 +143,6 @@ if {$view eq "abstract"} {
     set ::clock_tree_built 1
     read_sdc $constraints
     set_propagated_clock [all_clocks]
-    write_timing_model -corner $view -library_name ${top}_$view $views/${top}_$view.lib
+    set model_name [expr {$model_mode eq "func_1200" ? "${top}_$view" : "${top}_${model_mode}_$view"}]
+    write_timing_model -corner $view -library_name $model_name $views/$model_name.lib
 }
