@@ -240,32 +240,36 @@ $(CHECK)/plain_%.txt: $(VIEWS)/$(TOP).spef $(FINAL)/final.odb scripts/model_chec
 sdc-check: $(foreach side,flat plain,$(foreach mode,$(ALL_MODES),$(CORNERS:%=$(CHECK)/$(side)_$(mode)_%.txt)))
 	@for corner in $(CORNERS); do \
 	  python3 scripts/model_compare.py --reference flat --candidate plain --optimistic 0.5 --pessimistic 0.5 \
-	    $(foreach mode,$(ALL_MODES),$(foreach check,setup hold,--pair "$(mode) $$corner $(check)" $(check) \
+	    --label-columns Mode Corner $(foreach mode,$(ALL_MODES),$(foreach check,setup hold,--pair "$(mode) $$corner" $(check) \
 	      $(CHECK)/flat_$(mode)_$$corner.txt $(CHECK)/plain_$(mode)_$$corner.txt)) \
 	    --table $(CHECK)/sdc_$$corner.rst || exit 1; \
 	done
 
-# Timing model and abstract in a wrapper, against the flat block in func at the 1.2 GHz grade
+# Timing models and abstract in a wrapper, against the flat block in every mode of both grades, at every corner
 $(CHECK)/wrapper.v: $(VIEWS)/$(TOP)_slow.lib scripts/model_wrapper.py
 	@mkdir -p $(CHECK)
 	python3 scripts/model_wrapper.py --lib $< --cell $(TOP) --top $(TOP)_model --out $@
 
-$(CHECK)/model_%.txt: $(VIEWS)/$(TOP)_%.lib $(VIEWS)/$(TOP).lef $(CHECK)/wrapper.v $(CHECK)/flat_func_$(GRADE)_%.txt \
-  constraints/model_top.sdc
-	CHECK_SIDE=model CORNER=$* CHECK_SDC=constraints/model_top.sdc CHECK_LATENCY=$(CHECK)/flat_func_$(GRADE)_$*.txt CHECK_TABLE=$@ \
-	  $(PORT_SLACKS)
+$(CHECK)/model_%.txt: $(CHECK)/flat_%.txt $(MODEL_VIEWS) $(VIEWS)/$(TOP).lef $(CHECK)/wrapper.v constraints/model_top.sdc \
+  scripts/model_check.tcl
+	stem=$*; mode=$${stem%_*}; corner=$${stem##*_}; \
+	model=$(VIEWS)/$(TOP)_$$([ $$mode = shift ] && echo shift_)$$corner.lib; \
+	CHECK_SIDE=model CHECK_MODE=$$mode CORNER=$$corner CHECK_MODEL=$$model CHECK_SDC=constraints/model_top.sdc \
+	  CHECK_LATENCY=$< CHECK_TABLE=$@ $(PORT_SLACKS)
 
 # The resets are bounded from their ports with the clock latency left out, which the model's arcs cannot
 # express, so their rows are listed but not judged.
 MODEL_LIMITS = --optimistic 3 --pessimistic 50 --unjudged rst_n trst_n
+model_label = $(if $(filter shift,$(1)),shift both,$(subst _, ,$(1)))
 
-model-check: $(CHECK)/model_slow.txt $(CHECK)/model_fast.txt
-	python3 scripts/model_compare.py --reference flat --candidate model $(MODEL_LIMITS) \
-	  --pair slow setup $(CHECK)/flat_func_$(GRADE)_slow.txt $(CHECK)/model_slow.txt \
-	  --pair fast hold $(CHECK)/flat_func_$(GRADE)_fast.txt $(CHECK)/model_fast.txt --table $(CHECK)/table.rst
+model-check: $(foreach mode,$(ALL_MODES),$(CORNERS:%=$(CHECK)/model_$(mode)_%.txt))
+	python3 scripts/model_compare.py --reference flat --candidate model $(MODEL_LIMITS) --label-columns Mode Grade Corner \
+	  $(foreach mode,$(ALL_MODES),$(foreach corner,$(CORNERS),$(foreach check,setup hold,--pair "$(call model_label,$(mode)) $(corner)" \
+	    $(check) $(CHECK)/flat_$(mode)_$(corner).txt $(CHECK)/model_$(mode)_$(corner).txt))) --table $(CHECK)/table.rst
 
-# The model check must fail on a model with a port's arcs removed, and on bad slack tables
-test-model-check: $(CHECK)/model_slow.txt
+# The model check must fail on a functional or shift model with a port's arcs removed, on a shift model with
+# short hold arcs, on an unknown mode and on bad slack tables
+test-model-check: $(CHECK)/wrapper.v $(CHECK)/flat_func_$(GRADE)_slow.txt $(CHECK)/flat_shift_slow.txt $(MODEL_VIEWS)
 	LAYOUT="$(LAYOUT)" PLATFORM_DIR=$(PLATFORM_DIR) sh tests/model_check_bad.sh $(BUILD) $(BUILD)/tests/model_check
 
 # Every database and hand-off view

@@ -1,19 +1,36 @@
-# Wrapper of the block's timing model: the block's port budgets placed on the wrapper's ports, functional mode.
+# Wrapper of the block's timing model: the block's port budgets placed on the wrapper's ports, in the mode that
+# model_mode names as the block's constraints do (func_1200, mbist_1062, shift and so on).
 # Times in ps, loads in fF. block_latency(CLOCK,early|late) holds the clock arrival at the block's port registers.
 
-# The block's own checks judge it at the 1.2 GHz grade.
-source [file join [file dirname [info script]] grade_1200.sdc]
-set scan_budget [expr {$clock_period / 2}]
+# Period and budgets
+# In shift every port counts against the tester's clock with the scan budget, as in the block.
+if {$model_mode eq "shift"} {
+    set clock_period 10000
+    set scan_budget 2000
+    foreach budget {west_budget east_budget index_budget notify_budget lite_budget} {
+        set $budget $scan_budget
+    }
+} elseif {[regexp {^(func|mbist)_(1200|1062)$} $model_mode -> mode grade]} {
+    source [file join [file dirname [info script]] grade_$grade.sdc]
+    set scan_budget [expr {$clock_period / 2}]
+} else {
+    error "model_top.sdc: no mode $model_mode"
+}
 
 # Core clock
 create_clock -name clk -period $clock_period [get_ports clk]
 
 # AXI4-Lite clock
 # The model relates the AXI4-Lite pins to clk, since the divider lies inside it. The divided clock is
-# therefore defined on the same port, and each port group is timed against its own clock only.
-create_generated_clock -name clk_lite -source [get_ports clk] -divide_by 2 -add -master_clock clk [get_ports clk]
-set_false_path -from [get_clocks clk] -to [get_clocks clk_lite]
-set_false_path -from [get_clocks clk_lite] -to [get_clocks clk]
+# therefore defined on the same port, and each port group is timed against its own clock only. In shift the
+# divider's gate is open and these pins count against clk.
+set lite_clock clk
+if {$model_mode ne "shift"} {
+    create_generated_clock -name clk_lite -source [get_ports clk] -divide_by 2 -add -master_clock clk [get_ports clk]
+    set_false_path -from [get_clocks clk] -to [get_clocks clk_lite]
+    set_false_path -from [get_clocks clk_lite] -to [get_clocks clk]
+    set lite_clock clk_lite
+}
 
 # Test clock
 create_clock -name tck -period 10000 [get_ports tck]
@@ -31,8 +48,10 @@ set_timing_derate -cell_delay -early 0.95 [get_cells u_block]
 set_timing_derate -cell_delay -late 1.05 [get_cells u_block]
 
 # Mode
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The BIST select is a register inside the block, so func and mbist differ in no port setting.
+set test_level [expr {$model_mode eq "shift" ? 1 : 0}]
+set_case_analysis $test_level [get_ports scan_en]
+set_case_analysis $test_level [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -74,8 +93,8 @@ set_budget in clk $index_budget $index_inputs
 set_budget out clk $index_budget $index_outputs
 set_budget in clk $notify_budget $notify_inputs
 set_budget in clk $notify_budget [get_ports lite_phase]
-set_budget in clk_lite $lite_budget $lite_inputs
-set_budget out clk_lite $lite_budget $lite_outputs
+set_budget in $lite_clock $lite_budget $lite_inputs
+set_budget out $lite_clock $lite_budget $lite_outputs
 set_budget in clk $scan_budget $core_scan_inputs
 set_budget out clk $scan_budget $core_scan_outputs
 set_budget in tck 2000 [get_ports {scan_in[15] tms tdi}]

@@ -1,6 +1,6 @@
 # Slack at every port of the block at one corner: flat with the final netlist and parasitics (CHECK_SIDE=flat
-# with a mode's own constraints, plain with its written view), or through the Liberty model and abstract in a
-# wrapper (CHECK_SIDE=model)
+# with a mode's own constraints, plain with its written view), or through a Liberty model (CHECK_MODEL) and the
+# abstract in a wrapper, in the mode that CHECK_MODE names (CHECK_SIDE=model)
 
 set platform $::env(PLATFORM_DIR)
 set side $::env(CHECK_SIDE)
@@ -28,7 +28,8 @@ foreach flavour {LVT RVT SLVT} {
 
 if {$side eq "model"} {
     # Block by its views
-    set model $views/${top}_$corner.lib
+    set model $::env(CHECK_MODEL)
+    set model_mode $::env(CHECK_MODE)
     foreach file [list $views/$top.lef $model $::env(CHECK_WRAPPER) $::env(CHECK_LATENCY)] {
         if {![file exists $file]} {
             error "model check: $file is missing"
@@ -58,7 +59,9 @@ if {$side eq "model"} {
         }
     }
     close $file
-    foreach clock {clk clk_lite tck} {
+    # In shift the divider's gate is open, so there is no clk_lite.
+    set clocks [expr {$model_mode eq "shift" ? {clk tck} : {clk clk_lite tck}}]
+    foreach clock $clocks {
         if {![info exists ::block_latency($clock,early)]} {
             error "model check: no latency of $clock in $::env(CHECK_LATENCY)"
         }

@@ -13,6 +13,8 @@ parser.add_argument("--candidate", required=True, help="side named in the candid
 parser.add_argument("--optimistic", type=float, required=True, help="ps the candidate may exceed the reference by")
 parser.add_argument("--pessimistic", type=float, required=True, help="ps the candidate may fall short by")
 parser.add_argument("--unjudged", nargs="*", default=[], help="ports listed in the table but not held to the limits")
+parser.add_argument("--label-columns", nargs="+", default=["Run"],
+                    help="headers of the words of each label, the last taking what is left")
 parser.add_argument("--table", required=True)
 args = parser.parse_args()
 
@@ -89,26 +91,54 @@ def text(value):
     return "none" if value is None else f"{value:.1f}"
 
 
+def write_table(out, header, rows):
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    out.write(rule + "\n")
+    out.write(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
+    out.write(rule + "\n")
+    for row in rows:
+        out.write(" ".join((cell or "none").ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
+    out.write(rule + "\n")
+
+
+def label_cells(label):
+    words = label.split(maxsplit=len(args.label_columns) - 1)
+    if len(words) != len(args.label_columns):
+        sys.exit(f"compare: label '{label}' does not fill the columns {', '.join(args.label_columns)}")
+    return words
+
+
 rows = []
+totals = []
 faults = []
 summary = []
+bound = f"+{args.optimistic:g} / -{args.pessimistic:g}"
 for label, check, reference_path, candidate_path in args.pair:
     if check not in ("setup", "hold"):
         sys.exit(f"compare: check '{check}' is neither setup nor hold")
+    cells = label_cells(label) + [check]
+    misses = len(faults)
+    run = f"{label} {check}"
     index = 1 if check == "setup" else 2
     reference = load(reference_path, args.reference)
     candidate = load(candidate_path, args.candidate)
     if set(reference) != set(candidate):
         only = sorted(set(reference) ^ set(candidate))
-        sys.exit(f"compare: {label}: the runs differ in their ports, such as {', '.join(only[:5])}")
+        sys.exit(f"compare: {run}: the runs differ in their ports, such as {', '.join(only[:5])}")
 
     groups = {}
     judged = 0
     worst = (0.0, None)
+    worst_flat = None
+    worst_model = None
+    low = None
+    high = None
+    outside = []
     for port in sorted(reference):
         direction = reference[port][0]
         if candidate[port][0] != direction:
-            sys.exit(f"compare: {label}: {port} is {direction} in one run and {candidate[port][0]} in the other")
+            sys.exit(f"compare: {run}: {port} is {direction} in one run and {candidate[port][0]} in the other")
         flat = reference[port][index]
         model = candidate[port][index]
         entry = groups.setdefault(group_of(port, direction), {"ports": 0, "flat": None, "model": None, "low": None, "high": None})
@@ -118,7 +148,7 @@ for label, check, reference_path, candidate_path in args.pair:
         if model is not None:
             entry["model"] = model if entry["model"] is None else min(entry["model"], model)
         if (flat is None) != (model is None):
-            faults.append(f"{label}: {port} is timed in one run only ({text(flat)} against {text(model)})")
+            faults.append(f"{run}: {port} is timed in one run only ({text(flat)} against {text(model)})")
             continue
         if flat is None:
             continue
@@ -128,14 +158,20 @@ for label, check, reference_path, candidate_path in args.pair:
         if port in args.unjudged:
             continue
         judged += 1
+        worst_flat = flat if worst_flat is None else min(worst_flat, flat)
+        worst_model = model if worst_model is None else min(worst_model, model)
+        low = difference if low is None else min(low, difference)
+        high = difference if high is None else max(high, difference)
         if abs(difference) > abs(worst[0]):
             worst = (difference, port)
+        if difference > args.optimistic or difference < -args.pessimistic:
+            outside.append(difference)
         if difference > args.optimistic:
-            faults.append(f"{label}: {port} is {difference:.1f} ps more optimistic than the {args.reference} run")
+            faults.append(f"{run}: {port} is {difference:.1f} ps more optimistic than the {args.reference} run")
         elif difference < -args.pessimistic:
-            faults.append(f"{label}: {port} is {-difference:.1f} ps more pessimistic than the {args.reference} run")
+            faults.append(f"{run}: {port} is {-difference:.1f} ps more pessimistic than the {args.reference} run")
     if not judged:
-        faults.append(f"{label}: no port has a slack in both runs")
+        faults.append(f"{run}: no port has a slack in both runs")
 
     for name, _, _ in GROUPS:
         if name not in groups:
@@ -143,28 +179,35 @@ for label, check, reference_path, candidate_path in args.pair:
         entry = groups[name]
         both = entry["flat"] is not None and entry["model"] is not None
         spread = "" if entry["low"] is None else f"{entry['low']:.1f} to {entry['high']:.1f}"
-        rows.append([label, name, str(entry["ports"]), text(entry["flat"]), text(entry["model"]),
+        rows.append(cells + [name, str(entry["ports"]), text(entry["flat"]), text(entry["model"]),
                      f"{entry['model'] - entry['flat']:.1f}" if both else "", spread])
-    summary.append(f"{label}: {judged} ports judged, largest difference {worst[0]:.1f} ps"
-                   + (f" ({worst[1]})" if worst[1] else ""))
+    missed = len(faults) - misses
+    both = worst_flat is not None and worst_model is not None
+    totals.append(cells + [str(judged), text(worst_flat), text(worst_model),
+                  f"{worst_model - worst_flat:.1f}" if both else "",
+                  "" if low is None else f"{low:.1f} to {high:.1f}", bound,
+                  "pass" if not missed else f"miss ({missed} port{'s' if missed > 1 else ''}" +
+                  (f", worst {max(outside, key=abs):+.1f})" if outside else ")")])
+    summary.append(f"{run}: {judged} ports judged, largest difference {worst[0]:.1f} ps"
+                   + (f" ({worst[1]})" if worst[1] else "") + f", {missed} outside the bound")
 
-# Table
-header = ["Corner and check", "Port group", "Ports", f"Slack, {args.reference} (ps)", f"Slack, {args.candidate} (ps)",
-          "Difference (ps)", "Range by port (ps)"]
-widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-rule = " ".join("=" * width for width in widths)
+# Tables
+# One row for each pair over its judged ports, then one for each port group of each pair
 with open(args.table, "w") as out:
-    out.write(rule + "\n")
-    out.write(" ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip() + "\n")
-    out.write(rule + "\n")
-    for row in rows:
-        out.write(" ".join((cell or "none").ljust(width) for cell, width in zip(row, widths)).rstrip() + "\n")
-    out.write(rule + "\n")
+    write_table(out, args.label_columns + ["Check", "Ports judged", f"Worst slack, {args.reference} (ps)",
+                                           f"Worst slack, {args.candidate} (ps)", "Difference (ps)",
+                                           "Range by port (ps)", "Bound (ps)", "Result"], totals)
+    out.write("\n")
+    write_table(out, args.label_columns + ["Check", "Port group", "Ports", f"Slack, {args.reference} (ps)",
+                                           f"Slack, {args.candidate} (ps)", "Difference (ps)",
+                                           "Range by port (ps)"], rows)
 
 for line in summary:
     print(f"compare: {line}")
 for fault in faults[:20]:
     print(f"compare: FAIL {fault}")
+if len(faults) > 20:
+    print(f"compare: FAIL and {len(faults) - 20} more")
 if faults:
     print(f"compare: {len(faults)} ports outside {args.optimistic:g} ps optimistic and {args.pessimistic:g} ps pessimistic")
     sys.exit(1)
