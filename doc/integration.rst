@@ -459,9 +459,13 @@ sign-off run and the picture. The files below are under
    * - Parasitics
      - ``make views``
      - ``views/mysid_gc.spef``
-   * - Liberty timing model, one file for each corner
+   * - Liberty timing model of ``func`` and ``mbist``, both grades, one
+       file for each corner
      - ``make views``
      - ``views/mysid_gc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Liberty timing model of ``shift``, one file for each corner
+     - ``make views``
+     - ``views/mysid_gc_shift_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - SDC, plain, one file for each mode of each grade and each corner
      - ``make views``
      - ``views/mysid_gc_MODE_CORNER.sdc`` for ``func_1200``,
@@ -560,8 +564,19 @@ launched on the falling edge of ``tck``. Inside the block the wire from
 
 Each corner's Liberty model is written in a session of its own, from the
 functional constraints without a driving cell, so that the fast view keeps
-the fast clock-to-output and the arcs do not carry the input's driver. Every
-port has setup and hold arcs or clock-to-output arcs against ``clk`` or
+the fast clock-to-output and the arcs do not carry the input's driver. These
+functional models serve ``func`` and ``mbist`` of both grades, because
+models written from ``func_1062`` and from ``mbist_1200`` have the same arcs
+at every port (record "Timing model check", Every mode and corner).
+
+The top times ``shift`` with the shift models
+(``views/mysid_gc_shift_CORNER.lib``), with ``scan_en`` and ``test_mode`` at
+1 and the ``axil_`` ports against ``clk``, since the divider's gate is open.
+In shift ``test_mode`` takes the reset synchronizers out of the path, so the
+recovery arcs of ``rst_n`` and ``trst_n`` differ from the functional models.
+The other port arcs are the same.
+
+Every port has setup and hold arcs or clock-to-output arcs against ``clk`` or
 ``tck``. The ``axil_`` ports also relate to ``clk``, because the divider sits
 inside the block. The top must therefore time them against its own
 divide-by-2 clock, defined on the block's clock pin, and cut the paths
@@ -570,20 +585,23 @@ between that clock and ``clk`` at those pins.
 The clock-to-output arcs come without the block's 5% derate, while its setup
 and hold arcs carry it. The top must derate the block instance's delay arcs
 (``set_timing_derate -cell_delay -early 0.95`` and ``-late 1.05`` on the
-instance) and leave its check arcs alone. ``make model-check`` times the
-model and abstract in a wrapper of its own that holds the port budgets, in
-``func`` of the 1.2 GHz grade, setup at slow and hold at fast, and compares
-every port with the flat block. On the layout of release 2.2 (the build of
-commit 6fc6c15), with the derate, the model was within 1.4 ps of the flat
-block at every input, and 2 to 45 ps pessimistic at outputs, worst on
-AXI4-Lite, because the model cannot give the credit for the clock path
-shared inside the block. At no port was it more than 1.4 ps optimistic
-(record "Timing model check" for the method). The model can therefore be trusted for setup and hold at the
-block's inputs and outputs in ``func`` at both corners, with a margin of
-3 ps.
+instance) and leave its check arcs alone. ``make model-check`` times each
+model and the abstract in a wrapper of its own that holds the port budgets
+of the mode, in ``func`` and ``mbist`` of both grades and in ``shift``, at the
+slow, typical and fast corners. It compares the setup and hold slack at every
+port with the flat block, 30 comparisons in all, and fails when the model
+reads a port more than 3 ps more optimistic or 50 ps more pessimistic than
+the flat block, or times it in one run only. On the layout of release 2.2
+every comparison passed (record "Timing model check", Every mode and
+corner). The model was at most 1.85 ps optimistic at any port (hold of
+``idx_rsp_data[80]`` at slow) and up to 45.3 ps pessimistic at outputs, worst
+on AXI4-Lite, because the model cannot give the credit for the clock path
+shared inside the block. The model can therefore be trusted for setup and
+hold at the block's inputs and outputs in every mode and at every corner,
+with a margin of 3 ps.
 The reset arcs do not express the block's own bound on ``rst_n`` and
-``trst_n``, which is met inside the block. The typical corner, ``shift`` and
-``mbist`` were not compared. The SRAMs have a typical view only, so timing
+``trst_n``, which is met inside the block, so their rows are listed but not
+judged. The SRAMs have a typical view only, so timing
 through them is an estimate. The block's constraints derate them as the
 kit's own flops spread from TT (clock to output 0.73 times early and 1.47
 times late, setup 1.47 times and hold 1.3 times), and the model carries

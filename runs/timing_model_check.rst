@@ -210,3 +210,100 @@ The model is at most 1.2 ps optimistic at any port (index inputs at fast),
 and up to 43.6 ps pessimistic at outputs (AXI4-Lite at slow). The resets are
 listed but not judged, as above. That run still had one plain file a mode;
 the files of each corner are described under Plain constraints.
+
+Every mode and corner
+---------------------
+
+The top times the block in every mode of both grades, so the check now
+covers ``func`` and ``mbist`` of both grades and ``shift``, at the slow,
+typical and fast corners, setup and hold at each. That is 15 wrapper sessions
+and 30 comparisons. ``constraints/model_top.sdc`` takes the mode from the
+check, with the grade's period and budgets, or in ``shift`` the tester's
+10 ns, 2,000 ps at every port, ``scan_en`` and ``test_mode`` at 1 and the
+``axil_`` ports on ``clk``. The bounds are those above (3 ps optimistic,
+50 ps pessimistic) for every comparison, and the resets stay unjudged for the
+same reason.
+
+Before we gave ``mbist`` and the 1.0625 GHz grade the functional models, we
+wrote models from ``mbist_1200`` and ``func_1062`` at each corner on release
+2.2's layout (``VIEW_MODE`` in ``flow/views.tcl``) and compared them with the
+functional models line by line. The ``func_1062`` models were identical but
+for the library name. The ``mbist_1200`` models had the same 1,937 timing
+groups with the same values at every corner. Only the ``minimum_period`` of ``clk`` differed,
+and that comes from register paths inside the block:
+
+======= ============== ===============
+Corner  ``func`` (ps)  ``mbist`` (ps)
+======= ============== ===============
+slow    808.7          806.8
+typical 601.3          584.0
+fast    497.7          467.6
+======= ============== ===============
+
+Shift has models of its own (``mysid_gc_shift_CORNER.lib``). Against the
+functional models they differ in the recovery arcs of ``rst_n`` and
+``trst_n``, by up to 4.5 ps at slow, because ``test_mode`` takes the reset
+synchronizers out of the path, and in the minimum period of ``clk`` and
+``tck`` and the pulse width of ``clk``. Every other port arc is the same.
+
+``make -j4 model-check`` on release 2.2's layout (DEF 508902eb, the views
+rebuilt in a build folder of its own from commit f67152a) took 31 seconds,
+and 53 seconds without ``-j``. Every comparison passed:
+
+.. code-block:: text
+
+   ===== ===== ======= ===== ============ ====================== ======================= =============== ================== ========== ======
+   Mode  Grade Corner  Check Ports judged Worst slack, flat (ps) Worst slack, model (ps) Difference (ps) Range by port (ps) Bound (ps) Result
+   ===== ===== ======= ===== ============ ====================== ======================= =============== ================== ========== ======
+   func  1062  slow    setup 963          86.8                   87.3                    0.5             -45.3 to 0.8       +3 / -50   pass
+   func  1062  slow    hold  963          48.6                   49.0                    0.4             -44.6 to 1.8       +3 / -50   pass
+   func  1062  typical setup 963          207.2                  207.6                   0.4             -32.4 to 0.5       +3 / -50   pass
+   func  1062  typical hold  963          25.8                   26.0                    0.2             -31.9 to 1.7       +3 / -50   pass
+   func  1062  fast    setup 963          268.1                  268.4                   0.4             -25.5 to 0.4       +3 / -50   pass
+   func  1062  fast    hold  963          15.7                   15.8                    0.2             -25.1 to 1.4       +3 / -50   pass
+   func  1200  slow    setup 963          26.8                   27.0                    0.2             -45.3 to 0.8       +3 / -50   pass
+   func  1200  slow    hold  963          48.6                   49.0                    0.4             -44.6 to 1.8       +3 / -50   pass
+   func  1200  typical setup 963          147.2                  147.6                   0.4             -32.4 to 0.5       +3 / -50   pass
+   func  1200  typical hold  963          25.8                   26.0                    0.2             -31.9 to 1.7       +3 / -50   pass
+   func  1200  fast    setup 963          208.1                  208.4                   0.4             -25.5 to 0.4       +3 / -50   pass
+   func  1200  fast    hold  963          15.7                   15.8                    0.2             -25.1 to 1.4       +3 / -50   pass
+   mbist 1062  slow    setup 963          86.8                   87.3                    0.5             -45.3 to 0.8       +3 / -50   pass
+   mbist 1062  slow    hold  963          48.6                   49.0                    0.4             -44.6 to 1.8       +3 / -50   pass
+   mbist 1062  typical setup 963          207.2                  207.6                   0.4             -32.4 to 0.5       +3 / -50   pass
+   mbist 1062  typical hold  963          25.8                   26.0                    0.2             -31.9 to 1.7       +3 / -50   pass
+   mbist 1062  fast    setup 963          268.1                  268.4                   0.4             -25.5 to 0.4       +3 / -50   pass
+   mbist 1062  fast    hold  963          15.7                   15.8                    0.2             -25.1 to 1.4       +3 / -50   pass
+   mbist 1200  slow    setup 963          26.8                   27.0                    0.2             -45.3 to 0.8       +3 / -50   pass
+   mbist 1200  slow    hold  963          48.6                   49.0                    0.4             -44.6 to 1.8       +3 / -50   pass
+   mbist 1200  typical setup 963          147.2                  147.6                   0.4             -32.4 to 0.5       +3 / -50   pass
+   mbist 1200  typical hold  963          25.8                   26.0                    0.2             -31.9 to 1.7       +3 / -50   pass
+   mbist 1200  fast    setup 963          208.1                  208.4                   0.4             -25.5 to 0.4       +3 / -50   pass
+   mbist 1200  fast    hold  963          15.7                   15.8                    0.2             -25.1 to 1.4       +3 / -50   pass
+   shift both  slow    setup 963          2826.3                 2819.6                  -6.7            -22.8 to 0.8       +3 / -50   pass
+   shift both  slow    hold  963          51.8                   50.2                    -1.6            -22.3 to 1.8       +3 / -50   pass
+   shift both  typical setup 963          2872.1                 2867.2                  -4.9            -26.8 to 0.5       +3 / -50   pass
+   shift both  typical hold  963          28.0                   28.2                    0.2             -26.3 to 1.7       +3 / -50   pass
+   shift both  fast    setup 963          2898.0                 2894.0                  -4.0            -20.3 to 0.4       +3 / -50   pass
+   shift both  fast    hold  963          17.7                   17.6                    -0.1            -20.1 to 1.4       +3 / -50   pass
+   ===== ===== ======= ===== ============ ====================== ======================= =============== ================== ========== ======
+
+The most optimistic port is ``idx_rsp_data[80]`` for hold, 1.85 ps at slow,
+1.67 ps at typical (1.66 ps in ``shift``) and 1.35 ps at fast; hold at slow
+was not compared before. The most pessimistic ports are the AXI4-Lite outputs in
+``func`` and ``mbist`` (``axil_rdata[1]``, 45.3 ps at slow), as above. In
+``shift`` they count against ``clk`` and read no more than the other outputs,
+up to 26.8 ps (``pg_tvalid`` at typical). The mbist rows repeat the func rows
+of the same grade, since the flat block gives the same slack at every port in
+both modes.
+
+``make test-model-check`` adds three bad inputs: a shift model without the
+arcs of ``scan_in[0]``, a shift model whose ``tdi`` hold arcs are 10 ps
+short, and a mode that the wrapper's constraints do not know::
+
+  model check test: shift_no_arcs failed, as it must: compare: FAIL shift both slow setup: scan_in[0] is timed in one run only (7717.9 against none)
+  model check test: shift_short failed, as it must: compare: FAIL shift both slow hold: tdi is 10.5 ps more optimistic than the flat run
+  model check test: capture failed, as it must: Error: model_top.sdc, 18 model_top.sdc: no mode capture
+
+The check cannot tell a shift model from a functional one, because the only
+port arcs in which they differ are those of the resets, which are not
+judged.
