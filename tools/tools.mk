@@ -13,6 +13,13 @@ SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-04[12]"
 # Layout steps: laypnr runs each OpenROAD script to its end
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
+# Hooks that the layout scripts source, named here for the stamps and prerequisites
+EXTRACTION_RULES := tools/extraction_rules.tcl
+SETUP_NOTES := tools/setup_notes.tcl
+
+# The route log's lines on timing, global route overflow and violations left
+ROUTE_SUMMARY = grep "^timing:\|GRT-9010\|DRT-0199"
+
 # Equivalence of a layout netlist with the RTL: top, netlist, stages folder, work folder, RTL files
 EQUIVALENCE = sh tools/equiv.sh
 
@@ -30,6 +37,21 @@ SIMULATE_BENCH = poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4
 
 # Simulation of the final netlist with the kit's cell models: four states from X, timing paths and checks off
 SIMULATE_NETLIST = poppy sim --timescale 1ns/1ps -nospecify --threads 4
+
+# Tool names and the layout tool's own commands and messages outside tools/
+.PHONY: portability test-portability layout-messages
+portability:
+	python3 tools/portability.py check
+
+test-portability:
+	sh tools/tests/portability_bad.sh $(BUILD)/tests/portability
+
+# The layout tool's own message ids, from the logs of a whole layout run in $(BUILD)
+LAYOUT_LOGS = $(filter-out %/equiv.log %/equiv_eco.log %/gds.log %/check_floorplan.log,$(wildcard $(BUILD)/*.log)) \
+  $(wildcard $(BUILD)/views/*.log $(BUILD)/base_views/*.log $(BUILD)/reports/*.log $(BUILD)/checks/*.log)
+
+layout-messages:
+	python3 tools/portability.py messages $(LAYOUT_LOGS)
 
 # Presence of every tool that the checks call
 REQUIRED_TOOLS := signoff verilator gatesyn laypnr eqcheck poppy openroad

@@ -1,0 +1,2 @@
+route-summary:
+	grep "^timing:\|GRT-9010" $(BUILD)/route.log
