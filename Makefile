@@ -108,13 +108,13 @@ $(BUILD)/route.sha: $(BUILD)/cts.odb FORCE
 
 $(BUILD)/route.odb: $(BUILD)/route.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/route.log flow/route.tcl > /dev/null || { tail -20 $(BUILD)/route.log; exit 1; }
-	@grep "^timing:\|GRT-9010\|DRT-0199" $(BUILD)/route.log | tail -6
+	@$(ROUTE_SUMMARY) $(BUILD)/route.log | tail -6
 
 eco: $(BUILD)/eco.odb
 
 # ECO on the routed database: repair with extracted wires, incremental routing
 $(BUILD)/eco.sha: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< flow/setup.tcl flow/eco.tcl flow/summary.tcl
+	@$(STAMP) $@ $< flow/setup.tcl flow/eco.tcl flow/summary.tcl $(EXTRACTION_RULES)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
@@ -195,7 +195,7 @@ $(VIEWS)/$(TOP)_power_changes.txt: $(FINAL)/power_changes.txt
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl
+$(VIEWS)/$(TOP).spef: $(FINAL)/final.odb flow/views.tcl $(EXTRACTION_RULES)
 	@mkdir -p $(VIEWS)
 	BUILD=$(BUILD) VIEW=abstract $(LAYOUT) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 	@test -s $@ && test -s $(VIEWS)/$(TOP).lef || { echo "no abstract or parasitics written"; exit 1; }
@@ -311,7 +311,7 @@ SLACK_CLASSES := $(foreach corner,slow fast,$(GRADE_MODES:%=$(BUILD)/reports/sla
 slack-classes: $(SLACK_CLASSES)
 	@cat $(SLACK_CLASSES)
 
-$(BUILD)/reports/slack_classes_%.txt: $(FINAL)/final.odb flow/slack_classes.tcl
+$(BUILD)/reports/slack_classes_%.txt: $(FINAL)/final.odb flow/slack_classes.tcl $(EXTRACTION_RULES)
 	@mkdir -p $(BUILD)/reports
 	stem=$*; \
 	BUILD=$(BUILD) FINAL=$(FINAL) CHECK_SDC=constraints/$${stem%_*}.sdc CORNER=$${stem##*_} TABLE=$@ \
@@ -436,7 +436,7 @@ CHECKS := $(GRADE_MODES:%=$(BUILD)/checks/%.done)
 ci-flow: $(BUILD)/scan.odb $(CHECKS)
 	@echo "ci-flow: checks passed in $(GRADE_MODES)"
 
-$(BUILD)/checks/%.done: $(BUILD)/scan.odb constraints/%.sdc $(SHARED_SDC) flow/checks.tcl
+$(BUILD)/checks/%.done: $(BUILD)/scan.odb constraints/%.sdc $(SHARED_SDC) flow/checks.tcl $(SETUP_NOTES)
 	@mkdir -p $(BUILD)/checks
 	BUILD=$(BUILD) CHECK_SDC=constraints/$*.sdc $(LAYOUT) -log $(BUILD)/checks/$*.log flow/checks.tcl > /dev/null \
 	  || { grep -E "FINDING|Error" $(BUILD)/checks/$*.log; exit 1; }
@@ -487,7 +487,7 @@ test-equiv-eco:
 # Release 2.1's abstract, written again from its own database
 BASE_VIEWS := $(BUILD)/base_views
 
-$(BASE_VIEWS)/$(TOP).lef: $(BASE)/final.odb flow/views.tcl
+$(BASE_VIEWS)/$(TOP).lef: $(BASE)/final.odb flow/views.tcl $(EXTRACTION_RULES)
 	@mkdir -p $(BASE_VIEWS)
 	BUILD=$(BUILD) FINAL=$(BASE) VIEWS=$(BASE_VIEWS) VIEW=abstract $(LAYOUT) -log $(BASE_VIEWS)/abstract.log flow/views.tcl \
 	  > /dev/null || { tail -20 $(BASE_VIEWS)/abstract.log; exit 1; }

@@ -41,4 +41,4 @@ test-throughput:
 
 # Landing checks: the benches, the flow through global placement with its checks, the equivalence of its
 # netlist with the RTL and sign-off's early checks, all at the 1.2 GHz grade
-ci: unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks
+ci: portability test-portability unit bench ci-flow equiv early check-floorplan test-check-floorplan test-ci-checks

@@ -13,8 +13,10 @@ set findings {}
 # Constraints
 check_setup -verbose > $reports/$mode.setup.txt
 set file [open $reports/$mode.setup.txt]
-# Library notes (STA-1122) are no finding on the constraints.
-set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\s*$|STA-1122}]
+# Library notes are no finding on the constraints. The layout tool's hook names their messages.
+source [file join [file dirname [info script]] .. tools setup_notes.tcl]
+set skipped [join [list {^\s*$} {*}$setup_notes] |]
+set lines [lsearch -all -inline -not -regexp [split [read $file] "\n"] $skipped]
 close $file
 
 # Spare flops have their clock pin on their group's tie net until a fix uses them, so the timer lists them

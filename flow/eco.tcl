@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] .. tools extraction_rules.tcl]
 set ::clock_tree_built 1
 
 proc extract_and_time {stage} {

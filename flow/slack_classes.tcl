@@ -11,7 +11,7 @@ if {![file readable $constraints]} {
 source [file join [file dirname [info script]] setup.tcl]
 
 # Extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] .. tools extraction_rules.tcl]
 set ::clock_tree_built 1
 extract_parasitics -for_timing
 if {[catch {read_sdc $constraints} message]} {

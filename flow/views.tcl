@@ -47,7 +47,7 @@ set block [ord::get_db_block]
 
 if {$view eq "abstract"} {
     # Parasitics
-    set_extraction_rules_file $platform/rcx_patterns.rules
+    source [file join [file dirname [info script]] .. tools extraction_rules.tcl]
     extract_parasitics
     write_spef $views/$top.spef
 

@@ -7,7 +7,7 @@ set corners typical
 set start_db $::env(ESTIMATE_DB)
 set run $::env(SIGNOFF_OUT)
 source flow/setup.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+source tools/extraction_rules.tcl
 extract_parasitics -for_timing
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $run/power/ports.sdc
