@@ -9,7 +9,11 @@ derated capacity on 541 gcell edges, 483 of them on M6:
 
    M6              586912        124839           21.27%             2 /  0 / 483
    Total          4456800        933812           20.95%             4 /  2 / 546
-   [INFO GRT-9011] Tightest area (39.9, 78.7) (42.2, 80.9) um: 104% of what detailed routing can fill
+
+The router found the tightest area at (39.9, 78.7) to (42.2, 80.9) um, where
+the wires asked for 104% of the tracks that detailed routing can use. Its own
+messages of this record stand in the tools' log excerpts (Tools of the
+implementation flow, Log excerpts).
 
 We read the congestion report by place. Nearly all of the overfull edges
 are horizontal and lie over the west macros (x from 20 to 40 um, y from 40 to
@@ -47,6 +51,6 @@ adjustment), and no pin under a macro needs access room.
 A region adjustment only takes capacity away, so the third row was a
 mistake and was dropped. At 5% every remaining edge is a gcell of one to five
 tracks beside the grid's via stacks, and the router reports that all of them
-still have free tracks (GRT-9010). No edge lacks tracks against the layer's
+still have free tracks. No edge lacks tracks against the layer's
 real capacity. Detailed routing then closed in five to six rounds with no
 marker in every run.

@@ -11,7 +11,9 @@ and VSS straps on M9, one for each pair of straps across the die:
    violation type: Metal Spacing
            srcs: net:VDD net:VSS
            bbox = (16.8200, 5.9230) - (17.7200, 172.2230) on Layer M9
-   [WARNING DRT-9910] 89 violations are left after 6 rounds; this layout does not close.
+
+The router's closing warning, with the count after six rounds, is kept with
+the tools' log excerpts (Tools of the implementation flow, Log excerpts).
 
 The grid drew the M9 straps 1.6 um wide on a 2.5 um period, so two straps
 stood 0.9 um apart. The technology's spacing table asks 1.0 um between M9

@@ -198,9 +198,9 @@ Open and not measured, each written down in runs/ or doc/:
   stops on a report line that it cannot read, a guard that has not yet been
   seen to fail. The list of changed cells gives a removed hold buffer's
   delay-cell master rather than release 2.1's buffer.
-- The flow scripts set the extraction rules with the layout tool's own
-  `set_extraction_rules_file`, as the ECO round and the views have since
-  release 1.0, not with an OpenROAD command.
+- The power recovery script still sets the extraction rules with the layout
+  tool's own command. The other scripts take the rules from a hook in
+  tools/, which passes them to OpenROAD's extraction where that tool runs.
 - Release 2.2's worst static drop on VDD rose from 12.22 to 13.92 mV at the
   same clock buffer as release 2.1's, while the power around it fell. The
   solve shows more current on the M2 rail beside it; the cause was not
