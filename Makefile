@@ -146,7 +146,7 @@ power: $(FINAL)/final.odb
 POWER_CLASSES ?=
 
 $(BUILD)/power.sha: $(BUILD)/base.ok FORCE
-	@$(STAMP) $@ $(BASE)/final.odb flow/setup.tcl flow/power.tcl flow/summary.tcl flow/clock_nets.tcl \
+	@$(STAMP) $@ $(BASE)/final.odb flow/setup.tcl flow/power.tcl flow/summary.tcl flow/clock_nets.tcl $(EXTRACTION_RULES) \
 	  $(addprefix -class=,$(POWER_CLASSES))
 
 $(FINAL)/final.odb: $(BUILD)/power.sha

@@ -12,7 +12,7 @@ set reports $::env(BUILD)/reports
 set final $::env(FINAL)
 file mkdir $reports $final
 
-set_extraction_rules_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] .. tools extraction_rules.tcl]
 set ::clock_tree_built 1
 extract_parasitics -for_timing
 read_sdc $constraints
