@@ -504,6 +504,18 @@ unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef $(BASE)/final.odb 
 test-unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(BASE)/final.odb
 	sh tests/unchanged_views_bad.sh $(BASE_VIEWS)/$(TOP).lef $(BASE)/final.def
 
+.PHONY: change-list test-change-list
+
+# The list of changed cells must name every cell whose master the release changed or that it removed, with the
+# masters of both DEFs
+change-list: $(BASE)/final.odb $(FINAL)/final.odb
+	python3 scripts/change_list.py --base-def $(BASE)/final.def --def $(FINAL)/final.def \
+	  --list $(FINAL)/power_changes.txt
+
+# The check must fail on a wrong master on either side and on a removal left off the list
+test-change-list: $(BASE)/final.odb
+	sh tests/change_list_bad.sh $(BASE)/final.def
+
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
