@@ -516,6 +516,21 @@ change-list: $(BASE)/final.odb $(FINAL)/final.odb
 test-change-list: $(BASE)/final.odb
 	sh tests/change_list_bad.sh $(BASE)/final.def
 
+.PHONY: new-wires test-new-wires
+
+# Every net whose wires differ from the base must be marked by the power recovery, or have a changed cell on its
+# pins, or lie next to a marked net or changed cell. The table gives each net's cause.
+new-wires: $(BASE)/final.odb $(FINAL)/final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/new_wires.py --base-def $(BASE)/final.def --def $(FINAL)/final.def \
+	  --marked $(FINAL)/power_marked_nets.txt --relaid $(FINAL)/power_relaid_nets.txt --lef $(CELL_LEFS) \
+	  --table $(BUILD)/reports/new_wires.txt
+
+# The check must fail on new wires on neither list, on a relaid net far from every change and on a marked net
+# left off its list
+test-new-wires: $(BASE)/final.odb
+	sh tests/new_wires_bad.sh $(BASE)/final.def $(CELL_LEFS)
+
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/early
