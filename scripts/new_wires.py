@@ -10,6 +10,7 @@ from collections import Counter
 from pathlib import Path
 
 ESCAPE = re.compile(r"\\(.)")
+FLAVOUR = re.compile(r"_(L|R|SL)$")
 FILL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
@@ -388,6 +389,9 @@ def check(base, release, marked, relaid, sizes, table_path):
             continue
         after = "removed" if now is None else now[0]
         if FILL.match(master) or FILL.match(after):
+            continue
+        # A flavour swap keeps every pin and obstruction, so it is no cause of new wires.
+        if after != "removed" and FLAVOUR.sub("", master) == FLAVOUR.sub("", after):
             continue
         if place is None:
             raise InputError(f"changed cell {name} has no place in the base DEF")
