@@ -152,6 +152,8 @@ $(BUILD)/power.sha: $(BUILD)/base.ok FORCE
 $(FINAL)/final.odb: $(BUILD)/power.sha
 	BUILD=$(BUILD) POWER_CLASSES="$(POWER_CLASSES)" $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl > /dev/null || { tail -20 $(BUILD)/power.log; exit 1; }
 	@grep "^timing:\|^power:\|DRT-0199" $(BUILD)/power.log | tail -12
+	python3 scripts/new_wires.py --base-def $(BASE)/final.def --def $(FINAL)/final.def \
+	  --marked $(FINAL)/power_marked_nets.txt --write-relaid $(FINAL)/power_relaid_nets.txt
 
 $(FINAL)/power_changes.txt: $(FINAL)/final.odb ;
 
@@ -351,7 +353,8 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.tx
 # A release run adds --release, under which nothing may be open. The record of figures (runs/signoff.csv) is
 # written by sign-off runs of their own with --record, since a release run compares with it.
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
-              test-model-check test-throughput equiv-eco test-equiv-eco unchanged-views test-unchanged-views
+              test-model-check test-throughput equiv-eco test-equiv-eco unchanged-views test-unchanged-views \
+              change-list test-change-list new-wires test-new-wires
 SIGNOFF_FLAGS ?=
 
 signoff:
