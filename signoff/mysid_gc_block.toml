@@ -5,9 +5,9 @@ synth = "build/mysid_gc/synth/synth.v"
 def = "build/mysid_gc/release/final.def"
 gds = "build/mysid_gc/release/final.gds"
 
-# Release 2.2 is a power recovery on release 2.1's routed layout, which make rebuilds in build/mysid_gc/final
+# The release is a power recovery on release 2.1's routed layout, which make rebuilds in build/mysid_gc/final
 # from the same code. Cells change master or, for hold buffers, go; nothing moves. Fill takes the gaps of
-# removed buffers, and the wires of touched nets are routed again on M2 to M7. The supply layers above stay
+# removed buffers, and the nets whose pins moved are routed again on M2 to M7. The supply layers above stay
 # exactly as they were.
 [frozen]
 start = "build/mysid_gc/final/final.def"
@@ -100,3 +100,9 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 2014
+
+# Nets with new wires: those whose pins moved (7,252) and those that the router moved aside to make way (381),
+# as the stage lists them
+[[goal]]
+figure = "nets_rerouted"
+max = 7633
