@@ -252,29 +252,35 @@ puts "power: $swapped hold buffers became delay cells"
 # Flip-flops
 # Every flop is LVT. RVT takes less internal power at each clock edge for a few picoseconds of clock-to-output
 # and setup time, which most register paths can give.
-set flops 0
-foreach inst [class_cells flop_flavour [get_cells -filter "ref_name =~ SDFH*_L"]] {
-    set name [get_full_name $inst]
-    if {[frozen_cell $name [get_property $inst ref_name]]} continue
-    incr flops [try_master flop_flavour $inst [with_flavour [get_property $inst ref_name] R]]
+proc flop_flavours {} {
+    set count 0
+    foreach inst [class_cells flop_flavour [get_cells -filter "ref_name =~ SDFH*_L"]] {
+        set name [get_full_name $inst]
+        if {[frozen_cell $name [get_property $inst ref_name]]} continue
+        incr count [try_master flop_flavour $inst [with_flavour [get_property $inst ref_name] R]]
+    }
+    restore_limit_misses
+    return $count
 }
-restore_limit_misses
-puts "power: $flops flops to RVT"
+puts "power: [flop_flavours] flops to RVT"
 
 # Logic and buffer flavours
 # Repair left LVT and SLVT cells on paths that have slack again after routing. RVT has the same pins.
-set flavoured 0
-foreach inst [class_cells logic_flavour [get_cells *]] {
-    set name [get_full_name $inst]
-    set master [get_property $inst ref_name]
-    if {[frozen_cell $name $master] || [regexp {^(SDF|DFF|DLL|DHL)} $master]} continue
-    if {![regexp {_ASAP7_75t_(L|SL)$} $master]} continue
-    set new [with_flavour $master R]
-    if {[get_lib_cells -quiet */$new] eq ""} continue
-    incr flavoured [try_master logic_flavour $inst $new]
+proc logic_flavours {} {
+    set count 0
+    foreach inst [class_cells logic_flavour [get_cells *]] {
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[frozen_cell $name $master] || [regexp {^(SDF|DFF|DLL|DHL)} $master]} continue
+        if {![regexp {_ASAP7_75t_(L|SL)$} $master]} continue
+        set new [with_flavour $master R]
+        if {[get_lib_cells -quiet */$new] eq ""} continue
+        incr count [try_master logic_flavour $inst $new]
+    }
+    restore_limit_misses
+    return $count
 }
-restore_limit_misses
-puts "power: $flavoured logic and buffer cells to RVT"
+puts "power: [logic_flavours] logic and buffer cells to RVT"
 
 # Downsizing
 # Repair sized cells for the placement-stage estimates. Where the routed slack allows, a cell takes the
@@ -611,6 +617,12 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     puts "power: round $round puts [dict size $back] cells back, [dict size $touched_nets] nets routed again"
 }
+
+# Flavours on the routed wires
+# The routed wires gave some paths more slack than the estimates before routing, and a flavour swap needs no
+# new wire, so the flavour classes run once more on the extracted routed layout.
+extract_parasitics -for_timing
+puts "power: [flop_flavours] more flops and [logic_flavours] more logic and buffer cells to RVT on the routed wires"
 close $changes
 
 # Extraction drops the detailed router's patches, so a last pass of the router puts them back before the
