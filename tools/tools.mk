@@ -26,6 +26,9 @@ EQUIVALENCE = sh tools/equiv.sh
 # Equivalence of two layout netlists, registers paired by name: top, reference, revised, work folder
 EQUIVALENCE_NETLISTS = sh tools/equiv_netlists.sh
 
+# Static drop solves (PDNSim) on a layout read from DEF
+GRID_SOLVER = openroad -threads $(THREADS) -no_splash -exit
+
 # Pictures need OpenROAD's own GUI build
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit -gui
 
