@@ -31,8 +31,8 @@ PYTHON_EXE ?= python3
 .PHONY: synth floorplan place cts route eco final power gds views all signoff clock-report check-targets scan-shift reset-x \
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
-        power-parts test-power-parts power-estimate shift-hops equiv-eco test-equiv-eco slack-classes unchanged-views \
-        test-unchanged-views FORCE
+        power-parts test-power-parts power-estimate drop-trace test-drop-trace shift-hops equiv-eco test-equiv-eco \
+        slack-classes unchanged-views test-unchanged-views FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -415,6 +415,29 @@ power-estimate:
 	ESTIMATE_DB=$(ESTIMATE_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/power_estimate.log \
 	  scripts/power_estimate.tcl > /dev/null || { tail -20 $(BUILD)/power_estimate.log; exit 1; }
 	@grep "^estimate:" $(BUILD)/power_estimate.log
+
+# Static drop of release 2.1's layout and of the release at 1.25 times the workload power, each with its own
+# sign-off run's activity: the worst node of each rail and every instance's share of that node's drop. The
+# release's tables compare each share with release 2.1's at the same node.
+TRACE_BASE_RUN ?= build/signoff/rec21_$(SIGNOFF_NAME)
+TRACE_RUN ?= $(SIGNOFF_OUT)
+DROP_TRACE ?= $(BUILD)/drop_trace
+TRACE = TRACE_SOURCES=$(BUILD) TRACE_LIMITS=signoff/$(SIGNOFF_NAME).limits.toml $(GRID_SOLVER) scripts/drop_trace.tcl
+
+drop-trace:
+	@mkdir -p $(DROP_TRACE)
+	TRACE_DEF=$(BASE)/final.def SIGNOFF_OUT=$(TRACE_BASE_RUN) TRACE_OUT=$(DROP_TRACE)/base $(TRACE) \
+	  > $(DROP_TRACE)/base.log 2>&1 || { tail -20 $(DROP_TRACE)/base.log; exit 1; }
+	TRACE_DEF=$(FINAL)/final.def SIGNOFF_OUT=$(TRACE_RUN) TRACE_OUT=$(DROP_TRACE)/release \
+	  TRACE_REFERENCE=$(DROP_TRACE)/base $(TRACE) > $(DROP_TRACE)/release.log 2>&1 || { tail -20 $(DROP_TRACE)/release.log; exit 1; }
+	@cat $(DROP_TRACE)/base/summary.txt $(DROP_TRACE)/release/summary.txt
+	@head -4 $(DROP_TRACE)/release/VDD.compare.txt
+
+# The drop trace must fail on a run of another layout, limits without the SRAMs' power, a missing feed point
+# file and a cut reference table. The cut table is made from the base tables of make drop-trace.
+test-drop-trace:
+	GRID_SOLVER="$(GRID_SOLVER)" sh tests/drop_trace_bad.sh $(BASE)/final.def $(TRACE_BASE_RUN) $(TRACE_RUN) $(BUILD) \
+	  signoff/$(SIGNOFF_NAME).limits.toml $(DROP_TRACE)/base $(DROP_TRACE)/tests
 
 # The breakdown must fail on a missing column, a garbled row, an instance that the netlist lacks and a missing table
 test-power-parts:
