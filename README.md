@@ -229,8 +229,17 @@ Open and not measured, each written down in runs/ or doc/:
   netlist.
 - Two mutants survive in the sign-off draw. None can change a port; the
   arguments are in runs/ ("Surviving mutants and coverage").
-- The directed clear tests place each parser event only in one shape, and no
-  clear meets a core reset in its own cycle or a counter at its wrap.
+- The clear tests place the parser events in two shapes. In the second, a
+  good record that ends inside its last beat is counted one cycle before the
+  specification's parser timing (Record parser), so the registers run fails
+  and sign-off cannot measure coverage and mutants (`tb/pending`). Clears
+  next to core and TAP resets pass, and the register unit bench takes every
+  counter through its wrap.
+- After a TAP reset with `tck` stopped, the BIST select comes back for one
+  `tck` period once `tck` runs again, because the `trst_n` synchronizer
+  releases before the TAP registers clear. The mbist_fault run fails on it,
+  and in four states so does the registers run, whose TAP was never clocked
+  (`tb/pending`).
 - At 8 window entries the sustained run takes 910 cycles a page, not the
   hand-off sheet's 800 (`make throughput`). Window depths other than 14 were
   timed at 941 ps only, so the accepted range of 8 to 32 is not shown at
@@ -252,8 +261,6 @@ Open and not measured, each written down in runs/ or doc/:
   a leaf delays that leaf alone and does not time the other leaves again,
   and the stage does not stop when the spread stays over 30 ps. Another
   placement can give other early leaves, and only the own check tells.
-- The two simulators draw different stimulus in one testbench function
-  (argument evaluation order); every run passes in both.
 - The shift hop report reads the database before hold repair with estimated
   wires, not the routed layout.
 - The first scan stitch, whose chains only steer placement, keeps a looser
