@@ -23,7 +23,9 @@ cells and revision fields) with the hand-off sheet, made apart from the plan
 while its first layout was built. Cases I1 to I10 came from a reading of the
 plan for power recovery (Mysid-GC specification, Power recovery) and of its
 first stage script with the hand-off sheet, made apart from the plan before
-the first routed result. The last column
+the first routed result. Cases J1 to J6 came from a reading of release 2.2 as
+the hand-off to chip integration, made apart from the work; they are mended
+in release 2.3. The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the
 case.
 
@@ -627,3 +629,67 @@ case.
      - The plan states both, every class ends with the limit check, and the
        comment gives the measured ratios and the margin that covers them.
      - Document reading; the stage's log
+   * - J1
+     - medium
+     - Five layout scripts set the extraction rules with a command that only
+       the layout tool has, so they do not run in OpenROAD, and the Makefile
+       and two run records quoted the layout tool's own messages.
+     - The command stands in a hook in the tools folder, which the scripts
+       source, the message filter is a variable there, and the quotes are
+       its log excerpts. A portability check in CI fails on a file outside
+       the tools folder that names a tool, calls a command that the layout
+       tool has and OpenROAD lacks, or quotes one of its messages; it is seen
+       to fail on a script that calls the rules command. Release 2.1's DEF
+       keeps its digest through the change.
+     - ``make portability``, ``make test-portability``, the build's base
+       digest check
+   * - J2
+     - high
+     - The power stage opened the incremental global router before its first
+       edit, so 17,262 nets had new wires against 7,390 whose pins moved,
+       152 of them clock nets. In a metal-only fix every net laid again is a
+       mask change.
+     - Flavour swaps, whose pin and obstruction shapes the stage compares, are
+       made with the router closed; changes of footprint and removals are
+       made again with it following. The stage lists the nets that it marks
+       and those that the router laid again, sign-off bounds the nets with
+       new wires by the two, and an own check names every extra net and every
+       changed clock net with its cause.
+     - ``make new-wires``, ``make test-new-wires``; sign-off's ``frozen`` and
+       ``goals``
+   * - J3
+     - medium
+     - The list of changed cells gave a removed hold buffer's delay cell or
+       smaller size as its master before (751 of 20,225 lines).
+     - The stage keeps release 2.1's master for every changed cell, and an
+       own check compares every line with both DEFs; it is seen to fail on a
+       list with one wrong master.
+     - ``make change-list``, ``make test-change-list``
+   * - J4
+     - medium
+     - The worst VDD point rose by 1.7 mV while the power around it fell,
+       with no cause found.
+     - Traced in the solve: no current near the node rose and no supply wire
+       changed. The solver's rail nodes on a dead-end stub moved when a
+       filler 15 um away changed, which raised the stub's modelled
+       resistance. The stub itself is release 2.1's grid and is not changed.
+     - ``make drop-trace``, ``make test-drop-trace``
+   * - J5
+     - medium
+     - The timing model was compared with the flat block in ``func`` at
+       833 ps at the slow and fast corners only, and no view modelled scan
+       shift.
+     - Shift models at every corner, and a model check of every mode of both
+       grades at every corner, setup and hold, each with its bound.
+     - ``make model-check``, ``make test-model-check``
+   * - J6
+     - medium
+     - The clear tests placed each counter event in one shape, no clear met a
+       reset, no counter reached its wrap, and the two simulators drew
+       different record sizes from one call.
+     - Tests from the interface specification: clears with events before,
+       on and after the clearing edge, clears in the first and last cycle of
+       each reset and after it, each counter through its wrap in the register
+       unit's bench, and the draws in separate statements. Two of them fail
+       on the released block and stand as open items.
+     - ``+test=registers``, ``+test=mbist_fault``, the register unit bench

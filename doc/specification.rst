@@ -1476,7 +1476,9 @@ Power recovery
 --------------
 
 Release 2.2 takes release 2.1's routed layout and gives back standard-cell
-power where its extracted timing has room. The function, the netlist logic,
+power where its extracted timing has room. Release 2.3 runs the same stage
+with the corrections described under Placement and routing, so it too starts
+from release 2.1's layout. The function, the netlist logic,
 the clock tree's cells, the pins, the outline, the macros, the power grid, the spare
 cells, the tie pairs and the scan chain order stay release 2.1's, so the
 test patterns stay valid and the revision fields (``IDCODE`` 0x2D47_C001,
@@ -1669,6 +1671,11 @@ Methods, in the order of the stage
    endpoints has lost a buffer already. Its loads move to its input net. The
    slacks of a net whose loads moved are not valid until it is routed again,
    so this is the last change before routing.
+7. Steps 2 and 3 once more on the extracted routed wires (release 2.3).
+   Routing gave some paths more slack than the stage read before it, and a
+   flavour swap needs no new wire, so the same floors apply and nothing is
+   routed again. On release 2.1's layout this moved 290 more flops and 193
+   more data cells to RVT.
 
 The clock tree's buffers and gates, the spares and tie cells, the SRAMs and
 the fill and tap cells are not touched in the release.
@@ -1691,15 +1698,35 @@ No unchanged cell moves. A changed cell keeps its place and orientation and
 is no wider than it was: a flavour swap keeps the cell's layout apart from
 the threshold implant, a smaller size is narrower, and a delay cell has its
 buffer's width. A removed buffer leaves a gap that fill and decap cells take.
-A flavour swap keeps every pin shape. The nets on the pins of every resized
-cell or delay cell and the input net of every removed buffer lose their
-detailed wires and are routed again by incremental global and detailed
-routing. The incremental global router follows every edit from the first,
-so it re-routes the nets of flavour-swapped cells as well: 17,262 nets have
-new wires in the release (170 of them clock leaf nets), against the 7,390
-that the stage marks. The rounds after routing judge every changed cell on
-those new wires. Every change goes to a list (instance, master before
-and after, slack before and after), which is a hand-off view.
+
+The kit's L, R and SL variants of a cell have the same pin and obstruction
+shapes on every routing and cut layer, and differ only in their threshold
+implant layers. A flavour swap therefore leaves every wire connected and
+clear, and its nets keep release 2.1's wires. A smaller size or a delay cell
+has other pin shapes, so the nets on its pins are routed again, as is the
+input net of every removed buffer, which takes the buffer's loads. The stage
+compares the masters' shapes itself, rather than trusting the names, and
+makes the changes of footprint and the removals with the incremental global
+router following them, after the flavour swaps. The router then routes
+exactly those nets (7,252 in release 2.3), and the detailed router may move
+a sound wire of another net aside to make way (381 nets, 6 of them clock
+nets, each within 0.12 um of a marked net's changed wires). Every other net, and
+every other clock net, keeps release 2.1's wires. The stage lists the nets
+that it marks and the nets that the router laid again, and the new wires
+check holds the release's DEF to those lists.
+
+Release 2.2's stage opened the incremental global router before its first
+edit, so the router took every swap as a change of pins and laid the nets of
+every changed cell again: 17,262 nets had new wires (923 of them the removed
+buffers' output nets), 152 of them clock nets by the new wires check.
+
+The rounds after routing judge every changed cell on the new wires. A cell
+that goes back to its old master in those rounds is routed again only where
+the footprint changes. Every change goes to a list (instance, master before
+and after, slack before and after), which is a hand-off view. The master
+before is always release 2.1's, also for a buffer that the stage first made
+a delay cell or a smaller size and then removed, and the change list check
+compares every line with both DEFs.
 
 Checks of the result
 ~~~~~~~~~~~~~~~~~~~~
