@@ -16,8 +16,8 @@ ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 WIRING = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
 # A net that the detailed router moves aside to make room for a new wire keeps its changes next to that wire,
-# within 0.2 um in release 2.2. We allow three global routing cells, room for a net moved in turn by a moved
-# neighbour and well inside the router's repair window of seven.
+# within 0.2 um in release 2.2 and 0.12 um in release 2.3. We allow three global routing cells, room for a net
+# moved in turn by a moved neighbour.
 DISTANCE_GCELLS = 3
 
 
