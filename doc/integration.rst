@@ -241,23 +241,26 @@ counted from the bump pads to the cells. The top must therefore hold every bump 
 supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
-On the routed layout of release 2.2 the sign-off command solves both rails
+On the routed layout of release 2.3 the sign-off command solves both rails
 for the sustained run's power, fed only at the bump pads. In the 1.2 GHz
-grade the worst static drop is 13.92 mV (1.99%) on VDD and 8.84 mV (1.26%)
-on VSS at 110.18 mW, which is 2.49% and 1.58% at 1.25 times that power,
-against 3%. In the 1.0625 GHz grade it is 1.76% and 1.12% at 97.68 mW
-(2.20% and 1.40%). The VDD peak is the node of a clock buffer 2.6 um from
-``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as in releases 2.0 and
-2.1, and the VSS peak is 2.2 um from ``u_ingest.u_buf_b_hi``. Both are local.
-Release 2.1 had 12.22 mV at the same VDD point, and why the recovery raised
-it while the power around it fell is not known (record "Release 2.2: power
-recovery on release 2.1's layout", Drop).
+grade the worst static drop is 13.93 mV (1.99%) on VDD and 8.84 mV (1.26%)
+on VSS at 110.15 mW, which is 2.49% and 1.58% at 1.25 times that power,
+against 3%. In the 1.0625 GHz grade it is 1.76% and 1.12% at 97.65 mW
+(2.20% and 1.40%). The VDD peak is at the end of a rail stub beside a clock
+buffer 2.6 um from ``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as
+in releases 2.0 to 2.2, and the VSS peak is 2.2 um from
+``u_ingest.u_buf_b_hi``. Both are local. Release 2.1 had 12.22 mV at the
+same VDD point. The stub reaches the grid from one end only, and the solve
+models it by where the cells' pins lie, so a change of cells 15 um away
+raised its modelled resistance in release 2.2; no current near it rose and
+no supply wire changed (record "Release 2.3: hand-off corrections on
+release 2.2's stage", The drop at release 2.1's worst VDD point).
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
 1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.1 and 72.8 mW in all. ``make
 drop-maps`` draws the maps of both rails and their figures from a sign-off
-run's output; the record "Release 2.2: power recovery on release 2.1's
-layout" has the figures of release 2.2 and ``runs/`` its maps at 1.2 GHz,
+run's output; the record "Release 2.3: hand-off corrections on release
+2.2's stage" has the figures of release 2.3 and ``runs/`` its maps at 1.2 GHz,
 and the record
 "Static drop on the peak workload" the method.
 
@@ -391,6 +394,50 @@ the east stream outputs, from 74.5 to 35.0 ps on the index inputs and from
 release 2.1's release run against release 2.2's build). Every port budget is
 met, and hold at FF grew at the ports. The top must time the block again with
 the new Liberty.
+
+Release 2.3, hand-off corrections
+---------------------------------
+
+Release 2.3 is made by the same power recovery on release 2.1's layout,
+with the stage's routing, its list of changes and the views corrected
+(Mysid-GC specification, Power recovery). The function, the scan chains and
+their order, the revision fields (``IDCODE`` 0x2D47_C001, ``ID``
+0x4D47_4302), the spare cells and tie pairs, the outline, the pins, the pin
+order, the abstract and the power grid are release 2.1's, so the test
+patterns stay valid. Only the nets whose pins moved have new wires, and 381
+nets that the router moved aside for them, six of them clock nets; every
+other net keeps release 2.1's wires.
+
+What the top reloads for release 2.3, against release 2.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against release 2.2
+   * - Pin order, LEF abstract, scan chain order, spare cells and revision
+       tie pairs
+     - Identical (all still release 2.1's)
+   * - Netlist, DEF, GDS, parasitics
+     - New: 478 more design cells are RVT (41,746 against 41,268), and 10,137
+       fewer nets have new wires against release 2.1
+   * - Liberty, each corner
+     - New, and the shift models are new views (see Timing model)
+   * - Plain SDC
+     - Same modes, grades and corners
+   * - Changed cells
+     - New: a removed buffer's master is now release 2.1's
+   * - Nets routed again
+     - New: ``release/power_marked_nets.txt`` and
+       ``release/power_relaid_nets.txt`` in the build folder
+
+The model check now compares the timing models with the flat block in
+every mode of both grades at the slow, typical and fast corners, setup and
+hold (see Timing model). The block draws 110.15 and 97.65 mW at 833 ps and
+941 ps on the sustained workload at the typical corner (release 2.2: 110.18
+and 97.68 mW). Setup at SS is +29.8 ps at 833 ps and +89.8 ps at 941 ps,
+and hold +13.4 ps at FF. The static drop at 1.25 times the 833 ps power is
+2.49% on VDD and 1.58% on VSS, as in release 2.2.
 
 Metal-only fixes
 ----------------
