@@ -1737,8 +1737,12 @@ both grades on the new layout with a frozen table against release 2.1's
 final DEF: ports, pins, pin order, outline, the placement of every start
 cell, the clock tree, the netlist logic and the M8 and M9 supply layers with
 V7 and V8. The removed hold buffers are listed as allowed changes, and goals
-hold the moved and added cells to none and the removed ones to one for each
-of release 2.1's 2,014 hold chains.
+hold the moved and added cells to none, the removed ones to one for each
+of release 2.1's 2,014 hold chains, and the nets with new wires to the sum
+of the stage's two lists of nets. ``make new-wires`` names every net with
+new wires that the stage did not mark and every clock net whose wiring
+differs from release 2.1's, each with its cause, and ``make change-list``
+holds every line of the list of changed cells to both DEFs.
 ``make unchanged-views`` holds the abstract, the pins, the die area and the
 rows to release 2.1's byte for byte. Its
 ``equiv`` and ``rtl`` checks, the gate-level runs (scan shift through every
@@ -2406,7 +2410,9 @@ Release 2.2 (layout of the power recovery on release 2.1) changes no
 logic. It has 923 fewer hold buffers, taken out of their chains, and every
 other cell where release 2.1 had it, with 19,302 cells of another flavour,
 size or kind (Power recovery). Its SLVT cells are 1,034, since the recovery
-moves cells to RVT.
+moves cells to RVT. Release 2.3 has release 2.2's cells by unit, with
+19,777 of another master than release 2.1's and 978 SLVT cells, since its
+stage moves more flops and data cells to RVT on the routed wires.
 
 .. list-table:: Placed cells by unit, final netlists
    :header-rows: 1
