@@ -263,8 +263,10 @@ Open and not measured, each written down in runs/ or doc/:
   and in four states so does the registers run, whose TAP was never clocked
   (`tb/pending`). On the final netlist the registers run stops at the same
   check from every start state, with `tdo` at 1 outside Shift-IR and
-  Shift-DR first, while the synthesized netlist reaches the parser case; why
-  the two netlists differ there was not traced. The block goes out without a
+  Shift-DR first, while the synthesized netlist reaches the parser case. The
+  TAP's registers clear only on `tck` edges, so until `tck` first runs they
+  hold the start state, and why the two netlists' start states end
+  differently there was not traced. The block goes out without a
   fix. The existing core reset runs hold `rst_n` low for 15 cycles, one
   under the 16-cycle minimum; the new cases use 16.
 - At 8 window entries the sustained run takes 910 cycles a page, not the
