@@ -50,8 +50,9 @@ frozen check), 152 of them clock nets.
 
 The kit's L, R and SL variants of every cell have the same pin and
 obstruction shapes on the routing and cut layers (all 424 pairs of the
-three libraries, compared by the stage's own shape check), while the delay
-cells differ from the buffers that they replace. The stage now makes the
+three libraries, compared in a layout session with the stage's own shape
+comparison), while the delay cells differ from the buffers that they
+replace. The stage now makes the
 flavour swaps with the router closed, decides every change as before, and
 then makes the changes of footprint (4,440 cells) and the removals again
 with the incremental global router following them. It writes the nets that
