@@ -48,11 +48,10 @@ with the nets of its moved pins derived from its list of changes, counts
 16,339 nets with new wiring and 923 removed nets (17,262, as sign-off's
 frozen check), 152 of them clock nets.
 
-The kit's L, R and SL variants of every cell have the same pin and
-obstruction shapes on the routing and cut layers (all 424 pairs of the
-three libraries, compared in a layout session with the stage's own shape
-comparison), while the delay cells differ from the buffers that they
-replace. The stage now makes the
+The kit's L, R and SL variants of a cell have the same pin and obstruction
+shapes on the routing and cut layers, while the delay cells differ from the
+buffers that they replace. The stage does not rely on the names: it
+compares the shapes of the two masters of every change. The stage now makes the
 flavour swaps with the router closed, decides every change as before, and
 then makes the changes of footprint (4,440 cells) and the removals again
 with the incremental global router following them. It writes the nets that
