@@ -152,7 +152,8 @@ $(BUILD)/power.sha: $(BUILD)/base.ok FORCE
 $(FINAL)/final.odb: $(BUILD)/power.sha
 	BUILD=$(BUILD) POWER_CLASSES="$(POWER_CLASSES)" $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl > /dev/null || { tail -20 $(BUILD)/power.log; exit 1; }
 	@grep "^timing:\|^power:\|DRT-0199" $(BUILD)/power.log | tail -12
-	python3 scripts/new_wires.py --base-def $(BASE)/final.def --def $(FINAL)/final.def \
+	@rm -f $(FINAL)/power_relaid_nets.txt
+	python3 scripts/new_wires.py --base-def $(BUILD)/power_routed_from.def --def $(FINAL)/final.def \
 	  --marked $(FINAL)/power_marked_nets.txt --write-relaid $(FINAL)/power_relaid_nets.txt
 
 $(FINAL)/power_changes.txt: $(FINAL)/final.odb ;

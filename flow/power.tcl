@@ -207,6 +207,9 @@ proc limit_misses {} {
     return $pins
 }
 
+# Once the nets are routed, a cell goes back only to the master that it was routed with, which kept_masters
+# holds, so that no pin moves without the router.
+set kept_masters {}
 proc restore_limit_misses {} {
     while {[llength [set misses [limit_misses]]] > 0} {
         set restored 0
@@ -218,9 +221,15 @@ proc restore_limit_misses {} {
                 if {![dict exists $::changed $inst_name]} continue
                 set inst [get_cells $inst_name]
                 set old_master [dict get $::changed $inst_name]
+                if {[dict exists $::kept_masters $inst_name]} {
+                    set old_master [dict get $::kept_masters $inst_name]
+                }
+                if {[get_property $inst ref_name] eq $old_master} continue
                 puts $::changes [format "undone %s %s %s" $inst_name [get_property $inst ref_name] $old_master]
                 replace_cell $inst $old_master
-                dict unset ::changed $inst_name
+                if {$old_master eq [dict get $::changed $inst_name]} {
+                    dict unset ::changed $inst_name
+                }
                 incr restored
             }
         }
@@ -578,6 +587,9 @@ proc route_touched {nets} {
     detailed_route -output_drc $::reports/power_drc.rpt -verbose 1
     return $count
 }
+# The layout before the router's first pass, for the list of nets that the router laid again beyond the
+# marked ones
+write_def $::env(BUILD)/power_routed_from.def
 puts "power: [route_touched [dict keys $touched_nets]] nets routed again"
 
 # Setup on the new wires
@@ -622,6 +634,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # The routed wires gave some paths more slack than the estimates before routing, and a flavour swap needs no
 # new wire, so the flavour classes run once more on the extracted routed layout.
 extract_parasitics -for_timing
+dict for {name master} $changed {
+    dict set kept_masters $name [get_property [get_cells $name] ref_name]
+}
 puts "power: [flop_flavours] more flops and [logic_flavours] more logic and buffer cells to RVT on the routed wires"
 close $changes
 
