@@ -436,9 +436,12 @@ def check(base, release, marked, relaid, sizes, table_path):
         else:
             distance, cause = grid.nearest(boxes(added_elements + lost_elements), limit, DISTANCE_GCELLS + 1)
             if on_pins:
+                # The stage marks every net of a cell whose pins moved, so such a net must be marked.
                 more = f" and {len(on_pins) - 1} more" if len(on_pins) > 1 else ""
-                reason = f"cell {on_pins[0]} on its pins{more}"
+                reason = None
                 counts[status, "pins"] += 1
+                failures.append(f"{name} (line {net.line}): on the pins of {on_pins[0]}{more}, which moved pins or "
+                                f"was removed, but not marked")
             elif distance <= limit:
                 reason = cause
                 counts[status, "near"] += 1
@@ -450,7 +453,7 @@ def check(base, release, marked, relaid, sizes, table_path):
                 failures.append(f"{name} (line {net.line}): connections changed but the net is not marked")
         if status == "unlisted":
             failures.append(f"{name} (line {net.line}): new wires but on neither the marked nor the relaid list")
-        elif reason is None:
+        elif reason is None and not on_pins:
             nearest = "nothing within the search" if cause is None else f"nearest {cause} at {distance / units:.2f} um"
             failures.append(f"{name} (line {net.line}): relaid with no changed cell on its pins and no marked net or "
                             f"changed cell within {limit / units:.2f} um, {nearest}")
@@ -479,7 +482,7 @@ def check(base, release, marked, relaid, sizes, table_path):
     for failure in failures:
         print(f"new wires: FAIL {failure}")
     print(f"new wires: {len(changes)} nets with new wires: {counts['marked']} marked, {counts['relaid']} relaid "
-          f"({counts['relaid', 'pins']} with a changed cell on their pins, {counts['relaid', 'near']} near a marked "
+          f"({counts['relaid', 'pins']} unmarked on the pins of a changed cell, {counts['relaid', 'near']} near a marked "
           f"net or changed cell), {counts['unlisted']} on neither list")
     print(f"new wires: {counts['relaid'] + counts['unlisted']} extra nets beyond the marked ones, "
           f"{counts['clock']} clock nets, {counts['reconnected']} with changed connections")
@@ -499,7 +502,7 @@ def write_table(path, rows, distance):
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     with open(path, "w") as file:
         file.write(f"Nets whose routing differs from the base layout, with the wires, vias and patches added and "
-                   f"lost. A relaid net needs a changed cell on its pins, or a marked net or changed cell within "
+                   f"lost. A relaid net must not be on the pins of a changed cell, and needs a marked net or changed cell within "
                    f"{distance:.2f} um of its changes. The last column is the distance to the nearest of these.\n\n")
         rule = "  ".join("=" * width for width in widths)
         file.write(rule + "\n")

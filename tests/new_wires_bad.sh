@@ -1,6 +1,7 @@
 #!/bin/sh
 # The new wires check must pass a marked net with new wires and a relaid neighbour, and fail on a net with new
-# wires on neither list, a relaid clock net far from every change and a marked net left off its list.
+# wires on neither list, a relaid clock net far from every change, a marked net left off its list and a relaid
+# net on the pins of a resized cell.
 # Usage: new_wires_bad.sh DEF LEF...
 set -u
 def=$1
@@ -80,7 +81,7 @@ write_list marked.txt "$marked"
 write_list relaid.txt "$near"
 if ! "$python" scripts/new_wires.py --base-def "$def" --def "$work/near.def" --marked "$work/marked.txt" \
     --relaid "$work/relaid.txt" --lef $lefs --table "$work/table.txt" > "$work/near.log" 2>&1 \
-    || ! grep -q "new wires: 2 nets with new wires: 1 marked, 1 relaid (0 with a changed cell on their pins, 1 near" \
+    || ! grep -q "new wires: 2 nets with new wires: 1 marked, 1 relaid (0 unmarked on the pins of a changed cell, 1 near" \
         "$work/near.log"; then
     echo "new wires test: a marked net and its relaid neighbour do not pass, so the cases show nothing"
     cat "$work/near.log"
@@ -102,4 +103,21 @@ fi
 write_list marked.txt
 write_list relaid.txt "$near"
 check_case unmarked near "FAIL $marked (line $marked_line): new wires but on neither the marked nor the relaid list" 2
+
+# A cell on the relaid neighbour's pins resized, so that the neighbour should have been marked
+cell=$(awk -v name="$near" '
+    /^NETS / { nets = 1 }
+    nets && /^    - / && $2 == name {
+        for (i = 3; i < NF; i++) if ($i == "(" && $(i + 1) != "PIN") { print $(i + 1); exit }
+    }' "$work/near.def")
+[ -n "$cell" ] || { echo "new wires test: no cell on $near"; exit 1; }
+awk -v cell="$cell" '
+    /^COMPONENTS / { components = 1 }
+    /^END COMPONENTS/ { components = 0 }
+    components && /^    - / && $2 == cell { $3 = ($3 == "BUFx2_ASAP7_75t_R") ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"; $0 = "    " $0 }
+    { print }' "$work/near.def" > "$work/resized.def"
+near_line=$(awk -v name="$near" '/^    - / && $2 == name { print NR; exit }' "$work/resized.def")
+write_list marked.txt "$marked"
+write_list relaid.txt "$near"
+check_case resized resized "FAIL $near (line $near_line): on the pins of $cell" 1
 exit $status
