@@ -267,15 +267,19 @@ foreach net {VDD VSS} {
         }
     }
 
-    # The node traced is the reference's, where the reference names one that this layout has
+    # The node traced is the reference's, which this layout must have too
     set node $worst
-    if {$reference ne "" && [file readable $reference/$net.node]} {
+    if {$reference ne ""} {
+        if {![file readable $reference/$net.node]} {
+            error "drop_trace: the reference names no node on $net ($reference/$net.node)"
+        }
         set file [open $reference/$net.node]
         set named [string trim [read $file]]
         close $file
-        if {[dict exists $voltages $named]} {
-            set node $named
+        if {![dict exists $voltages $named]} {
+            error "drop_trace: the reference's node $named on $net is not in this layout"
         }
+        set node $named
     }
     if {$worst eq "" || ![dict exists $voltages $node]} {
         error "drop_trace: no worst node found on $net"
