@@ -652,9 +652,11 @@ case.
      - Flavour swaps, whose pin and obstruction shapes the stage compares, are
        made with the router closed; changes of footprint and removals are
        made again with it following. The stage lists the nets that it marks
-       and those that the router laid again, sign-off bounds the nets with
-       new wires by the two, and an own check names every extra net and every
-       changed clock net with its cause.
+       and those that the router's passes changed beyond them, sign-off
+       bounds the nets with new wires by the two, and an own check names
+       every extra net and every changed clock net with its cause, and fails
+       on a net changed outside the router's passes or left unmarked on a
+       resized or removed cell's pins.
      - ``make new-wires``, ``make test-new-wires``; sign-off's ``frozen`` and
        ``goals``
    * - J3

@@ -1710,7 +1710,8 @@ makes the changes of footprint and the removals with the incremental global
 router following them, after the flavour swaps. The router then routes
 exactly those nets (7,252 in release 2.3), and the detailed router may move
 a sound wire of another net aside to make way (381 nets, 6 of them clock
-nets, each within 0.12 um of a marked net's changed wires). Every other net, and
+nets, each within 0.12 um of a marked net's changed wires or of a removed
+or resized cell). Every other net, and
 every other clock net, keeps release 2.1's wires. The stage lists the nets
 that it marks and the nets that the router laid again, and the new wires
 check holds the release's DEF to those lists.

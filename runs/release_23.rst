@@ -55,9 +55,11 @@ compares the shapes of the two masters of every change. The stage now makes the
 flavour swaps with the router closed, decides every change as before, and
 then makes the changes of footprint (4,440 cells) and the removals again
 with the incremental global router following them. It writes the nets that
-it routes (``release/power_marked_nets.txt``), and the make rule adds the
-nets whose wires differ from release 2.1's beyond those
-(``release/power_relaid_nets.txt``).
+it routes (``release/power_marked_nets.txt``) and a DEF of the layout just
+before the router's first pass, and the make rule lists the nets that the
+router's passes changed beyond the marked ones, from that DEF and the final
+one (``release/power_relaid_nets.txt``). A net that changed before routing,
+or that the stage changed in any other way, is therefore on neither list.
 
 .. list-table:: Nets with new wires against release 2.1's DEF
    :header-rows: 1
@@ -79,7 +81,8 @@ nets whose wires differ from release 2.1's beyond those
      - 7,252 (5,821 / 1,431)
    * - Moved aside by the router
      - not listed
-     - 381, each within 0.12 um of a marked net's changed wires
+     - 381, each within 0.12 um of a marked net's changed wires or of a
+       removed or resized cell
    * - Clock nets with new wiring
      - 152
      - 6
@@ -95,15 +98,21 @@ wires check (``make new-wires``) compares every net's wires, vias and
 patches in both DEFs, and fails on a net with new wires that is on neither
 list, on a net moved aside with no marked net, removed cell or cell of
 another footprint within three global routing cells (1.71 um), and on
-changed connections of a net that is not marked. A flavour swap is no cause.
+changed connections of a net that is not marked. A net moved aside that is
+on the pins of a removed or resized cell fails too, since the stage marks
+every net of such a cell. A flavour swap is no cause; the check tells it by
+the cell names, where the stage compares shapes.
 Its bad-input test fails it on a clock net moved far from any change, on
-the same net listed as moved aside, and on a marked net left off its list.
+the same net listed as moved aside, on a marked net left off its list and
+on a net moved aside next to a resized cell.
 Sign-off bounds ``nets_rerouted`` by the sum of the two lists (7,633).
 
 The skew did not fall back to release 2.1's 26.0 ps. The clock tree's wires
-are release 2.1's but for the six nets above, and more flops are RVT than in
-release 2.2 (see Flavours on the routed wires), whose clock pins load the
-leaves a little less. The plan's 30, 80 and 350 ps hold.
+are release 2.1's but for the six nets above, while 12,402 scan flops are RVT,
+whose clock pins load the leaves about 3% less than LVT ones; which leaves
+set the 28.2 ps was not traced. Sign-off's own clock skew figure was
+28.0 ps both in this release and in a trial without the flavour pass on the
+routed wires. The plan's 30, 80 and 350 ps hold.
 
 Flavours on the routed wires
 ----------------------------
@@ -111,8 +120,9 @@ Flavours on the routed wires
 With flavour swaps free of routing, the stage runs its flop and logic
 flavour classes once more on the extracted routed layout, under the same
 floors. On the rebuilt base this moved 290 more flops and 193 more data
-cells to RVT. The layout estimate with the workload activity of a sign-off
-run put the standard cells at 28.933 mW against 28.956 mW without this step,
+cells to RVT. ``make power-estimate`` on the stage's databases with and without this
+step, with the workload activity of a sign-off trial of the release without
+it, put the standard cells at 28.933 mW against 28.956 mW,
 and the stage's own slack went from +24.6 to +24.3 ps of setup and from
 +13.3 to +13.8 ps of hold. Without it, a sign-off trial of the release
 measured 28.0787 mW against release 2.2's 28.0774 mW, 1.3 uW more; the
@@ -279,22 +289,23 @@ stopped. In four states the registers run fails on the same path, since its
 TAP was never clocked.
 
 With the registers run failing, sign-off cannot measure coverage and
-mutants. A copy of the bench with only the two failing checks turned into
-messages gave 100% of lines and branches and 29 of 30 and 19 of 20 mutants,
-as release 2.2's bench: the new tests kill neither survivor (``gc_liveness``
-line 409, ``gc_repacker`` line 276), which fits the argument that neither
-can reach a port (record "Surviving mutants and coverage"). That copy is
-not part of the project, so those figures are not sign-off's. The bench
-still has twelve runs; the registers run simulates 21 us against 17 us, and
-sign-off's simulation of every run took 2.68 s against 2.60 s.
+mutants, so whether the new tests kill either survivor (``gc_liveness``
+line 409, ``gc_repacker`` line 276) is not measured. The bench still has
+twelve runs; the registers run simulates 21 us against 17 us, and
+sign-off's RTL simulation of every run (``rtl_simulation_s``) took 2.67 s at
+833 ps and 2.72 s at 941 ps, against release 2.2's 2.77 and 2.75 s.
 
 Sign-off
 --------
 
-Record runs of both grades on the build of commit e281847, a fresh clone
-with an empty build folder and home folder (release DEF
-1caed0d6a3dc04305d04efd03aef51a6), wrote the record of figures
-(runs/signoff.csv, commit d7ecdab). Before them, every own check of ``make
+Record runs of both grades on the build of commit e281847 (release DEF
+1caed0d6a3dc04305d04efd03aef51a6) wrote the record of figures
+(runs/signoff.csv, commit d7ecdab). That build was made in a fresh clone
+of commit 74e4462 with an empty build folder and home folder, from
+synthesis; the clone was then brought to commit 14ac92b, whose flavour pass
+on the routed wires redid the power stage and the views, and to e281847,
+which changed tests and documents and redid no stage but synthesis, with the
+same netlist. Before them, every own check of ``make
 signoff`` passed on the same layout, the new change list, new wires and
 model checks with their bad-input tests among them. Both runs ended in
 SIGNOFF OPEN, every check passed but the rows of the two failing tests:

@@ -102,7 +102,7 @@ figure = "cells_removed"
 max = 2014
 
 # Nets with new wires: those whose pins moved (7,252) and those that the router moved aside to make way (381),
-# as the stage lists them
+# as the stage listed them in the record build of commit e281847
 [[goal]]
 figure = "nets_rerouted"
 max = 7633

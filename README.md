@@ -58,7 +58,8 @@ to J6), and the findings with their figures in the record "Release 2.3:
 hand-off corrections on release 2.2's stage".
 
 The sign-off runs of both grades with the record flag on the build of
-commit e281847 ended in SIGNOFF OPEN: every check passed (26 in each) but
+commit e281847 (a fresh clone built from commit 74e4462 on, its stages
+redone as the code changed) ended in SIGNOFF OPEN: every check passed (26 in each) but
 the bench, coverage, mutant and gate-level rows of the two failing tests,
 which are open. A release run (`make signoff SIGNOFF_FLAGS=--release`) of a
 fresh clone of commit f96ffa5 had not ended when this was written; under
@@ -117,7 +118,7 @@ runs.
 | MBIST on the final netlist | passes | the `mbist` run passes in sign-off's gate-level runs; the `mbist_fault` run fails at its new TAP reset check (open) | |
 | Scan shift through all 16 chains, four-state reset run | pass | pass (`make scan-shift`, `make reset-x`) | |
 | Timing model against the flat block | every mode of both grades, every corner | 30 comparisons, every one within +3 / -50 ps (`make model-check`) | |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | not measured by sign-off while the registers run fails (open); a copy of the bench without the two failing checks gave 100%, 100%, 29 of 30 and 19 of 20 | |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | not measured while the registers run fails (open); release 2.2's bench gave 100%, 100%, 29 of 30 and 19 of 20 | |
 | DRC, LVS, routing, antennas | clean | clean (ASAP7 has no antenna rules) | |
 
 The drop at 1.25 times the power is scaled from the sign-off command's solve
@@ -204,7 +205,7 @@ Open and not measured, each written down in runs/ or doc/:
   need most hold buffers out. Of three attempts, the third (smaller clock
   leaf buffers) was dropped for a free-flop skew of 31.5 ps against 30. The
   attempts' power figures are estimates of the layout session, not sign-off
-  runs. Sign-off passes, since its limits hold no power target.
+  runs. Sign-off's limits hold no power target.
 - The stage reads neither the router's DRC report nor the antenna check
   (sign-off's `routing` judges both). Its limit check stops on a report
   line that it cannot read, a guard that has not yet been seen to fail. The
@@ -250,10 +251,8 @@ Open and not measured, each written down in runs/ or doc/:
 - The clear tests place the parser events in two shapes. In the second, a
   good record that ends inside its last beat is counted one cycle before the
   specification's parser timing (Record parser), so the registers run fails
-  and sign-off cannot measure coverage and mutants (`tb/pending`). A copy
-  of the bench without the two failing checks gave the specification's bars
-  (100%, 100%, 29 of 30, 19 of 20), and the new tests kill neither survivor;
-  that copy is not sign-off's. Clears next to core and TAP resets pass, and
+  and sign-off cannot measure coverage and mutants (`tb/pending`), so the
+  new tests' effect on the two survivors is not measured either. Clears next to core and TAP resets pass, and
   the register unit bench takes every counter through its wrap. Either the
   parser or the specification's paragraph is wrong; the block goes out
   unchanged.
@@ -261,12 +260,14 @@ Open and not measured, each written down in runs/ or doc/:
   `tck` period once `tck` runs again, because the `trst_n` synchronizer
   releases before the TAP registers clear. The mbist_fault run fails on it,
   and in four states so does the registers run, whose TAP was never clocked
-  (`tb/pending`). On the final netlist the registers run stops at the same
-  check from every start state, with `tdo` at 1 outside Shift-IR and
-  Shift-DR first, while the synthesized netlist reaches the parser case. The
-  TAP's registers clear only on `tck` edges, so until `tck` first runs they
-  hold the start state, and why the two netlists' start states end
-  differently there was not traced. The block goes out without a
+  (`tb/pending`). In the gate-level runs the outcome of the registers run
+  depends on the start state, since the TAP's registers clear only on `tck`
+  edges and hold the start state until `tck` first runs: on the final
+  netlist, seed 3 reaches the parser case, seeds 2 and all ones stop at the
+  BIST select check (edge 7610 at 833 ps) and seed 1 at `tdo` at 1 outside
+  Shift-IR and Shift-DR (edge 7594); on the synthesized netlist, all ones
+  stop at the BIST select check and the seeds reach the parser case. The
+  block goes out without a
   fix. The existing core reset runs hold `rst_n` low for 15 cycles, one
   under the 16-cycle minimum; the new cases use 16.
 - At 8 window entries the sustained run takes 910 cycles a page, not the
