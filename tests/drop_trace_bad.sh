@@ -1,6 +1,6 @@
 #!/bin/sh
 # The drop trace must fail on a sign-off run of another layout, on limits without the SRAMs' power, on a missing
-# feed point file and on a reference whose shares table is cut short.
+# feed point file, on a reference whose shares table is cut short and on a reference node that the layout lacks.
 # Usage: drop_trace_bad.sh DEF RUN OTHER_RUN SOURCES LIMITS REFERENCE WORK (GRID_SOLVER in the environment)
 set -e
 def=$1
@@ -14,7 +14,7 @@ status=0
 
 [ -s "$reference/VDD.shares.tsv" ] || { echo "drop trace test: $reference is needed to build the cases (make drop-trace)"; exit 1; }
 rm -rf "$work"
-mkdir -p "$work/nolimits" "$work/nosources" "$work/cut"
+mkdir -p "$work/nolimits" "$work/nosources" "$work/cut" "$work/nonode"
 
 # Cases
 grep -v "^fakeram_" "$limits" > "$work/nolimits/limits.toml"
@@ -22,6 +22,8 @@ cp "$sources/VSS.vsrc" "$work/nosources/"
 cp "$reference"/*.node "$reference"/*.grid.txt "$reference"/*.shares.tsv "$work/cut/"
 head -100 "$reference/VDD.shares.tsv" > "$work/cut/VDD.shares.tsv"
 printf 'u_cut\tBUFx2_ASAP7_75t_R\t1.0\n' >> "$work/cut/VDD.shares.tsv"
+cp "$reference"/*.node "$reference"/*.grid.txt "$reference"/*.shares.tsv "$work/nonode/"
+echo "u_no_such_node" > "$work/nonode/VDD.node"
 
 trace() {
     name=$1
@@ -30,7 +32,7 @@ trace() {
 }
 
 for item in "other:does not fit this layout" "nolimits:states no power for fakeram" "nosources:no feed points" \
-            "cut:unreadable line"; do
+            "cut:unreadable line" "nonode:is not in this layout"; do
     name=${item%%:*}
     message=${item#*:}
     case $name in
@@ -38,6 +40,7 @@ for item in "other:does not fit this layout" "nolimits:states no power for faker
         nolimits) settings="SIGNOFF_OUT=$run TRACE_SOURCES=$sources TRACE_LIMITS=$work/nolimits/limits.toml" ;;
         nosources) settings="SIGNOFF_OUT=$run TRACE_SOURCES=$work/nosources TRACE_LIMITS=$limits" ;;
         cut) settings="SIGNOFF_OUT=$run TRACE_SOURCES=$sources TRACE_LIMITS=$limits TRACE_REFERENCE=$work/cut" ;;
+        nonode) settings="SIGNOFF_OUT=$run TRACE_SOURCES=$sources TRACE_LIMITS=$limits TRACE_REFERENCE=$work/nonode" ;;
     esac
     mkdir -p "$work/$name"
     # shellcheck disable=SC2086
