@@ -396,7 +396,10 @@ Not checked
 - The hook's OpenROAD branch was run on a DEF only, since OpenROAD cannot
   read the layout tool's database.
 - The drop trace covers the worst node of each rail only, and it has no
-  bad-input case for shares that do not add up or a missing worst node.
+  bad-input case for shares that do not add up or a missing worst node
+  (its test sees it fail on another layout's run, limits without the SRAMs'
+  power, missing feed points, a cut shares table and a reference node that
+  the layout lacks).
   The stub's true resistance was not found apart from the solver's nodes;
   scaled to the 149.9 ohm case, the node would read about 2.6% at 1.25
   times the power.
