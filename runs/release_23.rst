@@ -378,9 +378,27 @@ clock buffer at the node draws 51.05 uA against release 2.1's 50.51 uA.
 The release run
 ---------------
 
-A release run (``make signoff SIGNOFF_FLAGS=--release``) of a fresh clone of
-commit f96ffa5, with an empty build folder and home folder, had not ended
-when this record was written.
+``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit
+6d4f0ca, with an empty build folder and an empty home folder, rebuilt
+release 2.1's layout from synthesis (``base DEF is release 2.1's
+(394049793a9da2fa5ad34564c08e57ab)``), ran the power recovery, whose release
+DEF is the record build's (1caed0d6a3dc04305d04efd03aef51a6), built every
+view and passed every own check. Under the release bars an open row fails,
+so both grades failed on the rows of the two failing tests and passed every
+other check, the record included:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL mysid_gc_1200 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+   SIGNOFF FAIL mysid_gc (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+
+Make's exit status was 2, after 5,286 s. Its drop maps gave the record's
+figures (VDD 2.49% and VSS 1.58% at 1.25 times the 833 ps power). An
+earlier release run of commit f96ffa5 was stopped in its second grade when
+the relaid list and the post-route limit guard changed; its first grade had
+given the same verdict. The commits after 6d4f0ca change documents and the
+drop trace's bad-input test, which ``make signoff`` does not run.
 
 Not checked
 -----------

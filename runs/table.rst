@@ -554,7 +554,7 @@ and macros.
      - 0 (deck: 0)
      - 46,732 cells, 8,130 um2, 55.9%
      - Release 2.2, The release run
-   * - Record runs of release 2.3, fresh clone of commit e281847
+   * - Record runs of release 2.3, build of commit e281847 in a fresh clone
      - whole sign-off runs of both grades with the record flag, SIGNOFF OPEN
        on the rows of two failing tests, every own check passed
      - +29.8 at 833 ps, +89.8 at 941 ps, sign-off
@@ -564,3 +564,14 @@ and macros.
      - 0 (deck: 0)
      - 46,732 cells, 8,130 um2, 55.9%
      - Release 2.3, Sign-off
+   * - Release 2.3, fresh clone, commit 6d4f0ca
+     - whole ``make signoff`` with the release flag, exit 2, SIGNOFF FAIL
+       under both grades on the rows of two failing tests (27 passed each,
+       record included), every own check passed
+     - +29.8 at 833 ps, +89.8 at 941 ps, sign-off
+     - 0
+     - +13.4, sign-off
+     - not counted
+     - 0 (deck: 0)
+     - 46,732 cells, 8,130 um2, 55.9%
+     - Release 2.3, The release run

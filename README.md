@@ -61,9 +61,17 @@ The sign-off runs of both grades with the record flag on the build of
 commit e281847 (a fresh clone built from commit 74e4462 on, its stages
 redone as the code changed) ended in SIGNOFF OPEN: every check passed (26 in each) but
 the bench, coverage, mutant and gate-level rows of the two failing tests,
-which are open. A release run (`make signoff SIGNOFF_FLAGS=--release`) of a
-fresh clone of commit f96ffa5 had not ended when this was written; under
-the release bars an open row fails.
+which are open. `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of
+commit 6d4f0ca, with an empty build folder and an empty home folder,
+rebuilt release 2.1's layout from its code (digest checked), ran the power
+recovery, built every view and passed every own check, with the same
+release DEF (1caed0d6). Under the release bars an open row fails, so both
+grades ended in SIGNOFF FAIL with 27 checks passed, the record among them,
+and bench, coverage, mutants and gate-level runs failed on the two tests;
+make's exit status was 2, after 88 minutes (record "Release 2.3: hand-off
+corrections on release 2.2's stage", The release run). The block is
+therefore not signed off in release 2.3. CI passed from a fresh clone of
+commit 94cd014 with an empty home folder (exit 0, 11 minutes).
 
 ## Earlier releases
 
