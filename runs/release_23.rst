@@ -30,8 +30,8 @@ tool has and OpenROAD lacks, or quotes one of the layout tool's 105 own
 message ids (ids whose text is in the layout tool's binary and not in
 OpenROAD's). Its bad-input test fails it on a script that calls the rules
 command, a make rule that greps a router message, a quoted log line and a
-tool name, and on a missing interpreter. On this release it reads 180 files
-with no hit.
+tool name, and on a missing interpreter. In CI on this release's commits it
+finds no hit.
 
 Release 2.1's layout keeps its digest through the change: a fresh clone of
 commit 74e4462 with an empty build folder rebuilt it from synthesis, with the
