@@ -70,8 +70,9 @@ grades ended in SIGNOFF FAIL with 27 checks passed, the record among them,
 and bench, coverage, mutants and gate-level runs failed on the two tests;
 make's exit status was 2, after 88 minutes (record "Release 2.3: hand-off
 corrections on release 2.2's stage", The release run). The block is
-therefore not signed off in release 2.3. CI passed from a fresh clone of
-commit 94cd014 with an empty home folder (exit 0, 11 minutes).
+therefore not signed off in release 2.3. CI passed from fresh clones of
+commits 94cd014 and 577b40e with an empty home folder (exit 0, 11 and 8
+minutes); the commits after them change documents only.
 
 ## Earlier releases
 
