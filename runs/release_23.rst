@@ -292,8 +292,8 @@ With the registers run failing, sign-off cannot measure coverage and
 mutants, so whether the new tests kill either survivor (``gc_liveness``
 line 409, ``gc_repacker`` line 276) is not measured. The bench still has
 twelve runs; the registers run simulates 21 us against 17 us, and
-sign-off's RTL simulation of every run (``rtl_simulation_s``) took 2.67 s at
-833 ps and 2.72 s at 941 ps, against release 2.2's 2.77 and 2.75 s.
+sign-off's RTL simulation of every run (``rtl_simulation_s``) took 2.72 s at
+833 ps and 2.67 s at 941 ps, against release 2.2's 2.75 and 2.77 s.
 
 Sign-off
 --------
