@@ -411,6 +411,10 @@ Not checked
   its own, and one that no log of a whole layout run holds is caught only by
   its text. A new version of either tool fails the check until its message
   list is made again.
+- Release 2.2's figures of the new wires check (16,339 nets with new
+  wiring, 152 clock nets) came from one run with a list of release 2.2's
+  moved-pin nets derived for it outside the project; the counts of nets
+  with new wiring do not depend on that list, the causes do.
 - The hook's OpenROAD branch was run on a DEF only, since OpenROAD cannot
   read the layout tool's database.
 - The drop trace covers the worst node of each rail only, and it has no
