@@ -80,7 +80,7 @@ module gc_regs #(
 
   revision_field #(
     .WIDTH (8),
-    .VALUE (8'h02)
+    .VALUE (8'h03)
   ) u_id_revision (
     .value (id_revision)
   );

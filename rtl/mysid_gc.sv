@@ -516,7 +516,7 @@ module mysid_gc #(
     .tck            (tck),
     .tms            (tms),
     .tdi            (tdi),
-    .tdo            (tdo),
+    .tap_tdo        (tdo),
     .trst_n         (trst_n),
     .test_mode      (test_mode),
     .select_request (mbist_select_request),
