@@ -80,7 +80,7 @@ module gc_regs #(
 
   revision_field #(
     .WIDTH (8),
-    .VALUE (8'h03)
+    .VALUE (8'h04)
   ) u_id_revision (
     .value (id_revision)
   );
@@ -264,22 +264,7 @@ module gc_regs #(
   logic [31:0] read_value;
   logic        read_clk;
 
-  // Status from the other units arrives through long paths (the busy flags of
-  // every unit, the log's 16-way select), so it is registered here first and
-  // a read sees it one cycle late.
-  logic        status_idle;
-  logic [4:0]  status_log_count;
-  logic [30:0] status_log_location;
-  logic [12:0] status_log_length;
-
-  always_ff @(posedge clk) begin
-    status_idle <= idle;
-    status_log_count <= log_count;
-    status_log_location <= log_location;
-    status_log_length <= log_length;
-  end
-
-  assign log_not_empty = status_log_count != 5'd0;
+  assign log_not_empty = log_count != 5'd0;
 
   always_comb begin
     read_value = '0;
@@ -287,9 +272,9 @@ module gc_regs #(
       INDEX_ID: read_value = {ID_NAME, id_revision};
       INDEX_CONFIG: read_value = {8'd0, LOG_DEPTH, LOOKUP_DEPTH, 8'(WINDOW_DEPTH)};
       INDEX_CTRL: read_value = {31'd0, run};
-      INDEX_STATUS: read_value = {19'd0, status_log_count, 5'd0, flush_request, log_not_empty, status_idle};
-      INDEX_LOG_LOCATION: read_value = {1'b0, status_log_location & {31{log_not_empty}}};
-      INDEX_LOG_LENGTH: read_value = {19'd0, status_log_length & {13{log_not_empty}}};
+      INDEX_STATUS: read_value = {19'd0, log_count, 5'd0, flush_request, log_not_empty, idle};
+      INDEX_LOG_LOCATION: read_value = {1'b0, log_location & {31{log_not_empty}}};
+      INDEX_LOG_LENGTH: read_value = {19'd0, log_length & {13{log_not_empty}}};
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin
           if (read_index == INDEX_COUNTER + 10'(i)) begin

@@ -645,12 +645,35 @@ module gc_update #(
       if (log_remove) begin
         log_read_pointer <= log_read_pointer + 4'd1;
       end
-      log_count <= log_count + 5'(log_push) - 5'(log_remove);
+      log_count <= log_count_next;
     end
   end
 
-  assign log_location = log_count != 5'd0 ? log_entry_location[log_read_pointer] : 31'd0;
-  assign log_length = log_count != 5'd0 ? log_entry_length[log_read_pointer] : 13'd0;
+  // oldest entry, registered
+  // The registers take the oldest entry that the log holds after each edge,
+  // so a register read sees the log of its own cycle while the 16-way select
+  // stays on this side of the long path to the register file.
+  logic [3:0]  log_head_next;
+  logic [4:0]  log_count_next;
+  logic        log_head_written;
+  logic [30:0] log_head_location;
+  logic [12:0] log_head_length;
+
+  assign log_head_next = log_read_pointer + 4'(log_remove);
+  assign log_count_next = log_count + 5'(log_push) - 5'(log_remove);
+  assign log_head_written = log_write_pointer == log_head_next && log_room && valid_view[retire_pointer];
+  assign log_head_location = log_head_written ? new_view[retire_pointer] : log_entry_location[log_head_next];
+  assign log_head_length = log_head_written ? length_view[retire_pointer] : log_entry_length[log_head_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_location <= 31'd0;
+      log_length <= 13'd0;
+    end else begin
+      log_location <= log_count_next != 5'd0 ? log_head_location : 31'd0;
+      log_length <= log_count_next != 5'd0 ? log_head_length : 13'd0;
+    end
+  end
 
   assign update_busy = write_pointer != read_pointer || read1_valid || read2_valid || |queue_valid
                        || |slot_valid || |tag_busy;
@@ -687,6 +710,13 @@ module gc_update #(
 
   assert property (@(posedge clk) disable iff (!rst_n)
     update_response_valid |-> |awaiting);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    log_count != 5'd0 |-> log_location == log_entry_location[log_read_pointer]
+                          && log_length == log_entry_length[log_read_pointer]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    log_count == 5'd0 |-> log_location == 31'd0 && log_length == 13'd0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     presenting |-> slot_free && head_valid);
