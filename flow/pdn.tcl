@@ -27,7 +27,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # reserved tracks. The pitch is 28 reserved-track periods.
 set reserved_period 0.192
 set m5_pitch [expr {28 * $reserved_period}]
-set m5_offset [expr {fmod(0.112 - $core_x, $reserved_period) + $reserved_period}]
+set m5_offset [expr {fmod(0.112 - $core_x, $reserved_period)}]
+if {$m5_offset < 0} {
+    set m5_offset [expr {$m5_offset + $reserved_period}]
+}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing [expr {$m5_pitch / 2 - 0.12}] -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing [expr {5.4 / 2 - 0.288}] -pitch 5.4 -offset 0.513
 
@@ -48,7 +51,10 @@ set bump_size 20.0
 set columns [expr {int(floor(($die_width - $bump_size) / $bump_pitch)) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set m9_pitch [expr {$bump_pitch / 10}]
-set m9_offset [expr {fmod($first_column - $bump_size / 2 + 0.8 - $core_x, $m9_pitch) + $m9_pitch}]
+set m9_offset [expr {fmod($first_column - $bump_size / 2 + 0.8 - $core_x, $m9_pitch)}]
+if {$m9_offset < 0} {
+    set m9_offset [expr {$m9_offset + $m9_pitch}]
+}
 add_pdn_stripe -grid core -layer M9 -width 1.4 -spacing [expr {$m9_pitch / 2 - 1.4}] -pitch $m9_pitch -offset $m9_offset
 
 # Connections
