@@ -32,8 +32,7 @@ PYTHON_EXE ?= python3
         test-netlist-checks ir-final ci-flow timing ir early equiv picture picture-final check-floorplan \
         test-check-floorplan test-ci-checks sdc-check model-check path-classes test-model-check drop-maps test-drop-map \
         power-parts test-power-parts power-estimate drop-trace test-drop-trace shift-hops equiv-eco test-equiv-eco \
-        equiv-fix test-equiv-fix \
-        slack-classes unchanged-views test-unchanged-views picture-fix gatesim-starts test-gatesim-starts FORCE
+        slack-classes unchanged-views test-unchanged-views gatesim-starts test-gatesim-starts test-bumps FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/synth.v
@@ -121,9 +120,8 @@ $(BUILD)/eco.odb: $(BUILD)/eco.sha
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@grep "^timing:\|DRT-0199" $(BUILD)/eco.log | tail -6
 
-# Release 2.1's final database, DEF, netlist and constraints: the base of the power recovery
+# Routed layout before the power recovery: its final database, DEF, netlist and constraints
 BASE := $(BUILD)/final
-BASE_DIGEST := 394049793a9da2fa5ad34564c08e57ab
 
 final: $(BASE)/final.odb
 
@@ -131,127 +129,28 @@ $(BASE)/final.odb: $(BUILD)/eco.odb flow/final.tcl
 	@mkdir -p $(BASE)
 	BUILD=$(BUILD) $(LAYOUT) -log $(BUILD)/final.log flow/final.tcl > /dev/null || { tail -20 $(BUILD)/final.log; exit 1; }
 
-# The recovery runs on release 2.1's layout alone. A base DEF of any other digest stops the build.
-$(BUILD)/base.ok: $(BASE)/final.odb
-	@digest=$$(md5sum < $(BASE)/final.def | cut -d' ' -f1); \
-	if [ "$$digest" != "$(BASE_DIGEST)" ]; then \
-	  echo "base DEF digest $$digest is not release 2.1's $(BASE_DIGEST)"; exit 1; fi
-	@echo "base DEF is release 2.1's ($(BASE_DIGEST))" > $@
 
-# Power recovery on the routed base: release 2.3's final database, DEF, netlist and constraints
-RELEASE23 := $(BUILD)/release23
+# Power recovery on the routed base: the release's final database, DEF, netlist and constraints
+export FINAL := $(BUILD)/release
 
-power: $(RELEASE23)/final.odb
+power: $(FINAL)/final.odb
 
 # POWER_CLASSES may name the stage's classes of change; by default those of the release.
 POWER_CLASSES ?=
 
-$(BUILD)/power.sha: $(BUILD)/base.ok FORCE
+$(BUILD)/power.sha: $(BASE)/final.odb FORCE
 	@$(STAMP) $@ $(BASE)/final.odb flow/setup.tcl flow/power.tcl flow/summary.tcl flow/clock_nets.tcl $(EXTRACTION_RULES) \
 	  $(addprefix -class=,$(POWER_CLASSES))
 
-$(RELEASE23)/final.odb: $(BUILD)/power.sha
-	BUILD=$(BUILD) FINAL=$(RELEASE23) POWER_CLASSES="$(POWER_CLASSES)" $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl \
+$(FINAL)/final.odb: $(BUILD)/power.sha
+	BUILD=$(BUILD) FINAL=$(FINAL) POWER_CLASSES="$(POWER_CLASSES)" $(LAYOUT) -log $(BUILD)/power.log flow/power.tcl \
 	  > /dev/null || { tail -20 $(BUILD)/power.log; exit 1; }
 	@grep "^timing:\|^power:\|DRT-0199" $(BUILD)/power.log | tail -12
-	@rm -f $(RELEASE23)/power_relaid_nets.txt
-	python3 scripts/new_wires.py --base-def $(BUILD)/power_routed_from.def --def $(RELEASE23)/final.def \
-	  --marked $(RELEASE23)/power_marked_nets.txt --write-relaid $(RELEASE23)/power_relaid_nets.txt
+	@rm -f $(FINAL)/power_relaid_nets.txt
+	python3 scripts/new_wires.py --base-def $(BUILD)/power_routed_from.def --def $(FINAL)/final.def \
+	  --marked $(FINAL)/power_marked_nets.txt --write-relaid $(FINAL)/power_relaid_nets.txt
 
-$(RELEASE23)/power_changes.txt: $(RELEASE23)/final.odb ;
-
-# The metal-only fix runs on release 2.3's layout alone. A release 2.3 DEF of any other digest stops the build.
-RELEASE23_DIGEST := 1caed0d6a3dc04305d04efd03aef51a6
-
-$(BUILD)/release23.ok: $(RELEASE23)/final.odb
-	@digest=$$(md5sum < $(RELEASE23)/final.def | cut -d' ' -f1); \
-	if [ "$$digest" != "$(RELEASE23_DIGEST)" ]; then \
-	  echo "release 2.3 DEF digest $$digest is not release 2.3's $(RELEASE23_DIGEST)"; exit 1; fi
-	@echo "release 2.3 DEF is release 2.3's ($(RELEASE23_DIGEST))" > $@
-
-# Release 2.4: the metal-only fix of the TAP reset on release 2.3's layout
-# The RTL change is eco/rtl.patch and the tests that only the fixed block passes eco/tb.patch, applied to copies
-# of rtl/ and tb/ in $(ECO_SRC). The copy is synthesized to find the changed cone and to prove the final netlist
-# against it. The stage (flow/metal_fix.tcl) connects spare gates and moves two revision tie nets, the fix's nets
-# are routed in a session where every other net is held (flow/fix_route.tcl), and their wiring is spliced back.
-export FINAL := $(BUILD)/release
-FIX_WORK := $(BUILD)/fix
-FIX_RELAID := $(FINAL)/fix_relaid_nets.txt
-FIX_LIST := $(FINAL)/fix_spares.txt
-CHAIN_VIEW_DIGEST := df06d3cb7a9fa9199303ec7e646366e0ba83ef10a40a0d818eaa8f91c729880c
-ECO_SRC := $(BUILD)/eco_src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-
-# The unit benches and the top-level bench test the fixed block
-TB := $(ECO_SRC)/tb
-
-.PHONY: eco-src fix fix-synth
-eco-src: $(ECO_SRC)/patched.sha
-
-# Sign-off reads the fixed block's design files from there too: copies of design.json and design_1200.json with
-# the RTL and bench paths moved to the patched copies.
-$(ECO_SRC)/patched.sha: FORCE
-	@$(STAMP) $@.inputs $(RTL) $(wildcard tb/*.sv tb/*.sh tb/*.mk tb/pending tb/unit/*.sv) $(ECO_PATCHES) \
-	  design.json design_1200.json
-	@if ! cmp -s $@.inputs $@; then \
-	  rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) -i $(CURDIR)/$$patch || exit 1; done && \
-	  for design in design design_1200; do \
-	    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = lambda f: sys.argv[3] + "/" + f if f.startswith(("rtl/", "tb/")) else f; d["files"] = [p(f) for f in d["files"]]; d["bench"]["files"] = [p(f) for f in d["bench"]["files"]]; d["model"] = p(d["model"]); json.dump(d, open(sys.argv[2], "w"), indent=2)' \
-	      $$design.json $(ECO_SRC)/$$design.json $(ECO_SRC) || exit 1; \
-	  done && \
-	  cp $@.inputs $@; \
-	fi
-	@test -s $@ || { echo "patched copies not written"; exit 1; }
-
-# Synthesis of the patched RTL, as for the frozen RTL
-FIX_SYNTH := $(BUILD)/fix_synth
-
-fix-synth: $(FIX_SYNTH)/synth.v
-
-$(FIX_SYNTH)/inputs.sha: $(ECO_SRC)/patched.sha FORCE
-	@$(STAMP) $@ $(ECO_RTL) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func_$(GRADE).sdc $(SHARED_SDC)
-
-$(FIX_SYNTH)/synth.v: $(FIX_SYNTH)/inputs.sha
-	@mkdir -p $(FIX_SYNTH)/stages
-	$(SYNTHESIZE) $(TOP) $@.tmp $(FIX_SYNTH)/stages constraints/func_$(GRADE).sdc $(ECO_RTL) > $(FIX_SYNTH)/synth.log 2>&1 \
-	  || { tail -30 $(FIX_SYNTH)/synth.log; exit 1; }
-	mv $@.tmp $@
-
-# The fix's top layer. Its nets are at most 50 um long and each needs one horizontal and one vertical layer, so
-# M2 and M3 serve them all; with M4 allowed the router took M4 even for 2.5 um.
-FIX_TOP_LAYER := M3
-
-fix: $(FINAL)/final.odb
-
-$(BUILD)/fix.sha: $(BUILD)/release23.ok FORCE
-	@$(STAMP) $@ $(RELEASE23)/final.odb flow/setup.tcl flow/metal_fix.tcl flow/fix_route.tcl flow/fix_final.tcl \
-	  flow/fix_check.tcl flow/summary.tcl scripts/held_nets.py $(EXTRACTION_RULES) -top=$(FIX_TOP_LAYER)
-
-$(FINAL)/final.odb: $(BUILD)/fix.sha
-	@rm -rf $(FIX_WORK) && mkdir -p $(FIX_WORK)
-	BUILD=$(BUILD) RELEASE23=$(RELEASE23) FIX_WORK=$(FIX_WORK) $(LAYOUT) -log $(FIX_WORK)/edit.log flow/metal_fix.tcl \
-	  > /dev/null || { tail -20 $(FIX_WORK)/edit.log; exit 1; }
-	python3 scripts/held_nets.py hold --def-in $(FIX_WORK)/edited.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --nets $(FIX_WORK)/fix_nets.txt --def-out $(FIX_WORK)/held.def
-	FIX_WORK=$(FIX_WORK) FIX_TOP_LAYER=$(FIX_TOP_LAYER) $(LAYOUT) -log $(FIX_WORK)/route.log flow/fix_route.tcl \
-	  > /dev/null || { tail -20 $(FIX_WORK)/route.log; exit 1; }
-	@$(ROUTE_SUMMARY) $(FIX_WORK)/route.log | tail -3
-	python3 scripts/route_clean.py $(FIX_WORK)/route.log
-	python3 scripts/held_nets.py splice --def-in $(FIX_WORK)/edited.def --routed $(FIX_WORK)/routed.def \
-	  --nets $(FIX_WORK)/fix_nets.txt --def-out $(FIX_WORK)/spliced.def --table $(FIX_WORK)/fix_wires.txt
-	FIX_WORK=$(FIX_WORK) FINAL=$(FINAL) $(LAYOUT) -log $(FIX_WORK)/final.log flow/fix_final.tcl > /dev/null \
-	  || { tail -20 $(FIX_WORK)/final.log; exit 1; }
-	BUILD=$(BUILD) FIX_WORK=$(FIX_WORK) FINAL=$(FINAL) $(LAYOUT) -log $(FIX_WORK)/check.log flow/fix_check.tcl > /dev/null \
-	  || { tail -20 $(FIX_WORK)/check.log; exit 1; }
-	@grep "^timing:\|^fix:" $(FIX_WORK)/check.log
-	cp $(FIX_WORK)/fix_nets.txt $(FIX_WORK)/fix_spares.txt $(FIX_WORK)/fix_edits.txt $(FIX_WORK)/fix_wires.txt \
-	  $(RELEASE23)/power_changes.txt $(FINAL)/
-	echo "# No net is moved aside for the metal-only fix: every other net was held while its nets were routed" \
-	  > $(FIX_RELAID)
-
-$(FINAL)/power_changes.txt $(FINAL)/fix_spares.txt $(FINAL)/fix_nets.txt $(FIX_RELAID): $(FINAL)/final.odb ;
+$(FINAL)/power_changes.txt $(FINAL)/power_marked_nets.txt $(FINAL)/power_relaid_nets.txt: $(FINAL)/final.odb ;
 
 # GDS: cell layouts merged into the routed DEF
 gds: $(FINAL)/final.gds
@@ -272,8 +171,7 @@ PLAIN_SDC := $(foreach mode,$(ALL_MODES),$(CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.s
 MODEL_VIEWS := $(CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(CORNERS:%=$(VIEWS)/$(TOP)_shift_%.lib)
 
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).spef $(MODEL_VIEWS) $(PLAIN_SDC) $(FINAL)/final.gds \
-  $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_spares.txt $(VIEWS)/$(TOP)_power_changes.txt \
-  $(VIEWS)/$(TOP)_changed_masks.rst
+  $(VIEWS)/$(TOP)_scan_chains.txt $(VIEWS)/$(TOP)_spares.txt $(VIEWS)/$(TOP)_power_changes.txt
 
 # Scan chain order for the tester, as the clock tree stage stitched it
 $(BUILD)/scan_chains.txt: $(BUILD)/cts.odb ;
@@ -288,13 +186,6 @@ $(VIEWS)/$(TOP)_scan_chains.txt: $(FINAL)/final.odb $(BUILD)/scan_chains.txt scr
 $(VIEWS)/$(TOP)_spares.txt: $(FINAL)/final.odb scripts/spare_list.py $(FIX_LIST)
 	@mkdir -p $(VIEWS)
 	python3 scripts/spare_list.py --def $(FINAL)/final.def --out $@ $(if $(FIX_LIST),--fix-list $(FIX_LIST))
-
-# Masks that the metal-only fix changes against release 2.3, with the nets behind each
-$(VIEWS)/$(TOP)_changed_masks.rst: $(RELEASE23)/final.gds $(FINAL)/final.gds scripts/mask_diff.py
-	@mkdir -p $(VIEWS)
-	$(PYTHON_EXE) scripts/mask_diff.py --base-gds $(RELEASE23)/final.gds --gds $(FINAL)/final.gds \
-	  --base-def $(RELEASE23)/final.def --def $(FINAL)/final.def --table $@ > $(VIEWS)/changed_masks.log 2>&1 \
-	  || { tail -20 $(VIEWS)/changed_masks.log; exit 1; }
 
 # Cells that the power recovery changed, with their masters and slacks before and after
 $(VIEWS)/$(TOP)_power_changes.txt: $(FINAL)/power_changes.txt
@@ -379,7 +270,7 @@ test-model-check: $(CHECK)/wrapper.v $(CHECK)/flat_func_$(GRADE)_slow.txt $(CHEC
 	LAYOUT="$(LAYOUT)" PLATFORM_DIR=$(PLATFORM_DIR) sh tests/model_check_bad.sh $(BUILD) $(BUILD)/tests/model_check
 
 # Every database and hand-off view
-all: views $(BUILD)/power_sources.toml $(BUILD)/synth/synth.v $(FIX_SYNTH)/synth.v
+all: views $(BUILD)/power_sources.toml $(BUILD)/synth/synth.v
 
 # Drop on the final layout at the estimated power, ahead of the sign-off analysis with the workload's activity
 ir-final: $(BUILD)/reports/ir_final.log
@@ -425,7 +316,7 @@ $(BUILD)/reports/slack_classes_%.txt: $(FINAL)/final.odb flow/slack_classes.tcl 
 
 # Targets that sign-off does not judge: SLVT share, utilization, skew, insertion delay, spare cells and revision
 # tie pairs. Utilization is read after the spare stage, so that the spares count. On a metal-only fix's layout,
-# FIX_LIST names the spares and tie moves that the fix used.
+# FIX_LIST names the spares and tie moves that the fix used; the release has none.
 check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/spares.odb $(BUILD)/scan_chains.txt $(FIX_LIST)
 	python3 scripts/check_targets.py --floorplan $(BUILD)/spares.def --final $(FINAL)/final.def --clocks $(BUILD)/reports \
 	  --spares $(BUILD)/spares.def --chains $(BUILD)/scan_chains.txt $(if $(FIX_LIST),--fix-list $(FIX_LIST))
@@ -441,7 +332,7 @@ reset-x: $(FINAL)/final.odb
 	python3 scripts/reset_x.py --netlist $(FINAL)/final.v --work $(BUILD)/netlist_sim --simulator "$(SIMULATE_NETLIST)" \
 	  --models $(NETLIST_MODELS)
 
-# The registers and BIST fault runs of the fixed block's bench on the final netlist, from all zeros, all ones
+# The registers and BIST fault runs of the bench on the final netlist, from all zeros, all ones
 # and three seeds. Sign-off's gate-level runs draw their own random starts and take no all-zeros start.
 START_RUNS := registers mbist_fault
 START_SEEDS := 1 2 3
@@ -451,13 +342,12 @@ START_STATES = --start "zeros=$(call NETLIST_START,0)" --start "ones=$(call NETL
 START_CHECK = python3 scripts/start_states.py --simulator "$(SIMULATE_NETLIST_RUN)" $(START_STATES) \
   --models $(NETLIST_MODELS) --runs $(START_RUNS) --jobs $(START_JOBS)
 
-gatesim-starts: $(FINAL)/final.odb $(ECO_SRC)/patched.sha
-	$(START_CHECK) --netlist $(FINAL)/final.v --design $(ECO_SRC)/design.json --work $(BUILD)/start_states/release
+gatesim-starts: $(FINAL)/final.odb
+	$(START_CHECK) --netlist $(FINAL)/final.v --design design.json --work $(BUILD)/start_states/release
 
-# The runs must fail on a missing netlist, on one that does not build, and on release 2.3's netlist with its
-# own bench, whose TAP holds its start state until tck first runs
-test-gatesim-starts: $(RELEASE23)/final.odb
-	sh tests/start_states_bad.sh $(BUILD)/tests/start_states $(RELEASE23)/final.v $(START_CHECK)
+# The runs must fail on a missing netlist and on one that does not build
+test-gatesim-starts: $(FINAL)/final.odb
+	sh tests/start_states_bad.sh $(BUILD)/tests/start_states $(FINAL)/final.v $(START_CHECK)
 
 # The final-netlist checks must fail on a broken chain, a wrong chain order, an unknown control output, a late
 # flop, a spare or tie partner that was removed, moved, clocked or chained, a lost spare group, a spare output on
@@ -480,9 +370,8 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.tx
 # written by sign-off runs of their own with --record, since a release run compares with it.
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
               test-model-check test-throughput equiv-eco test-equiv-eco unchanged-views test-unchanged-views \
-              change-list test-change-list new-wires test-new-wires fix-tree test-fix-tree equiv-fix test-equiv-fix \
-              masks test-masks tap-glitch test-tap-glitch gatesim-starts test-gatesim-starts fix-cone test-fix-cone \
-              test-parser-pulse bench-four-state test-route-clean
+              change-list test-change-list new-wires test-new-wires tap-glitch test-tap-glitch gatesim-starts \
+              test-gatesim-starts test-parser-pulse bench-four-state test-bumps
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -493,7 +382,7 @@ signoff:
 	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config || status=1; \
 	  $(MAKE) drop-maps test-drop-map power-parts test-power-parts SIGNOFF_NAME=$$config || status=1; \
 	done; \
-	$(MAKE) picture-final picture-fix || status=1; \
+	$(MAKE) picture-final || status=1; \
 	exit $${status:-0}
 
 # Picture of the placed layout
@@ -511,17 +400,6 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakera
 
 picture-final:
 	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(PICTURE_FINAL)
-
-# The metal-only fix's region: the used spares and the nets on their pins, over the cells and M2 and M3
-FIX_AREA ?= 66 0 96 52
-
-picture-fix: $(FINAL)/final.odb
-	@test -s $(FINAL)/fix_spares.txt || { echo "no list of the fix's spares"; exit 1; }
-	PICTURE_DEF=$(FINAL)/final.def PICTURE_PNG=$(realpath $(BUILD))/fix_region.png PICTURE_AREA="$(FIX_AREA)" \
-	  PICTURE_WIDTH=900 PICTURE_LAYERS="M2 M3" \
-	  PICTURE_HIGHLIGHT="$$(awk '$$1 == "spare" {print $$2}' $(FINAL)/fix_spares.txt)" \
-	  $(PICTURE) flow/picture.tcl > $(BUILD)/picture_fix.log 2>&1 || { tail -20 $(BUILD)/picture_fix.log; exit 1; }
-	@test -s $(BUILD)/fix_region.png || { echo "no picture written"; exit 1; }
 
 # Drop maps and figures of each rail from a sign-off run's output, on the layout that the run read
 SIGNOFF_NAME ?= $(TOP)_$(GRADE)
@@ -556,10 +434,10 @@ power-estimate:
 	  scripts/power_estimate.tcl > /dev/null || { tail -20 $(BUILD)/power_estimate.log; exit 1; }
 	@grep "^estimate:" $(BUILD)/power_estimate.log
 
-# Static drop of release 2.1's layout and of the release at 1.25 times the workload power, each with its own
-# sign-off run's activity: the worst node of each rail and every instance's share of that node's drop. The
-# release's tables compare each share with release 2.1's at the same node.
-TRACE_BASE_RUN ?= build/signoff/rec21_$(SIGNOFF_NAME)
+# Static drop of the base layout and of the release at 1.25 times the workload power, each with its own sign-off
+# run's activity: the worst node of each rail and every instance's share of that node's drop. The release's
+# tables compare each share with the base layout's at the same node.
+TRACE_BASE_RUN ?= build/signoff/base_$(SIGNOFF_NAME)
 TRACE_RUN ?= $(SIGNOFF_OUT)
 DROP_TRACE ?= $(BUILD)/drop_trace
 TRACE = TRACE_SOURCES=$(BUILD) TRACE_LIMITS=signoff/$(SIGNOFF_NAME).limits.toml $(GRID_SOLVER) scripts/drop_trace.tcl
@@ -627,6 +505,11 @@ $(BUILD)/power_sources.toml: $(BUILD)/pdn.odb scripts/bumps.py
 	@mkdir -p $(BUILD)
 	python3 scripts/bumps.py $(BUILD)/pdn.def $(BUILD)
 
+# The feed points must not be written for a grid whose west pads cover three straps of their rail or with a strap
+# missing under an inner pad
+test-bumps: $(BUILD)/pdn.odb
+	sh tests/bumps_bad.sh $(BUILD)/pdn.def $(BUILD)/tests/bumps
+
 ir: $(BUILD)/reports/ir.log
 
 $(BUILD)/reports/ir.log: $(BUILD)/place.odb $(BUILD)/power_sources.toml flow/ir.tcl
@@ -640,79 +523,34 @@ equiv: $(BUILD)/synth/synth.v $(BUILD)/scan.odb
 	  || { tail -30 $(BUILD)/equiv.log; exit 1; }
 	@tail -3 $(BUILD)/equiv.log
 
-# Equivalence of the final netlist with the patched RTL, scan_en held at 0
-equiv-fix: $(FIX_SYNTH)/synth.v $(FINAL)/final.odb
-	$(EQUIVALENCE) $(TOP) $(FINAL)/final.v $(FIX_SYNTH)/stages $(BUILD)/equiv_fix $(ECO_RTL) > $(BUILD)/equiv_fix.log 2>&1 \
-	  || { tail -30 $(BUILD)/equiv_fix.log; exit 1; }
-	@tail -3 $(BUILD)/equiv_fix.log
-
-# The patched RTL's equivalence must fail on release 2.3's netlist and on the final one with the ID revision's
-# bit 0 back on its TIELO
-test-equiv-fix: $(FIX_SYNTH)/synth.v $(BUILD)/release23.ok $(FINAL)/final.odb
-	EQUIVALENCE="$(EQUIVALENCE)" sh tests/equiv_fix_bad.sh $(TOP) $(RELEASE23)/final.v $(FINAL)/final.v $(FIX_SYNTH)/stages \
-	  $(BUILD)/tests/equiv_fix $(ECO_RTL)
-
-# The fix stage stops on a router or antenna violation left in its routing session. The check must fail on a log
-# with either, on one without the router's count and on a missing log.
-.PHONY: test-route-clean
-test-route-clean:
-	sh tests/route_clean_bad.sh $(BUILD)/tests/route_clean
-
-# The cone of the RTL change: the netlists that synthesis makes of the released and the patched RTL must differ
-# at exactly the points of eco/cone_points.txt. The comparison itself fails, so its status is left to the check.
-.PHONY: fix-cone test-fix-cone
-fix-cone: $(BUILD)/synth/synth.v $(FIX_SYNTH)/synth.v
-	@mkdir -p $(BUILD)/reports
-	-$(EQUIVALENCE_NETLISTS) $(TOP) $(BUILD)/synth/synth.v $(FIX_SYNTH)/synth.v $(BUILD)/fix_cone > $(BUILD)/fix_cone.log 2>&1
-	python3 scripts/cone_points.py --report $(BUILD)/fix_cone/report.json --expected eco/cone_points.txt \
-	  --table $(BUILD)/reports/fix_cone.txt
-
-# The check must fail on a cone list short of a point, on one with a point too many and on an unreadable report
-test-fix-cone: fix-cone
-	sh tests/fix_cone_bad.sh $(BUILD)/fix_cone/report.json eco/cone_points.txt $(BUILD)/tests/fix_cone
-
-# The fix's cone: each cut point is fed by a new input, named alike in both netlists
-CONE := eco/cone.txt
-
-# Equivalence of the final netlist with release 2.3's outside the fix's cone, scan paths included
-equiv-eco: $(BUILD)/release23.ok $(FINAL)/final.odb
-	python3 scripts/cut_cone.py --cone $(CONE) --lef $(CELL_LEFS) $(MACRO_LEFS) --reference $(RELEASE23)/final.v \
-	  --revised $(FINAL)/final.v --out $(BUILD)/equiv_eco_cut
-	$(EQUIVALENCE_NETLISTS) $(TOP) $(BUILD)/equiv_eco_cut/reference.v $(BUILD)/equiv_eco_cut/revised.v $(BUILD)/equiv_eco \
-	  > $(BUILD)/equiv_eco.log 2>&1 || { tail -30 $(BUILD)/equiv_eco.log; exit 1; }
+# Equivalence of the release netlist with the base layout's, scan paths included
+equiv-eco: $(BASE)/final.odb $(FINAL)/final.odb
+	$(EQUIVALENCE_NETLISTS) $(TOP) $(BASE)/final.v $(FINAL)/final.v $(BUILD)/equiv_eco > $(BUILD)/equiv_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/equiv_eco.log; exit 1; }
 	@tail -3 $(BUILD)/equiv_eco.log
 
-# The netlist equivalence must fail on a copy of the base netlist with one NAND2 made a NOR2, the cut on a
-# missing or unchanged cut point, and the cut netlists' equivalence on a NAND2 made a NOR2 outside the cone
-test-equiv-eco: $(BUILD)/release23.ok $(FINAL)/final.odb
+# The netlist equivalence must fail on a copy of the base netlist with one NAND2 made a NOR2
+test-equiv-eco: $(BASE)/final.odb
 	EQUIVALENCE_NETLISTS="$(EQUIVALENCE_NETLISTS)" sh tests/equiv_netlists_bad.sh $(TOP) $(BASE)/final.v $(BUILD)/tests/equiv_eco
-	EQUIVALENCE_NETLISTS="$(EQUIVALENCE_NETLISTS)" sh tests/equiv_cone_bad.sh $(TOP) $(RELEASE23)/final.v $(FINAL)/final.v \
-	  $(CONE) $(BUILD)/tests/equiv_cone $(CELL_LEFS) $(MACRO_LEFS)
 
-# Release 2.3's abstract, written again from its own database
+# The base layout's abstract, written from its own database
 BASE_VIEWS := $(BUILD)/base_views
 
-$(BASE_VIEWS)/$(TOP).lef: $(RELEASE23)/final.odb flow/views.tcl $(EXTRACTION_RULES)
+$(BASE_VIEWS)/$(TOP).lef: $(BASE)/final.odb flow/views.tcl $(EXTRACTION_RULES)
 	@mkdir -p $(BASE_VIEWS)
-	BUILD=$(BUILD) FINAL=$(RELEASE23) VIEWS=$(BASE_VIEWS) VIEW=abstract $(LAYOUT) -log $(BASE_VIEWS)/abstract.log \
+	BUILD=$(BUILD) FINAL=$(BASE) VIEWS=$(BASE_VIEWS) VIEW=abstract $(LAYOUT) -log $(BASE_VIEWS)/abstract.log \
 	  flow/views.tcl > /dev/null || { tail -20 $(BASE_VIEWS)/abstract.log; exit 1; }
 	@test -s $@ || { echo "no abstract written: $@"; exit 1; }
 
-# The release must keep release 2.3's abstract, pins, outline and rows byte for byte, since the top was built
-# on them (release 2.3 kept release 2.1's), and the chain order view, since the tester's patterns follow it
-unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef $(RELEASE23)/final.odb $(FINAL)/final.odb \
-  $(VIEWS)/$(TOP)_scan_chains.txt
+# The power recovery must keep the base layout's abstract, pins, outline and rows byte for byte
+unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).lef $(BASE)/final.odb $(FINAL)/final.odb
 	python3 scripts/unchanged_views.py --base-lef $(BASE_VIEWS)/$(TOP).lef --lef $(VIEWS)/$(TOP).lef \
-	  --base-def $(RELEASE23)/final.def --def $(FINAL)/final.def
-	@digest=$$(sha256sum < $(VIEWS)/$(TOP)_scan_chains.txt | cut -d' ' -f1); \
-	if [ "$$digest" != "$(CHAIN_VIEW_DIGEST)" ]; then \
-	  echo "chain order view digest $$digest is not release 2.3's $(CHAIN_VIEW_DIGEST)"; exit 1; fi; \
-	echo "chain order view: release 2.3's ($(CHAIN_VIEW_DIGEST))"
+	  --base-def $(BASE)/final.def --def $(FINAL)/final.def
 
 # The comparison must fail on a changed abstract coordinate, a moved pin, a DEF without pins, another outline,
 # a missing row and a missing abstract
-test-unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(RELEASE23)/final.odb
-	sh tests/unchanged_views_bad.sh $(BASE_VIEWS)/$(TOP).lef $(RELEASE23)/final.def
+test-unchanged-views: $(BASE_VIEWS)/$(TOP).lef $(BASE)/final.odb
+	sh tests/unchanged_views_bad.sh $(BASE_VIEWS)/$(TOP).lef $(BASE)/final.def
 
 .PHONY: change-list test-change-list
 
@@ -726,68 +564,21 @@ change-list: $(BASE)/final.odb $(FINAL)/final.odb
 test-change-list: $(BASE)/final.odb
 	sh tests/change_list_bad.sh $(BASE)/final.def
 
-.PHONY: fix-tree test-fix-tree test-fix-tree-cases
-
-# The TAP fix's gates, wired by hand into the routed netlist, must form a tree of AND, OR, NAND, NOR, inverter
-# and buffer cells from the sources to each sink, in which every source enters exactly once. The table gives each
-# source's path.
-fix-tree: $(FINAL)/final.odb
-	@mkdir -p $(BUILD)/reports
-	python3 scripts/fix_tree.py --netlist $(FINAL)/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --table $(BUILD)/reports/fix_tree.txt
-
-# The check must fail on a source entering twice, an AO22, a missing stage, another register or a port in a
-# cone, an unreadable line, a missing source, and on release 2.3's netlist. FIX_TREE_BEFORE=- leaves the last out,
-# so that the cases run without a layout.
-FIX_TREE_BEFORE ?= $(RELEASE23)/final.v
-
-test-fix-tree: $(RELEASE23)/final.odb
-	sh tests/fix_tree_bad.sh $(FIX_TREE_BEFORE) $(CELL_LEFS) $(MACRO_LEFS)
-
-# The same cases without a layout, for CI
-test-fix-tree-cases:
-	sh tests/fix_tree_bad.sh - $(CELL_LEFS) $(MACRO_LEFS)
-
 .PHONY: new-wires test-new-wires
 
-# Every net whose wires differ from release 2.3 must be one that the fix touched. The fix's nets were routed with
-# every other net held, so its list of nets moved aside is empty. A cell counts as changed when its new master's
-# pin or obstruction shapes on the routing and cut layers differ. The table gives each net's cause.
-new-wires: $(RELEASE23)/final.odb $(FINAL)/final.odb
+# Every net whose wires differ from the base must be marked by the power recovery, or have a changed cell on its
+# pins, or lie next to a marked net or changed cell. A cell counts as changed when its new master's pin or
+# obstruction shapes on the routing and cut layers differ. The table gives each net's cause.
+new-wires: $(BASE)/final.odb $(FINAL)/final.odb
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/new_wires.py --base-def $(RELEASE23)/final.def --def $(FINAL)/final.def \
-	  --marked $(FINAL)/fix_nets.txt --relaid $(FIX_RELAID) --lef $(TECH_LEF) $(CELL_LEFS) \
+	python3 scripts/new_wires.py --base-def $(BASE)/final.def --def $(FINAL)/final.def \
+	  --marked $(FINAL)/power_marked_nets.txt --relaid $(FINAL)/power_relaid_nets.txt --lef $(TECH_LEF) $(CELL_LEFS) \
 	  --table $(BUILD)/reports/new_wires.txt
 
 # The check must fail on new wires on neither list, on a relaid net far from every change, on a marked net left
 # off its list and on a relaid net on the pins of a resized cell or of a swapped cell whose pin moved
 test-new-wires: $(BASE)/final.odb
 	sh tests/new_wires_bad.sh $(BASE)/final.def $(TECH_LEF) $(CELL_LEFS)
-
-.PHONY: masks test-masks
-
-# GDS of releases 2.1 and 2.3, for the mask comparison
-$(BASE)/final.gds $(RELEASE23)/final.gds: %/final.gds: %/final.odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py --def $*/final.def --out $@ > $(BUILD)/gds_$(notdir $*).log 2>&1 \
-	  || { tail -20 $(BUILD)/gds_$(notdir $*).log; exit 1; }
-	@tail -2 $(BUILD)/gds_$(notdir $*).log
-
-# Masks that differ from release 2.3's, each with the nets whose wiring changes it. Only V1 and M2 to M7 may
-# differ, and only where a net's wiring differs between the DEFs. MASK_BASE and MASK_RELEASE compare other
-# releases (release 2.1 against 2.3: MASK_BASE=$(BASE) MASK_RELEASE=$(RELEASE23)).
-MASK_BASE ?= $(RELEASE23)
-MASK_RELEASE ?= $(FINAL)
-
-masks: $(MASK_BASE)/final.gds $(MASK_RELEASE)/final.gds
-	@mkdir -p $(BUILD)/reports
-	$(PYTHON_EXE) scripts/mask_diff.py --base-gds $(MASK_BASE)/final.gds --gds $(MASK_RELEASE)/final.gds \
-	  --base-def $(MASK_BASE)/final.def --def $(MASK_RELEASE)/final.def --table $(BUILD)/reports/masks.rst
-
-# The comparison must pass the base against itself and fail on a moved cell, a changed M1 shape, a new via whose
-# M1 leaves its pin and a wire that no net holds
-test-masks: $(MASK_BASE)/final.gds
-	PYTHON_EXE=$(PYTHON_EXE) sh tests/mask_diff_bad.sh $(MASK_BASE)/final.gds $(MASK_BASE)/final.def \
-	  $(BUILD)/tests/masks
 
 # Sign-off's early checks (constraints, exceptions, taps) on the placed layout
 early: $(BUILD)/place.odb

@@ -10,14 +10,14 @@ UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_A
 # Unit benches
 # The MBIST bench runs again with a stuck bit, since without a fault it cannot
 # see a controller that ignores its fail inputs.
-unit: eco-src
+unit:
 	@mkdir -p $(BUILD)/unit
 	@for bench in $(UNIT_BENCHES); do \
-	  $(SIMULATE) $(ECO_RTL) $(UNIT_MODELS) $(TB)/unit/$${bench}_tb.sv --top $${bench}_tb > $(BUILD)/unit/$${bench}.log 2>&1; \
+	  $(SIMULATE) $(RTL) $(UNIT_MODELS) $(TB)/unit/$${bench}_tb.sv --top $${bench}_tb > $(BUILD)/unit/$${bench}.log 2>&1; \
 	  tail -1 $(BUILD)/unit/$${bench}.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/$${bench}.log; echo "unit $${bench} failed"; exit 1; }; \
 	  echo "unit $${bench}: pass"; \
 	done
-	@$(SIMULATE) $(ECO_RTL) $(UNIT_MODELS) $(TB)/unit/gc_mbist_tb.sv --top gc_mbist_tb +mbist_fault=u_buf_b_hi > $(BUILD)/unit/gc_mbist_fault.log 2>&1; \
+	@$(SIMULATE) $(RTL) $(UNIT_MODELS) $(TB)/unit/gc_mbist_tb.sv --top gc_mbist_tb +mbist_fault=u_buf_b_hi > $(BUILD)/unit/gc_mbist_fault.log 2>&1; \
 	  tail -1 $(BUILD)/unit/gc_mbist_fault.log | grep -q "^UNIT PASS" || { tail -20 $(BUILD)/unit/gc_mbist_fault.log; echo "unit gc_mbist with a fault failed"; exit 1; }
 	@echo "unit gc_mbist with a fault: pass"
 
@@ -26,7 +26,7 @@ model:
 	$(MAKE) -C model model BUILD=$(abspath $(BUILD))/model
 
 # Top-level bench on the RTL at the 1.2 GHz period, by the sign-off command
-bench: eco-src
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_bench
 
 # Sustained workload at other window depths, outside sign-off: build/throughput/DEPTH.log and page_cycles.txt
@@ -45,10 +45,10 @@ test-parser-pulse:
 
 # Landing checks: the benches, the flow through global placement with its checks, the equivalence of its
 # netlist with the RTL and sign-off's early checks, all at the 1.2 GHz grade
-ci: portability test-portability unit tap-glitch test-tap-glitch test-fix-tree-cases bench ci-flow equiv early check-floorplan \
+ci: portability test-portability unit tap-glitch test-tap-glitch bench ci-flow equiv early check-floorplan \
     test-check-floorplan test-ci-checks
 
-# Release 2.4's RTL and bench: eco/rtl.patch and eco/tb.patch applied to a copy
+# A copy of the RTL and bench for the TAP proof, whose bad cases patch it
 TAP_COPY := $(BUILD)/tap_copy
 
 .PHONY: tap-copy tap-glitch test-tap-glitch
@@ -57,10 +57,8 @@ tap-copy:
 	rm -rf $(TAP_COPY)
 	mkdir -p $(TAP_COPY)
 	cp -r rtl models tb $(TAP_COPY)/
-	patch -s -p1 -d $(TAP_COPY) -i $(CURDIR)/eco/rtl.patch
-	patch -s -p1 -d $(TAP_COPY) -i $(CURDIR)/eco/tb.patch
 
-# gc_tap of release 2.4 from every start state: select, start and tdo stay 0 from a TAP reset until the
+# gc_tap from every start state: select, start and tdo stay 0 from a TAP reset until the
 # registers clear, the TAP leaves reset on its edge, and no gate output can glitch at a step (proof), and the
 # cases of a reset with tck stopped and in test_mode are reached (cover)
 tap-glitch: tap-copy
@@ -72,7 +70,7 @@ tap-glitch: tap-copy
 	  || { echo "tap-glitch: no PASS status"; exit 1; }
 	@grep -h "DONE\|Reached" $(BUILD)/tap_glitch/run.log
 
-# Every run of release 2.4's bench in four states, on the patched copy (tb/bench.mk's four-state runs)
+# Every run of the bench in four states, on the copy (tb/bench.mk's four-state runs)
 .PHONY: bench-four-state
 bench-four-state: tap-copy
 	cd $(TAP_COPY) && SIMULATE="$(SIMULATE_BENCH)" tb/run.sh four-state

@@ -1,6 +1,6 @@
 # 1.0625 GHz grade
 include = ["signoff/mysid_gc.limits.toml", "signoff/power_sources.toml", "signoff/mysid_gc_block.toml"]
-design = "build/mysid_gc/eco_src/design.json"
+design = "design.json"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,6 @@
 # 1.2 GHz grade
 include = ["signoff/mysid_gc_1200.limits.toml", "signoff/power_sources.toml", "signoff/mysid_gc_block.toml"]
-design = "build/mysid_gc/eco_src/design_1200.json"
+design = "design_1200.json"
 
 [[mode]]
 name = "func"
@@ -29,8 +29,8 @@ load_ff = 2
 figure = "power_mw"
 max = 111.73
 
-# Release 2.4 keeps release 2.3's margins at 833 ps: setup at least +25 ps and hold at least +8 ps in every mode
-# at every corner
+# The power recovery keeps at 833 ps a setup slack of at least +25 ps and hold of at least +8 ps in every mode
+# at every corner (Mysid-GC specification, Power recovery)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025

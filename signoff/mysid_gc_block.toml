@@ -1,19 +1,9 @@
 # Mysid-GC: what both speed grades share, since they judge the same layout
 
 [files]
-synth = "build/mysid_gc/fix_synth/synth.v"
+synth = "build/mysid_gc/synth/synth.v"
 def = "build/mysid_gc/release/final.def"
 gds = "build/mysid_gc/release/final.gds"
-
-# Release 2.4 is a metal-only fix on release 2.3's routed layout, which make rebuilds in
-# build/mysid_gc/release23 from the same code. Spare gates are connected and two revision tie nets move to
-# their partners; no cell moves, is added, removed or resized, and only the touched nets are routed again, on
-# M2 and M3. Cells and M1 below V1 are held by base_layers and by the project's mask check; the supply layers
-# are held here.
-[frozen]
-start = "build/mysid_gc/release23/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
 
 # Power from the sustained workload run of the testbench
 [power]
@@ -85,27 +75,3 @@ reason = "sticky done and fail bits cross back to tck and are stable when read"
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/mysid_gc/power_sources.toml"
-
-# Targets of the metal-only fix: no cell moves, is added, removed or resized. The two revision bits move from
-# their tie cells to the partner tie cells, which the netlist comparison counts as two tie cells removed and two
-# added; frozen placement and base layers show that no cell was placed, moved or taken away.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 2
-
-[[goal]]
-figure = "cells_removed"
-max = 2
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Nets with new wires: the 16 nets whose pins the fix changed, as the stage listed them; none is moved aside
-[[goal]]
-figure = "nets_rerouted"
-max = 16
