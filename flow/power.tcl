@@ -1,7 +1,7 @@
-# Power recovery on the routed layout of release 2.1
+# Power recovery on the routed layout
 #
 # A changed cell keeps its place and takes no more than its old width. Only the nets whose pins moved are
-# routed again; every other net, the clock nets among them, keeps release 2.1's wires.
+# routed again; every other net, the clock nets among them, keeps the base layout's wires.
 
 set start_db $::env(BUILD)/final/final.odb
 source [file join [file dirname [info script]] setup.tcl]
@@ -593,7 +593,7 @@ write_def $::env(BUILD)/power_routed_from.def
 puts "power: [route_touched [dict keys $touched_nets]] nets routed again"
 
 # Setup on the new wires
-# Where a path now misses the stage's floor, every changed cell on it goes back to release 2.1's master. A cell
+# Where a path now misses the stage's floor, every changed cell on it goes back to the base layout's master. A cell
 # that goes back to another footprint has its nets routed again, with its old footprint's gap not yet filled.
 for {set round 1} {$round <= 3} {incr round} {
     extract_parasitics -for_timing
@@ -674,7 +674,7 @@ if {[llength [limit_misses]] > 0} {
     error "power: the routed layout misses a slew, load or fanout limit"
 }
 
-# Nets that the stage routed again, for the check of new wires against release 2.1
+# Nets that the stage routed again, for the check of new wires against the base layout
 set list [open $final/power_marked_nets.txt w]
 puts $list "# Nets whose pins moved, routed again by the power recovery, written by flow/power.tcl"
 foreach name [lsort [dict keys $marked_nets]] {
@@ -683,10 +683,10 @@ foreach name [lsort [dict keys $marked_nets]] {
 close $list
 
 # Changed cells
-# One line for each cell whose master differs from release 2.1's and each removed hold buffer, with the worst
-# slacks at its pins when it was changed and on the routed result. A removed buffer's master is release 2.1's.
+# One line for each cell whose master differs from the base layout's and each removed hold buffer, with the worst
+# slacks at its pins when it was changed and on the routed result. A removed buffer's master is the base layout's.
 set list [open $final/power_changes.txt w]
-puts $list "# Cells changed by the power recovery on release 2.1's layout, written by flow/power.tcl"
+puts $list "# Cells changed by the power recovery on the base layout, written by flow/power.tcl"
 puts $list "# class instance master_before master_after setup_before setup_after hold_before hold_after (ps, worst over the cell's pins and corners)"
 dict for {name master} $changed {
     set inst [get_cells $name]
