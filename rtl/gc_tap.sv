@@ -64,7 +64,7 @@ module gc_tap (
   // IDCODE version in tie cells, changed by metal
   revision_field #(
     .WIDTH (4),
-    .VALUE (4'h3)
+    .VALUE (4'h4)
   ) u_idcode_version (
     .value (idcode_version)
   );
