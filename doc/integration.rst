@@ -87,6 +87,9 @@ overwrites).
 * It sends a host-overwrite notification (``ovw_valid`` with ``ovw_hash``)
   only when the host write has committed, and no later than its response to
   any request that it accepted after that commit.
+* It presents the notification of a host write that commits after it
+  accepted a compare-and-swap of the same key no earlier than its response
+  to that compare-and-swap.
 * The flash back end sends a program confirm only after the page's last
   beat, and only once for each page.
 * Notifications and confirms have no back-pressure. Every cycle with

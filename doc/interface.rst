@@ -83,7 +83,10 @@ registers that their transfer loads on that edge.
      - in
      - 1, 1
      - static
-     - Scan shift enable and test mode. Both are 0 in functional use
+     - Scan shift enable and test mode. Both are 0 in functional use. With
+       ``test_mode`` 1 and ``scan_en`` 0 (capture) the block runs as in
+       functional use, except that ``rst_n`` and ``trst_n`` bypass their
+       synchronizers
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16, 16
@@ -94,7 +97,8 @@ registers that their transfer loads on that edge.
      - in, in, in, out, in
      - 1
      - ``tck``
-     - IEEE 1149.1 test access port. ``tdo`` changes on the falling edge of
+     - Test access port, as IEEE 1149.1 except for the synchronized
+       ``trst_n`` (see Resets). ``tdo`` changes on the falling edge of
        ``tck``, and falls at once with ``trst_n``
 
 Clocks
@@ -113,7 +117,8 @@ rising edge of the master's AXI4-Lite clock, and low in the other cycles. The
 block registers it and aligns its divider within three ``clk`` cycles. From
 then on ``clk_lite`` rises on the same ``clk`` edges as the master's clock.
 The divider is not reset by ``rst_n``. If ``lite_phase`` stays low, the
-divider runs on with the phase it has.
+divider runs on with the phase it has. The master's clock may move by one
+``clk`` cycle in operation only while no AXI4-Lite access is open.
 
 Example: with ``clk`` edges numbered 0, 1, 2 and so on, and the master's
 clock rising on the even edges, ``lite_phase`` is high between edges 1 and 2,
@@ -184,7 +189,8 @@ gives five cycles of ``tck`` with ``tms`` low before its first scan. Example: ``
 ``START`` are 0 from the fall on, the registers clear on the third edge once
 ``tck`` runs, and the next capture of ``MBIST_CTRL`` reads 0b00.
 
-In ``test_mode`` the TAP takes ``trst_n`` without its synchronizer, so
+In ``test_mode`` both resets bypass their synchronizers (see Ports). The TAP
+then takes ``trst_n`` at once, so
 ``SELECT`` and ``START`` follow ``trst_n`` at once, and ``trst_n`` must be low
 over three rising edges of ``tck`` for the registers to clear. A pulse with
 ``tck`` stopped clears nothing, and ``SELECT`` and ``START`` return with
@@ -206,9 +212,12 @@ disagrees with the count adds one, so a page with ``rd_tlast`` on beat 100
 and none on beat 511 counts two.
 
 ``rd_tready`` is low while the core is in reset, while the BIST select is
-set, and while the ingest buffer has no free half. It is also low at the
-first beat of a page while ``CTRL.RUN`` is 0, so ``CTRL.RUN`` stops the
-stream only between pages: a page that has begun is always taken whole.
+set, and while the ingest buffer has no free half. At the first beat
+of a page it also follows ``CTRL.RUN``, one cycle late. With ``RUN`` written 0
+by a write whose handshake is on ``clk_lite`` edge E (``RUN`` is 0 from E+1),
+a page can still begin on edge E+2, and none begins from E+3 while ``RUN``
+stays 0. ``CTRL.RUN`` therefore stops the stream only between pages, and a
+page that has begun is always taken whole.
 
 Records
 -------
@@ -408,7 +417,10 @@ updates.
 The index engine must present a host-overwrite notification no later than
 its response to any request that it accepted after the host write committed.
 Without this, a late notification can squash the update of a record that was
-looked up after the write and log a new copy that the index points at.
+looked up after the write and log a new copy that the index points at. The
+index engine presents the notification of a host write that commits after it
+accepted a compare-and-swap of the same key no earlier than its response to
+that compare-and-swap.
 
 Dead-copy log
 -------------
@@ -429,7 +441,8 @@ data may arrive in either order or together. ``axil_awready``,
 kind is open, from the first ``clk_lite`` edge after reset. Each falls at its
 handshake and stays low until the write response, or the read data, has been
 taken. Responses are always OKAY. An address that is not listed reads zero
-and ignores writes. Only whole 32-bit
+and ignores writes. Bits outside the listed fields of ``CTRL`` and
+``STATUS`` read 0 and ignore writes, and a read of ``LOG_POP`` returns 0. Only whole 32-bit
 registers are decoded (``axil_awaddr[1:0]`` and ``axil_araddr[1:0]`` are
 ignored), and a write changes only the bytes whose ``axil_wstrb`` bit is set.
 Each access acts on the core exactly once. A read returns the value at the
@@ -559,17 +572,26 @@ writes ``CTRL``, at the count of its events in the ``clk`` cycle before that
 edge: 0, 1, or 2 for ``FRAMING_ERRORS`` when both of its events meet there.
 Later events add to that count, so a clear loses no event.
 
-``CTRL.FLUSH`` is used after the last victim page. Once every page that was
-taken has been parsed, judged and copied, the open output page is closed and
-sent, and ``STATUS.FLUSH_PENDING`` falls. ``STATUS.IDLE`` rises when all of
-its updates have been answered and logged. A flush with no open page only
-waits for the pages already taken.
+``CTRL.FLUSH`` is used after the last victim page. The flush closes the open
+page each time every page taken has been parsed, judged and copied, and
+ends, with ``STATUS.FLUSH_PENDING`` falling, at the first such moment with no
+page open. A victim page whose first beat is taken at least two ``clk``
+edges before ``FLUSH_PENDING`` falls is flushed as well, in a page of its
+own if the page before it was already closed; one taken later is not. A
+flush given while pages keep coming can therefore close several partly
+filled pages. ``FLUSH_PENDING`` can fall before the closed page's last beat
+has left the east port. ``STATUS.IDLE`` rises when all of its updates have
+been answered and logged. A flush with no open page only waits for the pages
+already taken.
 
 Memory BIST and the TAP
 -----------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0b0001.
+The TAP follows IEEE 1149.1, except that ``trst_n`` acts through a
+synchronizer on ``tck``, so the TAP can take two more steps and is in
+Test-Logic-Reset only from the third rising edge (see Resets for the five
+``tck`` cycles with ``tms`` low that a tester gives before its first scan).
+It has a 4-bit instruction register, which captures 0b0001.
 
 .. list-table::
    :header-rows: 1
@@ -619,5 +641,8 @@ until the next test begins (``START`` rising while ``SELECT`` is set, or
 through synchronizers, and status crosses back the same way. To run MBIST:
 shift ``MBIST_CTRL`` = 0b01, then 0b11, poll ``MBIST_STATUS`` until ``DONE``,
 read the fail bits, then shift 0b00 and give a core reset before functional
-use, because the test overwrites every memory. While ``SELECT`` is set,
+use, because the test overwrites every memory. ``SELECT`` set and cleared
+while ``STATUS.IDLE`` is 1, with no test begun, changes no memory and needs
+no core reset. In every other case a core reset must come before functional
+use. While ``SELECT`` is set,
 ``rd_tready`` stays low.

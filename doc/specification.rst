@@ -232,7 +232,7 @@ Repacker, output and update
      - ``STATUS.FLUSH_PENDING``
    * - ``flush_done``
      - repacker
-     - Pulse: every page taken has been copied and the open page closed
+     - Pulse: every page taken has been copied and no page is open
    * - ``upstream_idle``
      - top
      - Ingest, parser and liveness are idle
@@ -311,7 +311,10 @@ The last rule costs a cycle only where the next page or half could not begin
 anyway, so a stream of pages runs at one beat a cycle when the repacker
 releases each half in time. When the repacker is slow, the west stream waits.
 A page that has begun is taken whole whatever ``CTRL.RUN`` does, while
-``hold`` stops the stream at once, also inside a page.
+``hold`` stops the stream at once, also inside a page. ``rd_tready`` follows
+``RUN`` one cycle late, so with ``RUN`` written 0 on edge E (a write whose
+handshake is on ``clk_lite`` edge E, ``RUN`` 0 from E+1) a page can still
+begin on E+2, and none begins from E+3 while ``RUN`` stays 0.
 
 The block counts beats itself. ``rd_tlast`` is compared with the count on
 every beat taken, and each beat on which they disagree gives one
@@ -363,7 +366,7 @@ holds the record's last word, and the first aligned beat has zeros in front
 of the record's first word. Every aligned beat is then a whole 32-byte step
 of the CRC, and the zeros in front of the record are allowed for by starting
 from a constant chosen by the number *n* (1 to 8) of record words in the
-last beat. This constant is the state that ``0xFFFFFFFF`` reaches after 4 *n*
+first aligned beat, ((*L* - 1) mod 8) + 1. This constant is the state that ``0xFFFFFFFF`` reaches after 4 *n*
 zero bytes, and it stands for the state after the first beat's zero lanes
 and one whole beat. Word 5 (the stored CRC32C) is cleared just before the
 tree. The shift of the aligner for a record is the lane in which the next
@@ -372,7 +375,7 @@ record starts, so it stays the same for all beats of one record.
 A record of *L* words takes ``ceil(L / 8)`` aligned beats, one a cycle, and
 the header of the next record is decoded in the cycle of the last one. The
 parser gives at most one record or end marker per cycle and takes at most one
-beat per cycle. This gives the following rates when nothing stalls.
+beat per cycle. This gives the following parser rates when nothing stalls.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +391,13 @@ beat per cycle. This gives the following rates when nothing stalls.
        15/16 of a beat a cycle
    * - Longer records
      - ``ceil(L / 8)`` cycles for *L* words
+
+With 28- and 32-byte records the west stream runs slower than the parser,
+held back by the units behind it: with every record dead, index answers
+after 24 cycles and nothing stalled outside the block, it runs at about 0.62
+and 0.72 beats a cycle, since it waits for the repacker to release an ingest
+half. Records of 36 bytes and longer, and 64-byte records across pages, keep
+the table's rate.
 
 The walk of a page follows the Mysid-GC interface (Records). Only word 0 of
 a header decides a terminator, and a record that runs past the page end is
@@ -517,9 +527,10 @@ lookup is outstanding is a protocol error and is caught by an assertion.
    * - ``lookup_valid`` for a record taken on edge *N*
      - From edge *N+1*, or when the lookup ahead of it leaves
    * - ``record_live`` or ``record_dead``
-     - Cycle *R+2* for a response in cycle *R*
+     - From edge *R+2* to *R+3* for a response sampled at the port on edge
+       *R*, so the counter moves on *R+3*
    * - Earliest ``descriptor_valid`` of that record
-     - Cycle *R+3*
+     - From edge *R+3*
    * - An end marker
      - The cycle after the descriptor ahead of it is loaded, at the earliest
 
@@ -644,8 +655,10 @@ Flush and status
 ~~~~~~~~~~~~~~~~
 
 While ``flush_request`` and ``upstream_idle`` are high, no descriptor is
-offered and the repacker holds no work, the open page is closed. Once its
-close and last beat have been taken, ``flush_done`` pulses once. The next
+offered and the repacker holds no work, the open page is closed.
+``flush_done`` pulses once at the first such moment with no page open, after
+the close and last beat have been taken, so a victim page that begins while
+the flush is pending is closed and flushed as well. The next
 pulse needs ``flush_request`` to have been low for at least one cycle.
 
 ``repacker_busy`` is high while a descriptor is queued, a run, close or read
@@ -675,8 +688,8 @@ has seen it closed. The next page's reads follow beat 511 without a gap.
 ``pg_tvalid``, ``pg_tdata``, ``pg_tlast`` and ``pg_tuser`` come from
 flip-flops. ``pg_tready`` only enables the output register and, when the
 register is held, makes the two reads in flight be issued again. Holding
-``pg_tready`` low for *n* cycles therefore delays the stream by *n* + 2
-cycles. With ``pg_tready`` high and the writer at one beat a cycle the stream
+``pg_tready`` low for *n* cycles therefore delays the stream by at most
+*n* + 2 cycles. With ``pg_tready`` high and the writer at one beat a cycle the stream
 runs at one beat a cycle, apart from the wait for ``page_close`` before beat
 511.
 
