@@ -371,7 +371,7 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.tx
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
               test-model-check test-throughput equiv-eco test-equiv-eco unchanged-views test-unchanged-views \
               change-list test-change-list new-wires test-new-wires tap-glitch test-tap-glitch gatesim-starts \
-              test-gatesim-starts test-parser-pulse bench-four-state test-bumps
+              test-gatesim-starts test-parser-pulse bench-four-state test-bumps fix-tree test-fix-tree
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -563,6 +563,28 @@ change-list: $(BASE)/final.odb $(FINAL)/final.odb
 # The check must fail on a wrong master on either side and on a removal left off the list
 test-change-list: $(BASE)/final.odb
 	sh tests/change_list_bad.sh $(BASE)/final.def
+
+.PHONY: fix-tree test-fix-tree test-fix-tree-cases
+
+# The TAP's gates in front of SELECT, START and tdo must form a tree of AND, OR, NAND, NOR, inverter and buffer
+# cells from the sources to each sink in the final netlist, in which every source enters exactly once, since a
+# synchronizer would take a glitch of SELECT or START for a level. The table gives each source's path.
+fix-tree: $(FINAL)/final.odb
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/fix_tree.py --netlist $(FINAL)/final.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --table $(BUILD)/reports/fix_tree.txt
+
+# The check must fail on a source entering twice, an AO22, a missing stage, another register or a port in a
+# cone, an unreadable line and a missing source. FIX_TREE_BEFORE may name a netlist whose gates lack the reset
+# stages, which must fail too.
+FIX_TREE_BEFORE ?= -
+
+test-fix-tree:
+	sh tests/fix_tree_bad.sh $(FIX_TREE_BEFORE) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The same cases, for CI
+test-fix-tree-cases:
+	sh tests/fix_tree_bad.sh - $(CELL_LEFS) $(MACRO_LEFS)
 
 .PHONY: new-wires test-new-wires
 

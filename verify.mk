@@ -45,7 +45,7 @@ test-parser-pulse:
 
 # Landing checks: the benches, the flow through global placement with its checks, the equivalence of its
 # netlist with the RTL and sign-off's early checks, all at the 1.2 GHz grade
-ci: portability test-portability unit tap-glitch test-tap-glitch bench ci-flow equiv early check-floorplan \
+ci: portability test-portability unit tap-glitch test-tap-glitch test-fix-tree-cases bench ci-flow equiv early check-floorplan \
     test-check-floorplan test-ci-checks
 
 # A copy of the RTL and bench for the TAP proof, whose bad cases patch it
