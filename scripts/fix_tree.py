@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the hand-wired gates of the TAP fix to a tree of plain gates from their sources to each sink."""
+"""Hold the TAP's gates in front of SELECT, START and tdo to a tree of plain gates from their sources to each sink."""
 
 import argparse
 import re
