@@ -528,10 +528,9 @@ Hand-off views
 
 ``make all`` builds the netlists, DEF, GDS, abstract, parasitics, timing
 models and plain SDC from the block's own checkout, in ``build/mysid_gc``.
-It builds release 2.1's layout in ``final/`` first (``make final``), the
-power recovery on it in ``release23/`` (release 2.3, ``make power``), and
-the metal-only fix on that in ``release/`` (``make fix``), which every view
-is taken from.
+It builds the routed layout in ``final/`` first (``make final``) and the
+power recovery on it in ``release/`` (``make power``), which every view is
+taken from.
 The drop maps need a sign-off run's output, and ``make signoff`` builds
 everything from an empty build folder, then the drop maps of each grade's
 sign-off run and the picture. The files below are under
@@ -544,17 +543,9 @@ sign-off run and the picture. The files below are under
      - Target
      - File
    * - Netlist and DEF, routed, with scan chains
-     - ``make fix``
+     - ``make power``
      - ``release/final.v``, ``release/final_pg.v`` (with supplies),
        ``release/final.def``
-   * - The fix's edits, used spares and moved ties, touched nets with their
-       length and top layer
-     - ``make fix``
-     - ``release/fix_edits.txt``, ``release/fix_spares.txt``,
-       ``release/fix_nets.txt``, ``release/fix_wires.txt``
-   * - Masks that differ from release 2.3's, with the nets behind each
-     - ``make views``
-     - ``views/mysid_gc_changed_masks.rst``
    * - GDS, cell layouts merged
      - ``make gds``
      - ``release/final.gds``

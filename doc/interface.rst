@@ -460,14 +460,16 @@ time of the read, and a read that meets a write to the same register in one
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D47_4303
+     - 0x4D47_4304
      - Block identifier. [31:8] 0x4D4743 (``MGC`` in ASCII), [7:0] revision
-       (3). Revision 1 (0x4D47_4301) lost a counter event in the cycle of a
+       (4). Revision 1 (0x4D47_4301) lost a counter event in the cycle of a
        clear. Revision 2 (0x4D47_4302, releases 1.2 to 2.3) passed the old
        ``MBIST_CTRL`` to the core for one ``tck`` period after a TAP reset
-       with ``tck`` stopped. The revision byte is held in tie cells and
-       changes by metal with every functional fix. The TAP's ``IDCODE`` does
-       not carry it
+       with ``tck`` stopped. Revision 3 (0x4D47_4303, release 2.4) returned
+       ``STATUS``, ``LOG_LOCATION`` and ``LOG_LENGTH`` as they were one
+       ``clk`` cycle before the read. The revision byte is raised with every
+       functional fix and is held in tie cells, so a metal-only fix changes
+       it by metal. The TAP's ``IDCODE`` does not carry it
    * - 0x004
      - ``CONFIG``
      - RO
@@ -563,7 +565,8 @@ time of the read, and a read that meets a write to the same register in one
      - ``LOG_POP``
      - WO
      -
-     - Any write removes the oldest log entry; ignored when empty
+     - Any write removes the oldest log entry; ignored when the log is empty
+       after the ``clk`` edge that follows the write's handshake
 
 Counters are 32 bits and wrap. Two events of one counter in one cycle, such
 as a misplaced ``rd_tlast`` and a response with an unknown operation, add 2.
@@ -601,7 +604,7 @@ It has a 4-bit instruction register, which captures 0b0001.
      - Data register
    * - ``IDCODE``
      - 0b0001
-     - 32 bits, 0x3D47_C001 (the reset instruction). [31:28] version (3),
+     - 32 bits, 0x4D47_C001 (the reset instruction). [31:28] version (4),
        [27:12] part 0xD47C, [11:1] manufacturer 0x000, [0] 1. The manufacturer
        field is a placeholder, since 0x000 is no JEDEC code
    * - ``MBIST_CTRL``
@@ -617,9 +620,9 @@ It has a 4-bit instruction register, which captures 0b0001.
 
 The ``IDCODE`` version tells the tester which scan pattern set the block
 takes. It read 1 (0x1D47_C001) in releases 1.0 to 2.0, which it cannot
-separate, and 2 (0x2D47_C001) in releases 2.1 to 2.3. It reads 3 from release
-2.4, whose fix adds gates in front of ``tdo``, ``SELECT`` and ``START``. It is
-raised with every later change of chain order or capture values, metal-only
+separate, 2 (0x2D47_C001) in releases 2.1 to 2.3 and 3 (0x3D47_C001) in
+release 2.4, and reads 4 from release 2.5, a new layout with new chains. It
+is raised with every change of chain order or capture values, metal-only
 fixes included, and is held in tie cells, so such a fix changes it by metal
 too.
 

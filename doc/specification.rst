@@ -1017,6 +1017,14 @@ Details of single fields:
   ``FLUSH_PENDING`` falls, since every page taken by then has been copied.
 * ``LOG_LOCATION`` and ``LOG_LENGTH`` are masked to zero here while
   ``log_count`` is zero.
+* ``STATUS``, ``LOG_LOCATION`` and ``LOG_LENGTH`` give the state of the
+  read's own cycle, as every other register does. The update unit keeps the
+  oldest log entry in a register that takes the entry the log holds after
+  each edge, so the 16-way select stays beside the log, and ``IDLE`` comes
+  straight from the units' busy flags. A read taken on the ``clk_lite`` edge
+  after a ``LOG_POP`` write (*E+2*) therefore returns the next entry and a
+  ``LOG_COUNT`` one lower, and a dead copy of an update answered on *R* is
+  seen by a read taken on *R+2*.
 * There are 12 counters, 0x010 to 0x03C. A ``framing_error`` and a
   ``response_error`` in one cycle count as two events of ``FRAMING_ERRORS``.
 
@@ -1349,11 +1357,9 @@ Because the TAP's registers keep their start state until ``tck`` runs, the
 registers and ``mbist_fault`` runs of the bench are also run on the final
 netlist from all zeros, all ones and three seeded random states
 (``make gatesim-starts``), beside the random and all-ones starts of
-sign-off's gate-level runs. On release 2.3's netlist with its own bench,
-``mbist_fault`` fails at the select check from each of the five starts, while the
-registers run fails at ``tdo`` from all zeros and two of the seeds and
-passes from all ones and the third (``make test-gatesim-starts``). On
-release 2.4's netlist every run passes from each of the five starts.
+sign-off's gate-level runs. Release 2.3's netlist failed them at the select
+check and at ``tdo`` (record "Release 2.4: metal-only fix of the TAP
+reset").
 
 In ``test_mode`` the synchronizer is bypassed and ``tap_sync_n`` follows
 ``trst_n``. A pulse of ``trst_n`` with ``tck`` stopped then reaches no plain
@@ -1590,16 +1596,34 @@ partner's, whose pin is 0.162 um away. The router takes the net off the old
 pin and re-routes it from the new one, on V1 and M2 to M7. The net runs to its
 load (about 40 um for the ``IDCODE`` bits), so the re-routed wire is that long.
 Routed with every other net held (Metal-only fixes), it moves no other wire.
-The base layers stay, which the frozen check of the fix proves. The ``IDCODE`` version was 1 in
-releases 1.0 to 2.0, which changed chain order at 1.1 and 2.0 and capture
-values at 1.2, so a tester cannot tell their pattern sets apart. Releases
-2.1 to 2.3 read 2 (0x2D47_C001), and release 2.4, whose fix adds gates in
-front of ``tdo``, ``SELECT`` and ``START``, reads 3 (0x3D47_C001). The version
-is raised with every later change of chain order or capture values,
-metal-only fixes included. ``ID``'s revision byte is raised with every
-functional fix: 2 (0x4D47_4302) from release 1.2 and 3 (0x4D47_4303) from
-release 2.4. Bit 0 of each field moves to its
-partner, and the chain order is unchanged.
+
+The ``IDCODE`` version is raised with every change of chain order or capture
+values, metal-only fixes included, and ``ID``'s revision byte with every
+functional fix. Releases 1.0 to 2.0 changed chain order at 1.1 and 2.0 and
+capture values at 1.2 but all read version 1, so a tester cannot tell their
+pattern sets apart.
+
+.. list-table:: Revision fields by release
+   :header-rows: 1
+
+   * - Releases
+     - ``IDCODE``
+     - ``ID``
+   * - 1.0, 1.1
+     - 0x1D47_C001
+     - 0x4D47_4301
+   * - 1.2 to 2.0
+     - 0x1D47_C001
+     - 0x4D47_4302
+   * - 2.1 to 2.3
+     - 0x2D47_C001
+     - 0x4D47_4302
+   * - 2.4 (metal-only fix of the TAP reset)
+     - 0x3D47_C001
+     - 0x4D47_4303
+   * - 2.5 (new run, register read timing)
+     - 0x4D47_C001
+     - 0x4D47_4304
 
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
@@ -1644,18 +1668,17 @@ A fix is made as follows:
    between the two DEFs. ``make masks`` makes this comparison against the
    base release and names the nets behind each changed mask.
 
-The TAP reset fix of release 2.4 is the first fix made this way. Its six
-gates come from two groups (``spare_09`` beside the MBIST select
-synchronizers and ``spare_02`` between the test port and the TAP), and its
-16 nets, the two revision bits among them, are routed on M2 and M3. Each of
-them needs one horizontal and one vertical layer, and the longest is 50 um,
-so a higher layer would only add vias. In a trial route with M4 allowed, the
-router took M4 even for a net of 2.5 um. The record "Release 2.4: metal-only fix of the TAP
-reset" gives the cone, the spares, each net's length and top layer and the
-changed masks.
+Release 2.4 fixed the TAP reset this way, with six spare gates on release
+2.3's layout and its 16 nets routed on M2 and M3 (record "Release 2.4:
+metal-only fix of the TAP reset"). Its stage (``flow/metal_fix.tcl``,
+``flow/fix_route.tcl``, ``flow/fix_final.tcl``, ``flow/fix_check.tcl`` and
+the scripts that they call), its checks and the patches in ``eco/`` stay in
+the tree for the next fix, outside the build and CI, and run at the commit
+that the README names. Release 2.5 is a new run, so the fix is part of the
+RTL and no spare is used.
 
-Equivalence and a zero-delay simulation cannot see a glitch, so the fixed
-cones are also held to their structure on the routed netlist
+Equivalence and a zero-delay simulation cannot see a glitch, so the TAP's
+gates are also held to their structure on the final netlist
 (``make fix-tree``). Each sink (the D pins of the first stages of the select
 and start synchronizers, and the port ``tdo``) must be fed by a tree of AND,
 OR, NAND, NOR and inverter cells, with buffers allowed as single-input
@@ -1664,6 +1687,7 @@ control bit (or the ``tdo`` flop), the trst_n synchronizer's output and both
 plain stages, and no other register or port may reach the cone. The
 synchronizer output is the first net after its second stage that has more
 than one load cell, so the test_mode bypass gate counts as part of it.
+Synthesis makes each sink's gate one AND4 with inverters on three inputs.
 
 Costs
 ~~~~~
@@ -1680,17 +1704,18 @@ are in its run record.
 Power recovery
 --------------
 
-Release 2.2 takes release 2.1's routed layout and gives back standard-cell
-power where its extracted timing has room. Release 2.3 runs the same stage
-with the corrections described under Placement and routing, so it too starts
-from release 2.1's layout. The function, the netlist logic,
-the clock tree's cells, the pins, the outline, the macros, the power grid, the spare
-cells, the tie pairs and the scan chain order stay release 2.1's, so the
-test patterns stay valid and the revision fields (``IDCODE`` 0x2D47_C001,
-``ID`` 0x4D47_4302) do not change. The recovery is a scripted stage
-(``make power``) on the database that ``make`` rebuilds from release 2.1's
-code, and the stage stops unless that database's DEF has release 2.1's
-digest.
+The power recovery takes the routed layout (``build/mysid_gc/final``) and
+gives back standard-cell power where its extracted timing has room. It was
+planned on release 2.1's layout, first run in release 2.2 and corrected in
+release 2.3 (Placement and routing), and in release 2.5 it runs on the new
+layout of the same build. The function, the netlist logic, the clock tree's
+cells, the pins, the outline, the macros, the power grid, the spare cells,
+the tie pairs and the scan chain order stay those of the layout that it
+starts from, so the test patterns stay valid and the revision fields do not
+change. The recovery is a scripted stage (``make power``) on that database,
+and its own checks compare the release with it (equivalence of the
+netlists, the abstract byte for byte, the list of changed cells and the new
+wires).
 
 The release aims at 10% less standard-cell power at 833 ps on the sustained
 workload (at most 26.66 mW), with leakage no higher than release 2.1's. It
@@ -2124,7 +2149,10 @@ and cost about 12 mV in M8 and M9 alone. The bump map is given in the
 Mysid-GC integration notes (Power and bumps). A script writes it from the
 die and the grid, together with the feed points for the sign-off drop
 analysis, which are the points where a bump's own rail has M9 straps under
-its pad (190 on VDD and 192 on VSS).
+its pad (200 on VDD and 192 on VSS). The M9 pattern starts with the VDD
+strap at x = 5.28 um, so the pads of the west column, from 4.48 to 24.48 um,
+cover four straps of their rail like every other pad. ``scripts/bumps.py``
+stops unless every pad covers exactly four.
 
 .. list-table:: Grid
    :header-rows: 1
