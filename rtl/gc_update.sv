@@ -604,10 +604,17 @@ module gc_update #(
   logic [3:0]  log_read_pointer;
   logic        log_push;
   logic        log_remove;
+  logic [3:0]  log_head_next;
+  logic [4:0]  log_count_next;
+  logic        log_head_written;
+  logic [30:0] log_head_location;
+  logic [12:0] log_head_length;
 
   assign log_room = log_count != 5'(LOG);
   assign log_push = retire && retire_dead;
   assign log_remove = log_pop && log_count != 5'd0;
+  assign log_count_next = log_count + 5'(log_push) - 5'(log_remove);
+  assign log_head_next = log_read_pointer + 4'(log_remove);
 
   // The free entry at the write pointer copies the oldest slot while that
   // slot is valid, and a push only moves the pointer on. This keeps the
@@ -653,14 +660,6 @@ module gc_update #(
   // The registers take the oldest entry that the log holds after each edge,
   // so a register read sees the log of its own cycle while the 16-way select
   // stays on this side of the long path to the register file.
-  logic [3:0]  log_head_next;
-  logic [4:0]  log_count_next;
-  logic        log_head_written;
-  logic [30:0] log_head_location;
-  logic [12:0] log_head_length;
-
-  assign log_head_next = log_read_pointer + 4'(log_remove);
-  assign log_count_next = log_count + 5'(log_push) - 5'(log_remove);
   assign log_head_written = log_write_pointer == log_head_next && log_room && valid_view[retire_pointer];
   assign log_head_location = log_head_written ? new_view[retire_pointer] : log_entry_location[log_head_next];
   assign log_head_length = log_head_written ? length_view[retire_pointer] : log_entry_length[log_head_next];
