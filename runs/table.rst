@@ -605,3 +605,32 @@ and macros.
      - 0 (deck: 0)
      - 46,732 cells, 8,130 um2, 55.9%
      - Release 2.4, The release run
+   * - Release 2.5, first build of the new run, main build, commit 46ad903
+     - routed ECO round; stopped for the ``IDCODE`` version change
+     - +20.6, extracted
+     - 0
+     - +13.0, extracted
+     - 30 (derated)
+     - 0
+     - not counted
+     - Release 2.5, The run
+   * - Release 2.5, main build, layout of commit a9245c3
+     - power recovery, views, every own check passed
+     - +26.6, extracted
+     - 0
+     - +13.4, extracted
+     - 35 (derated)
+     - 0
+     - 46,118 cells, 8,080 um2, 56.2%
+     - Release 2.5, The run
+   * - Record runs of release 2.5, code of commit 7c4468d, release DEF
+       fe9da0e5
+     - whole sign-off runs of both grades with the record flag, SIGNOFF PASS
+       (29 passed each)
+     - +32.3 at 833 ps, +92.5 at 941 ps, sign-off
+     - 0
+     - +13.0, sign-off
+     - not counted
+     - 0 (deck: 0)
+     - 46,118 cells, 8,080 um2, 56.2%
+     - Release 2.5, Sign-off
