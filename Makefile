@@ -371,7 +371,8 @@ test-netlist-checks: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/scan_chains.tx
 OWN_CHECKS := check-floorplan check-targets scan-shift reset-x test-netlist-checks sdc-check model-check \
               test-model-check test-throughput equiv-eco test-equiv-eco unchanged-views test-unchanged-views \
               change-list test-change-list new-wires test-new-wires tap-glitch test-tap-glitch gatesim-starts \
-              test-gatesim-starts test-parser-pulse bench-four-state test-bumps fix-tree test-fix-tree
+              test-gatesim-starts test-parser-pulse test-read-timing bench-four-state test-bumps fix-tree \
+              test-fix-tree
 SIGNOFF_FLAGS ?=
 
 signoff:

@@ -5,7 +5,7 @@ UNIT_BENCHES := gc_parser gc_ingest gc_liveness gc_repacker gc_output gc_update 
 UNIT_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/ICGx1_ASAP7_75t_L.sv \
                models/TIEHIx1_ASAP7_75t_L.sv models/TIELOx1_ASAP7_75t_L.sv
 
-.PHONY: unit model bench throughput test-throughput test-parser-pulse ci ci-signoff
+.PHONY: unit model bench throughput test-throughput test-parser-pulse test-read-timing ci ci-signoff
 
 # Unit benches
 # The MBIST bench runs again with a stuck bit, since without a fault it cannot
@@ -42,6 +42,11 @@ test-throughput:
 # The counter clears must fail on a parser whose counter pulses come a cycle late or early
 test-parser-pulse:
 	SIMULATE="$(SIMULATE_BENCH)" sh tests/parser_pulse_bad.sh $(BUILD)/tests/parser_pulse
+
+# The placed reads of the log and STATUS must fail on registers that show them a cycle late, as release 2.4's
+# did, and on a log count shown a cycle early
+test-read-timing:
+	SIMULATE="$(SIMULATE_BENCH)" sh tests/read_timing_bad.sh $(BUILD)/tests/read_timing
 
 # Landing checks: the benches, the flow through global placement with its checks, the equivalence of its
 # netlist with the RTL and sign-off's early checks, all at the 1.2 GHz grade
