@@ -27,7 +27,11 @@ the first routed result. Cases J1 to J6 came from a reading of release 2.2 as
 the hand-off to chip integration, made apart from the work; they are mended
 in release 2.3. Cases K1 and K2 are the two failures that release 2.3's new
 tests found, and cases K3 to K7 came from a reading of the plan for release
-2.4's metal-only fix, made apart from the plan.
+2.4's metal-only fix, made apart from the plan. The make targets that cases
+K3 to K7 name are those of release 2.4 (commit fa38fb4), except
+``make tap-glitch`` and ``make fix-tree``, which release 2.5 keeps. Cases L1
+and L2 are the two faults of release 2.4 that release 2.5 mends, and cases
+L3 to L5 came from a reading of that change, made apart from it.
 The last column
 names the testbench run (``+test=NAME``) or the flow run that covers the
 case.
@@ -770,3 +774,53 @@ case.
        their wiring is spliced back.
      - ``make fix`` (each net's top layer and length), ``make new-wires``,
        ``make masks``; sign-off's ``goals`` (nets rerouted)
+   * - L1
+     - high
+     - ``STATUS``, ``LOG_LOCATION`` and ``LOG_LENGTH`` were registered once
+       more before the read select, so a read returned the state of one
+       cycle before it. With 14 entries logged, a ``LOG_POP`` write on
+       ``clk_lite`` edge E and a read of ``LOG_LOCATION`` taken on E+2 (legal,
+       since a write and a read may be open together) returned the popped
+       entry and ``LOG_COUNT`` 14; software reports that dead copy twice and
+       never reads the next one.
+     - The register file reads ``idle`` and ``log_count`` directly, and the
+       update unit keeps the oldest entry in a register that takes the entry
+       the log holds after each edge (specification, Registers). ``ID``
+       revision 4.
+     - ``+test=registers`` (reads placed on E, E+2 and E+4 after a pop and
+       on R to R+3 after a response), the ``gc_regs`` and ``gc_update`` unit
+       benches, ``make test-read-timing``
+   * - L2
+     - medium
+     - The M9 offset added a pitch to a remainder that was already positive,
+       so the strap pattern began one pitch east and each pad of the west
+       bump column covered three straps of its rail (190 VDD and 182 VSS
+       feed points instead of four straps under every pad).
+     - The pitch is added only to a negative remainder (M5 uses the same
+       rule and keeps its offset); the feed points are 200 VDD and 192 VSS.
+       The feed point writer stops unless every pad covers four straps.
+     - ``make test-bumps``, sign-off ``grid`` and ``ir``
+   * - L3
+     - low
+     - The top-level bench's AXI4-Lite master ran one access at a time, so
+       after a ``LOG_POP`` write on E its first read was taken on E+4, where
+       the stale read gave the right value, and no test could see L1.
+     - The master can place a write's handshakes and a read's address on
+       chosen ``clk_lite`` edges, so a read is taken on E+2 with the write's
+       response still open, and the reference model keeps the log's timing
+       edge by edge.
+     - ``+test=registers``, ``make test-read-timing``
+   * - L4
+     - low
+     - The new next-count signal of the log was used in the update unit
+       before its declaration, which strict SystemVerilog compilers refuse.
+     - Declared before use; synthesis gives the same netlist byte for byte.
+     - ``make synth`` (netlist compared)
+   * - L5
+     - low
+     - A ``LOG_POP`` written while the log is empty still removes an entry
+       pushed on the next ``clk`` edge, since emptiness is judged in the cycle
+       of ``log_pop``, while the interface said only "ignored when empty".
+     - The interface says that the pop is ignored when the log is empty
+       after the ``clk`` edge that follows the write's handshake.
+     - Interface, AXI4-Lite registers
