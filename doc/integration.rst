@@ -171,16 +171,14 @@ each chain, from ``scan_in[i]`` to ``scan_out[i]``, is the file
 ``views/mysid_gc_scan_chains.txt``, with brackets in instance names escaped
 as in the DEF. The flow stitches the chains again after the clock tree, so
 the order is that of the routed netlist and not of placement. Each core chain
-begins and ends at a flip-flop within 21 um of its scan ports (Manhattan
-distance from the pin to the cell's origin, 18 um on average at the inputs
-and 14 um at the outputs), and runs along the clock tree in between. ``make views`` traces every chain in
-the final netlist and fails if it differs from the file. The order differs
-from release 2.0's in every chain, as it did from release 1.2's, so test
-patterns must be made again for release 2.1. The ``IDCODE`` version tells
-the tester which set the block takes: 2 (0x2D47_C001) for releases 2.1 and
-2.2, whose chains are the same, 1 for releases 1.0 to 2.0, which it cannot
-tell apart. The 40 spare flops are in no
-chain.
+begins and ends at a flip-flop within 19 um of its scan ports (Manhattan
+distance from the pin to the cell's origin, 16.5 um on average at the inputs
+and 12.8 um at the outputs, release 2.5), and runs along the clock tree in between. ``make views`` traces every chain in
+the final netlist and fails if it differs from the file. Every new run
+stitches new chains, so release 2.5's order differs from release 2.4's,
+which was release 2.1's, and test patterns must be made again. The
+``IDCODE`` version tells the tester which set the block takes (Mysid-GC
+specification, Revision fields). The 40 spare flops are in no chain.
 
 Routing over the block
 ----------------------
@@ -244,27 +242,21 @@ counted from the bump pads to the cells. The top must therefore hold every bump 
 supply. Any drop that the package or the bumps add comes on top of the
 block's and must be budgeted by the chip outside this figure.
 
-On the routed layout of release 2.3 the sign-off command solves both rails
+On the routed layout of release 2.5 the sign-off command solves both rails
 for the sustained run's power, fed only at the bump pads. In the 1.2 GHz
-grade the worst static drop is 13.93 mV (1.99%) on VDD and 8.84 mV (1.26%)
-on VSS at 110.15 mW, which is 2.49% and 1.58% at 1.25 times that power,
-against 3%. In the 1.0625 GHz grade it is 1.76% and 1.12% at 97.65 mW
-(2.20% and 1.40%). The VDD peak is at the end of a rail stub beside a clock
-buffer 2.6 um from ``u_ingest.u_buf_b_lo``, at the edge of its keep-out, as
-in releases 2.0 to 2.2, and the VSS peak is 2.2 um from
-``u_ingest.u_buf_b_hi``. Both are local. Release 2.1 had 12.22 mV at the
-same VDD point. The stub reaches the grid from one end only, and the solve
-models it by where the cells' pins lie, so a change of cells 15 um away
-raised its modelled resistance in release 2.2; no current near it rose and
-no supply wire changed (record "Release 2.3: hand-off corrections on
-release 2.2's stage", The drop at release 2.1's worst VDD point).
+grade the worst static drop is 12.17 mV (1.74%) on VDD and 9.37 mV (1.34%)
+on VSS at 110.00 mW, which is 2.17% and 1.67% at 1.25 times that power,
+against 3%. In the 1.0625 GHz grade it is 1.54% and 1.19% at 97.52 mW
+(1.92% and 1.48%). The VDD peak is at a repair buffer 2.3 um from the
+keep-out of ``u_output.u_buf_odd_hi``, and the VSS peak 2.4 um from
+``u_ingest.u_buf_b_hi``. Both are local.
 The SRAM power in these figures is an estimate: each macro's typical view
 plus the specification's stated power at full access (4.52 and 2.83 mW at
 1.2 GHz, 4.0 and 2.5 mW at 1.0625 GHz), 82.1 and 72.8 mW in all. ``make
 drop-maps`` draws the maps of both rails and their figures from a sign-off
-run's output; the record "Release 2.3: hand-off corrections on release
-2.2's stage" has the figures of release 2.3 and ``runs/`` its maps at 1.2 GHz,
-and the record
+run's output; the record "Release 2.5: register reads of their own cycle
+and the west M9 straps" has the figures of release 2.5 and its VDD map at
+1.2 GHz, and the record
 "Static drop on the peak workload" the method.
 
 Release 2.0 and the speed grades
@@ -487,6 +479,43 @@ What changes for the top:
      - Six used (``spare_09_and2_0``, ``spare_09_and2_1``, ``spare_09_nor2_6``,
        ``spare_02_inv_0``, ``spare_02_nand2_0``, ``spare_02_nor2_0``), 1,034
        of 1,040 free; the spare view marks them
+
+Release 2.5, register read timing and the west M9 straps
+--------------------------------------------------------
+
+Release 2.5 is a new layout built from the RTL, with release 2.4's TAP fix
+in the RTL. Reads of ``STATUS``, ``LOG_LOCATION`` and ``LOG_LENGTH`` now
+return the state of their own cycle, and every bump pad covers four M9
+straps of its rail.
+
+What changes for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against release 2.4
+   * - Function at the registers
+     - A read taken on the ``clk_lite`` edge after a ``LOG_POP`` write (with
+       the write's response still open) returns the next entry and a
+       ``LOG_COUNT`` one lower, and a dead copy of an update answered on R is
+       seen by a read taken on R+2. Release 2.4 returned both one ``clk``
+       cycle late (Mysid-GC interface, AXI4-Lite registers)
+   * - Revision values
+     - ``ID`` reads 0x4D47_4304 (revision 4) and ``IDCODE`` 0x4D47_C001
+       (version 4)
+   * - Scan chains
+     - New chains of the new placement (``views/mysid_gc_scan_chains.txt``),
+       so test patterns are made again
+   * - Pin order, outline
+     - The same pin file, outline and pin placement scripts as release 2.4
+   * - Power grid and bumps
+     - The same bump map; one more VDD and VSS M9 strap pair at x = 5.28 and
+       7.78 um under the west column, 200 VDD and 192 VSS feed points
+   * - Netlist, DEF, GDS, LEF abstract, parasitics, Liberty, plain SDC
+     - New
+   * - Spare cells
+     - All 1,040 free, at new places (``views/mysid_gc_spares.txt``)
 
 Metal-only fixes
 ----------------
