@@ -1855,7 +1855,7 @@ not changed.
 A removal shortens its own path and adds a small load to its driver, so its
 setup is judged on the routed result only. Once the touched nets are
 routed, the wires are extracted again. Every
-changed cell on a path under 24 ps of setup slack goes back to release 2.1's
+changed cell on a path under 24 ps of setup slack goes back to the base layout's
 master and its nets are routed again, for up to three rounds. The stage
 stops when the routed result has less than 24 ps of setup or 12 ps of hold
 slack or misses a limit, which keeps sign-off's +25 ps and +8 ps.
@@ -1905,7 +1905,7 @@ Methods, in the order of the stage
    Routing gave some paths more slack than the stage read before it, and a
    flavour swap needs no new wire, so the same floors apply and nothing is
    routed again. On release 2.1's layout this moved 290 more flops and 193
-   more data cells to RVT.
+   more data cells to RVT, and on release 2.5's 276 flops and 139.
 
 The clock tree's buffers and gates, the spares and tie cells, the SRAMs and
 the fill and tap cells are not touched in the release.
@@ -1914,8 +1914,9 @@ Since the bound misses the target, three attempts were made, each a superset
 of the one before: flavours alone (steps 2 and 3, no new wires), then the
 hold chains, sizes and removals (steps 1 to 4 and 6), then the clock leaves
 as well. ``POWER_CLASSES`` names the steps of a run, so each attempt
-rebuilds. The release is the second, whose standard cells draw 28.08 mW at
-833 ps by sign-off, 5.2% less than release 2.1's. The third gained about
+rebuilds. The release is the second, whose standard cells drew 28.08 mW at
+833 ps by sign-off in release 2.2, 5.2% less than release 2.1's, and draw
+27.87 mW in release 2.5. The third gained about
 0.05 mW, but
 the resized leaves' parent nets, routed again for the new pin shapes, moved
 other leaves by up to 5 ps, and the free-flop skew at SS came to 31.5 ps
@@ -1932,17 +1933,17 @@ buffer's width. A removed buffer leaves a gap that fill and decap cells take.
 The kit's L, R and SL variants of a cell have the same pin and obstruction
 shapes on every routing and cut layer, and differ only in their threshold
 implant layers. A flavour swap therefore leaves every wire connected and
-clear, and its nets keep release 2.1's wires. A smaller size or a delay cell
+clear, and its nets keep the base layout's wires. A smaller size or a delay cell
 has other pin shapes, so the nets on its pins are routed again, as is the
 input net of every removed buffer, which takes the buffer's loads. The stage
 compares the masters' shapes itself, rather than trusting the names, and
 makes the changes of footprint and the removals with the incremental global
 router following them, after the flavour swaps. The router then routes
-exactly those nets (7,252 in release 2.3), and the detailed router may move
-a sound wire of another net aside to make way (381 nets, 6 of them clock
-nets, each within 0.12 um of a marked net's changed wires or of a removed
-or resized cell). Every other net, and
-every other clock net, keeps release 2.1's wires. The stage lists the nets
+exactly those nets (6,456 in release 2.5), and the detailed router may move
+a sound wire of another net aside to make way (393 nets, 11 of them clock
+nets, each next to a marked net's changed wires or to a removed or resized
+cell). Every other net, and every other clock net, keeps the base layout's
+wires. The stage lists the nets
 that it marks and the nets that the router laid again, and the new wires
 check holds the release's DEF to those lists.
 
@@ -1955,27 +1956,25 @@ The rounds after routing judge every changed cell on the new wires. A cell
 that goes back to its old master in those rounds is routed again only where
 the footprint changes. Every change goes to a list (instance, master before
 and after, slack before and after), which is a hand-off view. The master
-before is always release 2.1's, also for a buffer that the stage first made
+before is always the base layout's, also for a buffer that the stage first made
 a delay cell or a smaller size and then removed, and the change list check
 compares every line with both DEFs.
 
 Checks of the result
 ~~~~~~~~~~~~~~~~~~~~
 
-The new netlist is proved equal to release 2.1's final netlist, register by
-register with the scan paths included (``make equiv-eco``). Sign-off runs
-both grades on the new layout with a frozen table against release 2.1's
-final DEF: ports, pins, pin order, outline, the placement of every start
-cell, the clock tree, the netlist logic and the M8 and M9 supply layers with
-V7 and V8. The removed hold buffers are listed as allowed changes, and goals
-hold the moved and added cells to none, the removed ones to one for each
-of release 2.1's 2,014 hold chains, and the nets with new wires to the sum
-of the stage's two lists of nets. ``make new-wires`` names every net with
-new wires that the stage did not mark and every clock net whose wiring
-differs from release 2.1's, each with its cause, and ``make change-list``
-holds every line of the list of changed cells to both DEFs.
+The new netlist is proved equal to the base layout's final netlist,
+register by register with the scan paths included (``make equiv-eco``).
+Releases 2.2 and 2.3 were signed off with a frozen table against release
+2.1's final DEF (ports, pins, pin order, outline, placement, clock tree,
+netlist logic and the supply layers) and goals on the moved, added and
+removed cells. Release 2.5 is a new run, so it has no frozen table, and its
+goals are the recovery's power and margins. ``make new-wires`` names every
+net with new wires that the stage did not mark and every clock net whose
+wiring differs from the base layout's, each with its cause, and ``make
+change-list`` holds every line of the list of changed cells to both DEFs.
 ``make unchanged-views`` holds the abstract, the pins, the die area and the
-rows to release 2.1's byte for byte. Its
+rows to the base layout's byte for byte. Its
 ``equiv`` and ``rtl`` checks, the gate-level runs (scan shift through every
 chain, the four-state reset run and MBIST on the final netlist), the clock
 reports, the target checks (spares and tie pairs unchanged, chains and pin
