@@ -315,8 +315,8 @@ $(BUILD)/reports/slack_classes_%.txt: $(FINAL)/final.odb flow/slack_classes.tcl 
 	  $(LAYOUT) -log $(basename $@).log flow/slack_classes.tcl > /dev/null || { tail -20 $(basename $@).log; exit 1; }
 
 # Targets that sign-off does not judge: SLVT share, utilization, skew, insertion delay, spare cells and revision
-# tie pairs. Utilization is read after the spare stage, so that the spares count. On a metal-only fix's layout,
-# FIX_LIST names the spares and tie moves that the fix used; the release has none.
+# tie pairs. Utilization is read after the spare stage, so that the spares count. FIX_LIST may name the list of
+# spares and tie moves of a metal-only fix's layout; release 2.5 has none, so it is empty.
 check-targets: $(CLOCK_REPORTS) $(FINAL)/final.odb $(BUILD)/spares.odb $(BUILD)/scan_chains.txt $(FIX_LIST)
 	python3 scripts/check_targets.py --floorplan $(BUILD)/spares.def --final $(FINAL)/final.def --clocks $(BUILD)/reports \
 	  --spares $(BUILD)/spares.def --chains $(BUILD)/scan_chains.txt $(if $(FIX_LIST),--fix-list $(FIX_LIST))

@@ -53,7 +53,7 @@ test-read-timing:
 ci: portability test-portability unit tap-glitch test-tap-glitch test-fix-tree-cases bench ci-flow equiv early check-floorplan \
     test-check-floorplan test-ci-checks
 
-# A copy of the RTL and bench for the TAP proof, whose bad cases patch it
+# A copy of the RTL and bench, which the TAP proof and the four-state runs read
 TAP_COPY := $(BUILD)/tap_copy
 
 .PHONY: tap-copy tap-glitch test-tap-glitch

@@ -27,9 +27,13 @@ the first routed result. Cases J1 to J6 came from a reading of release 2.2 as
 the hand-off to chip integration, made apart from the work; they are mended
 in release 2.3. Cases K1 and K2 are the two failures that release 2.3's new
 tests found, and cases K3 to K7 came from a reading of the plan for release
-2.4's metal-only fix, made apart from the plan. The make targets that cases
-K3 to K7 name are those of release 2.4 (commit fa38fb4), except
-``make tap-glitch`` and ``make fix-tree``, which release 2.5 keeps. Cases L1
+2.4's metal-only fix, made apart from the plan. The checks that cases E, J
+and K name are those of their own releases: the base digest check and
+sign-off's ``frozen`` table and cell and net goals are those of releases 2.2
+to 2.4, and the fix stage's targets those of release 2.4 (commit fa38fb4).
+Release 2.5 keeps ``make tap-glitch``, ``make fix-tree``, ``make new-wires``,
+``make change-list`` and ``make unchanged-views``, the last three on the
+power recovery of its own build. Cases L1
 and L2 are the two faults of release 2.4 that release 2.5 mends, and cases
 L3 to L5 came from a reading of that change, made apart from it.
 The last column
@@ -781,8 +785,8 @@ case.
        cycle before it. With 14 entries logged, a ``LOG_POP`` write on
        ``clk_lite`` edge E and a read of ``LOG_LOCATION`` taken on E+2 (legal,
        since a write and a read may be open together) returned the popped
-       entry and ``LOG_COUNT`` 14; software reports that dead copy twice and
-       never reads the next one.
+       entry and ``LOG_COUNT`` 14. Software then reports that dead copy twice
+       and never reads the next one.
      - The register file reads ``idle`` and ``log_count`` directly, and the
        update unit keeps the oldest entry in a register that takes the entry
        the log holds after each edge (specification, Registers). ``ID``
@@ -796,8 +800,8 @@ case.
        so the strap pattern began one pitch east and each pad of the west
        bump column covered three straps of its rail (190 VDD and 182 VSS
        feed points instead of four straps under every pad).
-     - The pitch is added only to a negative remainder (M5 uses the same
-       rule and keeps its offset); the feed points are 200 VDD and 192 VSS.
+     - The pitch is added only to a negative remainder, and M5 uses the same
+       rule and keeps its offset. The feed points are 200 VDD and 192 VSS.
        The feed point writer stops unless every pad covers four straps.
      - ``make test-bumps``, sign-off ``grid`` and ``ir``
    * - L3

@@ -720,12 +720,12 @@ of the mode, in ``func`` and ``mbist`` of both grades and in ``shift``, at the
 slow, typical and fast corners. It compares the setup and hold slack at every
 port with the flat block, 30 comparisons in all, and fails when the model
 reads a port more than 3 ps more optimistic or 50 ps more pessimistic than
-the flat block, or times it in one run only. On the layout of release 2.2
-every comparison passed (record "Timing model check", Every mode and
-corner). The model was at most 1.85 ps optimistic at any port (hold of
-``idx_rsp_data[80]`` at slow) and up to 45.3 ps pessimistic at outputs, worst
-on AXI4-Lite, because the model cannot give the credit for the clock path
-shared inside the block. The model can therefore be trusted for setup and
+the flat block, or times it in one run only. On the layout of release 2.5
+every comparison passed. The model was at most 2.0 ps optimistic at any port
+(hold at slow) and up to 39.8 ps pessimistic at outputs, worst on AXI4-Lite
+(``axil_arready`` at slow), because the model cannot give the credit for the
+clock path shared inside the block (record "Timing model check", Every mode
+and corner, has the method). The model can therefore be trusted for setup and
 hold at the block's inputs and outputs in every mode and at every corner,
 with a margin of 3 ps.
 The reset arcs do not express the block's own bound on ``rst_n`` and
@@ -738,15 +738,15 @@ that.
 
 The clock latency that the model states (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``clk``) is what the top's tree must be balanced
-to. On the layout of commit 767dfcf it is 225 to 289 ps at slow and 138 to
-175 ps at fast, at the smallest input slew of the tables.
+to. On the layout of release 2.5 it is 223 to 283 ps at slow and 132 to
+167 ps at fast, at the smallest input slew of the tables.
 
 Routed block
 ------------
 
 The figures come from the sign-off runs of both grades with the record flag
-on the build of commit 6fc6c15 (release 2.2), which ended in SIGNOFF PASS
-and wrote the record of figures.
+on the build of release 2.5 (release DEF fe9da0e5), which ended in SIGNOFF
+PASS and wrote the record of figures.
 
 .. list-table::
    :header-rows: 1
@@ -758,24 +758,24 @@ and wrote the record of figures.
      - 228.96 x 177.12 um, 224.64 x 172.80 um
      - the same
    * - Placed cells, cell area
-     - 46,732 with 1,040 spares and 24 revision tie cells, 8,130 um2
-       (release 2.1: 47,655 and 8,249 um2)
+     - 46,118 with 1,040 spares and 24 revision tie cells, 8,080 um2
+       (release 2.4: 46,732 and 8,130 um2)
      - the same
    * - Worst setup slack, ``func`` and ``mbist`` at SS
-     - +29.0 ps
-     - +90.5 ps
+     - +32.3 ps
+     - +92.5 ps
    * - Worst hold slack, FF, TT and SS
-     - +13.0, +22.3, +37.2 ps
+     - +13.0, +22.5, +36.4 ps
      - the same
    * - Clock insertion delay and skew of ``clk`` at SS
-     - 289 ps mean, 27.0 ps over the free flops
+     - 275 ps mean, 25.3 ps over the free flops
      - the same
    * - Power on the sustained run, typical corner (estimate)
-     - 110.18 mW, 82.10 mW of it in the SRAMs
-     - 97.68 mW, 72.82 mW in the SRAMs
+     - 110.00 mW, 82.13 mW of it in the SRAMs
+     - 97.52 mW, 72.84 mW in the SRAMs
    * - Worst static drop, VDD and VSS, at the run's power
-     - 1.99% and 1.26%
-     - 1.76% and 1.12%
+     - 1.74% and 1.34%
+     - 1.54% and 1.19%
    * - Sustained throughput
      - 538 cycles a page
      - 538 cycles a page

@@ -580,7 +580,7 @@ page each time every page taken has been parsed, judged and copied, and
 ends, with ``STATUS.FLUSH_PENDING`` falling, at the first such moment with no
 page open. A victim page whose first beat is taken at least two ``clk``
 edges before ``FLUSH_PENDING`` falls is flushed as well, in a page of its
-own if the page before it was already closed; one taken later is not. A
+own if the page before it was already closed. One taken later is not. A
 flush given while pages keep coming can therefore close several partly
 filled pages. ``FLUSH_PENDING`` can fall before the closed page's last beat
 has left the east port. ``STATUS.IDLE`` rises when all of its updates have

@@ -1437,8 +1437,8 @@ between each scan port and its chain.
      - 73
      - 0.73 us
 
-The 12,669 scan flip-flops are the 12,673 registers of synthesis less the
-four synchronizer flip-flops. The ``clk`` chains are cut by flip-flop count
+The scan flip-flops are the registers of synthesis less the four
+synchronizer flip-flops (12,663 in release 2.5). The ``clk`` chains are cut by flip-flop count
 rather than by area, so they stay within one flip-flop of each other. The
 chain order handed to the tester is ``views/mysid_gc_scan_chains.txt``
 (integration notes, Hand-off views).
@@ -1456,8 +1456,8 @@ connects them. They stay tied off, so they only cost area and leakage.
 Group content
 ~~~~~~~~~~~~~
 
-The mix follows the one fix that the block has taken. Register revision 2
-took 32 cells: 13 NOR2, 14 OR2 and one each of NAND2, XNOR2, AND4, AND2 and
+The mix follows register revision 2, the fix that the plan was drawn from,
+which took 32 cells: 13 NOR2, 14 OR2 and one each of NAND2, XNOR2, AND4, AND2 and
 INV. The kit has no two-input multiplexer, so a multiplexer is an AO22 with
 an inverter, and AO21 and OA21 cover the and-or terms that such fixes add.
 The kit has no scan flop with a reset either, so a spare register is an SDFH
@@ -1665,16 +1665,17 @@ A fix is made as follows:
    comparison of shapes would not do, since every new via on a pin draws its
    own M1 enclosure inside the pin. No layer below V1 may change, and
    every difference on V1 to M7 must touch the wiring of a net that differs
-   between the two DEFs. ``make masks`` makes this comparison against the
-   base release and names the nets behind each changed mask.
+   between the two DEFs. ``make masks`` at commit fa38fb4 makes this
+   comparison against the base release and names the nets behind each
+   changed mask.
 
 Release 2.4 fixed the TAP reset this way, with six spare gates on release
 2.3's layout and its 16 nets routed on M2 and M3 (record "Release 2.4:
 metal-only fix of the TAP reset"). Its stage (``flow/metal_fix.tcl``,
 ``flow/fix_route.tcl``, ``flow/fix_final.tcl``, ``flow/fix_check.tcl`` and
 the scripts that they call), its checks and the patches in ``eco/`` stay in
-the tree for the next fix, outside the build and CI, and run at the commit
-that the README names. Release 2.5 is a new run, so the fix is part of the
+the tree for the next fix, outside the build and CI, and run at commit
+fa38fb4. Release 2.5 is a new run, so the fix is part of the
 RTL and no spare is used.
 
 Equivalence and a zero-delay simulation cannot see a glitch, so the TAP's
@@ -1905,7 +1906,8 @@ Methods, in the order of the stage
    Routing gave some paths more slack than the stage read before it, and a
    flavour swap needs no new wire, so the same floors apply and nothing is
    routed again. On release 2.1's layout this moved 290 more flops and 193
-   more data cells to RVT, and on release 2.5's 276 flops and 139.
+   more data cells to RVT, and on release 2.5's 276 more flops and 139 more
+   logic and buffer cells.
 
 The clock tree's buffers and gates, the spares and tie cells, the SRAMs and
 the fill and tap cells are not touched in the release.
@@ -2310,13 +2312,13 @@ Drop on the routed layout
 
 The sign-off command solves both rails of the routed layout for the power of
 the sustained run at the typical corner, with the bumps' feed points as the
-only sources. On the layout of commit 767dfcf at 1.2 GHz the run draws
-112.35 mW and the worst drop is 10.90 mV (1.56%) on VDD and 10.43 mV (1.49%)
-on VSS, which is 1.95% and 1.86% at 1.25 times that power, against 3%. At
-941 ps the same layout draws 99.60 mW and drops 1.38% and 1.32% (1.72% and
-1.65% at 1.25 times). Both peaks are clock buffers 2.6 to 3.2 um from
-``u_ingest.u_buf_b_lo``, at the edge of its keep-out. Release 1.2 had 1.37% and 1.10% at
-98.9 mW. The figures are estimates, since the SRAMs take their views' own
+only sources. On the layout of release 2.5 at 1.2 GHz the run draws
+110.00 mW and the worst drop is 12.17 mV (1.74%) on VDD and 9.37 mV (1.34%)
+on VSS, which is 2.17% and 1.67% at 1.25 times that power, against 3%. At
+941 ps the same layout draws 97.52 mW and drops 1.54% and 1.19% (1.92% and
+1.48% at 1.25 times). The VDD peak is a repair buffer 2.3 um from the
+keep-out of ``u_output.u_buf_odd_hi`` and the VSS peak a filler 2.4 um from
+``u_ingest.u_buf_b_hi``. The figures are estimates, since the SRAMs take their views' own
 power plus the stated power (runs, Static drop on the peak workload).
 
 Budgets

@@ -1,7 +1,8 @@
 #!/bin/sh
-# The fix tree check must pass the hand-wired gates of the TAP fix, and fail on the synchronizer output entering
-# one cone twice, an AO22 in a cone, a missing stage, a cone that reaches another register or an input port, a
-# line it cannot read, a missing source and, where given, release 2.3's netlist without the fix.
+# The tree check must pass a netlist with the TAP gates of tests/cases/fix_tree, and fail on the synchronizer
+# output entering one cone twice, an AO22 in a cone, a missing stage, a cone that reaches another register or an
+# input port, a line it cannot read, a missing source and, where given, a netlist whose gates lack the reset
+# stages (release 2.3's).
 # Usage: fix_tree_bad.sh BEFORE_NETLIST|- LEF...
 set -u
 before=$1
@@ -77,9 +78,9 @@ check_case unparsed "$work/unparsed.v" "unparsed.v:$(grep -n 'fix_start (' "$fix
 edit 's/\\u_tap.tap_rst_n\$_DFF_P_ /\\u_tap.tap_rst_n_spare$_DFF_P_ /' missing
 check_case missing "$work/missing.v" 'source tap_rst_n: instance u_tap.tap_rst_n$_DFF_P_ not in the netlist'
 
-# Release 2.3 before the fix
+# A netlist without the reset stages in the gates, where given (release 2.3's)
 if [ "$before" = "-" ]; then
-    echo "fix tree test: release 2.3's netlist not given, so its case was not run"
+    echo "fix tree test: no netlist without the reset stages given, so that case was not run"
 elif [ ! -s "$before" ]; then
     echo "fix tree test: $before is missing"
     status=1

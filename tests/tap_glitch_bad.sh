@@ -1,6 +1,6 @@
 #!/bin/sh
 # The TAP reset proof must fail on gc_tap gates that let two inputs cross at a tck edge:
-# tests/tap_glitch_bad.sh COPY WORK, where COPY holds release 2.4's rtl/, models/ and tb/
+# tests/tap_glitch_bad.sh COPY WORK, where COPY holds a copy of rtl/, models/ and tb/
 set -u
 copy=$1
 mkdir -p "$2"
