@@ -261,6 +261,29 @@ Makefile, exit 0):
      - each case fails as it must
 
 
+The release run
+---------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran from a fresh clone of commit
+8fb7df0, with an empty build folder and an empty home folder. It rebuilt
+the layout (release DEF fe9da0e5b1ab8d0b65d85d8abb55c6b8, the record
+build's), built every view, passed every own check, and gave SIGNOFF PASS
+under both grades with the release bars. make's exit status was 0 after
+113 minutes::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mysid_gc_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mysid_gc: 30 passed; not applicable: frozen, antenna, levels, faults
+    make exit 0
+
+Its figures equal the record's in both grades. The commits after 8fb7df0
+change documents, comments and the wording of two test messages; CI passed
+from a fresh clone of commit 174c092 with an empty home folder (exit 0,
+16 minutes).
+
 Not checked
 -----------
 

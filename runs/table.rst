@@ -634,3 +634,14 @@ and macros.
      - 0 (deck: 0)
      - 46,118 cells, 8,080 um2, 56.2%
      - Release 2.5, Sign-off
+   * - Release 2.5, clone of commit 8fb7df0
+     - whole ``make signoff`` with the release flag, exit 0, SIGNOFF PASS
+       under both grades (30 passed each, record and goals included), every
+       own check passed, 113 minutes
+     - +32.3 at 833 ps, +92.5 at 941 ps, sign-off
+     - 0
+     - +13.0, sign-off
+     - not counted
+     - 0 (deck: 0)
+     - 46,118 cells, 8,080 um2, 56.2%
+     - Release 2.5, The release run

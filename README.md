@@ -52,11 +52,17 @@ patches in `eco/` stay in the tree for the next metal-only fix, outside the
 build and CI. They run at commit fa38fb4 (code of 141c7b8), whose build
 applies them to release 2.3's layout.
 
-The record runs of both grades on this layout gave SIGNOFF PASS (29 checks
-passed in each, the goals among them). The release run from a clean checkout, `make signoff
-SIGNOFF_FLAGS=--release`, is not yet recorded here, so release 2.5 is not
-yet signed off. CI passed from a fresh clone of commit 174c092 with an empty
-home folder (exit 0, 16 minutes).
+`make signoff SIGNOFF_FLAGS=--release` from a clone of commit 8fb7df0, with
+an empty build folder and an empty home folder, rebuilt the layout (release
+DEF fe9da0e5b1ab8d0b65d85d8abb55c6b8, the record build's), built every
+view and passed every own check. The sign-off command gave SIGNOFF PASS
+under both grades with the release bars, 30 checks passed in each, the
+record (16 of 16) and the goals among them, and make's exit status was 0
+after 113 minutes (record "Release 2.5: register reads of their own cycle
+and the west M9 straps", The release run). The block is signed off in
+release 2.5. The commits after 8fb7df0 change documents, comments and the
+wording of two test messages. CI passed from a fresh clone of commit
+174c092 with an empty home folder (exit 0, 16 minutes).
 
 ## Earlier releases
 
@@ -89,7 +95,8 @@ release 2.0's.
 
 Figures come from the sign-off command's record runs of both grades on the
 main build of this layout (release DEF fe9da0e5b1ab8d0b65d85d8abb55c6b8,
-runs/signoff.csv) and from the project's own checks on the same layout.
+runs/signoff.csv), which the release run of commit 8fb7df0 matched in both
+grades, and from the project's own checks on the same layout.
 SRAM timing and power rest on typical-only views and
 the stated macro powers, so those parts of slack, power and drop are
 estimates. Release 2.4's figures are those of its release run.
@@ -157,7 +164,7 @@ Closed:
 - `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, with every
   own check passing and SIGNOFF PASS under both grades' configurations, up
   to release 2.2 and again in release 2.4 (release 2.3 had the open rows of
-  two failing tests); last from a clone of commit 141c7b8 (release 2.4)
+  two failing tests), and in release 2.5 from a clone of commit 8fb7df0
 - the plan at 833 ps and its review, in the specification (Budgets) and the
   design review (cases G1 to G8)
 - spare cells and metal-programmable revision fields: the plan and its
