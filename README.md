@@ -279,6 +279,17 @@ Open and not measured, each written down in runs/ or doc/:
   real macro. In release 2.5 the worst hold at FF, +13.0 ps, is a scan hop
   between two repacker flops, and the worst setup at 833 ps, +32.3 ps, ends
   at a counter of the register file.
+- Two bad-input cases need release 2.3's netlist, which a new run does not
+  build, so they ran in release 2.4 only: `make test-gatesim-starts` now
+  fails on a missing netlist and on one that does not build, and `make
+  test-fix-tree` runs its hand-made cases without a netlist whose gates lack
+  the reset stages. Release 2.4's checks against release 2.3's layout
+  (`make fix-cone`, `make masks`, `make equiv-fix`, the cone-cut `make
+  equiv-eco`, the chain order digest) do not apply to a new layout and run
+  at commit fa38fb4 only.
+- The 10% power aim is the specification's (Power recovery), not one of
+  sign-off's limits or goals, and no check judges it, so it stands here and
+  not in `signoff/pending`.
 - The first VDD strap of each west pad lies 0.1 um inside the pad's west
   edge (the pattern's first strap edge at 4.58 um, the pad from 4.48 um), as
   the strap pattern places every column's first strap; a bump placed more
