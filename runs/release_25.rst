@@ -212,9 +212,10 @@ between two repacker flops. The worst VDD point is a repair buffer 2.3 um
 from the keep-out of ``u_output.u_buf_odd_hi``, 24 um from a feed point, and
 the worst VSS point a filler 2.4 um from ``u_ingest.u_buf_b_hi``. In the
 strip between the west die edge and ``u_ingest.u_buf_b_lo``, where every
-earlier release had its worst VDD point, the worst node now reads 11.79 mV
-(2.10% at 1.25 times the power) at (17.66, 83.43) um, against release 2.4's
-13.93 mV there. The two placements differ, so the figures do not separate
+earlier release had its worst VDD point, the worst node of the 833 ps
+record run's VDD voltages (``ir/VDD.voltage.csv``, nodes west of x = 20 um)
+reads 11.79 mV (2.10% at 1.25 times the power) at (17.66, 83.43) um,
+against release 2.4's worst VDD node of 13.93 mV there (its record runs). The two placements differ, so the figures do not separate
 the strap's share from the cells'.
 
 .. figure:: release_25_drop_1200_vdd.png

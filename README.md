@@ -197,8 +197,10 @@ Closed:
   without a test, and the index engine's duty on a host write after a
   compare-and-swap)
 
-There is no `tb/pending` and no `signoff/pending`: nothing is open in
-sign-off.
+There is no `tb/pending`. `signoff/pending` holds one row of the project's
+own, the power aim below, and no row of a sign-off check. The row was
+written after the release run, which ran without a pending list; a project
+row is not judged by the sign-off command.
 
 Open and not measured, each written down in runs/ or doc/:
 
@@ -288,8 +290,9 @@ Open and not measured, each written down in runs/ or doc/:
   equiv-eco`, the chain order digest) do not apply to a new layout and run
   at commit fa38fb4 only.
 - The 10% power aim is the specification's (Power recovery), not one of
-  sign-off's limits or goals, and no check judges it, so it stands here and
-  not in `signoff/pending`.
+  sign-off's limits or goals, and no check judges it. It stands as a
+  project row in `signoff/pending` with its figure (27.87 mW against
+  26.66 mW, by `make power-parts` on the 833 ps record run) and cause.
 - The first VDD strap of each west pad lies 0.1 um inside the pad's west
   edge (the pattern's first strap edge at 4.58 um, the pad from 4.48 um), as
   the strap pattern places every column's first strap; a bump placed more
