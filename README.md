@@ -199,8 +199,9 @@ Closed:
 
 There is no `tb/pending`. `signoff/pending` holds one row of the project's
 own, the power aim below, and no row of a sign-off check. The row was
-written after the release run, which ran without a pending list; a project
-row is not judged by the sign-off command.
+written after the release run, which ran without a pending list. The
+sign-off command takes a row whose key names none of its checks as the
+project's own, and release 2.4's release run passed with such a row.
 
 Open and not measured, each written down in runs/ or doc/:
 
